@@ -1,0 +1,407 @@
+=======================
+Manizales-XTC Interface
+=======================
+
+-----------
+1 Top level
+-----------
+
+The top ``xtc_top`` has its ports on three die edges. Sequencer events and the
+vector clock enter on the north edge, corrected edges leave on the south edge,
+and AHB-Lite and test sit on the west edge. Widths that depend on
+``AGGRESSORS`` (A) are given for A = 8. A budget is the input or output delay of
+the port in the func mode, or in the shift mode where marked. The budgets are
+derived in the specification, section 10. In the reset column, the first edge
+with a reset low is the first rising edge of the port's clock that samples the
+reset low, one edge after the edge that asserts it.
+
+1.1 North edge
+==============
+
+The north edge ports are listed below.
+
+==============  ===  =====  ========  ================================  ================================  ==========
+Port            Dir  Bits   Clock     Meaning                           Reset                             Budget (ns)
+==============  ===  =====  ========  ================================  ================================  ==========
+``clk_vec``     in   1                vector clock                                                        period
+                                                                                                          12.5, 50
+                                                                                                          in shift
+``rst_vec_n``   in   1      clk_vec   vector domain reset, active low   asserted and released on a        in 5.0
+                                                                        rising edge of ``clk_vec``
+``seq_valid``   in   16     clk_vec   event of channel c at bit c       ignored while ``rst_vec_n``       in 5.0
+                                                                        is low
+``seq_pol``     in   16     clk_vec   1 for a rising edge               ignored                           in 5.0
+``seq_coarse``  in   80     clk_vec   channel c at [5c+4:5c]            ignored                           in 5.0
+``seq_fine``    in   80     clk_vec   channel c at [5c+4:5c]            ignored                           in 5.0
+==============  ===  =====  ========  ================================  ================================  ==========
+
+1.2 South edge
+==============
+
+The south edge ports are listed below. Slots 2c and 2c+1 belong to channel c,
+and their use is given in the specification, section 2.7.
+
+==============  ===  =====  ========  ================================  ================================  ==========
+Port            Dir  Bits   Clock     Meaning                           Reset                             Budget (ns)
+==============  ===  =====  ========  ================================  ================================  ==========
+``vnr_valid``   out  32     clk_vec   slot i valid at bit i             0 from the first edge with        out 6.25
+                                                                        ``rst_vec_n`` low
+``vnr_pol``     out  32     clk_vec   1 for a rising edge               0 while the slot is invalid       out 6.25
+``vnr_coarse``  out  160    clk_vec   slot i at [5i+4:5i]               0 while the slot is invalid       out 6.25
+``vnr_fine``    out  160    clk_vec   slot i at [5i+4:5i]               0 while the slot is invalid       out 6.25
+==============  ===  =====  ========  ================================  ================================  ==========
+
+1.3 West edge
+=============
+
+The AHB-Lite and test ports are listed below. ``ahb_hburst`` and ``ahb_hprot``
+are ignored.
+
+=================  ===  =====  ========  =============================  ================================  ==========
+Port               Dir  Bits   Clock     Meaning                        Reset                             Budget (ns)
+=================  ===  =====  ========  =============================  ================================  ==========
+``clk_fab``        in   1                fabric clock                                                     period
+                                                                                                          20, 50 in
+                                                                                                          shift
+``rst_fab_n``      in   1      clk_fab   HRESETn                        asserted and released on a        in 9.0
+                                                                        rising edge of ``clk_fab``
+``ahb_hsel``       in   1      clk_fab   HSEL                                                             in 9.0
+``ahb_haddr``      in   16     clk_fab   HADDR                                                            in 9.0
+``ahb_htrans``     in   2      clk_fab   HTRANS                                                           in 9.0
+``ahb_hwrite``     in   1      clk_fab   HWRITE                                                           in 9.0
+``ahb_hsize``      in   3      clk_fab   HSIZE                                                            in 9.0
+``ahb_hburst``     in   3      clk_fab   HBURST                                                           in 9.0
+``ahb_hprot``      in   4      clk_fab   HPROT                                                            in 9.0
+``ahb_hwdata``     in   32     clk_fab   HWDATA                                                           in 9.0
+``ahb_hready``     in   1      clk_fab   HREADY                                                           in 9.0
+``ahb_hreadyout``  out  1      clk_fab   HREADYOUT                      1 from the first edge with        out 9.0
+                                                                        ``rst_fab_n`` low
+``ahb_hresp``      out  1      clk_fab   HRESP                          0 from the first edge with        out 9.0
+                                                                        ``rst_fab_n`` low
+``ahb_hrdata``     out  32     clk_fab   HRDATA                         0 from the first edge with        out 9.0
+                                                                        ``rst_fab_n`` low
+``test_mode``      in   1                0 in func, 1 in shift                                            constant
+``scan_en``        in   1      both      shift enable and clock gate                                      0 in func,
+                                         test enable                                                      20.0 in
+                                                                                                          shift
+``scan_in``        in   16     chain     chain inputs, bit 15 on                                          in 20.0
+                                         ``clk_fab``                                                      shift
+``scan_out``       out  16     chain     chain outputs, equal to                                          out 20.0
+                                         ``scan_in`` in the RTL                                           shift
+=================  ===  =====  ========  =============================  ================================  ==========
+
+-----------
+2 Partition
+-----------
+
+The partition ``xtc_quad`` has all of its ports on the long edge that faces the
+die centre, and every port except the test ports is on ``clk_vec``. Local
+channel k of ``u_quad(q)`` is channel 4q+k. Its ports are listed below.
+
+================  ===  ==========  ============================================  ===========================  ==========
+Port              Dir  Bits        Meaning                                       Reset                        Budget (ns)
+================  ===  ==========  ============================================  ===========================  ==========
+``clk_vec``       in   1           clock tap at the middle of the long edge
+``rst_vec_n``     in   1           timed, as at the top                                                       in 7.0
+``vic_valid``     in   4           local channel k at bit k                                                   in 4.0
+``vic_pol``       in   4           local channel k at bit k                                                   in 4.0
+``vic_coarse``    in   20          local channel k at [5k+4:5k]                                               in 4.0
+``vic_fine``      in   20          local channel k at [5k+4:5k]                                               in 4.0
+``agg_valid``     in   4A (32)     slot j of local victim k at bit kA+j,                                      in 1.2
+                                   already combined with EN
+``agg_pol``       in   4A (32)     slot j of local victim k at bit kA+j                                       in 1.2
+``agg_coarse``    in   20A (160)   slot j of local victim k at                                                in 1.2
+                                   [5(kA+j)+4:5(kA+j)]
+``tab_ren``       out  4           valid and ``use_table`` of local channel k,   0 from the first edge with   out 6.35
+                                   combinational from the n+3 register           ``rst_vec_n`` low
+``tab_addr``      out  36          {pol, saturated sum} of local channel k at    none, any value while        out 6.35
+                                   [9k+8:9k], combinational                      ``tab_ren`` is 0
+``tab_rdata``     in   32          local channel k at [8k+7:8k], valid after                                  in 8.5
+                                   the falling edge of the cycle with
+                                   ``tab_ren`` high, taken at the next rising
+                                   edge
+``cfg_req``       in   1           one-cycle request from the configuration                                   in 5.0
+                                   engine
+``cfg_write``     in   1           1 for a write, 0 for a read                                                in 5.0
+``cfg_addr``      in   9           {local channel[1:0], item[6:0]}                                            in 5.0
+``cfg_wdata``     in   9           field in the low bits                                                      in 5.0
+``cfg_rdata``     out  9           field of the last read, zero-extended         none before the first read   out 8.35
+``cfg_bypass``    in   1           level of ``CTRL.BYPASS``                                                   in 5.0
+``out_valid``     out  8           slot i valid, slots 2k and 2k+1 of local      0 from the first edge with   out 8.85
+                                   channel k                                     ``rst_vec_n`` low at the
+                                                                                 latest
+``out_pol``       out  8           1 for a rising edge                           0 while the slot is invalid  out 8.85
+``out_coarse``    out  40          slot i at [5i+4:5i]                           0 while the slot is invalid  out 8.85
+``out_fine``      out  40          slot i at [5i+4:5i]                           0 while the slot is invalid  out 8.85
+``test_mode``     in   1           0 in func, 1 in shift                                                      in 25.0
+                                                                                                              shift
+``scan_en``       in   1           clock gate test enable                                                     in 25.0
+                                                                                                              shift
+``scan_in``       in   3           chain inputs                                                               in 25.0
+                                                                                                              shift
+``scan_out``      out  3           chain outputs, equal to ``scan_in`` in the                                 out 25.0
+                                   RTL                                                                        shift
+================  ===  ==========  ============================================  ===========================  ==========
+
+At the top, ``u_quad(q)`` connects to ``scan_in[3q+2:3q]`` and
+``scan_out[3q+2:3q]``. Local channel k reads macro ``u_table(2q + k/2)``, on port
+0 at {0, ``tab_addr``} for even k and on port 1 at {1, ``tab_addr``} for odd k.
+
+A request with ``cfg_req`` 1 at edge E is performed at E. A write updates the
+addressed register at E. A read loads ``cfg_rdata`` at E, and it holds until the
+next read. The items are listed below.
+
+=====================  =========================  ==========================
+Item                   Register                   Field
+=====================  =========================  ==========================
+8j + b (j < A)         WEIGHT slot j, bucket b    6 bits, signed
+64 + k (k = 0 to 6)    EDGE k                     6 bits, signed
+71                     DESKEW                     9 bits, unsigned
+any other              none                       write ignored, read 0
+=====================  =========================  ==========================
+
+--------------
+3 Register map
+--------------
+
+The AHB-Lite slave decodes a 64 KB window on ``ahb_haddr[15:0]`` with
+little-endian byte lanes. The map is listed below, with c the channel (0 to 15).
+
+================================  =============================  ======  ===========  ===========
+Address                           Name                           Size    Access       Reset
+================================  =============================  ======  ===========  ===========
+0x0000 + 0x200 c + i              TABLE c entry i (i < 512)      byte    read, write  not reset
+0x2000                            CTRL                           word    read, write  0x00000001
+0x2004                            STATUS                         word    read         0x00000000
+0x2400 + 0x20 c + 4 j             XSEL c slot j (j < A)          word    read, write  0x00000000
+0x2800 + 0x20 c + 4 k             EDGE c k (k < 7)               word    read, write  0x00000000
+0x2C00 + 4 c                      DESKEW c                       word    read, write  0x00000000
+0x3000 + 0x100 c + 0x20 j + 4 b   WEIGHT c slot j bucket b       word    read, write  0x00000000
+                                  (j < A, b < 8)
+================================  =============================  ======  ===========  ===========
+
+The fields are listed below. A read returns the field zero-extended in the low
+bits, so the signed fields are not sign-extended. A write ignores the other
+bits.
+
+=========  ======  ==============  ============================================================
+Register   Bits    Field           Meaning
+=========  ======  ==============  ============================================================
+TABLE      [7:0]   correction      signed correction in fine steps, on lane ``ahb_haddr[1:0]``
+CTRL       [0]     BYPASS          1 for a correction of 0 and no table reads
+STATUS     [0]     TABLES_READY    1 from the fourth ``clk_vec`` edge after BYPASS is set
+XSEL       [3:0]   SEL             aggressor channel of the slot
+XSEL       [4]     EN              1 to enable the slot
+EDGE       [5:0]   EDGE            window edge in coarse steps, signed
+DESKEW     [8:0]   DESKEW          deskew in fine steps, unsigned
+WEIGHT     [5:0]   WEIGHT          weight in fine steps, signed
+=========  ======  ==============  ============================================================
+
+TABLES_READY rises at the fourth ``clk_vec`` edge after the edge that sets
+BYPASS or after the release of ``rst_vec_n``. It is 0 while BYPASS is 0 and
+while ``rst_vec_n`` is low. SEL, EN and CTRL are held at the top. EDGE, WEIGHT and DESKEW are held in the
+partition of channel c and reached through its ``cfg_*`` port.
+
+-------------------------
+4 Transfers and responses
+-------------------------
+
+The slave samples an address phase at a ``clk_fab`` edge with ``ahb_hsel`` and
+``ahb_hready`` both 1, and it performs one transfer at a time. The responses to
+each value of HTRANS are listed below.
+
+==========  ========================================================
+HTRANS      Response
+==========  ========================================================
+00 IDLE     OKAY without wait states, nothing performed
+01 BUSY     OKAY without wait states, nothing performed
+10 NONSEQ   decoded as a transfer
+11 SEQ      decoded as a transfer, exactly as NONSEQ
+==========  ========================================================
+
+A transfer with ``ahb_hsel`` 0 is answered like IDLE. Every HBURST value
+(SINGLE, INCR, WRAP4, INCR4, WRAP8, INCR8, WRAP16 and INCR16) is ignored, so each
+beat of a burst is decoded as a single transfer at its own address with its own
+response. HPROT is ignored. The responses to each value of HSIZE are listed
+below.
+
+============  ===================  ===========================================
+HSIZE         Table region         Configuration region (0x2000 to 0xFFFF)
+              (0x0000 to 0x1FFF)
+============  ===================  ===========================================
+000 byte      accepted             ERROR
+001 halfword  ERROR                ERROR
+010 word      ERROR                accepted when ``ahb_haddr[1:0]`` is 0,
+                                   ERROR otherwise
+011 to 111    ERROR                ERROR
+============  ===================  ===========================================
+
+An accepted transfer is then answered as listed below. A row applies when no
+row above it does. An address is not in the map when it lies in a gap of the
+configuration region or names a slot j >= A or a window edge k = 7.
+
+=====================================================  ========================================
+Case                                                   Response
+=====================================================  ========================================
+address not in the map                                 ERROR, nothing performed
+write to STATUS                                        ERROR, nothing performed
+vector domain in reset, as seen by the fabric side     ERROR, nothing performed
+table access while TABLES_READY is 0                   ERROR, no SRAM access
+any other transfer                                     OKAY, performed once
+=====================================================  ========================================
+
+ERROR is the two-cycle response, with ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1
+and then both 1. The HSIZE errors and the first three cases above are answered
+by the fabric side without a request to the vector domain. Every other transfer crosses to the vector domain
+and gets wait states (``ahb_hreadyout`` 0, ``ahb_hresp`` 0) until the handshake
+completes, and their number depends on the phase of the two clocks.
+
+Write data are taken from ``ahb_hwdata`` in the data phase. A table byte is
+written from lane ``ahb_haddr[1:0]`` (bits 8a+7 to 8a for a = ``ahb_haddr[1:0]``),
+and a table read returns the byte on that lane with the other lanes 0. A
+register is written from the low bits of the word and read back in them.
+
+------------------------
+5 Outputs in every cycle
+------------------------
+
+The outputs follow the rules below in every cycle, in reset as well.
+
+==========================================  ======================================================
+Output                                      Rule
+==========================================  ======================================================
+``vnr_valid[2c+1]``                         1 only when ``vnr_valid[2c]`` is 1
+``vnr_pol``, ``vnr_coarse``, ``vnr_fine``   0 for every slot whose valid bit is 0
+``out_*`` of a partition                    as for ``vnr_*``, by local slot
+``ahb_hresp``                               1 only in the two cycles of an ERROR response
+``ahb_hrdata``                              0 except in the last cycle (``ahb_hreadyout`` 1) of
+                                            the data phase of an OKAY read
+``ahb_hreadyout``                           0 only in wait states and in the first cycle of an
+                                            ERROR response
+``tab_ren``                                 0 for an invalid event and for an event with
+                                            ``use_table`` 0
+``scan_out``                                equal to ``scan_in`` in the RTL in every mode, and
+                                            the last flop of each chain in the stitched netlist
+==========================================  ======================================================
+
+During the first cycle after a reset is asserted, an output driven by a
+register without an asynchronous reset can still hold what the assertion edge
+loaded. Every output has the reset value of section 1 from the next edge on.
+
+---------------------
+6 Resets at the ports
+---------------------
+
+A reset may be asserted in any phase of a transfer between the clocks. The
+phases are req rising (the fabric side has raised ``req``), performing (the
+vector side has seen ``req`` and is performing the transfer), ack up, req falling
+(the fabric side has completed the AHB transfer) and ack falling. The outcome of
+``rst_vec_n`` alone in each phase is listed below.
+
+====================  =====================================================  ===================================
+Phase                 Outcome                                                Master sees
+====================  =====================================================  ===================================
+req rising            request synchronizer cleared, transfer not             ERROR
+                      performed, fabric side drops ``req``
+performing            a register write is done or not, and the register is   ERROR
+                      then reset. A table write is stored whole at its
+                      own entry or not at all, because the port-0 select
+                      clears one edge after assertion while the address
+                      and data hold. A read is abandoned.
+ack up                transfer performed, ``ack`` cleared                    OKAY with the correct response if
+                                                                             the fabric side sees ``ack``
+                                                                             first, ERROR otherwise
+req falling           transfer already answered, ``ack`` cleared             nothing for this transfer
+ack falling           nothing left to do                                     nothing for this transfer
+====================  =====================================================  ===================================
+
+After any of these phases, every transfer that needs the vector domain is
+answered with ERROR until the fabric side sees the reset released, two
+``clk_fab`` edges after the release at the earliest.
+
+The outcome of ``rst_fab_n`` alone in each phase is listed below. The master
+is in reset as well, because ``rst_fab_n`` is HRESETn, so it sees no response.
+
+====================  ====================================================================
+Phase                 Outcome
+====================  ====================================================================
+req rising            ``req`` cleared. The transfer is performed once if the vector side
+                      caught ``req``, and not at all otherwise.
+performing            transfer performed once. The vector side raises ``ack``, sees
+                      ``req`` low and drops ``ack``.
+ack up                transfer performed. The vector side drops ``ack`` when it sees
+                      ``req`` low.
+req falling           transfer complete. The vector side drops ``ack``.
+ack falling           nothing left to do
+====================  ====================================================================
+
+With both resets asserted together, ``req`` and ``ack`` are both cleared, and a
+transfer is performed once or not at all, as in the tables above. At the
+minimum lengths of the specification, section 6.2, no transfer is performed a
+second time, no stale acknowledge completes a later transfer, and the first
+transfer after each release is accepted.
+
+Events in the pipeline when ``rst_vec_n`` is asserted are lost, and every slot
+is either a whole edge or invalid. Events presented while ``rst_vec_n`` is low
+are ignored. The first event accepted is the one presented in the first cycle
+with ``rst_vec_n`` high, and it leaves like any other event.
+
+--------------------
+7 Requests that meet
+--------------------
+
+7.1 Table access and pipeline reads
+===================================
+
+An AHB table access and a pipeline read can never meet on port 0. A table access
+is performed only while TABLES_READY is 1, and by then no event in flight uses a
+table (specification, section 4).
+
+7.2 Port-0 write and port-1 read of one entry
+=============================================
+
+A port-0 write to an entry of channel 2m+1 can meet a port-1 read of the same
+entry, for which the macro returns undefined data. It never reaches an output.
+While the write is possible, every event has ``use_table`` 0, does not select
+port 1 and takes a correction of 0.
+
+7.3 Configuration writes and events in flight
+=============================================
+
+Each configuration register is read by one stage (specification, section 3).
+A write that the vector side performs at edge E is used by every event whose
+reading edge comes after E. Edge E is not visible at the ports. An event
+presented in or after the cycle in which the write's OKAY response ends uses the
+new value, and an event whose reading edge comes before the first ``clk_fab``
+edge of the write's data phase uses the old one. An event between the two uses
+one or the other, register by register. Setting BYPASS first avoids mixed
+corrections while several weights, edges or selects are changed, and DESKEW
+still applies during that time.
+
+7.4 BYPASS in traffic
+=====================
+
+BYPASS is sampled by each event at edge n+3. Every event that samples 1 takes
+a correction of 0 and makes no table read, and every event that samples 0 reads
+its table. An event never mixes the two.
+
+7.5 Successive transfers
+========================
+
+Transfers are performed in the order in which their address phases are sampled,
+one at a time. A read after a write to the same entry or register returns the
+written value, unless a vector reset lies between them.
+
+7.6 Carried edge and the period's own edge
+==========================================
+
+When both are present, the carried edge takes slot 2c and the period's own edge
+slot 2c+1. When the own edge would come earlier, its time is raised to the carried edge's time.
+Two edges at the same time, whether so given or so raised, are both emitted, the
+carried one first.
+
+7.7 Scan output in the RTL
+==========================
+
+In the RTL every ``scan_out`` bit equals its ``scan_in`` bit in every cycle and
+mode, because the chains are stitched in layout.
