@@ -1,0 +1,63 @@
+# ---------------------------------------------------------------
+# tools.mk   Synthesis, layout, simulation and equivalence tools
+# ---------------------------------------------------------------
+
+SYNTH_TOOL   := gatesyn
+PNR_TOOL     := laypnr
+SIM_TOOL     := poppy
+EQUIV_TOOL   := eqcheck
+
+TOOL_VERSION_COMMANDS := $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; \
+                         $(EQUIV_TOOL) --version; $(SIM_TOOL) --version | head -1;
+
+# ===============================================================
+# Synthesis
+# ===============================================================
+
+# $(call synthesize,LOG) runs tools/synth.tcl in the environment of the
+# recipe (DESIGN_NAME, RTL_FILES, RESET_PORTS, SDC_FILE, RESULTS_DIR,
+# REPORTS_DIR).
+synthesize = $(SYNTH_TOOL) --run-record $1.json --no-guess tools/synth.tcl > $1 2>&1 \
+             || { tail -40 $1; exit 1; }
+
+# ===============================================================
+# Layout
+# ===============================================================
+
+# Messages that may pass under --no-guess, each with its reason in
+# tools/README.rst.
+PNR_ALLOW :=
+
+PNR_FLAGS := -exit -no_init -threads $(THREADS) --no-guess \
+             $(if $(PNR_ALLOW),--allow $(PNR_ALLOW))
+
+# $(call pnr_stage,SCRIPT,LOG,CHECKS) runs one stage script of the flow.
+# CHECKS are the end checks of the run: placement, power_grid, clocked,
+# timed, setup, hold, limits and the routing ones.
+pnr_stage = STAGE_SCRIPT=$1 STAGE_CHECKS="$3" \
+            $(PNR_TOOL) $(PNR_FLAGS) --run-record $2.json tools/pnr_stage.tcl > $2 2>&1 \
+            || { tail -40 $2; exit 1; }
+
+# ===============================================================
+# Equivalence
+# ===============================================================
+
+# $(call equivalence,DIR,TOP,JOB,NETLIST,STAGES,REMOVED_PORTS,RTL) proves
+# NETLIST equal to the RTL. The reference and the netlist copy both lose
+# REMOVED_PORTS (the scan outputs). eqcheck refuses paths through links and
+# inputs in its working folder, so it runs in the real folder of DIR with
+# its inputs in DIR/in. Only exit 0 passes: 2 is no answer. The verdict
+# line is kept in DIR/verdict.txt.
+equivalence = rm -rf $1 && mkdir -p $1/in $1/out \
+    && $(SYNTH_TOOL) ref --top $2 --lib $(SLOW_LIB) $(foreach port,$6,--remove-port $(port)) \
+           -o $1/in/ref.v $7 > $1/out/ref.log 2>&1 \
+    && python3 tools/strip_ports.py $4 $1/in/net.v $6 \
+    && cp -r $5 $1/in/stages \
+    && sed 's|@SLOW_LIB@|$(SLOW_LIB)|' $3 > $1/job.yaml \
+    && (cd $$(realpath $1) && $(EQUIV_TOOL) --config job.yaml > out/eqcheck.log 2>&1) \
+    && grep Verdict: $1/out/eqcheck.log > $1/verdict.txt \
+    || { tail -20 $1/out/*.log; exit 1; }
+
+# The equivalence target under the name that CI calls
+.PHONY: quad-eqcheck
+quad-eqcheck: quad-equivalence
