@@ -82,8 +82,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/xtc_top_func.sdc",
-      "constraints/xtc_top_shift.sdc"
+      "constraints/xtc_top_func.sdc"
     ]
   },
   "goal": {

@@ -69,8 +69,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/xtc_quad_func.sdc",
-      "constraints/xtc_quad_shift.sdc"
+      "constraints/xtc_quad_func.sdc"
     ]
   },
   "goal": {

@@ -29,3 +29,68 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# ---------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------
+# Derived from the top's timing in the specification, section 8. They
+# hold for all four placements, since the partition is mirrored whole.
+[[timing.port]]
+name     = "clk_vec"
+driver   = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name     = "vic_*"
+input_ns = [0.2, 3.0]
+
+[[timing.port]]
+name     = "agg_*"
+input_ns = [0.2, 1.2]
+
+[[timing.port]]
+name      = "tab_ren*"
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name      = "tab_addr*"
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name     = "tab_rdata*"
+modes    = ["func"]
+input_ns = [6.25, 8.5]
+
+[[timing.port]]
+name     = "tab_rdata*"
+modes    = ["shift"]
+input_ns = [0.2, 25.0]
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.2, 4.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = "out_*"
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name     = "rst_vec_n"
+input_ns = [0.2, 6.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.2, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name     = "*"
+driver   = "sky130_fd_sc_hd__buf_2"
+load_ff  = 10

@@ -1,0 +1,106 @@
+# ---------------------------------------------------------------
+# settings.tcl   Top floorplan, grid and placement settings
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Floorplan
+# ===============================================================
+
+# East to west the die holds a strip, an SRAM block, the spine, an SRAM
+# block and a strip; north to south a partition, a crossbar band, the SRAM
+# blocks, a band and a partition. The blocks follow from the macro size and
+# the channel between macros, the die from the blocks and the partitions.
+set strip_width            60.0
+set spine_width           220.0
+set macro_channel          60.0
+set band_height           140.0
+set core_margin_x           5.52
+set core_margin_y           5.44
+
+# ===============================================================
+# Macros and partitions
+# ===============================================================
+
+set table_master          sky130_sram_1kbyte_1rw1r_8x1024_8
+set table_pattern         {u_table(\d+)}
+set partition_master      xtc_quad
+set partition_pattern     {^u_quad(\d+)$}
+set macro_halo              5.0
+
+# Table m holds channel 2m on port 0 and channel 2m+1 on port 1, both of
+# partition m/2. In R0 port 0 has its pins on the south and west edges and
+# port 1 on the north and east edges. Each orientation turns port 0 towards
+# the partition's band, and the inner column's also towards the spine, so
+# that port 1 faces the middle channels or the outer strip.
+#   table   side   column   row     orientation
+set table_slots {
+    0     {west   outer    north   R180}
+    1     {west   inner    north   R180}
+    2     {east   inner    north   MX}
+    3     {east   outer    north   MX}
+    4     {west   outer    south   MY}
+    5     {west   inner    south   MY}
+    6     {east   inner    south   R0}
+    7     {east   outer    south   R0}
+}
+
+# A partition has all its pins on its south edge in R0, so each copy is
+# turned until that edge faces the die centre. All four close on the spine.
+#   quad    side   row     orientation
+set partition_slots {
+    0     {west   north   R0}
+    1     {east   north   MY}
+    2     {west   south   MX}
+    3     {east   south   R180}
+}
+
+# ===============================================================
+# Pins
+# ===============================================================
+
+# Sequencer events enter at the north end of the spine and corrected edges
+# leave at its south end, so both pin rows stay within the spine. The west
+# edge carries AHB-Lite, test and the scan chains.
+set edge_layers           {met2 met4}
+set north_pitch             0.92
+set south_pitch             0.46
+set west_layer            met3
+set west_pitch              1.36
+set vector_clock_port     clk_vec
+set fabric_clock_port     clk_fab
+
+# ===============================================================
+# Taps and rows
+# ===============================================================
+
+set tap_distance           14.0
+
+# ===============================================================
+# Power grid
+# ===============================================================
+
+set power_net             VPWR
+set ground_net            VGND
+set rail_layer            met1
+set rail_width              0.48
+set strap_layer           met4
+set strap_width             1.60
+set strap_pitch            55.20
+set strap_offset           27.60
+set top_strap_layer       met5
+set top_strap_width         1.60
+set top_strap_pitch        27.20
+set top_strap_offset       13.60
+
+# ===============================================================
+# Routing
+# ===============================================================
+
+set min_routing_layer     met1
+set max_routing_layer     met5
+
+# ===============================================================
+# Placement
+# ===============================================================
+
+set place_density           0.55
