@@ -57,7 +57,10 @@
       "+test=reset_fab +seed=3",
       "+test=reset_both +seed=4",
       "+test=reset_table +seed=5",
-      "+test=test_mode +seed=6"
+      "+test=test_mode +seed=6",
+      "+test=reset_vec +seed=7",
+      "+test=reset_both +seed=8",
+      "+test=ahb +seed=9"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_quad0"
