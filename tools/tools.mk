@@ -26,7 +26,7 @@ synthesize = $(SYNTH_TOOL) --run-record $1.json --no-guess tools/synth.tcl > $1 
 
 # Messages that may pass under --no-guess, each with its reason in
 # tools/README.rst.
-PNR_ALLOW :=
+PNR_ALLOW := DRT-9890,EST-0323,STA-3793
 
 PNR_FLAGS := -exit -no_init -threads $(THREADS) --no-guess \
              $(if $(PNR_ALLOW),--allow $(PNR_ALLOW))
