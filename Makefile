@@ -20,3 +20,10 @@ all: quad-place quad-equivalence quad-floorplan-check
 
 clean:
 	rm -rf $(BUILD_DIR)/*
+
+# ---------------------------------------------------------------
+# Landing checks
+# ---------------------------------------------------------------
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -2,9 +2,9 @@
 # xtc_top_func.sdc   Top level constraints, functional mode
 # ---------------------------------------------------------------
 
-# ---------------------------------------------------------------
+# ===============================================================
 # Clocks
-# ---------------------------------------------------------------
+# ===============================================================
 
 create_clock -name clk_vec -period 12.5 [get_ports clk_vec]
 create_clock -name clk_fab -period 20.0 [get_ports clk_fab]
@@ -12,18 +12,18 @@ create_clock -name clk_fab -period 20.0 [get_ports clk_fab]
 set_clock_uncertainty -setup 0.35 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
-# ---------------------------------------------------------------
+# ===============================================================
 # Mode
-# ---------------------------------------------------------------
+# ===============================================================
 
-# Functional mode: scan and the SRAM test bypass are off
+# The SRAMs follow their ports and return their own read data.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: scan flops take their data inputs and clock gates follow their enables
+# Scan flops take their data inputs, and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
-# ---------------------------------------------------------------
+# ===============================================================
 # On-chip variation
-# ---------------------------------------------------------------
+# ===============================================================
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
@@ -35,18 +35,20 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_8x1024_8]
 
-# ---------------------------------------------------------------
+# ===============================================================
 # Transition limit
-# ---------------------------------------------------------------
+# ===============================================================
 
-# The SRAM view limits addr and wmask to 0.04 ns, which no cell meets at the
-# slow corner. The flow reads a copy of the view without that figure, and the
-# SRAM pins are held to this limit, the SRAM view's own default, instead.
-set_max_transition 0.5 [current_design]
+# Broadcast nets of the crossbar cross the die, and near the cells' own
+# 1.5 ns limit they turn slow at the slow corner, so the design is held to
+# 1.0 ns. The SRAM view limits addr and wmask to 0.04 ns, which no cell
+# meets there. The flow reads a copy of the view that limits them to 0.5 ns,
+# the view's default for its other pins.
+set_max_transition 1.0 [current_design]
 
-# ---------------------------------------------------------------
+# ===============================================================
 # Port drivers and loads
-# ---------------------------------------------------------------
+# ===============================================================
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_vec clk_fab}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2    -pin X [all_inputs -no_clocks]
@@ -55,29 +57,35 @@ set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.025 [get_ports vnr_*]
 
-# ---------------------------------------------------------------
+# ===============================================================
 # Port budgets
-# ---------------------------------------------------------------
+# ===============================================================
 
 # Port delays count from the mean clock arrival at the registers. Once the
 # tree is built, each delay takes the register nearest that mean as its
 # reference pin, so this file is read again after clock tree synthesis.
 source /opt/signoff/sdc.tcl
 
-# ---------------------------------------------------------------
+# ===============================================================
 # Sequencer and verniers, clk_vec
-# ---------------------------------------------------------------
+# ===============================================================
 
 set vector [at_mean_arrival clk_vec]
 
-set_input_delay  {*}$vector -max 5.0  [get_ports {seq_* rst_vec_n}]
-set_input_delay  {*}$vector -min 0.0  [get_ports {seq_* rst_vec_n}]
+set_input_delay  {*}$vector -max 5.0  [get_ports seq_*]
+set_input_delay  {*}$vector -min 0.0  [get_ports seq_*]
 set_output_delay {*}$vector -max 6.25 [get_ports vnr_*]
 set_output_delay {*}$vector -min 0.0  [get_ports vnr_*]
 
-# ---------------------------------------------------------------
+# The reset controller releases rst_vec_n from a register on clk_vec. Its
+# short outside delay leaves the top time to spread the reset over the die
+# to every partition and register within the cycle.
+set_input_delay  {*}$vector -max 2.5  [get_ports rst_vec_n]
+set_input_delay  {*}$vector -min 0.0  [get_ports rst_vec_n]
+
+# ===============================================================
 # AHB-Lite, clk_fab
-# ---------------------------------------------------------------
+# ===============================================================
 
 set fabric [at_mean_arrival clk_fab]
 
@@ -91,9 +99,9 @@ set_input_delay  {*}$fabric -min 0.0 $ahb_inputs
 set_output_delay {*}$fabric -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
-# ---------------------------------------------------------------
+# ===============================================================
 # Scan ports
-# ---------------------------------------------------------------
+# ===============================================================
 
 # The first and last flop of each chain are functional registers, so the
 # scan ports stay timed here, on the chain's clock and with the budget of
@@ -110,18 +118,18 @@ set_input_delay  {*}$fabric -min 0.0  [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max 9.0  [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0.0  [get_ports {scan_out[15]}]
 
-# ---------------------------------------------------------------
+# ===============================================================
 # Crossing between clk_vec and clk_fab
-# ---------------------------------------------------------------
+# ===============================================================
 
-# Asynchronous clocks: every path from clk_vec into clk_fab ends on a
-# synchronizer (ack, reset indication) or on a held field read two fabric
-# periods later, so it is bounded to one vector period instead of timed.
+# clk_vec and clk_fab are asynchronous. Every path from clk_vec into clk_fab
+# ends on a synchronizer or on a held field that is read two fabric periods
+# after its request is seen, so it is bounded to one vector period instead.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_vec] -to [get_clocks clk_fab]
-# Asynchronous clocks: every path from clk_fab into clk_vec ends on the
-# request synchronizer or on a held field read two vector periods later.
+# Every path from clk_fab into clk_vec ends on the request synchronizer or on
+# a held field that is read two vector periods after its request is seen.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_vec]
-# No hold relation exists between asynchronous clocks; the bound above stays.
+# Asynchronous clocks have no hold relation, and the bound above stays.
 set_false_path -hold -from [get_clocks clk_vec] -to [get_clocks clk_fab]
-# No hold relation exists between asynchronous clocks; the bound above stays.
+# As above, in the other direction.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_vec]

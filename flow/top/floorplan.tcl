@@ -99,8 +99,9 @@ set west_inner [snap [expr {$spine_west - $table_width}] $site_width down]
 set west_outer [snap [expr {$west_inner - $macro_channel - $table_width}] $site_width down]
 set east_inner [snap $spine_east $site_width up]
 set east_outer [snap [expr {$east_inner + $table_width + $macro_channel}] $site_width up]
-set north_row  [expr {$centre_y + $macro_channel / 2}]
-set south_row  [expr {$centre_y - $macro_channel / 2 - $table_height}]
+set grid       [microns [$tech getManufacturingGrid]]
+set north_row  [snap [expr {$centre_y + $macro_channel / 2}] $grid up]
+set south_row  [snap [expr {$centre_y - $macro_channel / 2 - $table_height}] $grid down]
 
 dict for {index slot} $table_slots {
     lassign $slot side column row orientation

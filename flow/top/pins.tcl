@@ -96,7 +96,7 @@ proc is_blocked {layer position} {
 # direction of step (+1 or -1), turning through the layers, each pin on the
 # nearest track of its layer. A position that is blocked is passed over.
 proc place_row {names edge start step pitch layers} {
-    global block tech dbu die_width die_height
+    global block tech dbu die_height
     set position $start
     set turn 0
     foreach name $names {

@@ -103,4 +103,7 @@ set max_routing_layer     met5
 # Placement
 # ===============================================================
 
-set place_density           0.55
+# The top's own cells fill under a third of the free area. A low target
+# spreads the crossbar along the bands instead of packing it into the
+# spine, whose tracks the north-south buses need.
+set place_density           0.35

@@ -26,14 +26,13 @@ TOP_ENV := DESIGN_NAME=xtc_top \
            RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_REPORTS) \
            FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_COMMON=flow/common \
            SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
-           RTL_FILES="$(TOP_RTL)" THREADS=$(THREADS) \
+           RTL_FILES="$(TOP_RTL)" RESET_PORTS="rst_vec_n rst_fab_n" THREADS=$(THREADS) \
            $(KIT_ENV) \
            ADDITIONAL_LEFS="$(TOP_SRAM_LEF) $(PARTITION_LEF)" \
-           ADDITIONAL_LIBS="$(TOP_SRAM_LIB) $(PARTITION_LIB)" \
-           MACRO_SLOW_LIBS="$(TOP_SRAM_LIB) $(PARTITION_LIB)"
+           ADDITIONAL_LIBS="$(TOP_SRAM_LIB) $(PARTITION_LIB)"
 
 TOP_VIEWS  := $(TOP_SRAM_LEF) $(TOP_SRAM_LIB) $(PARTITION_LEF) $(PARTITION_LIB)
-TOP_COMMON := $(TOOL_VERSIONS) flow/common/open.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_VIEWS)
+TOP_COMMON := $(FLOW_INPUTS) flow/top/top.mk flow/common/open.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_VIEWS)
 
 # ===============================================================
 # SRAM views for the flow
@@ -41,11 +40,12 @@ TOP_COMMON := $(TOOL_VERSIONS) flow/common/open.tcl $(TOP_SETTINGS) $(TOP_SDC) $
 
 # The SRAM Liberty limits addr and wmask to a 0.04 ns transition, which
 # no cell meets at the slow corner and which stops repair. The flow reads a
-# copy without it, and the constraints set the limit instead. The copy also
-# drops default_connection_class, which the timer does not know.
+# copy that limits them to 0.5 ns, the view's default for its other pins.
+# The copy also drops default_connection_class, which the timer does not
+# know.
 $(TOP_SRAM_LIB): $(SRAM_LIB) flow/top/top.mk
 	@mkdir -p $(dir $@)
-	@sed -e '/max_transition *: *0\.04 *;/d' -e '/default_connection_class/d' $< > $@
+	@sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' -e '/default_connection_class/d' $< > $@
 
 # The SRAM LEF gives no antenna gate area, so the router would not protect
 # the nets into it. The copy gives each input pin a small one.
@@ -58,7 +58,7 @@ $(TOP_SRAM_LEF): $(SRAM_LEF) flow/top/top.mk
 # ===============================================================
 
 # The partitions and SRAMs are black boxes, read from their Liberty.
-$(eval $(call stage,$(TOP_DIR)/1_synth.v,$(TOOL_VERSIONS) $(TOP_RTL) $(TOP_SDC) $(TOP_SRAM_LIB) $(PARTITION_LIB) tools/synth.tcl))
+$(eval $(call stage,$(TOP_DIR)/1_synth.v,$(FLOW_INPUTS) flow/top/top.mk $(TOP_RTL) $(TOP_SDC) $(TOP_SRAM_LIB) $(PARTITION_LIB) tools/synth.tcl))
 $(TOP_DIR)/1_synth.v:
 	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
 	@echo "synthesis      xtc_top"
@@ -107,15 +107,41 @@ $(TOP_DIR)/5_place.odb:
 	@echo "detail place   xtc_top"
 	@$(TOP_ENV) $(call pnr_stage,flow/top/place_detail.tcl,$(TOP_LOGS)/5_place.log,placement power_grid)
 
+# Constraints of both modes against the placed top, by the partition's
+# checks of placement, supplies and constrained endpoints
+TOP_CHECKS := placement power_grid clocked timed
+
+$(eval $(call stage,$(TOP_REPORTS)/5_checks_func.rpt,$(TOP_COMMON) $(TOP_DIR)/5_place.odb flow/quad/check_place.tcl))
+$(TOP_REPORTS)/5_checks_func.rpt:
+	@echo "checks func    xtc_top"
+	@$(TOP_ENV) FLOW_MODE=func \
+	    $(call pnr_stage,flow/quad/check_place.tcl,$(TOP_LOGS)/5_checks_func.log,$(TOP_CHECKS))
+
+$(eval $(call stage,$(TOP_REPORTS)/5_checks_shift.rpt,$(TOP_COMMON) $(TOP_SHIFT_SDC) $(TOP_DIR)/5_place.odb flow/quad/check_place.tcl))
+$(TOP_REPORTS)/5_checks_shift.rpt:
+	@echo "checks shift   xtc_top"
+	@$(TOP_ENV) FLOW_MODE=shift SDC_FILE=$(TOP_SHIFT_SDC) \
+	    $(call pnr_stage,flow/quad/check_place.tcl,$(TOP_LOGS)/5_checks_shift.log,$(TOP_CHECKS))
+
+# ===============================================================
+# Picture
+# ===============================================================
+
+$(TOP_REPORTS)/5_place.png: $(TOP_DIR)/5_place.odb flow/top/picture.py
+	@echo "picture        xtc_top"
+	@python3 flow/top/picture.py --def $(TOP_DIR)/5_place.def --lef $(SC_LEF) \
+	    --lef $(TOP_SRAM_LEF) --lef $(PARTITION_LEF) $@
+
 # ===============================================================
 # Entry points
 # ===============================================================
 
-.PHONY: top-synth top-floorplan top-place top-clean
+.PHONY: top-synth top-floorplan top-place top-picture top-clean
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/4_pins.odb
-top-place: $(TOP_DIR)/5_place.odb
+top-place: $(TOP_REPORTS)/5_checks_func.rpt $(TOP_REPORTS)/5_checks_shift.rpt
+top-picture: $(TOP_REPORTS)/5_place.png
 
 top-clean:
 	rm -rf $(TOP_DIR)

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------
+# ci.sh   Landing checks, one line per step
+# ---------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf '%-24s pass  %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    printf '%-24s FAIL  %5d s\n' "$name" $((SECONDS - start))
+    tail -n 30 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Tools
+step tools            bash -c 'for tool in signoff verilator openroad klayout yosys; do command -v $tool || exit 1; done'
+
+# Model and vectors
+step model            python3 -m pytest -q -p no:cacheprovider tests
+
+# Function
+step signoff-top      signoff run signoff/xtc_top.toml  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
+step signoff-quad     signoff run signoff/xtc_quad.toml --only lock,design,bench -j 8 --out build/signoff/ci_quad
+
+# Partition through placement
+step quad-place       make quad-place
+step quad-eqcheck     make quad-eqcheck
+step quad-floorplan   make quad-floorplan-check
+step quad-early       make quad-early
+
+# Top constraints
+step top-early        make top-early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
