@@ -94,3 +94,26 @@ output_ns = [0.0, 25.0]
 name     = "*"
 driver   = "sky130_fd_sc_hd__buf_2"
 load_ff  = 10
+
+# ---------------------------------------------------------------
+# Testbench context
+# ---------------------------------------------------------------
+# The partition is tested where it stands, in the top's testbench, whose
+# files hold the table SRAMs.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode belongs to the partition's test port group, but the partition holds no SRAM or other block that it must control; its clock gates take scan_en"
+
+# ---------------------------------------------------------------
+# Mutants
+# ---------------------------------------------------------------
+[[mutants.keep]]
+module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+reason = "the kit's model delivers read data after the falling edge by delays, which a model without delays loses"

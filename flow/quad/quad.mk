@@ -139,7 +139,7 @@ quad-clean:
 	rm -rf $(QUAD_DIR)
 
 # ===============================================================
-# 6 Equivalence of the placed netlist
+# Equivalence of the placed netlist
 # ===============================================================
 
 $(eval $(call stage,$(QUAD_REPORTS)/6_equivalence.rpt,$(FLOW_INPUTS) $(QUAD_RTL) $(QUAD_DIR)/5_place.odb tools/equivalence_quad.yaml tools/strip_ports.py))
@@ -158,3 +158,139 @@ quad-equivalence: $(QUAD_REPORTS)/6_equivalence.rpt
 .PHONY: quad-early
 quad-early: $(QUAD_DIR)/5_place.odb
 	signoff run signoff/xtc_quad.toml --early $(QUAD_DIR)/5_place.def --out $(BUILD_DIR)/signoff/xtc_quad.early
+
+# ===============================================================
+# 6 Clock tree, routing and final layout
+# ===============================================================
+
+# Extraction rules of each corner: maximum RC with the slow cells, minimum
+# RC with the fast ones.
+QUAD_RULES_DIR     := $(PDK_ROOT)/sky130A/libs.tech/openlane
+QUAD_RULES_slow    := $(QUAD_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+QUAD_RULES_typical := $(QUAD_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+QUAD_RULES_fast    := $(QUAD_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+# The tree's skew bound is a fifth of the specification's 0.5 ns, so that
+# the partition adds little to the skew across the block. The stage hook
+# gives it to the tree builder, and the slow rules to wire estimates.
+QUAD_CLOCK_MAX_SKEW := 0.10
+
+# From the clock tree on, each stage times the slow and the fast corner in
+# one session.
+QUAD_CORNERS_ENV    := $(QUAD_ENV) FAST_LIB=$(FAST_LIB) SHIFT_SDC_FILE=$(QUAD_SHIFT_SDC) \
+                       ESTIMATE_RULES=$(QUAD_RULES_slow) CLOCK_MAX_SKEW=$(QUAD_CLOCK_MAX_SKEW)
+QUAD_CORNERS_COMMON := $(QUAD_COMMON) $(QUAD_SHIFT_SDC) flow/quad/open_corners.tcl
+
+$(eval $(call stage,$(QUAD_DIR)/6_1_cts.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/5_place.odb flow/quad/cts.tcl))
+$(QUAD_DIR)/6_1_cts.odb:
+	@echo "clock tree     xtc_quad"
+	@$(QUAD_CORNERS_ENV) $(call pnr_stage,flow/quad/cts.tcl,$(QUAD_LOGS)/6_1_cts.log,placement)
+
+$(eval $(call stage,$(QUAD_DIR)/6_2_groute.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/6_1_cts.odb flow/quad/route_global.tcl))
+$(QUAD_DIR)/6_2_groute.odb:
+	@echo "global route   xtc_quad"
+	@$(QUAD_CORNERS_ENV) $(call pnr_stage,flow/quad/route_global.tcl,$(QUAD_LOGS)/6_2_groute.log,placement)
+
+$(eval $(call stage,$(QUAD_DIR)/6_3_route.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/6_2_groute.odb flow/quad/route_detail.tcl))
+$(QUAD_DIR)/6_3_route.odb:
+	@echo "detail route   xtc_quad"
+	@$(QUAD_CORNERS_ENV) $(call pnr_stage,flow/quad/route_detail.tcl,$(QUAD_LOGS)/6_3_route.log,routed route_violations antennas)
+
+$(eval $(call stage,$(QUAD_DIR)/6_final.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/6_3_route.odb flow/quad/final.tcl))
+$(QUAD_DIR)/6_final.odb:
+	@echo "fill           xtc_quad"
+	@$(QUAD_CORNERS_ENV) FILL_CELLS="$(FILL_CELLS)" \
+	    $(call pnr_stage,flow/quad/final.tcl,$(QUAD_LOGS)/6_final.log,placement power_grid routed route_violations antennas)
+
+# ===============================================================
+# Parasitics and routed timing
+# ===============================================================
+
+QUAD_VIEW_ENV := $(QUAD_ENV) FAST_LIB=$(FAST_LIB) TYPICAL_LIB=$(TYPICAL_LIB)
+
+# $(call quad_extract,CORNER) extracts the final layout with the rules of
+# CORNER (slow, typical or fast).
+define quad_extract
+$(eval $(call stage,$(QUAD_DIR)/6_final_$1.spef,$(FLOW_INPUTS) flow/quad/quad.mk $(QUAD_RULES_$1) $(QUAD_DIR)/6_final.odb flow/quad/extract.tcl))
+$(QUAD_DIR)/6_final_$1.spef:
+	@printf '%-14s xtc_quad\n' "rc $1"
+	@$(QUAD_VIEW_ENV) EXTRACT_CORNER=$1 EXTRACT_RULES=$(QUAD_RULES_$1) \
+	    $$(call pnr_stage,flow/quad/extract.tcl,$(QUAD_LOGS)/6_extract_$1.log,)
+endef
+
+# $(call quad_report,MODE,SDC,CORNER) times the final layout in one mode at
+# one corner, as sign-off does.
+define quad_report
+$(eval $(call stage,$(QUAD_REPORTS)/6_timing_$1_$3.rpt,$(FLOW_INPUTS) flow/quad/quad.mk $2 $(QUAD_DIR)/6_final.odb $(QUAD_DIR)/6_final_$3.spef flow/quad/report_routed.tcl))
+$(QUAD_REPORTS)/6_timing_$1_$3.rpt:
+	@printf '%-14s xtc_quad\n' "sta $1 $3"
+	@$(QUAD_VIEW_ENV) FLOW_MODE=$1 REPORT_CORNER=$3 SDC_FILE=$2 \
+	    $$(call pnr_stage,flow/quad/report_routed.tcl,$(QUAD_LOGS)/6_timing_$1_$3.log,clocked timed setup hold limits)
+endef
+
+$(foreach corner,slow typical fast,$(eval $(call quad_extract,$(corner))))
+$(foreach corner,slow fast,$(eval $(call quad_report,func,$(QUAD_SDC),$(corner))))
+$(foreach corner,slow fast,$(eval $(call quad_report,shift,$(QUAD_SHIFT_SDC),$(corner))))
+
+QUAD_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(QUAD_REPORTS)/6_timing_$(mode)_$(corner).rpt))
+
+# ===============================================================
+# GDS
+# ===============================================================
+
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+$(eval $(call stage,$(QUAD_DIR)/6_final.gds,$(FLOW_INPUTS) flow/quad/quad.mk $(QUAD_DIR)/6_final.odb flow/quad/stream_gds.py))
+$(QUAD_DIR)/6_final.gds:
+	@echo "stream gds     xtc_quad"
+	@$(KLAYOUT_PYTHON) flow/quad/stream_gds.py --def $(QUAD_DIR)/6_final.def \
+	    --tech $(PLATFORM_DIR)/sky130hd.lyt --lef $(TECH_LEF) $(SC_LEF) \
+	    --cells $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds --top xtc_quad --out $@ \
+	    > $(QUAD_LOGS)/6_final_gds.log 2>&1 || { cat $(QUAD_LOGS)/6_final_gds.log; exit 1; }
+
+# ===============================================================
+# Views for the top
+# ===============================================================
+
+$(eval $(call stage,$(QUAD_DIR)/xtc_quad.lef,$(FLOW_INPUTS) flow/quad/quad.mk $(QUAD_SETTINGS) $(QUAD_DIR)/6_final.odb flow/quad/abstract.tcl))
+$(QUAD_DIR)/xtc_quad.lef:
+	@echo "abstract       xtc_quad"
+	@$(QUAD_VIEW_ENV) $(call pnr_stage,flow/quad/abstract.tcl,$(QUAD_LOGS)/6_abstract.log,)
+
+# The timing views are written without the port drivers, which the model
+# would count into every arc, and with scan_en free, so that the top finds
+# the scan arcs in shift mode as well as the functional ones.
+QUAD_VIEW_SDC := $(QUAD_DIR)/xtc_quad_views.sdc
+
+$(eval $(call stage,$(QUAD_VIEW_SDC),flow/quad/quad.mk $(QUAD_SDC)))
+$(QUAD_VIEW_SDC):
+	@sed -e '/set_driving_cell/d' -e '/set_case_analysis 0 \[get_ports scan_en\]/d' $(QUAD_SDC) > $@
+
+# $(call quad_view,VIEW,CORNER) writes xtc_quad_VIEW.lib at CORNER.
+define quad_view
+$(eval $(call stage,$(QUAD_DIR)/xtc_quad_$1.lib,$(FLOW_INPUTS) flow/quad/quad.mk $(QUAD_VIEW_SDC) $(QUAD_DIR)/6_final.odb $(QUAD_DIR)/6_final_$2.spef flow/quad/timing_view.tcl))
+$(QUAD_DIR)/xtc_quad_$1.lib:
+	@printf '%-14s xtc_quad\n' "view $1"
+	@$(QUAD_VIEW_ENV) VIEW_CORNER=$2 VIEW_SDC=$(QUAD_VIEW_SDC) VIEW_FILE=$$@ \
+	    $$(call pnr_stage,flow/quad/timing_view.tcl,$(QUAD_LOGS)/6_view_$1.log,)
+endef
+
+$(eval $(call quad_view,ss,slow))
+$(eval $(call quad_view,tt,typical))
+$(eval $(call quad_view,ff,fast))
+
+QUAD_VIEWS := $(QUAD_DIR)/xtc_quad.lef $(foreach view,ss tt ff,$(QUAD_DIR)/xtc_quad_$(view).lib)
+
+# ===============================================================
+# Entry points of the layout
+# ===============================================================
+
+.PHONY: quad-cts quad-groute quad-route quad-final quad-signoff
+quad-cts: $(QUAD_DIR)/6_1_cts.odb
+quad-groute: $(QUAD_DIR)/6_2_groute.odb
+quad-route: $(QUAD_DIR)/6_3_route.odb
+quad-final: $(QUAD_DIR)/6_final.gds $(QUAD_VIEWS) $(QUAD_TIMING)
+
+# A whole sign-off run takes 10 to 60 minutes.
+quad-signoff: quad-final
+	signoff run signoff/xtc_quad.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/xtc_quad

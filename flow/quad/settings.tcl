@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# settings.tcl   Partition floorplan, grid and scan settings
+# settings.tcl   Partition floorplan, grid, scan and layout settings
 # ---------------------------------------------------------------
 
 # ===============================================================
@@ -53,12 +53,6 @@ set strap_pitch            55.20
 set strap_offset           27.60
 set supply_pin_layer      met4
 
-# ===============================================================
-# Routing
-# ===============================================================
-
-set min_routing_layer     met1
-set max_routing_layer     met4
 
 # ===============================================================
 # Scan
@@ -77,3 +71,34 @@ set sync_first_stage      {*_sync.first*}
 # ===============================================================
 
 set place_density           0.60
+
+# ===============================================================
+# Clock tree
+# ===============================================================
+
+# The tree may take any buffer or inverter of the library. Held to the
+# clock buffers, it reached the registers 0.18 ns later at the same skew.
+set clock_root_buffer     sky130_fd_sc_hd__clkbuf_16
+
+# ===============================================================
+# Timing repair
+# ===============================================================
+
+set setup_margin            0.30
+set hold_margin             0.12
+set hold_area_ceiling       8.0
+
+# ===============================================================
+# Routing
+# ===============================================================
+
+set min_routing_layer     met1
+set max_routing_layer     met4
+set antenna_diode         sky130_fd_sc_hd__diode_2
+set antenna_margin         30.0
+
+# ===============================================================
+# Views
+# ===============================================================
+
+set abstract_gate_area      0.06
