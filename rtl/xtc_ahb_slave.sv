@@ -223,7 +223,7 @@ module xtc_ahb_slave
     ahb_hrdata = '0;
     if (state == OKAY && !request_write) begin
       if (request_table) begin
-        ahb_hrdata[8*lane +: 8] = response_rdata[7:0];
+        ahb_hrdata = {24'b0, response_rdata[7:0]} << {lane, 3'b000};
       end else begin
         ahb_hrdata[CFG_DATA_BITS-1:0] = response_rdata;
       end
