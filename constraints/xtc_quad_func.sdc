@@ -75,8 +75,9 @@ set_output_delay {*}$outside -min 0.000 [get_ports {out_valid[*] out_pol[*] out_
 set_input_delay  {*}$outside -max 6.000 [get_ports rst_vec_n]
 set_input_delay  {*}$outside -min 0.200 [get_ports rst_vec_n]
 
-# Scan chain ends: west-strip pins of the top, about 1.8 mm away, as for configuration
-set_input_delay  {*}$outside -max 4.000 [get_ports {scan_in[*]}]
+# Scan chain ends: west-strip pins of the top, which takes 5.0 ns in and
+# 6.25 ns out there, plus about 1.8 mm of buffered wire each way
+set_input_delay  {*}$outside -max 6.000 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0.200 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4.000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 7.250 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.000 [get_ports {scan_out[*]}]

@@ -10,10 +10,13 @@ The top ``xtc_top`` has its ports on three die edges. Sequencer events and the
 vector clock enter on the north edge, corrected edges leave on the south edge,
 and AHB-Lite and test sit on the west edge. Widths that depend on
 ``AGGRESSORS`` (A) are given for A = 8. A budget is the input or output delay of
-the port in the func mode, or in the shift mode where marked. The budgets are
-derived in the specification, section 10. In the reset column, the first edge
-with a reset low is the first rising edge of the port's clock that samples the
-reset low, one edge after the edge that asserts it.
+the port against the mean arrival of its clock at the registers, in the func
+mode unless marked. The budgets are derived in the specification, section 10.
+
+In the reset column, "from the assertion" means that the port changes right
+after the edge that asserts the reset, through an asynchronous reset. "From the
+first edge in reset" means the first rising edge of the port's clock that
+samples the reset low, one edge after the assertion.
 
 1.1 North edge
 ==============
@@ -26,7 +29,7 @@ Port            Dir  Bits   Clock     Meaning                           Reset   
 ``clk_vec``     in   1                vector clock                                                        period
                                                                                                           12.5, 50
                                                                                                           in shift
-``rst_vec_n``   in   1      clk_vec   vector domain reset, active low   asserted and released on a        in 5.0
+``rst_vec_n``   in   1      clk_vec   vector domain reset, active low   asserted and released on a        in 2.5
                                                                         rising edge of ``clk_vec``
 ``seq_valid``   in   16     clk_vec   event of channel c at bit c       ignored while ``rst_vec_n``       in 5.0
                                                                         is low
@@ -34,6 +37,10 @@ Port            Dir  Bits   Clock     Meaning                           Reset   
 ``seq_coarse``  in   80     clk_vec   channel c at [5c+4:5c]            ignored                           in 5.0
 ``seq_fine``    in   80     clk_vec   channel c at [5c+4:5c]            ignored                           in 5.0
 ==============  ===  =====  ========  ================================  ================================  ==========
+
+The short budget of ``rst_vec_n`` leaves the top 3.5 ns to spread the reset over
+the die. The chip's reset controller must therefore drive it from a register on
+``clk_vec`` and deliver it to the pin within 2.5 ns of the clock.
 
 1.2 South edge
 ==============
@@ -44,11 +51,11 @@ and their use is given in the specification, section 2.7.
 ==============  ===  =====  ========  ================================  ================================  ==========
 Port            Dir  Bits   Clock     Meaning                           Reset                             Budget (ns)
 ==============  ===  =====  ========  ================================  ================================  ==========
-``vnr_valid``   out  32     clk_vec   slot i valid at bit i             0 from the first edge with        out 6.25
-                                                                        ``rst_vec_n`` low
-``vnr_pol``     out  32     clk_vec   1 for a rising edge               0 while the slot is invalid       out 6.25
-``vnr_coarse``  out  160    clk_vec   slot i at [5i+4:5i]               0 while the slot is invalid       out 6.25
-``vnr_fine``    out  160    clk_vec   slot i at [5i+4:5i]               0 while the slot is invalid       out 6.25
+``vnr_valid``   out  32     clk_vec   slot i valid at bit i             0 from the first edge in reset    out 6.25
+``vnr_pol``     out  32     clk_vec   1 for a rising edge               0 from the first edge in reset,   out 6.25
+                                                                        and while the slot is invalid
+``vnr_coarse``  out  160    clk_vec   slot i at [5i+4:5i]               as ``vnr_pol``                    out 6.25
+``vnr_fine``    out  160    clk_vec   slot i at [5i+4:5i]               as ``vnr_pol``                    out 6.25
 ==============  ===  =====  ========  ================================  ================================  ==========
 
 1.3 West edge
@@ -57,12 +64,11 @@ Port            Dir  Bits   Clock     Meaning                           Reset   
 The AHB-Lite and test ports are listed below. ``ahb_hburst`` and ``ahb_hprot``
 are ignored.
 
-=================  ===  =====  ========  =============================  ================================  ==========
+=================  ===  =====  ========  =============================  ================================  ==============
 Port               Dir  Bits   Clock     Meaning                        Reset                             Budget (ns)
-=================  ===  =====  ========  =============================  ================================  ==========
-``clk_fab``        in   1                fabric clock                                                     period
-                                                                                                          20, 50 in
-                                                                                                          shift
+=================  ===  =====  ========  =============================  ================================  ==============
+``clk_fab``        in   1                fabric clock                                                     period 20, 50
+                                                                                                          in shift
 ``rst_fab_n``      in   1      clk_fab   HRESETn                        asserted and released on a        in 9.0
                                                                         rising edge of ``clk_fab``
 ``ahb_hsel``       in   1      clk_fab   HSEL                                                             in 9.0
@@ -74,21 +80,24 @@ Port               Dir  Bits   Clock     Meaning                        Reset   
 ``ahb_hprot``      in   4      clk_fab   HPROT                                                            in 9.0
 ``ahb_hwdata``     in   32     clk_fab   HWDATA                                                           in 9.0
 ``ahb_hready``     in   1      clk_fab   HREADY                                                           in 9.0
-``ahb_hreadyout``  out  1      clk_fab   HREADYOUT                      1 from the first edge with        out 9.0
-                                                                        ``rst_fab_n`` low
-``ahb_hresp``      out  1      clk_fab   HRESP                          0 from the first edge with        out 9.0
-                                                                        ``rst_fab_n`` low
-``ahb_hrdata``     out  32     clk_fab   HRDATA                         0 from the first edge with        out 9.0
-                                                                        ``rst_fab_n`` low
+``ahb_hreadyout``  out  1      clk_fab   HREADYOUT                      1 from the assertion of           out 9.0
+                                                                        ``rst_fab_n``
+``ahb_hresp``      out  1      clk_fab   HRESP                          0 from the assertion of           out 9.0
+                                                                        ``rst_fab_n``
+``ahb_hrdata``     out  32     clk_fab   HRDATA                         0 from the assertion of           out 9.0
+                                                                        ``rst_fab_n``
 ``test_mode``      in   1                0 in func, 1 in shift                                            constant
 ``scan_en``        in   1      both      shift enable and clock gate                                      0 in func,
-                                         test enable                                                      20.0 in
+                                         test enable                                                      in 20.0 in
                                                                                                           shift
-``scan_in``        in   16     chain     chain inputs, bit 15 on                                          in 20.0
-                                         ``clk_fab``                                                      shift
-``scan_out``       out  16     chain     chain outputs, equal to                                          out 20.0
-                                         ``scan_in`` in the RTL                                           shift
-=================  ===  =====  ========  =============================  ================================  ==========
+``scan_in``        in   16     chain     chain inputs, bit 15 on                                          in 5.0, bit 15
+                                         ``clk_fab``                                                      in 9.0, in
+                                                                                                          20.0 in shift
+``scan_out``       out  16     chain     chain outputs, equal to                                          out 6.25, bit
+                                         ``scan_in`` in the RTL                                           15 out 9.0,
+                                                                                                          out 20.0 in
+                                                                                                          shift
+=================  ===  =====  ========  =============================  ================================  ==============
 
 -----------
 2 Partition
@@ -96,52 +105,55 @@ Port               Dir  Bits   Clock     Meaning                        Reset   
 
 The partition ``xtc_quad`` has all of its ports on the long edge that faces the
 die centre, and every port except the test ports is on ``clk_vec``. Local
-channel k of ``u_quad(q)`` is channel 4q+k. Its ports are listed below.
+channel k of ``u_quad(q)`` is channel 4q+k. Its ports are listed below. Every
+minimum budget is 0.2 ns for an input and 0 for an output, except where given.
 
-================  ===  ==========  ============================================  ===========================  ==========
-Port              Dir  Bits        Meaning                                       Reset                        Budget (ns)
-================  ===  ==========  ============================================  ===========================  ==========
+================  ===  ==========  ============================================  ============================  ==============
+Port              Dir  Bits        Meaning                                       Reset                         Budget (ns)
+================  ===  ==========  ============================================  ============================  ==============
 ``clk_vec``       in   1           clock tap at the middle of the long edge
-``rst_vec_n``     in   1           timed, as at the top                                                       in 7.0
-``vic_valid``     in   4           local channel k at bit k                                                   in 4.0
-``vic_pol``       in   4           local channel k at bit k                                                   in 4.0
-``vic_coarse``    in   20          local channel k at [5k+4:5k]                                               in 4.0
-``vic_fine``      in   20          local channel k at [5k+4:5k]                                               in 4.0
-``agg_valid``     in   4A (32)     slot j of local victim k at bit kA+j,                                      in 1.2
+``rst_vec_n``     in   1           timed, as at the top                                                        in 6.0
+``vic_valid``     in   4           local channel k at bit k                                                    in 3.0
+``vic_pol``       in   4           local channel k at bit k                                                    in 3.0
+``vic_coarse``    in   20          local channel k at [5k+4:5k]                                                in 3.0
+``vic_fine``      in   20          local channel k at [5k+4:5k]                                                in 3.0
+``agg_valid``     in   4A (32)     slot j of local victim k at bit kA+j,                                       in 1.2
                                    already combined with EN
-``agg_pol``       in   4A (32)     slot j of local victim k at bit kA+j                                       in 1.2
-``agg_coarse``    in   20A (160)   slot j of local victim k at                                                in 1.2
+``agg_pol``       in   4A (32)     slot j of local victim k at bit kA+j                                        in 1.2
+``agg_coarse``    in   20A (160)   slot j of local victim k at                                                 in 1.2
                                    [5(kA+j)+4:5(kA+j)]
-``tab_ren``       out  4           valid and ``use_table`` of local channel k,   0 from the first edge with   out 6.35
-                                   combinational from the n+3 register           ``rst_vec_n`` low
-``tab_addr``      out  36          {pol, saturated sum} of local channel k at    none, any value while        out 6.35
+``tab_ren``       out  4           valid and ``use_table`` of local channel k,   0 from the first edge in      out 5.5
+                                   combinational from the n+3 register           reset
+``tab_addr``      out  36          {pol, saturated sum} of local channel k at    none, any value while         out 5.5
                                    [9k+8:9k], combinational                      ``tab_ren`` is 0
-``tab_rdata``     in   32          local channel k at [8k+7:8k], valid after                                  in 8.5
-                                   the falling edge of the cycle with
-                                   ``tab_ren`` high, taken at the next rising
+``tab_rdata``     in   32          local channel k at [8k+7:8k], valid after                                   in 8.5, min
+                                   the falling edge of the cycle with                                          6.25, in 25.0
+                                   ``tab_ren`` high, taken at the next rising                                  in shift
                                    edge
-``cfg_req``       in   1           one-cycle request from the configuration                                   in 5.0
+``cfg_req``       in   1           one-cycle request from the configuration                                    in 4.0
                                    engine
-``cfg_write``     in   1           1 for a write, 0 for a read                                                in 5.0
-``cfg_addr``      in   9           {local channel[1:0], item[6:0]}                                            in 5.0
-``cfg_wdata``     in   9           field in the low bits                                                      in 5.0
-``cfg_rdata``     out  9           field of the last read, zero-extended         none before the first read   out 8.35
-``cfg_bypass``    in   1           level of ``CTRL.BYPASS``                                                   in 5.0
-``out_valid``     out  8           slot i valid, slots 2k and 2k+1 of local      0 from the first edge with   out 8.85
-                                   channel k                                     ``rst_vec_n`` low at the
-                                                                                 latest
-``out_pol``       out  8           1 for a rising edge                           0 while the slot is invalid  out 8.85
-``out_coarse``    out  40          slot i at [5i+4:5i]                           0 while the slot is invalid  out 8.85
-``out_fine``      out  40          slot i at [5i+4:5i]                           0 while the slot is invalid  out 8.85
-``test_mode``     in   1           0 in func, 1 in shift                                                      in 25.0
-                                                                                                              shift
-``scan_en``       in   1           clock gate test enable                                                     in 25.0
-                                                                                                              shift
-``scan_in``       in   3           chain inputs                                                               in 25.0
-                                                                                                              shift
-``scan_out``      out  3           chain outputs, equal to ``scan_in`` in the                                 out 25.0
-                                   RTL                                                                        shift
-================  ===  ==========  ============================================  ===========================  ==========
+``cfg_write``     in   1           1 for a write, 0 for a read                                                 in 4.0
+``cfg_addr``      in   9           {local channel[1:0], item[6:0]}                                             in 4.0
+``cfg_wdata``     in   9           field in the low bits                                                       in 4.0
+``cfg_rdata``     out  9           field of the last read, zero-extended         0 from the assertion of       out 8.0
+                                                                                 ``rst_vec_n``
+``cfg_bypass``    in   1           level of ``CTRL.BYPASS``                                                    in 4.0
+``out_valid``     out  8           slot i valid, slots 2k and 2k+1 of local      0 from the assertion of       out 8.0
+                                   channel k                                     ``rst_vec_n``
+``out_pol``       out  8           1 for a rising edge                           0 from the assertion, and     out 8.0
+                                                                                 while the slot is invalid
+``out_coarse``    out  40          slot i at [5i+4:5i]                           as ``out_pol``                out 8.0
+``out_fine``      out  40          slot i at [5i+4:5i]                           as ``out_pol``                out 8.0
+``test_mode``     in   1           no load in the partition                                                    constant
+``scan_en``       in   1           clock gate test enable                                                      0 in func, in
+                                                                                                               25.0 in shift,
+                                                                                                               min 0
+``scan_in``       in   3           chain inputs                                                                in 4.0, in
+                                                                                                               25.0 in shift,
+                                                                                                               min 0 in shift
+``scan_out``      out  3           chain outputs, equal to ``scan_in`` in the                                  out 4.0, out
+                                   RTL                                                                         25.0 in shift
+================  ===  ==========  ============================================  ============================  ==============
 
 At the top, ``u_quad(q)`` connects to ``scan_in[3q+2:3q]`` and
 ``scan_out[3q+2:3q]``. Local channel k reads macro ``u_table(2q + k/2)``, on port
@@ -172,7 +184,7 @@ Address                           Name                           Size    Access 
 ================================  =============================  ======  ===========  ===========
 0x0000 + 0x200 c + i              TABLE c entry i (i < 512)      byte    read, write  not reset
 0x2000                            CTRL                           word    read, write  0x00000001
-0x2004                            STATUS                         word    read         0x00000000
+0x2004                            STATUS                         word    read         0x00000001
 0x2400 + 0x20 c + 4 j             XSEL c slot j (j < A)          word    read, write  0x00000000
 0x2800 + 0x20 c + 4 k             EDGE c k (k < 7)               word    read, write  0x00000000
 0x2C00 + 4 c                      DESKEW c                       word    read, write  0x00000000
@@ -189,7 +201,7 @@ Register   Bits    Field           Meaning
 =========  ======  ==============  ============================================================
 TABLE      [7:0]   correction      signed correction in fine steps, on lane ``ahb_haddr[1:0]``
 CTRL       [0]     BYPASS          1 for a correction of 0 and no table reads
-STATUS     [0]     TABLES_READY    1 from the fourth ``clk_vec`` edge after BYPASS is set
+STATUS     [0]     TABLES_READY    reads the same as BYPASS
 XSEL       [3:0]   SEL             aggressor channel of the slot
 XSEL       [4]     EN              1 to enable the slot
 EDGE       [5:0]   EDGE            window edge in coarse steps, signed
@@ -197,10 +209,11 @@ DESKEW     [8:0]   DESKEW          deskew in fine steps, unsigned
 WEIGHT     [5:0]   WEIGHT          weight in fine steps, signed
 =========  ======  ==============  ============================================================
 
-TABLES_READY rises at the fourth ``clk_vec`` edge after the edge that sets
-BYPASS or after the release of ``rst_vec_n``. It is 0 while BYPASS is 0 and
-while ``rst_vec_n`` is low. SEL, EN and CTRL are held at the top. EDGE, WEIGHT and DESKEW are held in the
-partition of channel c and reached through its ``cfg_*`` port.
+TABLES_READY has no state of its own. The tables may be accessed when
+it is 1, and the specification, section 4, shows why a set BYPASS already
+guarantees that no pipeline read is left. SEL, EN and CTRL are held at the top.
+EDGE, WEIGHT and DESKEW are held in the partition of channel c and reached
+through its ``cfg_*`` port.
 
 -------------------------
 4 Transfers and responses
@@ -245,16 +258,19 @@ Case                                                   Response
 =====================================================  ========================================
 address not in the map                                 ERROR, nothing performed
 write to STATUS                                        ERROR, nothing performed
-vector domain in reset, as seen by the fabric side     ERROR, nothing performed
-table access while TABLES_READY is 0                   ERROR, no SRAM access
+vector domain in reset, as seen by the fabric side     ERROR, nothing performed (section 6)
+table access while BYPASS is 0                         ERROR after the handshake, no SRAM
+                                                       access
 any other transfer                                     OKAY, performed once
 =====================================================  ========================================
 
 ERROR is the two-cycle response, with ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1
-and then both 1. The HSIZE errors and the first three cases above are answered
-by the fabric side without a request to the vector domain. Every other transfer crosses to the vector domain
-and gets wait states (``ahb_hreadyout`` 0, ``ahb_hresp`` 0) until the handshake
-completes, and their number depends on the phase of the two clocks.
+and then both 1. The HSIZE errors and the first three cases above are decided
+by the fabric side, without a request to the vector domain and without wait
+states. Every other transfer crosses to the vector domain and gets wait states
+(``ahb_hreadyout`` 0, ``ahb_hresp`` 0) until the handshake completes. Their
+number depends on the phase of the two clocks. A table access with BYPASS 0 is
+refused by the vector side, so its ERROR follows these wait states.
 
 Write data are taken from ``ahb_hwdata`` in the data phase. A table byte is
 written from lane ``ahb_haddr[1:0]`` (bits 8a+7 to 8a for a = ``ahb_haddr[1:0]``),
@@ -285,12 +301,27 @@ Output                                      Rule
 ==========================================  ======================================================
 
 During the first cycle after a reset is asserted, an output driven by a
-register without an asynchronous reset can still hold what the assertion edge
-loaded. Every output has the reset value of section 1 from the next edge on.
+register without an asynchronous reset (``vnr_*`` and ``tab_ren``) can still hold
+what the assertion edge loaded. Every output has the reset value of sections 1
+and 2 from the next edge on.
 
 ---------------------
 6 Resets at the ports
 ---------------------
+
+Events in the pipeline when ``rst_vec_n`` is asserted are lost, and every slot
+is either a whole edge or invalid. Events presented while ``rst_vec_n`` is low
+are ignored. The first event accepted is the one presented in the first cycle
+with ``rst_vec_n`` high, and it leaves like any other event.
+
+The fabric side takes the vector domain as in reset from the assertion of
+``rst_vec_n`` until two ``clk_fab`` edges after its release. A transfer whose
+address phase is sampled while ``rst_vec_n`` is low, or at one of the first two
+``clk_fab`` edges after the release, is answered with ERROR without wait states.
+One sampled at the third edge may still be answered with ERROR when the first
+synchronizer stage misses the release, and one sampled later is accepted. After
+a fabric reset, the first transfer accepted is the one whose address phase is
+sampled at the first ``clk_fab`` edge with ``rst_fab_n`` high.
 
 A reset may be asserted in any phase of a transfer between the clocks. The
 phases are req rising (the fabric side has raised ``req``), performing (the
@@ -306,7 +337,7 @@ req rising            request synchronizer cleared, transfer not             ERR
 performing            a register write is done or not, and the register is   ERROR
                       then reset. A table write is stored whole at its
                       own entry or not at all, because the port-0 select
-                      clears one edge after assertion while the address
+                      is 0 from the first edge in reset while the address
                       and data hold. A read is abandoned.
 ack up                transfer performed, ``ack`` cleared                    OKAY with the correct response if
                                                                              the fabric side sees ``ack``
@@ -315,12 +346,10 @@ req falling           transfer already answered, ``ack`` cleared             not
 ack falling           nothing left to do                                     nothing for this transfer
 ====================  =====================================================  ===================================
 
-After any of these phases, every transfer that needs the vector domain is
-answered with ERROR until the fabric side sees the reset released, two
-``clk_fab`` edges after the release at the earliest.
-
 The outcome of ``rst_fab_n`` alone in each phase is listed below. The master
 is in reset as well, because ``rst_fab_n`` is HRESETn, so it sees no response.
+The held request fields keep their value through the reset, so the vector side
+never takes a mixture of two requests.
 
 ====================  ====================================================================
 Phase                 Outcome
@@ -337,14 +366,8 @@ ack falling           nothing left to do
 
 With both resets asserted together, ``req`` and ``ack`` are both cleared, and a
 transfer is performed once or not at all, as in the tables above. At the
-minimum lengths of the specification, section 6.2, no transfer is performed a
-second time, no stale acknowledge completes a later transfer, and the first
-transfer after each release is accepted.
-
-Events in the pipeline when ``rst_vec_n`` is asserted are lost, and every slot
-is either a whole edge or invalid. Events presented while ``rst_vec_n`` is low
-are ignored. The first event accepted is the one presented in the first cycle
-with ``rst_vec_n`` high, and it leaves like any other event.
+minimum lengths of the specification, section 6.3, no transfer is performed a
+second time and no stale acknowledge completes a later transfer.
 
 --------------------
 7 Requests that meet
@@ -353,17 +376,18 @@ with ``rst_vec_n`` high, and it leaves like any other event.
 7.1 Table access and pipeline reads
 ===================================
 
-An AHB table access and a pipeline read can never meet on port 0. A table access
-is performed only while TABLES_READY is 1, and by then no event in flight uses a
-table (specification, section 4).
+An AHB table access and a pipeline read never meet on port 0. A table access
+is performed only when the engine finds BYPASS set, and a set BYPASS that it
+finds has been set for at least four ``clk_vec`` cycles, by which time no event
+in flight uses a table (specification, section 4).
 
 7.2 Port-0 write and port-1 read of one entry
 =============================================
 
-A port-0 write to an entry of channel 2m+1 can meet a port-1 read of the same
-entry, for which the macro returns undefined data. It never reaches an output.
-While the write is possible, every event has ``use_table`` 0, does not select
-port 1 and takes a correction of 0.
+The macro returns undefined data on port 1 when port 0 writes the same entry in
+the same cycle. This never happens, because port 1 is selected only by
+``tab_ren`` of an odd channel, which is 0 for every event while BYPASS is set,
+and table writes are made only then.
 
 7.3 Configuration writes and events in flight
 =============================================
@@ -396,9 +420,9 @@ written value, unless a vector reset lies between them.
 ==========================================
 
 When both are present, the carried edge takes slot 2c and the period's own edge
-slot 2c+1. When the own edge would come earlier, its time is raised to the carried edge's time.
-Two edges at the same time, whether so given or so raised, are both emitted, the
-carried one first.
+slot 2c+1. When the own edge would come earlier, its time is raised to the
+carried edge's time. Two edges at the same time, whether so given or so raised,
+are both emitted, the carried one first.
 
 7.7 Scan output in the RTL
 ==========================

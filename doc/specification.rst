@@ -12,22 +12,24 @@ verniers and runs on an 80 MHz vector clock in sky130A with the sky130hd cells.
 In every 12.5 ns vector period it takes one edge event per channel and returns
 the corrected edges, up to two per channel.
 
-The block is built in two levels, shown in the table below.
+The block is built in two levels, shown in the table below. The synthesized
+counts are those of the first synthesis of each level.
 
-=========  ============  ===========================  =========================  ============
-Level      Module        Instances                    Estimate                   Routing
-=========  ============  ===========================  =========================  ============
-Partition  ``xtc_quad``  ``u_quad0`` to ``u_quad3``   13,000 cells               met1 to met4
-Top        ``xtc_top``   one                          13,000 cells of its own    met1 to met5
-                                                      and eight SRAMs
-=========  ============  ===========================  =========================  ============
+=========  ============  ==========================  ==================  ======================  ============
+Level      Module        Instances                   Estimate            Synthesized             Routing
+=========  ============  ==========================  ==================  ======================  ============
+Partition  ``xtc_quad``  ``u_quad0`` to ``u_quad3``  13,000 cells        10,267 cells            met1 to met4
+Top        ``xtc_top``   one                         13,000 cells of     about 16,000 cells of   met1 to met5
+                                                     its own and eight   its own and eight
+                                                     SRAMs               SRAMs
+=========  ============  ==========================  ==================  ======================  ============
 
 Channel c is served by ``u_quad(c/4)`` as its local channel c mod 4. The
 parameter ``AGGRESSORS`` (A below) sets the number of aggressor slots of each
-victim. This document is written for A = 8. Values from 6 to 8 are accepted, and
-the final value is set after the first synthesis, as the one that brings the
-partition nearest 13,000 cells. Widths, addresses and items that depend on it
-are given as functions of A.
+victim. It is 8, the value that brought the partition nearest its estimate
+(section 11.4). Widths, addresses and items that depend on it are given as
+functions of A. Most of the top's own logic is the crossbar, which gathers
+16 x 8 slots of 7 bits each (896 16:1 multiplexers) into its register.
 
 ----------
 2 Function
@@ -62,15 +64,16 @@ The bucket of an active slot is the number of k for which
 
 holds. The sum coarse(v) + EDGE[v][k] lies between -32 and 62, so it is formed
 and compared as a 7-bit signed value, with coarse(a) taken as a positive 7-bit
-value. The count is exact for any edge values. Ascending edges split
-delta = coarse(a) - coarse(v) (-31 to 31) into eight proximity buckets.
+value. The count is exact for any edge values, ascending or not. Ascending
+edges split delta = coarse(a) - coarse(v) (-31 to 31) into eight proximity
+buckets.
 
 2.4 Weights and sum
 ===================
 
 The term of an active slot is ``WEIGHT[v][j][b]``, the 6-bit signed weight of
 bucket b, when the polarities of a and v are equal, and its negation when they
-differ. A term lies between -31 and 32. The A terms are summed (-256 to 256 for
+differ. A term lies between -32 and 32. The A terms are summed (-256 to 256 for
 A = 8), and the sum is saturated to the 8-bit range of -128 to 127.
 
 2.5 Table index and correction
@@ -156,18 +159,37 @@ Edge   Level       Register and the work of the cycle before it
 =====  ==========  ================================================================
 n+1    top         input register at the north end of the spine
 n+2    top         crossbar register (16:1 gather of valid, polarity and coarse)
-n+2    partition   victim fields and the seven window sums coarse(v) + EDGE
-n+3    partition   table-address register: the sum as a carry-save pair, victim
-                   fields, ``use_table``. Window compare, weight select and the
-                   carry-save sum run in the cycle before.
-n+4    top         SRAM input latch. The carry-propagate add and saturation run
-                   in the cycle before, and ``tab_ren`` and ``tab_addr`` are
-                   combinational from the n+3 register.
-n+5    partition   table read data (the SRAM read follows the falling edge)
+n+2    partition   victim fields and the seven window sums coarse(v) + EDGE,
+                   stored in ascending order of EDGE
+n+3    partition   table-address register: the sum as a carry-save pair with the
+                   last two +1 bits, and the victim fields. One register for
+                   all four channels takes ``use_table`` at the same edge. Window
+                   compare, weight select, negation and the carry-save sum run
+                   in the cycle before.
+n+4    top         SRAM input latch. The carry-propagate add, which also takes
+                   off the offset of 32A, and the saturation run in the cycle
+                   before. ``tab_ren`` and ``tab_addr`` are combinational from
+                   the n+3 register.
+n+4    partition   victim fields and whether a table read was made
+n+5    partition   correction: the table read data (the SRAM read follows the
+                   falling edge), or 0 when no read was made
 n+6    partition   corrected time u, 11 bits with the carry
 n+7    partition   reorder output (``out_*``) and the pending carried edge
 n+8    top         output register at the south end of the spine (``vnr_*``)
 =====  ==========  ================================================================
+
+Because the seven sums are sorted, the compares of one aggressor against them
+form a thermometer code. Its single 1-to-0 step marks the bucket and selects the
+weight as a one-hot code, without counting. The count of edges reached does not
+depend on their order, and the bucket is still the exact count of section 2.3
+for any edge values. Equal edges are ranked by their index.
+
+Each term leaves the weight select in offset form (its value plus 32), and the
+sum tree needs no sign extension. The +1 of a negation is kept apart and enters the
+tree as a carry input. The tree has A - 2 three-to-two adders in four levels for
+A = 8, each of which takes one +1 in the free low bit of its carry row. The last
+two +1 bits are registered beside the pair, which is 8 + 8 bits wide for A = 8.
+The offset of 32A is taken off after the register, modulo 1024.
 
 An edge that stays in its own period is on the ``vnr_*`` ports in cycle n+8,
 after edge n+8. A carried edge is there in cycle n+9. The latency is therefore 8
@@ -179,7 +201,8 @@ Each configuration register is read by one stage only, as listed below.
 Register     Read by                                 Cycle, edge
 ===========  ======================================  ==================
 SEL, EN      crossbar (top)                          n+1 to edge n+2
-EDGE         window sums (partition)                 n+1 to edge n+2
+EDGE         window sums and their order             n+1 to edge n+2
+             (partition)
 WEIGHT       weight select and sum (partition)       n+2 to edge n+3
 BYPASS       ``use_table`` (partition)               sampled at edge n+3
 DESKEW       shift add (partition)                   n+5 to edge n+6
@@ -193,7 +216,7 @@ Every cycle takes 16 events and every valid event leaves as exactly one edge. Th
 block therefore delivers 16 corrected edges a cycle when every channel has an
 event in every period. The 32 output slots hold the two edges that a channel
 can have in one period. The workload run of the testbench (``+test=workload``)
-measures the rate and the latency.
+measures the rate and the latency (section 12.1).
 
 ----------
 4 Memories
@@ -213,30 +236,39 @@ u_table m   channel 2m, addresses 0 to 511     channel 2m+1, addresses         u
 The pipeline reads channel 2m on port 0 at {0, index} and channel 2m+1 on port 1
 at {1, index}. Port 0 is also used by the configuration engine, which reaches
 both tables of the macro at {c[0], index}. A write at edge E stores at E. A read
-at edge E gives data after the falling edge and is captured at E+1. The macros
-have typical Liberty only, so every SRAM timing figure in this document is an
-estimate.
+at edge E gives data after the falling edge and is captured at E+1.
+
+The macros have a typical Liberty view only. It stands in at every corner with
+twice the derate of the cells (10% instead of 5%), and every SRAM timing figure
+in this document is an estimate. The view also limits the transition at
+``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, which no cell meets at the slow
+corner. The flow reads a copy of the view that limits these pins to 0.5 ns, the
+view's default for its other pins, and the sign-off configuration of the top
+lists them with that reason.
 
 The tables are loaded over AHB-Lite while BYPASS is set. BYPASS is 1 after
 reset, because the tables hold random data at power-up. ``STATUS.TABLES_READY``
-rises at the fourth rising edge of ``clk_vec`` after the edge B that sets BYPASS
-(edge B+4), or after the release of ``rst_vec_n``. It is 0 while BYPASS is 0 and
-while ``rst_vec_n`` is asserted. A table access is
-performed only while TABLES_READY is 1 and is otherwise answered with ERROR,
-without an SRAM access.
+reads the same as ``CTRL.BYPASS``, and no counter is kept for it. The
+configuration engine makes a table access only when it finds BYPASS set at its
+dispatch edge (S+2 in section 5.1). Otherwise the access is answered with ERROR
+and the SRAM is not touched.
 
-The four cycles cover the last table read of the pipeline. An event that samples
-BYPASS clear at the edge B that sets it still drives its SRAM at B+1 and has its
-data captured at B+2, so port 0 is free of pipeline reads with two edges to spare
-when TABLES_READY rises. BYPASS is changed only by the configuration engine,
-which performs one transfer at a time, so no table access is in progress when
-BYPASS clears.
+A set BYPASS that the engine finds there has always been set for at least four
+``clk_vec`` cycles. BYPASS is written only by the engine, and the engine reads
+it at least nine cycles after its own last write to it, because the acknowledge
+of that write, both synchronizers and the next dispatch lie between them. A
+vector reset sets BYPASS for at least its minimum length of four cycles
+(section 6.3). The four cycles cover the last table read of the pipeline. An
+event that samples BYPASS clear at the edge B that sets it still drives its SRAM
+at B+1 and has its data captured at B+2, so port 0 is free of pipeline reads two
+edges before the four cycles end. BYPASS clears only by an engine write, and the
+engine makes one transfer at a time. No table access is therefore in progress
+when it clears.
 
 The macro returns undefined data on port 1 when port 0 writes the same address
-in the same cycle. This can happen to an entry of channel 2m+1, but it never
-reaches an output. Table writes are performed only while TABLES_READY is 1, when
-every event in flight has ``use_table`` 0. Such events do not select port 1, and
-any data they could receive would be discarded because their correction is 0.
+in the same cycle. This does not happen in operation. Port 1 is selected only by
+``tab_ren`` of channel 2m+1, which is 0 for every event while BYPASS is set, and
+table writes are made only then.
 
 ------------------
 5 Clocks and modes
@@ -254,8 +286,8 @@ clk_fab      ``clk_fab``, west edge        20 ns       50 ns       AHB-Lite slav
                                                                    crossing
 ===========  ============================  ==========  ==========  ====================================
 
-The two clocks are asynchronous. The modes are set by two inputs, as listed
-below.
+The two clocks are asynchronous in the func mode. The modes are set by two
+inputs, as listed below.
 
 =======  =============  ===========  ==============================================
 Mode     ``test_mode``  ``scan_en``  Use
@@ -265,11 +297,15 @@ shift    1              free         scan shift (``scan_en`` 1) and scan capture
                                      (``scan_en`` 0) at 20 MHz on both clocks
 =======  =============  ===========  ==============================================
 
-Because ``scan_en`` is left free in the shift mode, that mode also times the
-capture cycle. While ``test_mode`` is 1, every SRAM is deselected, and
-``xtc_table_ram`` returns the inputs of each port as read data, so that scan
-capture sees the table-address adders, the saturation and the port logic. The
-returned values are
+In the shift mode the tester drives ``clk_vec`` and ``clk_fab`` in phase from
+one 50 ns source. Paths between the two are then timed as ordinary single-cycle
+paths, and the crossing exceptions of section 5.2 do not apply. Because
+``scan_en`` is left free, the shift mode also times the capture cycle
+(``test_mode`` 1, ``scan_en`` 0).
+
+While ``test_mode`` is 1, every SRAM is deselected, and ``xtc_table_ram``
+returns the inputs of each port as read data, so that scan capture sees the
+table-address adders, the saturation and the port logic. The returned values are
 
    rdata0 = addr0[7:0] ^ wdata0 ^ {4'b0, sel0, write0, addr0[9:8]}
 
@@ -281,13 +317,15 @@ where the right-hand sides are the wrapper's port inputs.
 ============
 
 AHB-Lite transfers cross into the vector domain by a four-phase handshake. The
-fabric side loads the held fields (address, direction, write data and size) and
-raises ``req``. The vector side sees ``req`` through a two-flop synchronizer,
-performs the transfer, loads the held response (read data and error) and raises
-``ack``. The fabric side sees ``ack`` through its own two-flop synchronizer,
-completes the AHB transfer and drops ``req``. The vector side then drops
-``ack``, and the fabric side starts the next transfer only after it has seen
-``ack`` low. Only ``req``, ``ack`` and the two state machines have a reset.
+fabric side decodes the address phase and holds the decoded request (target,
+direction, channel, index or item, and the write data taken in the data phase)
+before it raises ``req``. The vector side sees ``req`` through a two-flop
+synchronizer, performs the transfer, loads the held response (read data and an
+error flag) and raises ``ack``. The fabric side sees ``ack`` through its own
+two-flop synchronizer, completes the AHB transfer and drops ``req``. The vector
+side then drops ``ack``, and the fabric side raises ``req`` for the next transfer
+only after it has seen ``ack`` low. Only ``req``, ``ack``, the synchronizers and
+the two state machines have a reset.
 
 The vector side timing is given below, with S the edge at which its request
 synchronizer first shows ``req`` high.
@@ -295,37 +333,41 @@ synchronizer first shows ``req`` high.
 ==========  ====================================================================
 Edge        Vector side
 ==========  ====================================================================
-S+1         held fields taken into the engine
-S+2         CTRL or crossbar select written, partition request and the
-            engine's port-0 registers loaded
+S+1         held fields taken into the engine's operation register
+S+2         CTRL or crossbar select written. Partition request, the engine's
+            port-0 registers and the error flag loaded. The flag is set for a
+            table access that finds BYPASS clear.
 S+3         partition register written or read, SRAM write stored or SRAM
             read launched
-S+4         held response loaded and ``ack`` raised, at the latest
-next        ``ack`` dropped at the first edge at which the synchronizer shows
-            ``req`` low while ``ack`` is high
+S+4         held read data loaded and ``ack`` raised
+later       ``ack`` dropped at the first edge at which the synchronizer shows
+            ``req`` low
 ==========  ====================================================================
 
 The fabric side learns of a vector reset through a third two-flop synchronizer
-on ``clk_fab``, which ``rst_vec_n`` sets asynchronously and which is released
-through both of its stages.
+on ``clk_fab``. ``rst_vec_n`` clears it asynchronously, and its release passes
+through both stages.
 
 5.2 Timing exceptions
 =====================
 
-Paths between ``clk_vec`` and ``clk_fab`` are not timed as clock-to-clock
-paths. Every path that crosses (held fields, ``req`` and ``ack`` into their
-synchronizers, and ``rst_vec_n`` into the set pins of the fabric-side reset
-synchronizer) is instead bounded by a maximum delay of 12.5 ns. A held field is
-read at least two receiving clock periods (25 ns or 40 ns) after the edge that
-could first sample its request or acknowledge, so the bound leaves it settled.
-For ``req``, ``ack`` and the reset indication, the bound is the figure that the
-minimum reset lengths of section 6.2 rest on. The release of ``rst_vec_n`` at
-that synchronizer is not checked against ``clk_fab``, because its second stage
-holds the set value across the release and a late first stage only delays the
-release by one ``clk_fab`` period.
+In the func mode, paths between ``clk_vec`` and ``clk_fab`` are not timed as
+clock-to-clock paths. Every path that crosses (held fields, ``req`` and ``ack``
+into their synchronizers, and ``rst_vec_n`` into the reset pins of the
+fabric-side reset synchronizer) is instead bounded by a maximum delay of
+12.5 ns that ignores clock latency, and hold between the clocks is declared a
+false path.
+A held field is read at least two receiving clock periods (25 ns or 40 ns) after
+the edge that could first sample its request or acknowledge, so the bound leaves
+it settled. For ``req``, ``ack`` and the reset indication, the bound is the
+figure that the minimum reset lengths of section 6.3 rest on. The release of
+``rst_vec_n`` at that synchronizer is not checked against ``clk_fab``, because
+its second stage holds the reset value across the release and a late first
+stage only delays the release by one ``clk_fab`` period.
 
 No multicycle or false path is used inside one clock. In the func mode
-``test_mode`` and ``scan_en`` are held at 0 by case analysis.
+``test_mode`` and ``scan_en`` are held at 0 by case analysis. The shift mode has
+no exception.
 
 --------
 6 Resets
@@ -337,19 +379,61 @@ so recovery, removal and the synchronous clear paths are all timed.
 ``rst_fab_n`` is HRESETn of the AHB-Lite port. ``rst_vec_n`` reaches the
 partitions as a timed input.
 
-Registers that drive SRAM pins or output ports, directly or through logic,
-have no asynchronous reset. Their valid and select bits clear at the first rising
-edge of their clock that samples the reset low, and their address, data and
-time fields have no reset. A reset therefore never changes an SRAM input inside
-its setup window or a vernier input within its cycle. The other registers that
-need a reset value use an asynchronous reset.
+Registers that drive SRAM pins or the ``vnr_*`` ports, directly or through
+logic, have no asynchronous reset. Their valid and select bits clear at the
+first rising edge of ``clk_vec`` that samples the reset low, and their address,
+data and time fields have no reset. A reset therefore never changes an SRAM
+input inside its setup window or a vernier input within its cycle. The other
+registers that need a reset value use an asynchronous reset.
 
 The first event accepted after a vector reset is the one presented in the first
 cycle with ``rst_vec_n`` high. The first AHB transfer accepted after a fabric
 reset is the one whose address phase is sampled at the first ``clk_fab`` edge
 with ``rst_fab_n`` high.
 
-6.1 Reset of one domain
+6.1 Registers at SRAM pins and output ports
+===========================================
+
+The registers whose outputs reach an SRAM pin or an output port of the top are
+listed below with their reset. The list was made by reading the RTL, and no
+structural check tool was run for it.
+
+==========================================  ======================  =========================  ====================================
+Register                                    Module                  Reaches                    Reset
+==========================================  ======================  =========================  ====================================
+table-address valid (n+3)                   ``xtc_quad_address``    ``tab_ren``, SRAM          synchronous clear by ``rst_vec_n``
+                                                                    ``csb0`` and ``csb1``
+sum and carry rows, last +1 bits,           ``xtc_quad_address``    ``tab_addr``, SRAM         none
+polarity (n+3)                                                      ``addr0`` and ``addr1``
+``use_table``                               ``xtc_quad``            ``tab_ren``                none. It loads the inverse of
+                                                                                               BYPASS, which the reset sets, so it
+                                                                                               is 0 from the first edge in reset.
+port-0 select (``table_select``)            ``xtc_config_engine``   SRAM ``csb0``, ``web0``    none. It loads from ``dispatch``,
+                                                                                               which has an asynchronous reset,
+                                                                                               so it is 0 from the first edge in
+                                                                                               reset.
+operation register (direction, channel,     ``xtc_config_engine``   SRAM ``web0``, ``addr0``,  none
+index, write data)                                                  ``din0``
+output register                             ``xtc_output_reg``      ``vnr_*``                  none. The partitions' ``out_*``
+                                                                                               clear asynchronously, so it is 0
+                                                                                               from the first edge in reset.
+transfer state                              ``xtc_ahb_slave``       ``ahb_hreadyout``,         asynchronous, by ``rst_fab_n``
+                                                                    ``ahb_hresp``,
+                                                                    ``ahb_hrdata``
+held direction, target and byte lane        ``xtc_ahb_slave``       ``ahb_hrdata``             none
+held read data (``response_rdata``)         ``xtc_config_engine``   ``ahb_hrdata``             none
+==========================================  ======================  =========================  ====================================
+
+The rule of section 6 holds for every SRAM pin and for the ``vnr_*`` ports. The
+AHB-Lite outputs are the exception. The slave's state register drives them and
+resets asynchronously on ``rst_fab_n``. This is accepted because ``rst_fab_n``
+is HRESETn, asserted on a ``clk_fab`` edge, and resets the master at the same
+time. No master samples these outputs while the reset takes effect. In the
+partition, ``out_*`` and ``cfg_rdata`` also reset asynchronously. They reach only
+the top's output register and the engine's held read data, which have no reset.
+``scan_out`` is a feed-through in the RTL (section 7).
+
+6.2 Reset of one domain
 =======================
 
 The effect of each reset alone is listed below.
@@ -360,24 +444,36 @@ Item                                  ``rst_vec_n`` alone                  ``rst
 pipeline valids and carried edges     cleared                              kept
 pipeline data fields                  kept                                 kept
 SEL, EN, EDGE, WEIGHT, DESKEW         cleared to 0                         kept
-BYPASS                                set to 1                             kept
-TABLES_READY                          0, and 1 four edges after release    kept
+BYPASS and TABLES_READY               set to 1                             kept
 table contents                        kept                                 kept
-handshake                             ``ack`` and vector state cleared     ``req`` and fabric state cleared
+partition ``cfg_rdata``               cleared to 0                         kept
+handshake                             ``ack``, request synchronizer and    ``req``, acknowledge synchronizer
+                                      engine sequence cleared              and fabric state cleared
 held fields and held response         kept                                 kept
-engine port-0 registers               select cleared, address and data     kept
-                                      kept
-AHB-Lite slave                        answers ERROR to every transfer      state cleared, HREADYOUT 1, HRESP 0,
-                                      while the reset is seen              HRDATA 0
+engine port-0 registers               select 0 from the first edge in      kept
+                                      reset, address and data kept
+AHB-Lite slave                        answers ERROR, see below             state cleared, HREADYOUT 1, HRESP 0,
+                                                                           HRDATA 0 from the assertion
 ``vnr_*``                             all 0 from the first edge in reset   kept
 ====================================  ===================================  ====================================
 
 Every register and table is in the vector domain, so every valid AHB transfer
-needs it. An interrupted transfer is performed once or not at all, and it is
+needs it. The fabric side takes the vector domain as in reset from the
+assertion of ``rst_vec_n`` until two ``clk_fab`` edges after its release. A
+transfer whose address phase is sampled while ``rst_vec_n`` is low, or at one
+of the first two ``clk_fab`` edges after the release, is answered with ERROR.
+One sampled at the third edge may still be answered with ERROR when the first
+synchronizer stage misses the release, and one sampled later is accepted. These
+ERROR responses, like the decode errors, come without a request to the vector
+domain and without wait states.
+
+A transfer already under way when ``rst_vec_n`` is asserted is answered with
+ERROR from the first ``clk_fab`` edge at which the fabric side sees the reset,
+unless it has already seen the transfer's acknowledge. An interrupted transfer is performed once or not at all, and it is
 answered with ERROR or with its correct response. The outcome in each phase of
 the handshake is given in the interface description, section 6.
 
-6.2 Minimum lengths
+6.3 Minimum lengths
 ===================
 
 A reset's length is counted from its assertion edge A to its release edge. The
@@ -387,7 +483,7 @@ reset value, so the signal it watches must already be low at its first sample.
 Otherwise a stale request would perform an aborted transfer, possibly a second
 time, or a stale acknowledge would complete a new transfer that was never
 performed. The worst cases below use the 12.5 ns crossing bound and the edge
-counts of section 5.1, and keep at least one ``clk_vec`` period of margin.
+counts of section 5.1, and keep at least one period of margin.
 
 For ``rst_vec_n``, the fabric side must drop ``req`` before the vector request
 synchronizer samples again.
@@ -395,7 +491,7 @@ synchronizer samples again.
 ===========================================================  ===========
 Step, after A                                                Worst case
 ===========================================================  ===========
-reset indication set at the fabric synchronizer              12.5 ns
+reset indication at the fabric synchronizer                  12.5 ns
 next ``clk_fab`` edge samples it, ``req`` dropped            32.5 ns
 ``req`` low at the vector request synchronizer               45.0 ns
 first sample after release at A + L                          L + 12.5 ns
@@ -412,9 +508,9 @@ Step, after A                                                Worst case
 ===========================================================  ===========
 ``req`` cleared and low at the vector request synchronizer   12.5 ns
 last edge S at which the synchronizer can show ``req`` high  25.0 ns
-``ack`` raised at S+4 at the latest                          75.0 ns
 ``req`` low seen by the vector side                          37.5 ns
-``ack`` dropped one edge after it is raised                  87.5 ns
+``ack`` raised at S+4                                        75.0 ns
+``ack`` dropped at the next edge, since ``req`` is low       87.5 ns
 ``ack`` low at the fabric acknowledge synchronizer           100.0 ns
 first sample after release at A + L                          L + 20 ns
 ===========================================================  ===========
@@ -424,7 +520,8 @@ L + 20 ns must be at least 100 + 12.5 ns, so ``rst_fab_n`` must last at least
 100 ns, with no margin against the old acknowledge.
 
 The minimum lengths are 4 ``clk_vec`` periods (50 ns) for ``rst_vec_n`` and 5
-``clk_fab`` periods (100 ns) for ``rst_fab_n``, alone or together.
+``clk_fab`` periods (100 ns) for ``rst_fab_n``, alone or together. The
+testbench applies each reset at exactly these lengths.
 
 -----------------
 7 Design for test
@@ -442,11 +539,19 @@ Scan bits            Chains  Clock     Contents
 [15]                 1       clk_fab   AHB-Lite slave, fabric side of the crossing
 ===================  ======  ========  ===================================================
 
-No chain ends on the first stage of a synchronizer. Every clock gate is a
-``sky130_fd_sc_hd__sdlclkp_1`` behind ``xtc_clock_gate``, and ``scan_en``
-drives its test enable, so every gate is open during shift. In the RTL each
-``scan_out`` bit is a feed-through of its ``scan_in`` bit, and the chains are
-stitched in layout by location after the first global placement.
+Every flop is replaced by its scan twin after the floorplan, and the chains are
+stitched by location after the first global placement. The partition's 2,442
+flops form three chains of 814. No chain ends on the first stage of a
+synchronizer. Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_1`` behind
+``xtc_clock_gate``, and ``scan_en`` drives its test enable, so every gate is
+open during shift. In the RTL each ``scan_out`` bit is a feed-through of its
+``scan_in`` bit.
+
+``test_mode`` has no load in the partition, because the SRAMs that it controls
+are at the top. The partition's sign-off configuration lists it as an allowed
+unread input with that reason. Because the chains are inserted in layout, the
+equivalence check compares the netlists with ``scan_en`` held at 0 and leaves
+the scan path itself to the scan shift simulation.
 
 -----------
 8 Floorplan
@@ -460,53 +565,100 @@ in a block of 2 x 2 macros on each side of the spine. Corrected edges return
 through the bands and down the spine to the output register at the south edge.
 AHB-Lite and scan enter on the west edge.
 
-The outline is derived from the macro size of 455.3 x 446.46 um and 60 um
-channels between macros, as the table below shows.
+8.1 Partition
+=============
 
-============  =============================================  ===========
-Direction     Parts (um)                                     Total (um)
-============  =============================================  ===========
-east-west     west strip 60, SRAM block 971, spine 220,      2,282
-              SRAM block 971, east strip 60
-north-south   partition 390, band 140, SRAM block 953,       2,013
-              band 140, partition 390
-============  =============================================  ===========
+The partition die is 999.12 x 304.64 um, with a core of 988.08 x 293.76 um
+inside margins of 5.52 um and 5.44 um. The core width is fixed close to the
+1,030.8 um of an SRAM block with its strip, so that each partition lies beside
+one block and closes on the spine. The height is
+recomputed from the synthesized netlist on every run, as section 11.2 derives,
+and the top's outline follows it.
 
-An SRAM block is 2 x 455.3 + 60 = 971 um wide and 2 x 446.46 + 60 = 953 um tall.
-The outline is about 2,280 x 2,010 um (4.6 mm2), a ratio of 1.13. The regions
-are listed below.
+All 480 pins lie on the long edge that faces the die centre (the south edge in
+R0), on met2 and met3. They are grouped in four channel slices side by side, each
+with its ``vic``, ``agg``, ``tab`` and ``out`` groups. The configuration and
+reset pins sit west of the middle, the test pins east of it, and the clock pin
+at the middle of the edge. At a pitch of 1.84 um the pins need 883 um of the
+988 um edge.
 
-================  ====================  ============================================================
-Region            Size (um)             Contents
-================  ====================  ============================================================
-partitions        about 1,000 x 390     ``u_quad0`` NW R0, ``u_quad1`` NE MY, ``u_quad2`` SW MX,
-                                        ``u_quad3`` SE R180, inner edges at x = 1,030 and 1,250
-crossbar bands    full width x 140      crossbar, crossbar register, SRAM port logic and buffers,
-                                        north band for ``u_quad0`` and ``u_quad1``
-west SRAM block   971 x 953             ``u_table0``, ``u_table1`` (north row), ``u_table4``,
-                                        ``u_table5`` (south row)
-east SRAM block   971 x 953             ``u_table2``, ``u_table3`` (north row), ``u_table6``,
-                                        ``u_table7`` (south row)
-spine             220, full height      input register (north), output register (south),
-                                        north-south buses, clock trunk, centre x = 1,140
-west strip        60 x 953              AHB-Lite slave, crossing, configuration engine, AHB and
-                                        scan pins, far-port wiring of ``u_table0`` and ``u_table4``
-east strip        60 x 953              far-port wiring and pin buffers of ``u_table3`` and
-                                        ``u_table7``
-================  ====================  ============================================================
+8.2 Top
+=======
+
+The outline is derived from the macro size of 455.3 x 446.46 um, 60 um
+channels between macros, and the partition height, as the table below shows.
+The die is rounded up to an even number of sites and of row pairs, so that the
+two halves mirror each other on the placement grid.
+
+============  ==================================================  ===========  ===========
+Direction     Parts (um)                                          Sum (um)     Rounded
+============  ==================================================  ===========  ===========
+east-west     west strip 60, SRAM block 970.6, spine 220,         2,281.2      2,281.6
+              SRAM block 970.6, east strip 60
+north-south   partition 304.64, band 140, SRAM block 952.92,      1,842.2      1,844.16
+              band 140, partition 304.64
+============  ==================================================  ===========  ===========
+
+An SRAM block is 2 x 455.3 + 60 = 970.6 um wide and 2 x 446.46 + 60 = 952.92 um
+tall. The spine is 220 um wide (1,030.8 to 1,250.8 um, centre x = 1,140.8 um).
+The partitions are rounded away from it to the site grid, which puts their
+inner edges 220.8 um apart. The east-west sum is the die width. The
+north-south sum is the core height, and core margins of 5.44 um bring the die
+to 1,855.04 um. The rounding adds about 1 um to
+each band, which comes out at 140.98 um. The die is 2,281.6 x 1,855.04 um
+(4.23 mm2), a ratio of 1.23.
+
+The macros and partitions are placed as the table below shows. Coordinates are
+the lower left and upper right corners in um.
+
+============  ===========  ========================  ========================
+Instance      Orientation  Lower left                Upper right
+============  ===========  ========================  ========================
+``u_quad0``   R0           31.28, 1,544.96           1,030.40, 1,849.60
+``u_quad1``   MY           1,251.20, 1,544.96        2,250.32, 1,849.60
+``u_quad2``   MX           31.28, 5.44               1,030.40, 310.08
+``u_quad3``   R180         1,251.20, 5.44            2,250.32, 310.08
+``u_table0``  R180         59.80, 957.52             515.10, 1,403.98
+``u_table1``  R180         575.46, 957.52            1,030.76, 1,403.98
+``u_table2``  MX           1,251.20, 957.52          1,706.50, 1,403.98
+``u_table3``  MX           1,766.86, 957.52          2,222.16, 1,403.98
+``u_table4``  MY           59.80, 451.06             515.10, 897.52
+``u_table5``  MY           575.46, 451.06            1,030.76, 897.52
+``u_table6``  R0           1,251.20, 451.06          1,706.50, 897.52
+``u_table7``  R0           1,766.86, 451.06          2,222.16, 897.52
+============  ===========  ========================  ========================
 
 The partitions are mirrored so that the pin edge of each faces the die centre.
-A partition's pins lie on that long edge (the south edge in R0), grouped by
-channel slice, with the four slices side by side and the clock tap at the middle
-of the edge. The partitions close on the spine, so the spine, which holds logic,
-is the only space between two partitions, and no plain channel between
-partitions is wider than 30 um.
+They close on the spine and sit flush with the north or south edge of the core,
+so the spine, which holds logic, is the only space between two partitions, and
+no plain channel between partitions is wider than 30 um. In R0 a macro has port
+0 on its south and west edges and port 1 on its north and east edges. Each
+orientation turns port 0 towards the band of its partition, and in the inner
+column also towards the spine, so that port 1 faces the middle channel of the
+block or the outer strip.
+
+The regions between the placed instances are used as listed below.
+
+================  =======================  ============================================================
+Region            Size (um)                Contents
+================  =======================  ============================================================
+crossbar bands    full width x 140.98      crossbar, crossbar register, SRAM port logic and buffers,
+                                           north band for ``u_quad0`` and ``u_quad1``
+spine             220, full height         input register (north), output register (south),
+                                           north-south buses, clock trunk
+west strip        59.8 x 952.92            AHB-Lite slave, crossing, configuration engine, AHB and
+                                           scan pins, far-port wiring of ``u_table0`` and ``u_table4``
+east strip        59.44 x 952.92           far-port wiring and pin buffers of ``u_table3`` and
+                                           ``u_table7``
+================  =======================  ============================================================
 
 Each macro's second port has its pins on the far edges, and its read data may
 drive only 27.6 fF. The 60 um channels and the two strips carry those wires and
-the buffers next to the pins, in rows wide enough for tap cells. Without the
-east strip the east macros would end at 2,222 um in an outline of 2,220 um, with
-no room for the far-port wiring of ``u_table3`` and ``u_table7``.
+the buffers next to the pins, in rows wide enough for tap cells. A soft
+blockage keeps the placer's logic out of the middle channels while repair can
+still put buffers there. Without the east strip the east macros would end at
+the east edge of the die, with no room for the far-port wiring of ``u_table3``
+and ``u_table7``.
 
 The spine carries about 430 north-south signals: the south band's gather
 (16 x 7 = 112), the victims of the south partitions (2 x 48 = 96), the outputs of
@@ -514,33 +666,43 @@ the north partitions (2 x 96 = 192) and about 30 for configuration, reset and
 test. The macros block met1 to met4 and met5 runs east-west, so these signals
 use met2 and met4. In 220 um there are 478 met2 tracks (0.46 um pitch) and 239
 met4 tracks (0.92 um pitch), so the buses take 60% of the tracks and leave room
-for the clock trunk and the supply straps.
+for the clock trunk and the supply straps. The top has not been routed yet, so
+this share is a plan.
 
 ----------------------
 9 Clock tree and power
 ----------------------
 
-The ``clk_vec`` H-tree is placed and drawn by its own script. Its trunk runs on
-met4 down the spine from the clock pin to the die centre, about 1,005 um. Its
-horizontal legs run on met5 along the midline to the vertical channel of each
-SRAM block, about 595 um, and its vertical legs run on met4 in that channel to
-the tap at the middle of each partition's long edge, about 615 um. The four legs
-are mirror images, so the taps match within the 0.15 ns target. Top registers
-and SRAM clock pins hang on a tree from the centre that is balanced to the
-partitions' internal latency. ``clk_fab`` has a small tree in the west strip.
+Each partition has its own tree from the clock pin at the middle of its pin
+edge. In the partition first full pass it has 73 buffers in 6 levels, with
+1.66 ns insertion at ss (0.93 ns at tt and 0.62 ns at ff) and 0.114 ns skew.
+The tree may use any buffer or inverter of the library, which cut insertion by
+0.18 ns at the same skew compared with clock buffers alone.
+
+The ``clk_vec`` H-tree of the top is to be placed and drawn by its own script,
+which has not been written yet. The figures below are its plan. Its trunk runs on
+met4 down the spine from the clock pin to the die centre, about 928 um. Its
+horizontal legs run on met5 along the midline to the middle channel of each
+SRAM block, about 596 um, and its vertical legs run on met4 in that channel to
+the partition's pin edge, about 617 um, with a stub of about 14 um to the tap.
+The four legs are mirror images, so the taps match within the 0.15 ns target.
+Top registers and SRAM clock pins hang on a tree from the centre that is
+balanced to the partitions' internal latency. ``clk_fab`` has a small tree in
+the west strip.
 
 The insertion delay is planned under 3.5 ns, against the limit of 6.0 ns. About
 six buffer stages of about 0.3 ns at the slow corner bring the tap at about
-1.8 ns, and the partition's own tree adds about 1.5 ns. Every path between the
-levels launches and captures on different legs below the centre. With 5% OCV on
-about 2.5 ns of latency below the centre at each end, the derate costs about
-0.25 ns of setup and hold margin. A tree near the limit would cost twice that and would add
-hold buffers.
+1.8 ns, and the partition's own tree adds its measured 1.66 ns. Every path
+between the levels launches and captures on different legs below the centre.
+With 5% OCV on about 2.5 ns of latency below the centre at each end, the derate
+costs about 0.25 ns of setup and hold margin. A tree near the limit would cost
+twice that and would add hold buffers.
 
-Each partition has met1 rails and met4 straps, with its supply pins on met4.
-The top joins them, and the met4 rings of the macros, from met5 straps. The static
-drop limit of 3% per rail is split as 1.5% within a partition and 1.5% at the top
-(24 mV each at 1.60 V), with each SRAM taken at 4 mW.
+Each partition has met1 rails and met4 straps (1.6 um wide at a 55.2 um pitch),
+with its supply pins on met4. The top joins them, and the met4 rings of the
+macros, from met5 straps (1.6 um wide at a 27.2 um pitch). The static drop limit
+of 3% per rail is split as 1.5% within a partition and 1.5% at the top (24 mV
+each at 1.60 V), with each SRAM taken at 4 mW.
 
 -----------------------------
 10 Timing targets and budgets
@@ -571,46 +733,87 @@ hold buffers                          under 8% of cell area
 static IR drop                        3% per rail (1.5% per level), SRAM at 4 mW
 ====================================  ==============================================
 
-10.1 Partition port budgets
+Every port budget below is an input or output delay counted from the mean
+arrival of the port's clock at the registers, and every minimum is 0 unless
+given.
+
+10.1 Top port budgets
+=====================
+
+The top's budgets are listed below.
+
+============================  ========================  ==============  ==============
+Ports                         Clock                     func (ns)       shift (ns)
+============================  ========================  ==============  ==============
+``seq_*``                     clk_vec                   in 5.0          in 5.0
+``vnr_*``                     clk_vec                   out 6.25        out 6.25
+``rst_vec_n``                 clk_vec                   in 2.5          in 2.5
+``ahb_*``                     clk_fab                   in and out 9.0  in and out 9.0
+``rst_fab_n``                 clk_fab                   in 9.0          in 9.0
+``scan_in[14:0]``             clk_vec                   in 5.0          in 20.0
+``scan_out[14:0]``            clk_vec                   out 6.25        out 20.0
+``scan_in[15]``,              clk_fab                   in and out 9.0  in and out 20.0
+``scan_out[15]``
+``scan_en``                   both                      constant 0      in 20.0
+``test_mode``                                           constant 0      constant 1
+============================  ========================  ==============  ==============
+
+The first and last flop of each chain are functional registers, and the scan
+ports therefore stay timed in the func mode, with the budget of the functional
+ports of the chain's clock. ``rst_vec_n`` has a short budget because the partition needs it by
+6.0 ns (section 10.2), which leaves the top 3.5 ns to spread it over the die.
+
+10.2 Partition port budgets
 ===========================
 
-Every boundary path has 12.5 - 0.35 = 12.15 ns, of which 0.8 ns is kept for
-OCV and the latency difference between a top leaf and a partition tap. The
-remaining 11.35 ns is divided between the levels as the table below shows. The
-partition's constraints take the top's share as the input or output delay of
-its ports. The partitions are mirror images of one hardened block, so the top's
-share is checked at the longest of the four placements, which is the south pair
-for ``vic_*`` and the north pair for ``out_*``.
+Every boundary path of the func mode has 12.5 - 0.35 = 12.15 ns. The budget is
+the top's share of it, and the partition keeps the rest, as the table below
+shows. The partitions are mirror images of one hardened block, so the top's
+share must hold at the farthest of the four placements. In the shift mode the
+capture paths keep the func budgets, and only the ports named in the shift rows
+change.
 
-============================  ==========================================  =========  =========
-Ports                         Path                                        Top (ns)   Part. (ns)
-============================  ==========================================  =========  =========
-``vic_*``                     input register n+1 to window sums n+2       4.0        7.35
-``agg_*``                     crossbar register n+2 to table address n+3  1.2        10.15
-``tab_ren``, ``tab_addr``     table address n+3, combinational, to the    6.35       5.0
-                              SRAM latch n+4
-``tab_rdata``                 SRAM read after the falling edge to read    8.5        2.85
-                              data n+5 (top share from the rising edge)
-``out_*``                     reorder register n+7 to output register     8.85       2.5
-                              n+8
-``cfg_*`` inputs              configuration engine to partition           5.0        6.35
-                              registers
-``cfg_rdata``                 partition register to configuration engine  8.35       3.0
-``rst_vec_n``                 reset pin (5.0 ns) and top tree to          7.0        4.35
-                              recovery and synchronous clears
-``scan_*``, ``test_mode``     shift mode, 49.65 ns in all                 25.0       24.65
-============================  ==========================================  =========  =========
+============================  ==============================  ==============  ==========  ==============================================
+Ports                         Path                            Budget (ns)     Part. (ns)  Top's use of the budget
+============================  ==============================  ==============  ==========  ==============================================
+``vic_*``                     input register n+1 to window    in 3.0, min     9.15        input register at the north end of the spine,
+                              sums n+2                        0.2                         its clock-to-output and the buffered wire to
+                                                                                          the slice pins
+``agg_*``                     crossbar register n+2 to table  in 1.2, min     10.95       crossbar register in the band beside the pin
+                              address n+3                     0.2                         edge, clock-to-output (about 0.7 ns) and the
+                                                                                          boundary wire (about 0.4 ns)
+``tab_ren``, ``tab_addr``     table address n+3, through the  out 5.5, min    6.65        port-0 selection, wire to the macro pins,
+                              add and saturation, to the      0.0                         far-port buffers and SRAM setup (about
+                              SRAM latch n+4                                              0.1 ns, estimate)
+``tab_rdata`` (func)          SRAM read after the falling     in 8.5, min     3.65        falling edge at 6.25 ns, read (about 0.6 ns,
+                              edge to read data n+5           6.25                        estimate) and return wire (up to 1.65 ns).
+                                                                                          The data never change before the falling edge.
+``tab_rdata`` (shift)         wrapper pattern to read data    in 25.0, min    24.65       half the period, because the wrapper returns a
+                              n+5                             0.2                         function of its pins at once
+``cfg_*`` inputs              configuration engine to         in 4.0, min     8.15        engine registers in the west strip, up to
+                              partition registers             0.2                         about 1.8 mm of buffered wire
+``cfg_rdata``                 partition register to the       out 8.0, min    4.15        the same wire back and the setup of the
+                              engine's held read data         0.0                         engine's register
+``out_*``                     reorder register n+7 to         out 8.0, min    4.15        wire from the pin edge to the output register
+                              output register n+8             0.0                         at the south end of the spine, and its setup
+``rst_vec_n``                 reset pin to recovery and       in 6.0, min     6.15        2.5 ns outside the top and 3.5 ns for the
+                              synchronous clear paths         0.2                         reset buffers over the die
+``scan_*`` (func)             first and last flop of each     in 6.0 and out  6.15, 4.9   the top's 5.0 ns in and 6.25 ns out at its
+                              chain                           7.25, min 0.2               west-strip pins, and about 1.0 ns of wire
+``scan_en``, ``scan_*``       shift paths                     in and out      24.65       the top's 20 ns at its scan ports and about
+(shift)                                                       25.0, min 0.0               5 ns of wire across the die
+============================  ==============================  ==============  ==========  ==============================================
 
-The shares follow from the planned paths. On ``agg_*`` the top uses 0.71 ns of
-clock-to-output and 0.36 ns of wire from the band, and the partition's 7.83 ns
-(section 11.1) leaves 2.3 ns. On ``tab_addr`` the partition uses about 4.0 ns
-(clock-to-output, carry-propagate add 1.9 ns, saturation 1.0 ns, output buffer)
-and the top about 1.9 ns (port-0 selection, wire and far-port buffers, SRAM setup
-of 0.1 ns, estimate). On ``tab_rdata`` the top uses 6.25 ns to the falling edge,
-0.6 ns of read (estimate) and up to 1.65 ns of wire, and the partition about
-1 ns. The ``vic_*`` and ``out_*`` shares cover about 1,800 um of buffered wire
-between the spine ends and the far pair of partitions. Hold on every boundary
-path is checked flat at the fast corner with the 50 ps uncertainty.
+``test_mode`` is held by case analysis in both modes and has no budget.
+
+In the func mode ``scan_en`` is 0, so the scan input of a chain's first flop is
+not selected, and the paths that matter on these ports run from the last flop
+of a partition chain to the top's ``scan_out``. The partition's budgets on them
+are the top's port budgets with the wire across the die added.
+
+Hold on every boundary path is checked at the fast corner with the 50 ps
+uncertainty, against the minimum budgets within each partition. The flat check
+across both levels has not been run yet.
 
 --------------------
 11 Sizes and margins
@@ -621,8 +824,8 @@ path is checked flat at the fast corner with the 50 ps uncertainty.
 
 The one-cycle path from the crossbar register into the table-address register
 at n+3 carries the eight-way window compare, weight select and sum. The slow
-corner estimate for that path with a carry-propagate add and saturation inside
-the cycle is given below.
+corner estimate of the plan for that path, with a carry-propagate add and
+saturation inside the cycle, is given below.
 
 =======================================  ==========
 Step                                     ns
@@ -641,42 +844,166 @@ total                                    11.8
 
 Against 12.15 ns less about 0.8 ns of OCV (11.35 ns), this path is 0.45 ns
 short. The register at n+3 therefore holds the sum in carry-save form, with the
-+1 of each negation folded in as a carry input. This takes the carry-propagate
-add and the saturation (2.9 ns) out of the cycle and leaves 8.9 ns, or 2.45 ns
-of slack, at the cost of a second sum vector (about 12 more flops a channel).
-The add and the saturation run on the way to the SRAM, where the
-``tab_addr`` budget (section 10.1) leaves about 5 ns spare. The latency does not
-change. The target for this path is a placed slack within 5% of the period
-(0.625 ns) at the first placement.
++1 of each negation kept as a carry bit. This takes the carry-propagate add and
+the saturation (2.9 ns) out of the cycle, at the cost of a second sum vector and
+two carry bits (about 10 more flops a channel). The add and the saturation run
+on the way to the SRAM, within the ``tab_addr`` budget of section 10.2. The
+latency does not change.
+
+The one-hot select in the estimate assumes that the bucket is known as a
+one-hot code. An earlier version counted the seven compares of each slot
+instead and missed this path by 1.06 ns in trial synthesis. The window stage
+now sorts the seven sums one cycle earlier (section 3), which costs about 1,100
+cells a partition.
+
+In the partition first full pass this path is the partition's worst setup path,
+with +1.076 ns of routed slack at ss. Seen from the top, the same path from the
+crossbar register into ``agg_coarse`` of ``u_quad3`` is the worst path of the top
+first placement, at -0.044 ns (section 12.3).
 
 11.2 Partition area
 ===================
 
-A partition core sized at 54% of the first netlist would end at 61 to 71%,
-because about a sixth of the cells are flops, scan adds 11 to 13% of area, and
-the clock tree, repair, tap and hold cells add 7 to 10 points of utilization.
-The core is therefore sized for 54% after that growth:
+A core sized at 54% of the first netlist would end at 61 to 71%, because about a
+sixth of the cells are flops, scan adds 11 to 13% of area, and the clock tree,
+repair, tap and hold cells add 7 to 10 points of utilization. The core is
+therefore sized from the synthesized area with a growth factor of 1.30, which is
+1.13 for the scan twins and 1.15 more for taps, port and fanout buffers, the
+clock tree and hold buffers:
 
-   core = A_scan / (0.54 - 0.08)
+   core area = synthesized area x 1.30 / 0.54
 
-With 13,000 cells at about 12.3 um2 on average (160,000 um2) and 12.5% for scan,
-A_scan is about 180,000 um2 and the core about 391,000 um2, close to the
-1,000 x 390 um partition. The first placement replaces these planning figures
-with measured ones and corrects the core.
+In this design the scan twins alone add 12.7% of the synthesized area. The first
+synthesis gave 119,949 um2, and the core needs 288,800 um2. Over the fixed width
+of 988.08 um that is 292.2 um, which rounds up to 54 row pairs of 5.44 um, or
+293.76 um. The utilization is 41.3% at synthesis and 52.2% after routing in the
+partition first full pass, under the 54% target.
 
 11.3 SRAM read margin
 =====================
 
 The read data come after the falling edge, so the path to the read-data
-register at n+5 has half a period. Of 6.25 - 0.35 = 5.9 ns, 0.8 ns is kept for
-OCV, the read takes about 0.6 ns, the wire and input take about 1 ns, and setup
-takes 0.47 ns, which leaves about 3 ns. The figure rests on the macros' typical
-model and is an estimate.
+register at n+5 has half a period. With the ``tab_rdata`` budget of 8.5 ns the
+partition keeps 3.65 ns for its input wire, the multiplexer that zeroes an
+unread correction and the setup. The top keeps 2.25 ns after the falling edge
+for the read (about 0.6 ns) and the return wire (up to 1.65 ns). The figures rest
+on the macros' typical view and are estimates.
 
 11.4 Aggressor slots
 ====================
 
 ``AGGRESSORS`` sets the partition size more than any other choice, because the
-aggressor port (28 x A bits), the window compares and the sum grow with it. It
-is 8 here. The first synthesis sets it to the value from 6 to 8 that brings the
-partition nearest 13,000 cells, and this document will then be updated.
+aggressor port (28 x A bits), the window compares and the sum grow with it. The
+first synthesis of the partition and the trial syntheses at the other accepted
+values gave the counts below.
+
+==========  ================
+AGGRESSORS  Partition cells
+==========  ================
+8           10,267
+7           about 9,800
+6           about 9,000
+==========  ================
+
+Eight slots bring the partition nearest its estimate of 13,000 cells, so
+``AGGRESSORS`` is 8.
+
+----------
+12 Results
+----------
+
+12.1 Testbench
+==============
+
+The self-checking testbench of the top compares every output bit in every cycle
+with the reference model. Its twelve runs on the RTL all pass, as listed below.
+The runs on the netlists have not been made yet.
+
+==================================  ====================================================  ======
+Run                                 Content                                               Result
+==================================  ====================================================  ======
+``+test=workload``                  sustained traffic on every channel, 16.00 edges a     pass
+                                    cycle, latency 9 cycles
+``+test=directed``                  directed cases of the model, carried edges against    pass
+                                    DESKEW writes in traffic
+``+test=random``                    random configuration and traffic from the model       pass
+``+test=ahb``, seeds 1 and 9        register map, sizes, errors, bursts, BYPASS in        pass
+                                    traffic
+``+test=reset_vec``, seeds 2 and 7  ``rst_vec_n`` at 4 periods in each cycle of a         pass
+                                    transfer, from a random start state
+``+test=reset_fab``, seed 3         ``rst_fab_n`` at 5 periods in each cycle of a         pass
+                                    transfer, first transfer right after release
+``+test=reset_both``, seeds 4, 8    both resets together at their minimum lengths         pass
+``+test=reset_table``, seed 5       ``rst_vec_n`` in each cycle of a run of table         pass
+                                    writes, with read-back
+``+test=test_mode``, seed 6         scan observe pattern of the SRAM wrappers             pass
+==================================  ====================================================  ======
+
+12.2 Partition
+==============
+
+The results of the partition first full pass, from synthesis through routing and
+the sign-off timing with extracted parasitics, are listed below.
+
+==================================  ========================  ===================
+Figure                              Result                    Target
+==================================  ========================  ===================
+cells after routing                 11,547                    
+utilization                         52.2%                     54%
+clock tree                          73 buffers, 6 levels
+insertion delay                     1.66 ns at ss             at most 6.0 ns
+skew                                0.114 ns                  at most 0.5 ns
+hold buffers                        2 cells, 0.01% of area    under 8%
+func, ss                            setup +1.076 ns,
+                                    hold +0.297 ns
+func, ff                            setup +3.281 ns,
+                                    hold +0.158 ns
+shift, ss                           setup +19.60 ns,
+                                    hold +0.297 ns
+shift, ff                           setup +22.83 ns,
+                                    hold +0.140 ns
+global route overflow               none
+router violations                   0
+DRC markers                         0
+antenna violations                  0
+LVS                                 clean
+==================================  ========================  ===================
+
+The slack of paths from ``tab_rdata`` rests on a budget derived from the SRAMs'
+typical view and is an estimate. In the same run the sign-off checks that need
+the testbench did not build, because the partition's configuration named no SRAM
+model for the top's testbench files, and the sign-off command did not pass as a
+whole. The configuration was corrected afterwards, and those checks remain to be
+run.
+
+12.3 Top
+========
+
+The top has been floorplanned and placed with the partition's routed timing
+views. The results of the top first placement are listed below. Paths through
+the SRAMs use their typical view, and their slacks are estimates.
+
+==================================  ====================================================
+Figure                              Result
+==================================  ====================================================
+worst setup slack at ss             -0.044 ns, crossbar register to ``agg_coarse`` of
+                                    ``u_quad3``
+total negative setup slack at ss    -0.065 ns. The next worst path runs from
+                                    ``response_rdata`` to ``ahb_hrdata`` (-0.02 ns)
+                                    under the crossing bound.
+worst hold slack                    -0.25 ns, on the ``rst_fab_n`` removal checks before
+                                    any clock tree
+==================================  ====================================================
+
+The setup miss has not been fixed yet. The hold figure comes before the clock
+tree and hold repair and is not yet a result.
+
+12.4 Checks not yet run
+=======================
+
+The following have not been run: the top's clock tree (its script is not
+written), routing, extraction and sign-off of the top, flat timing across both
+levels, the static IR drop of the top, the scan shift simulation through
+every chain, the four-state simulation after reset, and the testbench on the
+netlists. Until they have run, the targets that they measure are not shown to
+be met.

@@ -33,7 +33,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 # ---------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------
-# Derived from the top's timing in the specification, section 8. They
+# Derived from the top's timing in the specification, section 10.2. They
 # hold for all four placements, since the partition is mirrored whole.
 [[timing.port]]
 name     = "clk_vec"
@@ -81,8 +81,8 @@ input_ns = [0.2, 6.0]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.2, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [0.2, 6.0]
+output_ns = [0.0, 7.25]
 
 [[timing.port]]
 name      = "scan_*"

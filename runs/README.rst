@@ -1,0 +1,27 @@
+=================
+Manizales-XTC Runs
+=================
+
+Each row below is one run of the flow that decided something. Slack is at
+the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.35 ns setup
+uncertainty. Placed figures use estimated parasitics and ideal clocks, and
+routed figures use extracted parasitics. Figures that rest on the SRAMs'
+typical-only view are estimates. Hold is the worst hold slack over both
+corners. Area is standard-cell area without taps or fill.
+
+=====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
+Run    Commit      Level and stage             Cells         WNS (ns)   TNS (ns)   Hold      Overflow  DRC    Area (um2)
+=====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
+r01    ab51ebc     xtc_quad trial synthesis    10,586        +0.81      0          n/a       n/a       n/a    120,805
+r02    5e0e76b     xtc_quad placement          11,441        +1.342     0          +0.008    n/a       n/a    147,857
+r03    34e2dc5     xtc_quad routed             11,547        +1.076     0          +0.140    0         0      146,569
+r04    6a39585     xtc_top placement           25,892        -0.044     -0.065     -0.25     n/a       n/a    207,440
+=====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
+
+The records of the runs are listed below.
+
+* ``r01_quad_synthesis.rst``: choice of AGGRESSORS and the sorted window.
+* ``r03_quad_routed.rst``: the partition from placement to sign-off.
+* ``r04_top_placement.rst``: the top's floorplan, density and slew limit.
+
+``signoff.csv`` holds the figures that the sign-off command records.
