@@ -39,6 +39,15 @@ pnr_stage = STAGE_SCRIPT=$1 STAGE_CHECKS="$3" \
             || { tail -40 $2; exit 1; }
 
 # ===============================================================
+# Simulation
+# ===============================================================
+
+# Four-state simulation, in which registers start unknown. The project's
+# own checks fill in {top}, {files} (a list of sources and +define+ lines)
+# and {plusargs}.
+SIM_FOUR_STATE := $(SIM_TOOL) sim --threads 2 --top {top} -f {files} {plusargs}
+
+# ===============================================================
 # Equivalence
 # ===============================================================
 
