@@ -27,3 +27,4 @@ clean:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+include scripts/own.mk
