@@ -28,3 +28,17 @@ clean:
 ci:
 	scripts/ci.sh
 include scripts/own.mk
+
+# ---------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------
+# Every level is rebuilt to GDS first. The partition is judged before the
+# top, whose levels check reads the partition's report. The own checks run
+# even when a sign-off run fails, and the target fails if any step did.
+.PHONY: signoff
+signoff: quad-final top-final
+	@status=0; \
+	signoff run signoff/xtc_quad.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/xtc_quad || status=1; \
+	signoff run signoff/xtc_top.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/xtc_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

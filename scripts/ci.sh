@@ -36,7 +36,7 @@ step signoff-quad     signoff run signoff/xtc_quad.toml --only lock,design,bench
 
 # Partition through placement
 step quad-place       make quad-place
-step quad-eqcheck     make quad-eqcheck
+step quad-equivalence make quad-equivalence
 step quad-floorplan   make quad-floorplan-check
 step quad-early       make quad-early
 
