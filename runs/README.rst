@@ -16,6 +16,7 @@ r01    ab51ebc     xtc_quad trial synthesis    10,586        +0.81      0       
 r02    5e0e76b     xtc_quad placement          11,441        +1.342     0          +0.008    n/a       n/a    147,857
 r03    34e2dc5     xtc_quad routed             11,547        +1.076     0          +0.140    0         0      146,569
 r04    6a39585     xtc_top placement           25,892        -0.044     -0.065     -0.25     n/a       n/a    207,440
+r05    bd1a815     xtc_quad routed             11,634        +0.705     0          +0.291    0         0      147,907
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -23,5 +24,9 @@ The records of the runs are listed below.
 * ``r01_quad_synthesis.rst``: choice of AGGRESSORS and the sorted window.
 * ``r03_quad_routed.rst``: the partition from placement to sign-off.
 * ``r04_top_placement.rst``: the top's floorplan, density and slew limit.
+
+Run r05 is the partition rebuilt from synthesis after its functional scan
+port budgets were aligned with the top's. Its figures come from the flow's
+own routed timing report at the slow corner, not from a sign-off run.
 
 ``signoff.csv`` holds the figures that the sign-off command records.
