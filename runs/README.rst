@@ -1,6 +1,6 @@
-=================
+==================
 Manizales-XTC Runs
-=================
+==================
 
 Each row below is one run of the flow that decided something. Slack is at
 the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.35 ns setup

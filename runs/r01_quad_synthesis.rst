@@ -1,6 +1,6 @@
-======================================
+========================================
 r01 Partition trial synthesis (xtc_quad)
-======================================
+========================================
 
 The partition was synthesized at the slow corner with a 12.5 ns clock and the
 aggressor ports arriving 1.5 ns after the edge. The first version counted

@@ -1,6 +1,6 @@
-===================================
+===============================
 r03 Partition routed (xtc_quad)
-===================================
+===============================
 
 The partition was carried from placement through clock tree, global and
 detailed routing, fill, GDS and its timing views, and the sign-off command

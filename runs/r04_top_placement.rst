@@ -1,6 +1,6 @@
-=============================
+===========================
 r04 Top placement (xtc_top)
-=============================
+===========================
 
 The top was floorplanned with the eight macros in two 2 x 2 blocks, the four
 partitions mirrored around the spine, and placed with the partition's
