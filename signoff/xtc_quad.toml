@@ -110,10 +110,3 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "test_mode belongs to the partition's test port group, but the partition holds no SRAM or other block that it must control; its clock gates take scan_en"
-
-# ---------------------------------------------------------------
-# Mutants
-# ---------------------------------------------------------------
-[[mutants.keep]]
-module = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-reason = "the kit's model delivers read data after the falling edge by delays, which a model without delays loses"
