@@ -17,7 +17,7 @@ r02    5e0e76b     xtc_quad placement          11,441        +1.342     0       
 r03    34e2dc5     xtc_quad routed             11,547        +1.076     0          +0.140    0         0      146,569
 r04    6a39585     xtc_top placement           25,892        -0.044     -0.065     -0.25     n/a       n/a    207,440
 r05    bd1a815     xtc_quad routed             11,634        +0.705     0          +0.291    0         0      147,907
-r06    f49a814   xtc_quad sign-off           11,634        +0.800     0          +0.135    0         0      147,907
+r06    f49a814     xtc_quad sign-off           11,634        +0.800     0          +0.135    0         0      147,907
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
