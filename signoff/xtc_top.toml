@@ -73,3 +73,51 @@ output_ns = [0.0, 6.25]
 [[timing.macro_pin]]
 name   = ["u_table*.u_sram/addr0*", "u_table*.u_sram/addr1*", "u_table*.u_sram/wmask0*"]
 reason = "the SRAM's typical view sets a 0.04 ns slew limit on these pins that no cell meets; they are held to the SDC's 0.5 ns"
+
+[[timing.port]]
+name     = "seq_*"
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "vnr_*"
+modes     = ["shift"]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes every beat of a burst as a single transfer and gives no protection levels, so HBURST, HPROT and the SEQ/NONSEQ bit are not read; AHB-Lite allows this"
+
+# ---------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.req", "u_config_engine.ack"]
+reason = "the two lines of the four-phase handshake, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_vec_n"]
+to     = ["u_ahb_slave.u_vec_ready_sync.first", "u_ahb_slave.u_vec_ready_sync.q"]
+reason = "the fabric side learns of a vector reset through a synchronizer that rst_vec_n sets at once and that releases on clk_fab"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_ahb_slave.request_table", "u_ahb_slave.request_partition", "u_ahb_slave.request_index", "u_ahb_slave.request_crossbar", "u_ahb_slave.request_channel"]
+reason = "held request fields, stable while req is up; the vector side takes them only when its req synchronizer shows a new request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_engine.response_error", "u_config_engine.response_rdata"]
+reason = "held response fields, loaded before ack rises and stable until req falls; the fabric side reads them only when its ack synchronizer shows the acknowledge"
