@@ -118,8 +118,10 @@ set_input_delay  {*}$fabric -min 0.0  [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max 20.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0.0  [get_ports {scan_out[15]}]
 
-# scan_en reaches the scan flops and clock gates of both domains.
-set_input_delay  {*}$vector -max 20.0 [get_ports scan_en]
-set_input_delay  {*}$vector -min 0.0  [get_ports scan_en]
+# scan_en reaches the scan flops and clock gates of both domains. Both
+# delays are added, so that the file can be read again once the tree is
+# built without one clock's delay replacing the other's.
+set_input_delay  {*}$vector -max 20.0 [get_ports scan_en] -add_delay
+set_input_delay  {*}$vector -min 0.0  [get_ports scan_en] -add_delay
 set_input_delay  {*}$fabric -max 20.0 [get_ports scan_en] -add_delay
 set_input_delay  {*}$fabric -min 0.0  [get_ports scan_en] -add_delay

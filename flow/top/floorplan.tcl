@@ -168,6 +168,17 @@ foreach side {west east} {
     create_blockage -soft -region [list [lindex $xs 0] [lindex $ys 3] [lindex $xs end] [lindex $ys 4]]
 }
 
+# The spine between the SRAM blocks carries the north-south buses and the
+# clock trunk. Left open, it drew in the crossbar selects, whose outputs
+# then crowded into the bands where the spine meets them, so it is closed
+# to logic in the same way.
+set table_ys {}
+foreach inst [dict values $tables] {
+    lappend table_ys [microns [[$inst getBBox] yMin]] [microns [[$inst getBBox] yMax]]
+}
+create_blockage -soft -region [list $spine_west [tcl::mathfunc::min {*}$table_ys] \
+                                    $spine_east [tcl::mathfunc::max {*}$table_ys]]
+
 # ===============================================================
 # Taps
 # ===============================================================

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 
-set input $::env(RESULTS_DIR)/2_floorplan.odb
+set input $::env(RESULTS_DIR)/3_scan.odb
 source $::env(FLOW_COMMON)/open.tcl
 
 # ===============================================================
@@ -68,4 +68,4 @@ pdngen
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 
-write_db $::env(RESULTS_DIR)/3_pdn.odb
+write_db $::env(RESULTS_DIR)/4_1_pdn.odb

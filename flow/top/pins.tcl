@@ -4,7 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 
-set input $::env(RESULTS_DIR)/3_pdn.odb
+set input $::env(RESULTS_DIR)/4_1_pdn.odb
 source $::env(FLOW_COMMON)/open.tcl
 
 set dbu [$block getDbUnitsPerMicron]
@@ -232,4 +232,4 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-write_db $::env(RESULTS_DIR)/4_pins.odb
+write_db $::env(RESULTS_DIR)/4_2_pins.odb

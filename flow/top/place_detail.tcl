@@ -4,7 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 
-set input $::env(RESULTS_DIR)/5_1_global.odb
+set input $::env(RESULTS_DIR)/5_2_stitch.odb
 source $::env(FLOW_COMMON)/open.tcl
 
 # ===============================================================
@@ -12,8 +12,21 @@ source $::env(FLOW_COMMON)/open.tcl
 # ===============================================================
 
 estimate_parasitics -placement
+
+# scan_en is held at 0 by case analysis in this mode, and a held net is
+# neither buffered at the port nor repaired. The hold is lifted while its
+# buffer tree is built, as shift mode leaves it free.
+unset_case_analysis [get_ports $scan_enable]
+
 buffer_ports
 repair_design
+
+set_case_analysis 0 [get_ports $scan_enable]
+
+# Each input register bit drives both a partition's victim port and the
+# crossbar's broadcast to both bands, so setup repair splits the victim
+# branch off the broadcast tree here, before the clock tree is built.
+repair_timing -setup -skip_pin_swap
 
 # ===============================================================
 # Legal placement
@@ -39,5 +52,6 @@ report_tns              >> $reports/5_place_summary.rpt
 report_worst_slack -min >> $reports/5_place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_limits.rpt
 
-write_db  $::env(RESULTS_DIR)/5_place.odb
-write_def $::env(RESULTS_DIR)/5_place.def
+write_db      $::env(RESULTS_DIR)/5_place.odb
+write_def     $::env(RESULTS_DIR)/5_place.def
+write_verilog $::env(RESULTS_DIR)/5_place.v

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 
-set input $::env(RESULTS_DIR)/4_pins.odb
+set input $::env(RESULTS_DIR)/4_2_pins.odb
 source $::env(FLOW_COMMON)/open.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# settings.tcl   Top floorplan, grid and placement settings
+# settings.tcl   Top floorplan, grid, scan and layout settings
 # ---------------------------------------------------------------
 
 # ===============================================================
@@ -10,10 +10,14 @@
 # block and a strip; north to south a partition, a crossbar band, the SRAM
 # blocks, a band and a partition. The blocks follow from the macro size and
 # the channel between macros, the die from the blocks and the partitions.
+# The bands are 200 um tall, not 140: with 140, global routing found 18%
+# of the die over capacity, up to 158% where the spine meets the bands,
+# and the partitions came out 85 um lower than planned, so the die stays
+# within the planned 2,010 um.
 set strip_width            60.0
 set spine_width           220.0
 set macro_channel          60.0
-set band_height           140.0
+set band_height           200.0
 set core_margin_x           5.52
 set core_margin_y           5.44
 
@@ -70,6 +74,24 @@ set vector_clock_port     clk_vec
 set fabric_clock_port     clk_fab
 
 # ===============================================================
+# Scan
+# ===============================================================
+
+# The partitions' chains pass through the top on scan bits 0 to 11. The
+# top's own flops form three chains on clk_vec and one on clk_fab.
+set scan_enable           scan_en
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+set scan_out_buffer       sky130_fd_sc_hd__buf_2
+set sync_first_stage      {*_sync.first*}
+set scan_strip_rows         8
+#   clock       chains
+set scan_chains {
+    clk_vec     {12 13 14}
+    clk_fab     {15}
+}
+
+# ===============================================================
 # Taps and rows
 # ===============================================================
 
@@ -93,11 +115,57 @@ set top_strap_pitch        27.20
 set top_strap_offset       13.60
 
 # ===============================================================
+# Clock tree
+# ===============================================================
+
+# The clk_vec H-tree is drawn: trunk, legs and branches on the upper
+# layers, each pin reached by a jog on met3 and a stack of vias. Routing
+# keeps 1.5 um more than the spacing free beside its long wires, which
+# takes much of the coupling off the longest clock nets of the die.
+set htree_buffer          sky130_fd_sc_hd__clkbuf_16
+set htree_trunk_layer     met4
+set htree_leg_layer       met5
+set htree_branch_layer    met4
+set htree_jog_layer       met3
+set htree_jog               3.0
+set htree_clearance         1.5
+set htree_vias            {L1M1_PR M1M2_PR M2M3_PR M3M4_PR M4M5_PR}
+
+# The top's registers, clock gates and SRAM clock pins hang on a tree from
+# the die centre; delay buffers at its root balance it to the partitions,
+# and delay cells after the clk_fab port balance that tree to clk_vec.
+set htree_top_root        clk_vec_top_root
+set htree_top_net         clk_vec_top
+set clock_root_buffer     sky130_fd_sc_hd__clkbuf_16
+set clock_delay_buffer    sky130_fd_sc_hd__clkbuf_8
+set clock_long_delay      sky130_fd_sc_hd__clkdlybuf4s50_2
+
+# The tree stops at the clock gates. A gate with registers farther away
+# than this drives each group of them through a leaf buffer, and the
+# leaves through a reach buffer: beyond it, the edge at the registers came
+# near the 150 ps that sign-off allows at the typical corner.
+set clock_gate_output     GCLK
+set clock_leaf_buffer     sky130_fd_sc_hd__clkbuf_4
+set clock_reach_buffer    sky130_fd_sc_hd__clkbuf_8
+set gated_reach           150.0
+
+# ===============================================================
+# Timing repair
+# ===============================================================
+
+set setup_margin            0.30
+set hold_margin             0.12
+set hold_area_ceiling       8.0
+set limit_margin           30
+
+# ===============================================================
 # Routing
 # ===============================================================
 
 set min_routing_layer     met1
 set max_routing_layer     met5
+set antenna_diode         sky130_fd_sc_hd__diode_2
+set antenna_margin         30.0
 
 # ===============================================================
 # Placement

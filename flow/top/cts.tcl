@@ -1,0 +1,193 @@
+# ---------------------------------------------------------------
+# cts.tcl   Top clock trees, balance and repair at both corners
+# ---------------------------------------------------------------
+
+source $::env(FLOW_SETTINGS)
+
+set input $::env(RESULTS_DIR)/6_1_htree.odb
+source [file join [file dirname [info script]] open_corners.tcl]
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+
+set reports $::env(REPORTS_DIR)
+
+# ===============================================================
+# Gated groups split over the die
+# ===============================================================
+
+# The timer's pin of a database pin; brackets in names are literal.
+proc timing_pin {iterm} {
+    get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# The tree stops at each clock gate. Where placement has pulled a gate's
+# registers apart, the gate would drive one long wire to all of them at a
+# slow edge. Each group of its registers, near the gate and away from it,
+# then gets a leaf buffer beside it, and a stronger buffer beside the gate
+# drives the wire to both leaves, so that every register sees the same two
+# stages. This comes before the trees are built, which then count them.
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round($gated_reach * $dbu)}]
+set split {}
+foreach gate [$block getInsts] {
+    set output [$gate findITerm $clock_gate_output]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lassign [$gate getLocation] gate_x gate_y
+    set groups [dict create near {} away {}]
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set group [expr {abs($x - $gate_x) + abs($y - $gate_y) > $reach ? "away" : "near"}]
+        dict lappend groups $group [list $iterm $x $y]
+    }
+    if {![llength [dict get $groups away]]} continue
+    set leaves {}
+    dict for {group members} $groups {
+        if {![llength $members]} continue
+        set x [mean [lmap member $members { lindex $member 1 }]]
+        set y [mean [lmap member $members { lindex $member 2 }]]
+        set pins [lmap member $members { timing_pin [lindex $member 0] }]
+        set leaf [insert_buffer -load_pins $pins -buffer_cell $clock_leaf_buffer \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name clock_gate_$group -net_name clock_gate_$group]
+        lappend leaves [get_pins -of_objects $leaf -filter "direction == input"]
+    }
+    insert_buffer -load_pins $leaves -buffer_cell $clock_reach_buffer \
+        -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
+        -buffer_name clock_gate_reach -net_name clock_gate_reach
+    lappend split [$gate getName]
+}
+
+# ===============================================================
+# Trees of the top's own sinks
+# ===============================================================
+
+# The drawn H-tree stays; trees are built below the top's root at the die
+# centre and below the clk_fab port.
+estimate_parasitics -placement
+
+set fabric_net [[$block findBTerm $fabric_clock_port] getNet]
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+clock_tree_synthesis -clk_nets [list $htree_top_net [$fabric_net getName]] -root_buf $clock_root_buffer
+report_cts -out_file $reports/6_2_cts_tree.rpt
+
+estimate_parasitics -placement
+
+# ===============================================================
+# Balance
+# ===============================================================
+
+# Mean late arrivals at the slow corner
+proc partition_arrival {} {
+    mean [partition_arrivals max $::env(PARTITION_SLOW_LIB)]
+}
+
+proc top_sink_arrival {} {
+    mean [top_sink_arrivals max]
+}
+
+proc fabric_arrival {} {
+    mean [lmap pin [all_registers -clock $::fabric_clock_port -clock_pins] {
+        get_property $pin arrival_max_rise
+    }]
+}
+
+# Adds buffers of the master ahead of the loads of the net, at the place,
+# until the arrival that measure gives comes within a share of a buffer's
+# delay of the one that target gives: half for the last trim, a whole one
+# for a coarse step that a trim follows. The driver may be a drawn
+# buffer, so the new ones go in front of the loads. Returns the count and
+# the gap left.
+proc add_delay {net master place prefix measure target share} {
+    set gap   [expr {[$target] - [$measure]}]
+    set step  0.0
+    set added 0
+    while {$gap > $step * $share} {
+        if {$added == 20} {
+            error [format "%s stays %.3f ns early after %d buffers" $net $gap $added]
+        }
+        set before [$measure]
+        set loads  [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+        insert_buffer -load_pins $loads -buffer_cell $master -location $place \
+            -buffer_name ${prefix}_$added -net_name ${prefix}_$added
+        estimate_parasitics -placement
+        set step [expr {[$measure] - $before}]
+        set gap  [expr {[$target] - [$measure]}]
+        incr added
+    }
+    list $added $gap
+}
+
+proc place_of {object} {
+    global dbu
+    lassign [$object getLocation] x y
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# The top's sinks wait for the partitions' registers.
+set top_gap [expr {[partition_arrival] - [top_sink_arrival]}]
+lassign [add_delay $htree_top_net $clock_delay_buffer [place_of [$block findInst $htree_top_root]] \
+    ${htree_top_net}_delay top_sink_arrival partition_arrival 0.5] top_added top_left
+
+# The fabric clock is asynchronous in operation, but the tester drives it
+# in phase with clk_vec while it scans, so its short tree waits for the
+# vector registers too: long delay cells first, then clock buffers.
+set fabric_box   [lindex [[lindex [[$block findBTerm $fabric_clock_port] getBPins] 0] getBoxes] 0]
+set fabric_place [list [expr {double([$fabric_box xMax]) / $dbu + 10.0}] [expr {double([$fabric_box yMin]) / $dbu}]]
+set fabric_gap   [expr {[top_sink_arrival] - [fabric_arrival]}]
+set fabric_added 0
+foreach {master prefix share} [list $clock_long_delay delay 1.0 $clock_delay_buffer trim 0.5] {
+    lassign [add_delay [$fabric_net getName] $master $fabric_place ${fabric_clock_port}_$prefix \
+        fabric_arrival top_sink_arrival $share] added fabric_left
+    incr fabric_added $added
+}
+
+# ===============================================================
+# Constraints of the built tree
+# ===============================================================
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# ===============================================================
+# Repair
+# ===============================================================
+
+# Nets that detailed routing detours came out with slews up to a quarter
+# above their estimates, so slews and loads keep 30% of their limits in
+# hand.
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+set names_before_hold [instance_names]
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+count_hold_cells $names_before_hold
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ===============================================================
+# Results
+# ===============================================================
+
+report_corners $reports/6_2_cts_timing.rpt
+
+set summary [stage_summary]
+set report  [open $reports/6_2_cts.rpt w]
+puts $report [format "%-36s %10.3f ns" "partition registers, slow, late" [partition_arrival]]
+puts $report [format "%-36s %10.3f ns" "top sinks, slow, late" [top_sink_arrival]]
+puts $report [format "%-36s %10.3f ns" "top sinks early by, before" $top_gap]
+puts $report [format "%-36s %10.3f ns" "top sinks early by, after" $top_left]
+puts $report [format "%-36s %10d" "delay buffers at the top root" $top_added]
+puts $report [format "%-36s %10.3f ns" "clk_fab sinks, slow, late" [fabric_arrival]]
+puts $report [format "%-36s %10.3f ns" "clk_fab early by, before" $fabric_gap]
+puts $report [format "%-36s %10.3f ns" "clk_fab early by, after" $fabric_left]
+puts $report [format "%-36s %10d" "delay cells after clk_fab" $fabric_added]
+puts $report [format "%-36s %10d" "clock gates with split groups" [llength $split]]
+puts $report ""
+report_clock_arrivals $report [list max $::env(PARTITION_SLOW_LIB) "slow, late" min $::env(PARTITION_FAST_LIB) "fast, early"]
+puts $report $summary
+close $report
+
+write_db $::env(RESULTS_DIR)/6_2_cts.odb
