@@ -42,7 +42,7 @@ No.  Failing case                                        Severity  Fix or reason
      never reaches.
 3    The SRAM blocks left no room for the far ports.     high      Channels of 60 um between macros, with tap       Global route of the top with no overflow at the
      Four 455.3 x 446.46 um macros in a 930 x 920 um               rows for the pin buffers. Blocks of              macros, and slew and capacitance clean at the SRAM
-     block leave 19 um and 27 um in all, while about               970.6 x 952.92 um, and the outline derived       pins of the routed top. Not yet run.
+     block leave 19 um and 27 um in all, while about               970.6 x 952.92 um, and the outline derived       pins of the routed top pass (run r07).
      62 signals cross the middle channel and read                  again (specification, section 8.2).
      data may drive only 27.6 fF.
 4    An aggressor edge in the previous period is never   low       None. Looking one period back needs a tenth      ``+test=directed`` with this case, expecting a
@@ -76,30 +76,30 @@ No.  Failing case                                        Severity  Fix or reason
      12.15 ns less about 0.8 ns of OCV.                            window sums are sorted one stage earlier, so     first full pass). From the top, the path from the
                                                                    the weight select is one-hot. The latency is     crossbar register into ``agg_coarse`` of
                                                                    unchanged.                                       ``u_quad3`` misses by 0.044 ns (top first
-                                                                                                                    placement). The routed top is not yet run.
+                                                                                                                    placement), +0.599 ns routed (run r07).
 9    Sizing the partition from the first netlist         medium    The core is sized from the synthesized area      Utilization of the routed ``xtc_quad`` is 52.2%
      overshoots 54%. A sixth of the cells are flops, so            with a growth factor of 1.30, recomputed on      against 54% (partition first full pass).
      scan adds 11 to 13% of area, and the tree, repair             every run.
      and taps add 7 to 10 points. A core sized at 54%
      of the first netlist ends at 61 to 71%.
 10   A plain channel beside the spine was wider than     low       The partitions close on the spine.               The project's floorplan check of channel widths at
-     30 um. With 920 um partitions in a 2,140 um                                                                    the top. Not yet run.
+     30 um. With 920 um partitions in a 2,140 um                                                                    the top: 5.06 um beside the spine (run r07).
      outline, 70 um west of the spine and 10 um east of
      it were plain.
 11   Asynchronous assertion of ``rst_vec_n`` 0.1 ns      high      The reset controller asserts each reset on a     ``+test=reset_vec`` and ``+test=reset_table`` pass.
      before a ``clk_vec`` edge clears the handshake                rising edge of its own clock as well, and the    The recovery, removal and synchronous clear paths
      state while the port-0 address, select and write              assertion is timed (recovery and the             of ``xtc_quad`` pass in its routed timing at both
      registers, which have no reset, load. A byte can              synchronous clear paths) into the registers      corners (partition first full pass). Those of the
-     then be written to an unrelated entry.                        that drive SRAM pins and output ports.           routed top are not yet run.
+     then be written to an unrelated entry.                        that drive SRAM pins and output ports.           routed top pass (run r07).
      ``vnr_valid`` is exposed in the same way.
 12   Scan cannot observe the table-address adders, the   high      While ``test_mode`` is 1, ``xtc_table_ram``      ``+test=test_mode`` passes, and the shift-mode
      saturation or the SRAM port logic. With                       returns each port's address XOR its other        timing of ``xtc_quad`` passes at both corners
      ``test_mode`` 1 every SRAM is deselected, and                 inputs as read data, so scan capture sees them   (partition first full pass). The scan shift
      those results go only to SRAM pins.                           (specification, section 5). Capture              simulation through every chain and the shift-mode
-                                                                   (``test_mode`` 1, ``scan_en`` 0) is timed in     timing of the top are not yet run.
+                                                                   (``test_mode`` 1, ``scan_en`` 0) is timed in     timing of the top pass (run r07).
                                                                    the shift mode, where ``scan_en`` is left free.
 13   The east SRAM column touched the east die edge.     high      An east strip of 60 um, an outline of            The project's floorplan check of the outline and
-     60 + 971 + 220 + 971 = 2,222 um in an outline of              2,281.6 um, and the spine and partitions         macro clearances, and global route of the top. Not
-     2,220 um leaves no room for the far-port wires                centred (specification, section 8.2).            yet run.
+     60 + 971 + 220 + 971 = 2,222 um in an outline of              2,281.6 um, and the spine and partitions         macro clearances, and global route of the top,
+     2,220 um leaves no room for the far-port wires                centred (specification, section 8.2).            without overflow (run r07).
      and pin buffers of ``u_table3`` and ``u_table7``.
 ===  ==================================================  ========  ===============================================  ==================================================

@@ -595,8 +595,8 @@ Direction     Parts (um)                                          Sum (um)     R
 ============  ==================================================  ===========  ===========
 east-west     west strip 60, SRAM block 970.6, spine 220,         2,281.2      2,281.6
               SRAM block 970.6, east strip 60
-north-south   partition 304.64, band 140, SRAM block 952.92,      1,842.2      1,844.16
-              band 140, partition 304.64
+north-south   partition 304.64, band 200, SRAM block 952.92,      1,962.2      1,963.84
+              band 200, partition 304.64
 ============  ==================================================  ===========  ===========
 
 An SRAM block is 2 x 455.3 + 60 = 970.6 um wide and 2 x 446.46 + 60 = 952.92 um
@@ -604,9 +604,10 @@ tall. The spine is 220 um wide (1,030.8 to 1,250.8 um, centre x = 1,140.8 um).
 The partitions are rounded away from it to the site grid, which puts their
 inner edges 220.8 um apart. The east-west sum is the die width. The
 north-south sum is the core height, and core margins of 5.44 um bring the die
-to 1,855.04 um. The rounding adds about 1 um to
-each band, which comes out at 140.98 um. The die is 2,281.6 x 1,855.04 um
-(4.23 mm2), a ratio of 1.23.
+to 1,974.72 um. The die is 2,281.6 x 1,974.72 um (4.51 mm2), a ratio of 1.16.
+The bands are 200 um tall rather than the planned 140 um, because with 140 um
+global routing found 18% of the die over capacity, up to 158% where the spine
+meets the bands (run r07).
 
 The macros and partitions are placed as the table below shows. Coordinates are
 the lower left and upper right corners in um.
@@ -642,7 +643,7 @@ The regions between the placed instances are used as listed below.
 ================  =======================  ============================================================
 Region            Size (um)                Contents
 ================  =======================  ============================================================
-crossbar bands    full width x 140.98      crossbar, crossbar register, SRAM port logic and buffers,
+crossbar bands    full width x 200         crossbar, crossbar register, SRAM port logic and buffers,
                                            north band for ``u_quad0`` and ``u_quad1``
 spine             220, full height         input register (north), output register (south),
                                            north-south buses, clock trunk
@@ -679,8 +680,9 @@ edge. In the partition first full pass it has 73 buffers in 6 levels, with
 The tree may use any buffer or inverter of the library, which cut insertion by
 0.18 ns at the same skew compared with clock buffers alone.
 
-The ``clk_vec`` H-tree of the top is to be placed and drawn by its own script,
-which has not been written yet. The figures below are its plan. Its trunk runs on
+The ``clk_vec`` H-tree of the top is placed and drawn by its own script
+(``flow/top/htree.tcl``), which finds the partitions' clock pins by query and
+refuses taps that break the mirror. Its trunk runs on
 met4 down the spine from the clock pin to the die centre, about 928 um. Its
 horizontal legs run on met5 along the midline to the middle channel of each
 SRAM block, about 596 um, and its vertical legs run on met4 in that channel to
@@ -690,7 +692,11 @@ Top registers and SRAM clock pins hang on a tree from the centre that is
 balanced to the partitions' internal latency. ``clk_fab`` has a small tree in
 the west strip.
 
-The insertion delay is planned under 3.5 ns, against the limit of 6.0 ns. About
+In run r07 the four taps arrive at 1.941 to 1.942 ns at ss, within 1 ps of
+each other, the latest register sees 3.96 ns of insertion, and the skew across
+the block is 0.258 ns. The insertion is over the planned 3.5 ns, because each
+stage of the tree drives about 0.2 pF of long wire. The plan was as follows. The
+insertion delay was planned under 3.5 ns, against the limit of 6.0 ns. About
 six buffer stages of about 0.3 ns at the slow corner bring the tap at about
 1.8 ns, and the partition's own tree adds its measured 1.66 ns. Every path
 between the levels launches and captures on different legs below the centre.
@@ -979,31 +985,30 @@ run.
 12.3 Top
 ========
 
-The top has been floorplanned and placed with the partition's routed timing
-views. The results of the top first placement are listed below. Paths through
-the SRAMs use their typical view, and their slacks are estimates.
+The top was routed and assembled with the partition of run r05 (run r07), and
+the sign-off command ran whole on it. Paths through the SRAMs use their typical
+view, and their slacks are estimates. The results are listed below.
 
 ==================================  ====================================================
 Figure                              Result
 ==================================  ====================================================
-worst setup slack at ss             -0.044 ns, crossbar register to ``agg_coarse`` of
-                                    ``u_quad3``
-total negative setup slack at ss    -0.065 ns. The next worst path runs from
-                                    ``response_rdata`` to ``ahb_hrdata`` (-0.02 ns)
-                                    under the crossing bound.
-worst hold slack                    -0.25 ns, on the ``rst_fab_n`` removal checks before
-                                    any clock tree
+setup slack, func, ss / ff          +0.599 / +2.740 ns (sign-off)
+hold slack, func, ss / ff           +0.359 / +0.115 ns (sign-off)
+flat timing of both levels, func    setup +0.657 ns, hold +0.113 ns (worst corner)
+tap arrivals at ss                  1.941 to 1.942 ns
+insertion, skew across the block    3.96 ns, 0.258 ns
+hold buffers                        1.42% of the top's cell area
+global route overflow, DRC, LVS     none
+plain channel at the die edge       31.3 um, over the 30 um limit
 ==================================  ====================================================
 
-The setup miss has not been fixed yet. The hold figure comes before the clock
-tree and hold repair and is not yet a result.
+The plain channel stands open. A wider partition closed it but unbalanced the
+top's clock tree (run r08).
 
 12.4 Checks not yet run
 =======================
 
-The following have not been run: the top's clock tree (its script is not
-written), routing, extraction and sign-off of the top, flat timing across both
-levels, the static IR drop of the top, the scan shift simulation through
-every chain, the four-state simulation after reset, and the testbench on the
-netlists. Until they have run, the targets that they measure are not shown to
-be met.
+The scan shift simulation runs on the netlists in the shift mode, but no
+capture pattern set has been generated, so the stuck-at coverage of the scan
+test is not known. The testbench runs on the netlists only inside the sign-off
+command's gate simulation.

@@ -18,6 +18,8 @@ r03    34e2dc5     xtc_quad routed             11,547        +1.076     0       
 r04    6a39585     xtc_top placement           25,892        -0.044     -0.065     -0.25     n/a       n/a    207,440
 r05    bd1a815     xtc_quad routed             11,634        +0.705     0          +0.291    0         0      147,907
 r06    f49a814     xtc_quad sign-off           11,634        +0.800     0          +0.135    0         0      147,907
+r07    dafa9e7     xtc_top routed              27,298        +0.599     0          +0.115    0         0      245,178
+r08    none        xtc_top, wider xtc_quad     27,808        +0.170     0          -0.165    0         n/a    244,683
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -26,6 +28,12 @@ The records of the runs are listed below.
 * ``r03_quad_routed.rst``: the partition from placement to sign-off.
 * ``r04_top_placement.rst``: the top's floorplan, density and slew limit.
 * ``r06_quad_signoff.rst``: the partition's first SIGNOFF PASS.
+* ``r07_top_routed.rst``: the top from placement to GDS and sign-off.
+* ``r08_wide_partition.rst``: a wider partition against the channel limit,
+  not kept.
+
+Run r07's slack is the sign-off run's and r08's the flow's own routed
+timing, with r08's hold taken from the flat timing of both levels.
 
 Run r05 is the partition rebuilt from synthesis after its functional scan
 port budgets were aligned with the top's. Its figures come from the flow's

@@ -12,10 +12,10 @@ configuration port and eight 1024 x 8 SRAMs.
 
 ![Placed top](doc/images/xtc_top.png)
 
-The picture shows the top as placed in run r04 (commit 6a39585): the four
+The picture shows the placed top of run r07 (commit dafa9e7): the four
 mirrored partitions (green), the two 2 x 2 SRAM blocks (orange) and the top's
-own cells in the crossbar bands and the spine. It is drawn by
-`flow/top/picture.py` from the placed DEF.
+own cells in the 200 um crossbar bands and the spine. It is drawn by
+`flow/top/picture.py` from the placed DEF. The die is 2,281.6 x 1,974.7 um.
 
 ## Targets and results
 
@@ -25,26 +25,34 @@ stated. Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 16 edges per cycle | 16.00 | testbench workload, 3d01ee6 |
-| Latency | at most 9 cycles | 9 | testbench workload, 3d01ee6 |
-| Partition setup slack, func | at least 0 | +0.705 ns | r05 partition rebuild, bd1a815 |
-| Partition hold slack, both corners | at least 0 | +0.140 ns | r03, 34e2dc5 |
-| Partition utilization | 54% | 52.6% | r05, bd1a815 |
-| Partition hold buffers | under 8% of cell area | 0.00% | r05, bd1a815 |
-| Partition skew | at most 0.5 ns | 0.114 ns | r03, 34e2dc5 |
-| Partition insertion | at most 6.0 ns | 1.66 ns | r03, 34e2dc5 |
-| Partition static IR drop | 1.5% | passes sign-off | r03, 34e2dc5 |
-| Top placed setup slack (estimate) | within 5% of the period | -0.044 ns | r04, 6a39585 |
-| Top skew, tap arrivals, flat timing | 0.7 ns, 0.15 ns, met | not yet measured | open |
-| Top routing, DRC, LVS, IR drop | clean, 1.5% | not yet run | open |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload, r06 |
+| Latency | at most 9 cycles | 9 | testbench workload, r06 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | r06, f49a814 |
+| Partition setup / hold slack | at least 0 | +0.800 / +0.135 ns | r06, f49a814 |
+| Partition utilization | 54% | 52.6% | r06, f49a814 |
+| Partition skew | at most 0.5 ns | 0.108 ns | r06, f49a814 |
+| Partition static IR drop | 1.5% | 0.008% | r06, f49a814 |
+| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.599 / +0.115 ns | r07, dafa9e7 |
+| Flat timing of both levels (estimate) | at least 0 | setup +0.657, hold +0.112 ns | r07, dafa9e7 |
+| Insertion delay | at most 6.0 ns | 3.96 ns | r07, dafa9e7 |
+| Skew across the block | at most 0.7 ns | 0.258 ns | r07, dafa9e7 |
+| Tap arrivals | within 0.15 ns | 0.001 ns | r07, dafa9e7 |
+| Hold buffers, partition / top | under 8% of cell area | 0.00% / 1.42% | r06, r07 |
+| Plain channels | at most 30 um | 31.3 um at the die edge | r07, dafa9e7 (open) |
+| Scan shift through every chain | 16 chains intact | 19 of 19 chain segments | r07, dafa9e7 |
+| No control output unknown after reset | none | none of 158 | r07, dafa9e7 |
+| Top sign-off | SIGNOFF PASS | see Status | r09 |
 
 ## Status
 
-The design is not signed off. The partition passes every sign-off check
-except the mutants, whose bar the testbench does not reach yet, and the run
-record. The top is placed on its designed floorplan, and its clock tree,
-routing and sign-off are open. signoff/pending lists every open item with
-its figure, and runs/ holds the table of runs and their records.
+The partition is signed off (run r06). The top passes every check of the
+sign-off command on its routed and assembled layout (run r09), and the
+project's own checks pass except one: the empty strip between the outer
+short edge of each partition and the die edge is 31.3 um, over the 30 um
+limit for plain channels (run r08 tried a wider partition, which broke the
+top's clock balance). The design is therefore not signed off as a whole.
+signoff/pending lists every open item with its figure, and runs/ holds the
+table of runs and their records.
 
 ## Building and testing
 
