@@ -40,3 +40,6 @@ port budgets were aligned with the top's. Its figures come from the flow's
 own routed timing report at the slow corner, not from a sign-off run.
 
 ``signoff.csv`` holds the figures that the sign-off command records.
+
+The RTL was frozen at commit 3d01ee6, after the partition's first full pass
+and the top's first placement. The runs from r06 on use the frozen RTL.

@@ -54,6 +54,11 @@ top's clock balance). The design is therefore not signed off as a whole.
 signoff/pending lists every open item with its figure, and runs/ holds the
 table of runs and their records.
 
+The RTL is frozen at commit 3d01ee6. The testbench covers 100% of its lines
+and branches, and CI holds coverage and mutants from then on. A later change
+to rtl/ names, in its commit, the report, review finding or failing test
+that calls for it.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the sign-off
