@@ -40,7 +40,8 @@ step quad-equivalence make quad-equivalence
 step quad-floorplan   make quad-floorplan-check
 step quad-early       make quad-early
 
-# Top constraints
+# Top constraints, against the partition's routed views
+step quad-final       make quad-final
 step top-early        make top-early
 
 echo "ci: $passed passed, $failed failed"
