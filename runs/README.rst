@@ -20,6 +20,7 @@ r05    bd1a815     xtc_quad routed             11,634        +0.705     0       
 r06    f49a814     xtc_quad sign-off           11,634        +0.800     0          +0.135    0         0      147,907
 r07    dafa9e7     xtc_top routed              27,298        +0.599     0          +0.115    0         0      245,178
 r08    none        xtc_top, wider xtc_quad     27,808        +0.170     0          -0.165    0         n/a    244,683
+r09    1ef40a5     xtc_top sign-off            27,298        +0.599     0          +0.115    0         0      245,178
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -31,6 +32,7 @@ The records of the runs are listed below.
 * ``r07_top_routed.rst``: the top from placement to GDS and sign-off.
 * ``r08_wide_partition.rst``: a wider partition against the channel limit,
   not kept.
+* ``r09_top_signoff.rst``: the top's first SIGNOFF PASS.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels.

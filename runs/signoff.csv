@@ -16,3 +16,21 @@ xtc_quad,setup_slack_ns,0.799512
 xtc_quad,synth_cells,10266
 xtc_quad,timed_endpoints,17100
 xtc_quad,wire_length_um,666877
+xtc_top,bench_cycles,17365
+xtc_top,bench_edges_per_cycle,16
+xtc_top,bench_latency_cycles,9
+xtc_top,bench_workload_end_ns,216881
+xtc_top,bench_workload_start_ns,211881
+xtc_top,cell_area_um2,245178
+xtc_top,core_area_um2,4.45902e+06
+xtc_top,die_area_um2,4.50552e+06
+xtc_top,excepted_endpoints,130
+xtc_top,exceptions,7
+xtc_top,hold_slack_ns,0.114671
+xtc_top,max_delays_ns,12.5
+xtc_top,period_ns,12.5
+xtc_top,power_mw,93.282
+xtc_top,setup_slack_ns,0.598562
+xtc_top,synth_cells,16009
+xtc_top,timed_endpoints,16675
+xtc_top,wire_length_um,3.41402e+06

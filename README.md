@@ -32,7 +32,7 @@ stated. Figures that rest on the SRAMs' typical-only view are estimates.
 | Partition utilization | 54% | 52.6% | r06, f49a814 |
 | Partition skew | at most 0.5 ns | 0.108 ns | r06, f49a814 |
 | Partition static IR drop | 1.5% | 0.008% | r06, f49a814 |
-| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.599 / +0.115 ns | r07, dafa9e7 |
+| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.599 / +0.115 ns | r09, 1ef40a5 |
 | Flat timing of both levels (estimate) | at least 0 | setup +0.657, hold +0.112 ns | r07, dafa9e7 |
 | Insertion delay | at most 6.0 ns | 3.96 ns | r07, dafa9e7 |
 | Skew across the block | at most 0.7 ns | 0.258 ns | r07, dafa9e7 |
@@ -41,7 +41,8 @@ stated. Figures that rest on the SRAMs' typical-only view are estimates.
 | Plain channels | at most 30 um | 31.3 um at the die edge | r07, dafa9e7 (open) |
 | Scan shift through every chain | 16 chains intact | 19 of 19 chain segments | r07, dafa9e7 |
 | No control output unknown after reset | none | none of 158 | r07, dafa9e7 |
-| Top sign-off | SIGNOFF PASS | see Status | r09 |
+| Top static IR drop | 1.5% | 0.035% | r09, 1ef40a5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | r09, 1ef40a5 |
 
 ## Status
 
