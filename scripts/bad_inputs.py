@@ -31,6 +31,18 @@ def wide_channel(arguments):
     open(arguments.output, "w").write(text)
 
 
+def low_utilization(arguments):
+    """Lengthen every row of the partition by 2.5%, which takes a routed
+    partition at 54% to under 53%, as in run r06 (52.6%)."""
+    text = open(arguments.input).read()
+    text, count = re.subn(r"^(ROW \S+ \S+ -?\d+ -?\d+ \S+ DO )(\d+)( BY 1 STEP)",
+                          lambda match: f"{match.group(1)}{round(int(match.group(2)) * 1.025)}{match.group(3)}",
+                          text, flags=re.M)
+    if count == 0:
+        sys.exit(f"{arguments.input}: no rows")
+    open(arguments.output, "w").write(text)
+
+
 def cut_chain(arguments):
     """Tie the scan input of the first scan flip-flop in the netlist to 0."""
     text = open(arguments.input).read()
@@ -70,7 +82,7 @@ def thin_parasitics(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Broken copies of build products")
-    parser.add_argument("kind", choices=["wide_channel", "cut_chain", "short_chain", "thin_parasitics"])
+    parser.add_argument("kind", choices=["wide_channel", "low_utilization", "cut_chain", "short_chain", "thin_parasitics"])
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--lef", help="partition LEF, for wide_channel")

@@ -76,7 +76,7 @@ flat-timing: own-flat
 # ===============================================================
 
 # The clock figures come from the functional session at ss.
-own_targets = python3 scripts/check_targets.py --partition-def $(OWN_PARTITION)/6_final.def \
+own_targets = python3 scripts/check_targets.py --partition-def $(or $4,$(OWN_PARTITION)/6_final.def) \
     --top-def $1 --arrivals $2 $(foreach lef,$(OWN_LEFS),--lef $(lef)) --report $3
 
 own-targets: own-flat
@@ -140,7 +140,7 @@ own_refuse = if { $3; } > $(OWN_BAD)/$1.log 2>&1; then \
     fi >> $(OWN_BAD)/summary.txt
 
 OWN_BAD_BASE_DEF := $(firstword $(wildcard $(OWN_TOP_DEF) $(OWN_TOP)/5_place.def))
-OWN_BAD_CASES    := wide_channel tap_spread cut_chain short_chain thin_parasitics early_reset
+OWN_BAD_CASES    := wide_channel low_utilization tap_spread cut_chain short_chain thin_parasitics early_reset
 
 # Each check is run on inputs broken on purpose, and must refuse each
 # for the fault that was put in.
@@ -150,6 +150,9 @@ own-checks-bad:
 	    python3 scripts/bad_inputs.py wide_channel $(OWN_BAD_BASE_DEF) $(OWN_BAD)/wide_channel.def \
 	        --lef $(OWN_PARTITION)/xtc_quad.lef \
 	    && $(call own_targets,$(OWN_BAD)/wide_channel.def,$(OWN_DIR)/flat_timing_func_ss.arrivals,$(OWN_BAD)/wide_channel.rpt))
+	@$(call own_refuse,low_utilization,partition utilization: 52, \
+	    python3 scripts/bad_inputs.py low_utilization $(OWN_PARTITION)/6_final.def $(OWN_BAD)/low_utilization.def \
+	    && $(call own_targets,$(OWN_TOP_DEF),$(OWN_DIR)/flat_timing_func_ss.arrivals,$(OWN_BAD)/low_utilization.rpt,$(OWN_BAD)/low_utilization.def))
 	@$(call own_refuse,tap_spread,tap arrivals: 0.300 ns apart, \
 	    $(call own_targets,$(OWN_TOP_DEF),tests/cases/tap_spread_arrivals.txt,$(OWN_BAD)/tap_spread.rpt))
 	@$(call own_refuse,cut_chain,pattern never came out whole, \

@@ -26,9 +26,18 @@ foreach lib [[ord::get_db] getLibs] {
     if {$site ne "NULL"} break
 }
 set row_height  [expr {double([$site getHeight]) / $dbu}]
+set site_width  [expr {double([$site getWidth]) / $dbu}]
 set core_area   [expr {$cell_area * $area_growth / $target_utilization}]
-set row_pairs   [expr {int(ceil($core_area / $core_width / (2 * $row_height)))}]
+set width_min   [expr {$outline_width_min - 2 * $core_margin_x}]
+set width_max   [expr {$outline_width_max - 2 * $core_margin_x}]
+set row_pairs   [expr {int(floor($core_area / $width_min / (2 * $row_height)))}]
 set core_height [expr {2 * $row_pairs * $row_height}]
+set core_width  [expr {max(round($core_area / $core_height / $site_width), \
+                          ceil($width_min / $site_width - 1e-6)) * $site_width}]
+if {$core_width < $width_min - 1e-6 || $core_width > $width_max + 1e-6} {
+    error [format "core of %.2f x %.2f um lies outside the lengths %.2f to %.2f um" \
+        $core_width $core_height $width_min $width_max]
+}
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 

@@ -6,17 +6,25 @@
 # Floorplan
 # ===============================================================
 
-# The long edge matches the top's SRAM block and spine column. The height
-# follows from the synthesized area, grown by scan twins (13%) and then by
-# taps, port and fanout buffers, clock tree and hold buffers (15% more).
-# The placed partition is held under the final target, since it still
-# grows by the clock tree and hold buffers.
-set core_width            988.08
+# The core is sized for the specification's 54% of the rows once routed,
+# cells and taps counted. The growth factor comes from the routed partition
+# of run r06: scan twins 1.127, port, fanout and scan-enable buffers 1.058,
+# clock tree and hold buffers 1.034, so 1.233 over the synthesized area,
+# and taps, which take 1.68% of the rows at a 14 um pitch, bring it to
+# 1.272 at 54%.
+set target_utilization      0.54
+set area_growth             1.258
+set utilization_ceiling     0.545
+
+# The long edge runs from the top's spine towards the die edge, 1,030.4 um
+# away. At 1,000.4 um or more the plain channel left at the die edge is
+# 30 um at most; at 1,024.9 um the partition would reach the top's core
+# margin. The floorplan takes the tallest outline of whole row pairs whose
+# core, at the target utilization, is at least the shorter length.
+set outline_width_min    1000.40
+set outline_width_max    1024.88
 set core_margin_x           5.52
 set core_margin_y           5.44
-set target_utilization      0.54
-set area_growth             1.30
-set utilization_ceiling     0.54
 
 # ===============================================================
 # Pins
