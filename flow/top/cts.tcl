@@ -21,10 +21,17 @@ proc timing_pin {iterm} {
 
 # The tree stops at each clock gate. Where placement has pulled a gate's
 # registers apart, the gate would drive one long wire to all of them at a
-# slow edge. Each group of its registers, near the gate and away from it,
-# then gets a leaf buffer beside it, and a stronger buffer beside the gate
-# drives the wire to both leaves, so that every register sees the same two
-# stages. This comes before the trees are built, which then count them.
+# slow edge. Its registers are then gathered into groups, those within
+# reach of the gate and, from the west, those within reach of the first
+# one left. Each group gets a leaf buffer at its middle, and a stronger
+# buffer beside the gate drives the leaves, so that every register sees
+# the same two stages. Two groups, near and away, were not enough: one
+# away group spanned 550 um and left 0.57 ns edges at its registers. This
+# comes before the trees are built, which then count them.
+proc near {a_x a_y b_x b_y} {
+    expr {abs($a_x - $b_x) + abs($a_y - $b_y) <= $::reach}
+}
+
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round($gated_reach * $dbu)}]
 set split {}
@@ -32,23 +39,44 @@ foreach gate [$block getInsts] {
     set output [$gate findITerm $clock_gate_output]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     lassign [$gate getLocation] gate_x gate_y
-    set groups [dict create near {} away {}]
+    set close {}
+    set rest  {}
     foreach iterm [[$output getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [[$iterm getInst] getLocation] x y
-        set group [expr {abs($x - $gate_x) + abs($y - $gate_y) > $reach ? "away" : "near"}]
-        dict lappend groups $group [list $iterm $x $y]
+        if {[near $x $y $gate_x $gate_y]} {
+            lappend close [list $iterm $x $y]
+        } else {
+            lappend rest [list $iterm $x $y]
+        }
     }
-    if {![llength [dict get $groups away]]} continue
+    if {![llength $rest]} continue
+
+    set groups [expr {[llength $close] ? [list $close] : {}}]
+    set rest [lsort -integer -index 1 $rest]
+    while {[llength $rest]} {
+        lassign [lindex $rest 0] -> seed_x seed_y
+        set group {}
+        set left  {}
+        foreach member $rest {
+            if {[near [lindex $member 1] [lindex $member 2] $seed_x $seed_y]} {
+                lappend group $member
+            } else {
+                lappend left $member
+            }
+        }
+        lappend groups $group
+        set rest $left
+    }
+
     set leaves {}
-    dict for {group members} $groups {
-        if {![llength $members]} continue
-        set x [mean [lmap member $members { lindex $member 1 }]]
-        set y [mean [lmap member $members { lindex $member 2 }]]
-        set pins [lmap member $members { timing_pin [lindex $member 0] }]
+    foreach group $groups {
+        set x [mean [lmap member $group { lindex $member 1 }]]
+        set y [mean [lmap member $group { lindex $member 2 }]]
+        set pins [lmap member $group { timing_pin [lindex $member 0] }]
         set leaf [insert_buffer -load_pins $pins -buffer_cell $clock_leaf_buffer \
             -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-            -buffer_name clock_gate_$group -net_name clock_gate_$group]
+            -buffer_name clock_gate_leaf -net_name clock_gate_leaf]
         lappend leaves [get_pins -of_objects $leaf -filter "direction == input"]
     }
     insert_buffer -load_pins $leaves -buffer_cell $clock_reach_buffer \
@@ -67,7 +95,8 @@ estimate_parasitics -placement
 
 set fabric_net [[$block findBTerm $fabric_clock_port] getNet]
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-clock_tree_synthesis -clk_nets [list $htree_top_net [$fabric_net getName]] -root_buf $clock_root_buffer
+clock_tree_synthesis -clk_nets [list $htree_top_net [$fabric_net getName]] -root_buf $clock_root_buffer \
+    -buf_list $clock_tree_buffers
 report_cts -out_file $reports/6_2_cts_tree.rpt
 
 estimate_parasitics -placement
@@ -91,27 +120,38 @@ proc fabric_arrival {} {
     }]
 }
 
-# Adds buffers of the master ahead of the loads of the net, at the place,
-# until the arrival that measure gives comes within a share of a buffer's
-# delay of the one that target gives: half for the last trim, a whole one
-# for a coarse step that a trim follows. The driver may be a drawn
-# buffer, so the new ones go in front of the loads. Returns the count and
-# the gap left.
-proc add_delay {net master place prefix measure target share} {
+# Adds a buffer of the master ahead of the loads of each net, at its
+# place, until the arrival that measure gives comes within a share of a
+# step's delay of the one that target gives: half for the last trim, a
+# whole one for a coarse step that a trim follows. A driver may be a drawn
+# buffer, so the new ones go in front of the loads. Returns the count on
+# each net and the gap left.
+proc add_delay {nets places master measure target share} {
     set gap   [expr {[$target] - [$measure]}]
     set step  0.0
     set added 0
     while {$gap > $step * $share} {
         if {$added == 20} {
-            error [format "%s stays %.3f ns early after %d buffers" $net $gap $added]
+            error [format "%s stays %.3f ns early after %d buffers" [lindex $nets 0] $gap $added]
         }
-        set before [$measure]
-        set loads  [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-        insert_buffer -load_pins $loads -buffer_cell $master -location $place \
-            -buffer_name ${prefix}_$added -net_name ${prefix}_$added
+        set before   [$measure]
+        set inserted {}
+        foreach net $nets place $places {
+            set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+            lappend inserted [get_full_name [insert_buffer -load_pins $loads -buffer_cell $master \
+                -location $place -buffer_name ${net}_delay -net_name ${net}_delay]]
+        }
         estimate_parasitics -placement
-        set step [expr {[$measure] - $before}]
-        set gap  [expr {[$target] - [$measure]}]
+        set step  [expr {[$measure] - $before}]
+        set after [expr {[$target] - [$measure]}]
+
+        # A step that overshoots by more than the gap it closed is taken back.
+        if {abs($after) > abs($gap)} {
+            remove_buffers {*}$inserted
+            estimate_parasitics -placement
+            break
+        }
+        set gap $after
         incr added
     }
     list $added $gap
@@ -123,21 +163,41 @@ proc place_of {object} {
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
-# The top's sinks wait for the partitions' registers.
-set top_gap [expr {[partition_arrival] - [top_sink_arrival]}]
-lassign [add_delay $htree_top_net $clock_delay_buffer [place_of [$block findInst $htree_top_root]] \
-    ${htree_top_net}_delay top_sink_arrival partition_arrival 0.5] top_added top_left
+# The earlier side waits for the later one: the top's sinks by buffers
+# after the top tree's root, the partitions by buffers after the tap
+# buffers, the same on all four so that the taps stay alike.
+set top_gap    [expr {[partition_arrival] - [top_sink_arrival]}]
+set top_added  0
+set tap_added  0
+set top_left   $top_gap
+if {$top_gap >= 0} {
+    lassign [add_delay [list $htree_top_net] [list [place_of [$block findInst $htree_top_root]]] \
+        $clock_delay_buffer top_sink_arrival partition_arrival 0.5] top_added top_left
+} else {
+    set tap_nets   {}
+    set tap_places {}
+    foreach side {west east} {
+        foreach row {north south} {
+            lappend tap_nets   clk_vec_tap_${side}_$row
+            lappend tap_places [place_of [$block findInst clk_vec_htree_${side}_$row]]
+        }
+    }
+    lassign [add_delay $tap_nets $tap_places $clock_delay_buffer partition_arrival top_sink_arrival 0.5] \
+        tap_added top_left
+    set top_left [expr {-$top_left}]
+}
 
 # The fabric clock is asynchronous in operation, but the tester drives it
 # in phase with clk_vec while it scans, so its short tree waits for the
 # vector registers too: long delay cells first, then clock buffers.
 set fabric_box   [lindex [[lindex [[$block findBTerm $fabric_clock_port] getBPins] 0] getBoxes] 0]
 set fabric_place [list [expr {double([$fabric_box xMax]) / $dbu + 10.0}] [expr {double([$fabric_box yMin]) / $dbu}]]
+set fabric_net   [$fabric_net getName]
 set fabric_gap   [expr {[top_sink_arrival] - [fabric_arrival]}]
 set fabric_added 0
-foreach {master prefix share} [list $clock_long_delay delay 1.0 $clock_delay_buffer trim 0.5] {
-    lassign [add_delay [$fabric_net getName] $master $fabric_place ${fabric_clock_port}_$prefix \
-        fabric_arrival top_sink_arrival $share] added fabric_left
+foreach {master share} [list $clock_long_delay 1.0 $clock_delay_buffer 0.5] {
+    lassign [add_delay [list $fabric_net] [list $fabric_place] $master fabric_arrival top_sink_arrival $share] \
+        added fabric_left
     incr fabric_added $added
 }
 
@@ -180,6 +240,7 @@ puts $report [format "%-36s %10.3f ns" "top sinks, slow, late" [top_sink_arrival
 puts $report [format "%-36s %10.3f ns" "top sinks early by, before" $top_gap]
 puts $report [format "%-36s %10.3f ns" "top sinks early by, after" $top_left]
 puts $report [format "%-36s %10d" "delay buffers at the top root" $top_added]
+puts $report [format "%-36s %10d" "delay buffers at each tap" $tap_added]
 puts $report [format "%-36s %10.3f ns" "clk_fab sinks, slow, late" [fabric_arrival]]
 puts $report [format "%-36s %10.3f ns" "clk_fab early by, before" $fabric_gap]
 puts $report [format "%-36s %10.3f ns" "clk_fab early by, after" $fabric_left]

@@ -137,6 +137,13 @@ set htree_vias            {L1M1_PR M1M2_PR M2M3_PR M3M4_PR M4M5_PR}
 set htree_top_root        clk_vec_top_root
 set htree_top_net         clk_vec_top
 set clock_root_buffer     sky130_fd_sc_hd__clkbuf_16
+
+# Left to pick its cells, the tree builder took the buf_1 family for one
+# partition outline and the clkbuf_1 family for another. The clock
+# buffers, whose rising and falling edges match, are named for every
+# outline, in all their sizes, so that the tree comes out alike.
+set clock_tree_buffers    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                           sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_delay_buffer    sky130_fd_sc_hd__clkbuf_8
 set clock_long_delay      sky130_fd_sc_hd__clkdlybuf4s50_2
 
