@@ -171,7 +171,7 @@ puts $out [format "  %-14s %10.3f" "hold WNS"  $hold_wns]
 puts $out [format "  %-14s %10.3f" "hold TNS"  $hold_tns]
 
 # ===============================================================
-# Paths across the partition boundary
+# Worst paths
 # ===============================================================
 
 proc side {pin} {
@@ -181,6 +181,21 @@ proc side {pin} {
     }
     return top
 }
+
+foreach {delay title} {max setup min hold} {
+    puts $out "\nWorst $title endpoints"
+    puts $out [format "  %8s  %-8s %-8s %s" slack from to "startpoint -> endpoint"]
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+        set path  [$path_end path]
+        set start [[$path start_path] pin]
+        puts $out [format "  %8.3f  %-8s %-8s %s -> %s" [sta::time_sta_ui [$path_end slack]] \
+            [side $start] [side [$path pin]] [get_full_name $start] [get_full_name [$path pin]]]
+    }
+}
+
+# ===============================================================
+# Paths across the partition boundary
+# ===============================================================
 
 proc crossing_paths {delay} {
     set found {}
