@@ -96,7 +96,8 @@ estimate_parasitics -placement
 set fabric_net [[$block findBTerm $fabric_clock_port] getNet]
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 clock_tree_synthesis -clk_nets [list $htree_top_net [$fabric_net getName]] -root_buf $clock_root_buffer \
-    -buf_list $clock_tree_buffers
+    -buf_list $clock_tree_buffers -sink_clustering_size $clock_sink_cluster \
+    -sink_clustering_max_diameter $clock_sink_diameter -max_sink_slew $clock_sink_slew
 report_cts -out_file $reports/6_2_cts_tree.rpt
 
 estimate_parasitics -placement

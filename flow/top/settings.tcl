@@ -138,6 +138,15 @@ set htree_top_root        clk_vec_top_root
 set htree_top_net         clk_vec_top
 set clock_root_buffer     sky130_fd_sc_hd__clkbuf_16
 
+# With the builder's own clusters of about 17 registers, the top's tree
+# had eight levels of clkbuf_16, 2.5 to 3.4 ns. Clusters of up to 30 within
+# 120 um take a level off. The edge at a register is held to 0.25 ns at
+# the slow corner, which keeps it under sign-off's 150 ps at the typical
+# corner.
+set clock_sink_cluster     30
+set clock_sink_diameter   120.0
+set clock_sink_slew         0.25
+
 # Left to pick its cells, the tree builder took the buf_1 family for one
 # partition outline and the clkbuf_1 family for another. The clock
 # buffers, whose rising and falling edges match, are named for every
