@@ -1,8 +1,18 @@
 # ---------------------------------------------------------------
-# extract.tcl   Parasitics of the final layout at one corner
+# extract.tcl   Parasitics of a routed layout at one corner
 # ---------------------------------------------------------------
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The final layout is taken unless the stage names another database and
+# its SPEF.
+set corner   $::env(EXTRACT_CORNER)
+set database $::env(RESULTS_DIR)/6_final.odb
+set spef     $::env(RESULTS_DIR)/6_final_$corner.spef
+if {[info exists ::env(EXTRACT_DB)]} {
+    set database $::env(EXTRACT_DB)
+    set spef     $::env(EXTRACT_SPEF)
+}
+
+read_db $database
 
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
-write_spef $::env(RESULTS_DIR)/6_final_$::env(EXTRACT_CORNER).spef
+write_spef $spef
