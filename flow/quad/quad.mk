@@ -196,7 +196,28 @@ $(QUAD_DIR)/6_3_route.odb:
 	@echo "detail route   xtc_quad"
 	@$(QUAD_CORNERS_ENV) $(call pnr_stage,flow/quad/route_detail.tcl,$(QUAD_LOGS)/6_3_route.log,routed route_violations antennas)
 
-$(eval $(call stage,$(QUAD_DIR)/6_final.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/6_3_route.odb flow/quad/final.tcl))
+# The routed layout is extracted at both corners, and the ECO repairs what
+# the extracted timing still misses.
+define quad_route_extract
+$(eval $(call stage,$(QUAD_DIR)/6_3_route_$1.spef,$(FLOW_INPUTS) flow/quad/quad.mk $(QUAD_RULES_$1) $(QUAD_DIR)/6_3_route.odb flow/quad/extract.tcl))
+$(QUAD_DIR)/6_3_route_$1.spef:
+	@printf '%-14s xtc_quad\n' "rc route $1"
+	@$(QUAD_ENV) EXTRACT_CORNER=$1 EXTRACT_RULES=$(QUAD_RULES_$1) \
+	    EXTRACT_DB=$(QUAD_DIR)/6_3_route.odb EXTRACT_SPEF=$$@ \
+	    $$(call pnr_stage,flow/quad/extract.tcl,$(QUAD_LOGS)/6_3_extract_$1.log,)
+endef
+
+$(foreach corner,slow fast,$(eval $(call quad_route_extract,$(corner))))
+
+QUAD_ROUTE_SPEF := $(QUAD_DIR)/6_3_route_slow.spef $(QUAD_DIR)/6_3_route_fast.spef
+
+$(eval $(call stage,$(QUAD_DIR)/6_4_eco.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/6_3_route.odb $(QUAD_ROUTE_SPEF) $(QUAD_RULES_slow) $(QUAD_RULES_fast) flow/common/eco_changes.tcl flow/quad/eco.tcl))
+$(QUAD_DIR)/6_4_eco.odb:
+	@echo "eco            xtc_quad"
+	@$(QUAD_CORNERS_ENV) SLOW_RULES=$(QUAD_RULES_slow) FAST_RULES=$(QUAD_RULES_fast) \
+	    $(call pnr_stage,flow/quad/eco.tcl,$(QUAD_LOGS)/6_4_eco.log,placement routed route_violations antennas)
+
+$(eval $(call stage,$(QUAD_DIR)/6_final.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/6_4_eco.odb flow/quad/final.tcl))
 $(QUAD_DIR)/6_final.odb:
 	@echo "fill           xtc_quad"
 	@$(QUAD_CORNERS_ENV) FILL_CELLS="$(FILL_CELLS)" \
