@@ -20,6 +20,27 @@ proc eco_figures {} {
     return $figures
 }
 
+# Repairs that the figures call for: design where a slew or load limit is
+# broken, setup or hold where a corner misses its margin, and antennas
+proc repairs_needed {figures setup_margin hold_margin} {
+    set needed {}
+    if {[dict get $figures "max slew violations"] + [dict get $figures "max cap violations"] > 0} {
+        lappend needed design
+    }
+    foreach check {setup hold} margin [list $setup_margin $hold_margin] {
+        foreach corner {slow fast} {
+            if {[dict get $figures "$check WNS $corner"] < $margin} {
+                lappend needed $check
+                break
+            }
+        }
+    }
+    if {[dict get $figures "antenna violations"] > 0} {
+        lappend needed antennas
+    }
+    return $needed
+}
+
 proc violations_left {figures} {
     foreach corner {slow fast} {
         if {[dict get $figures "setup WNS $corner"] < 0 || [dict get $figures "hold WNS $corner"] < 0} {

@@ -30,27 +30,40 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 set cells_before [layout_state]
+set figures      $before
+set repairs      {}
 set hold_buffers {}
 set rerouted     [dict create]
 set repaired     0
 set drc_report   $reports/6_4_eco_drc.rpt
 file delete $drc_report
 
-# Each round repairs on the extracted wires of the round before. New wires
-# can miss a limit by a few percent against their estimates, so a second
-# round takes up what the first one leaves.
+# A repair runs only where the extracted figures miss its margin, so that
+# a layout that meets them keeps its wires, and the partition's views
+# stay as they were. Each round repairs on the extracted wires of the
+# round before. New wires can miss a limit by a few percent against their
+# estimates, so a second round takes up what the first one leaves.
 for {set round 1} {$round <= 2} {incr round} {
+    set needed [repairs_needed $figures $setup_margin $hold_margin]
+    if {![llength $needed]} break
+    lappend repairs {*}$needed
+
     set cells_round [layout_state]
     set nets_round  [net_state]
 
     global_route -start_incremental
-    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-
-    set names_before_hold [instance_names]
-    repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
-    count_hold_cells $names_before_hold
-    lappend hold_buffers {*}[added_instances $names_before_hold]
+    if {"design" in $needed} {
+        repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    }
+    if {"setup" in $needed} {
+        repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    }
+    if {"hold" in $needed} {
+        set names_before_hold [instance_names]
+        repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+        count_hold_cells $names_before_hold
+        lappend hold_buffers {*}[added_instances $names_before_hold]
+    }
 
     set changes [layout_changes $cells_round]
     set changed [expr {[llength [changed_cells $changes]] + [llength [dict get $changes removed]]}]
@@ -61,7 +74,7 @@ for {set round 1} {$round <= 2} {incr round} {
         }
     }
     global_route -end_incremental
-    if {!$changed} break
+    if {!$changed && "antennas" ni $needed} break
     incr repaired
 
     # Detailed route and antennas
@@ -79,8 +92,9 @@ for {set round 1} {$round <= 2} {incr round} {
         write_spef $::env(RESULTS_DIR)/6_4_eco_$corner.spef
         read_spef -corner $corner $::env(RESULTS_DIR)/6_4_eco_$corner.spef
     }
-    set after [eco_figures]
-    if {![violations_left $after]} break
+    set figures [eco_figures]
+    set after   $figures
+    if {![violations_left $figures]} break
 }
 
 global_connect
@@ -112,8 +126,9 @@ set lines [list \
     [format "%-24s %12d" "cells moved"          [llength [dict get $changes moved]]] \
     [format "%-24s %12d" "nets rerouted"        [dict size $rerouted]] \
     [format "%-24s %12d" "router violations"    [route_violations $drc_report]] \
+    [format "%-24s %12s" "repairs run"          [expr {[llength $repairs] ? [lsort -unique $repairs] : "none"}]] \
     "" \
-    [expr {$repaired ? "repaired" : "nothing to repair"}] \
+    [expr {$repaired ? "repaired" : [llength $repairs] ? "repair changed nothing" : "nothing to repair"}] \
     "" \
     [stage_summary]]
 write_eco_report $reports/6_4_eco.rpt $before $after $lines
