@@ -4,7 +4,7 @@
 
 source $::env(FLOW_SETTINGS)
 
-set input $::env(RESULTS_DIR)/6_5_route.odb
+set input $::env(RESULTS_DIR)/6_6_eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open_corners.tcl]
 

@@ -174,6 +174,11 @@ set hold_margin             0.12
 set hold_area_ceiling       8.0
 set limit_margin           30
 
+# The ECO after routing estimates the nets that it changes, and these came
+# out up to 2% over a slew or load limit once extracted, so the ECO keeps
+# 10% of each limit in hand.
+set eco_limit_margin       10
+
 # ===============================================================
 # Routing
 # ===============================================================

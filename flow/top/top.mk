@@ -205,7 +205,29 @@ $(TOP_DIR)/6_5_route.odb:
 	@echo "detail route   xtc_top"
 	@$(TOP_CORNERS_ENV) $(call pnr_stage,flow/top/route_detail.tcl,$(TOP_LOGS)/6_5_route.log,routed route_violations antennas)
 
-$(eval $(call stage,$(TOP_DIR)/6_final.odb,$(TOP_CORNERS_COMMON) $(TOP_DIR)/6_5_route.odb flow/top/final.tcl))
+# The routed top is extracted at both corners, by the partition's
+# extraction script, and the ECO repairs what the extracted timing still
+# misses.
+define top_route_extract
+$(eval $(call stage,$(TOP_DIR)/6_5_route_$1.spef,$(FLOW_INPUTS) flow/top/top.mk $(TOP_RULES_$1) $(TOP_DIR)/6_5_route.odb flow/quad/extract.tcl))
+$(TOP_DIR)/6_5_route_$1.spef:
+	@printf '%-14s xtc_top\n' "rc route $1"
+	@$(TOP_ENV) EXTRACT_CORNER=$1 EXTRACT_RULES=$(TOP_RULES_$1) \
+	    EXTRACT_DB=$(TOP_DIR)/6_5_route.odb EXTRACT_SPEF=$$@ \
+	    $$(call pnr_stage,flow/quad/extract.tcl,$(TOP_LOGS)/6_5_extract_$1.log,)
+endef
+
+$(foreach corner,slow fast,$(eval $(call top_route_extract,$(corner))))
+
+TOP_ROUTE_SPEF := $(TOP_DIR)/6_5_route_slow.spef $(TOP_DIR)/6_5_route_fast.spef
+
+$(eval $(call stage,$(TOP_DIR)/6_6_eco.odb,$(TOP_CORNERS_COMMON) $(TOP_DIR)/6_5_route.odb $(TOP_ROUTE_SPEF) $(TOP_RULES_slow) $(TOP_RULES_fast) flow/common/eco_changes.tcl flow/top/drawn_nets.tcl flow/top/eco.tcl))
+$(TOP_DIR)/6_6_eco.odb:
+	@echo "eco            xtc_top"
+	@$(TOP_CORNERS_ENV) SLOW_RULES=$(TOP_RULES_slow) FAST_RULES=$(TOP_RULES_fast) \
+	    $(call pnr_stage,flow/top/eco.tcl,$(TOP_LOGS)/6_6_eco.log,placement routed route_violations antennas)
+
+$(eval $(call stage,$(TOP_DIR)/6_final.odb,$(TOP_CORNERS_COMMON) $(TOP_DIR)/6_6_eco.odb flow/top/final.tcl))
 $(TOP_DIR)/6_final.odb:
 	@echo "fill           xtc_top"
 	@$(TOP_CORNERS_ENV) FILL_CELLS="$(FILL_CELLS)" \
