@@ -1,12 +1,14 @@
 ===============================================
-r13 ECO stage after routing (xtc_quad, xtc_top)
+r16 ECO stage after routing (xtc_quad, xtc_top)
 ===============================================
 
 Both levels now repair the routed layout once more before fill, on its
 extracted wires: ``6_4_eco.odb`` in the partition and ``6_6_eco.odb`` at the
-top (commit 1691582). Until this run the last repair worked on global routes
+top (commit 302e0b3). Until this run the last repair worked on global routes
 with estimated wires, and a miss in the extracted timing after fill needed
-the flow to be run again. Every stage ran with 4 threads.
+the flow to be run again. Every stage ran with 4 threads. These runs used
+the partition outline of run r06 and the top of run r09, before the
+reshaping of runs r11 and r12.
 
 The stage was first run on layouts built with repair turned down, in scratch
 copies of the flow that were not committed, so that it had real misses to
