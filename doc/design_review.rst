@@ -16,8 +16,8 @@ specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
-are named as in the specification, section 12 (partition first full pass, top
-first placement). A run that has not been made is marked as not yet run.
+are named by the number of their run record (rNN), or as in the specification,
+section 12 (partition first full pass, top first placement).
 
 ----------
 2 Findings
@@ -42,7 +42,7 @@ No.  Failing case                                        Severity  Fix or reason
      never reaches.
 3    The SRAM blocks left no room for the far ports.     high      Channels of 60 um between macros, with tap       Global route of the top with no overflow at the
      Four 455.3 x 446.46 um macros in a 930 x 920 um               rows for the pin buffers. Blocks of              macros, and slew and capacitance clean at the SRAM
-     block leave 19 um and 27 um in all, while about               970.6 x 952.92 um, and the outline derived       pins of the routed top pass (run r07).
+     block leave 19 um and 27 um in all, while about               970.6 x 952.92 um, and the outline derived       pins of the routed top pass (runs r07 and r17).
      62 signals cross the middle channel and read                  again (specification, section 8.2).
      data may drive only 27.6 fF.
 4    An aggressor edge in the previous period is never   low       None. Looking one period back needs a tenth      ``+test=directed`` with this case, expecting a
@@ -77,14 +77,14 @@ No.  Failing case                                        Severity  Fix or reason
                                                                    the weight select is one-hot. The latency is     crossbar register into ``agg_coarse`` of
                                                                    unchanged.                                       ``u_quad3`` misses by 0.044 ns (top first
                                                                                                                     placement), +0.599 ns routed (run r07).
-9    Sizing the partition from the first netlist         medium    The core is sized from the synthesized area      Utilization of the routed ``xtc_quad`` is 52.2%
-     overshoots 54%. A sixth of the cells are flops, so            with a growth factor of 1.30, recomputed on      against 54% (partition first full pass).
-     scan adds 11 to 13% of area, and the tree, repair             every run.
+9    Sizing the partition from the first netlist         medium    The core is sized from the synthesized area      Utilization of the routed ``xtc_quad`` is 53.8%,
+     overshoots 54%. A sixth of the cells are flops, so            with a growth factor measured on a routed        within the 53.5% to 54.5% that the project's
+     scan adds 11 to 13% of area, and the tree, repair             partition, 1.258 (specification, section 11.2).  target check holds (runs r11 and r17).
      and taps add 7 to 10 points. A core sized at 54%
      of the first netlist ends at 61 to 71%.
-10   A plain channel beside the spine was wider than     low       The partitions close on the spine.               The project's floorplan check of channel widths at
-     30 um. With 920 um partitions in a 2,140 um                                                                    the top: 5.06 um beside the spine (run r07).
-     outline, 70 um west of the spine and 10 um east of
+10   A plain channel beside the spine was wider than     low       The partitions close on the spine, and each      The project's target check of every side of every
+     30 um. With 920 um partitions in a 2,140 um                   is long enough to end within 30 um of the die    partition: 5.06 um beside the spine and 12.0 um
+     outline, 70 um west of the spine and 10 um east of            edge (specification, section 8.1).               at the die edge (run r17).
      it were plain.
 11   Asynchronous assertion of ``rst_vec_n`` 0.1 ns      high      The reset controller asserts each reset on a     ``+test=reset_vec`` and ``+test=reset_table`` pass.
      before a ``clk_vec`` edge clears the handshake                rising edge of its own clock as well, and the    The recovery, removal and synchronous clear paths
@@ -100,6 +100,6 @@ No.  Failing case                                        Severity  Fix or reason
                                                                    the shift mode, where ``scan_en`` is left free.
 13   The east SRAM column touched the east die edge.     high      An east strip of 60 um, an outline of            The project's floorplan check of the outline and
      60 + 971 + 220 + 971 = 2,222 um in an outline of              2,281.6 um, and the spine and partitions         macro clearances, and global route of the top,
-     2,220 um leaves no room for the far-port wires                centred (specification, section 8.2).            without overflow (run r07).
+     2,220 um leaves no room for the far-port wires                centred (specification, section 8.2).            without overflow (runs r07 and r17).
      and pin buffers of ``u_table3`` and ``u_table7``.
 ===  ==================================================  ========  ===============================================  ==================================================

@@ -568,19 +568,21 @@ AHB-Lite and scan enter on the west edge.
 8.1 Partition
 =============
 
-The partition die is 999.12 x 304.64 um, with a core of 988.08 x 293.76 um
-inside margins of 5.52 um and 5.44 um. The core width is fixed close to the
-1,030.8 um of an SRAM block with its strip, so that each partition lies beside
-one block and closes on the spine. The height is
-recomputed from the synthesized netlist on every run, as section 11.2 derives,
-and the top's outline follows it.
+The partition die is 1,018.44 x 288.32 um, with a core of 1,007.40 x 277.44 um
+inside margins of 5.52 um and 5.44 um. Each partition closes on the spine,
+whose edge lies 1,030.4 um from the die edge, so a partition at least 1,000.4 um
+long leaves a plain channel of at most 30 um at the die edge, and one at most
+1,024.88 um long stays inside the top's core margin. Within these lengths the
+outline follows from the synthesized netlist on every run, as section 11.2
+derives, and the top's outline follows it. The channel at the die edge is
+12.0 um.
 
 All 480 pins lie on the long edge that faces the die centre (the south edge in
 R0), on met2 and met3. They are grouped in four channel slices side by side, each
 with its ``vic``, ``agg``, ``tab`` and ``out`` groups. The configuration and
 reset pins sit west of the middle, the test pins east of it, and the clock pin
 at the middle of the edge. At a pitch of 1.84 um the pins need 883 um of the
-988 um edge.
+1,007 um edge.
 
 The routed partition of run r05 is shown below, pin edge at the bottom. The four
 channel slices show as four clusters of cells. The picture is drawn by
@@ -602,8 +604,8 @@ Direction     Parts (um)                                          Sum (um)     R
 ============  ==================================================  ===========  ===========
 east-west     west strip 60, SRAM block 970.6, spine 220,         2,281.2      2,281.6
               SRAM block 970.6, east strip 60
-north-south   partition 304.64, band 200, SRAM block 952.92,      1,962.2      1,963.84
-              band 200, partition 304.64
+north-south   partition 288.32, band 200, SRAM block 952.92,      1,929.56     1,931.20
+              band 200, partition 288.32
 ============  ==================================================  ===========  ===========
 
 An SRAM block is 2 x 455.3 + 60 = 970.6 um wide and 2 x 446.46 + 60 = 952.92 um
@@ -611,10 +613,10 @@ tall. The spine is 220 um wide (1,030.8 to 1,250.8 um, centre x = 1,140.8 um).
 The partitions are rounded away from it to the site grid, which puts their
 inner edges 220.8 um apart. The east-west sum is the die width. The
 north-south sum is the core height, and core margins of 5.44 um bring the die
-to 1,974.72 um. The die is 2,281.6 x 1,974.72 um (4.51 mm2), a ratio of 1.16.
-The bands are 200 um tall rather than the planned 140 um, because with 140 um
-global routing found 18% of the die over capacity, up to 158% where the spine
-meets the bands (run r07).
+to 1,942.08 um. The die is 2,281.6 x 1,942.08 um (4.43 mm2, under the
+specification's 4.48 mm2), a ratio of 1.17. The bands are 200 um tall rather
+than the planned 140 um, because with 140 um global routing found 18% of the die
+over capacity, up to 158% where the spine meets the bands (run r07).
 
 The macros and partitions are placed as the table below shows. Coordinates are
 the lower left and upper right corners in um.
@@ -622,24 +624,25 @@ the lower left and upper right corners in um.
 ============  ===========  ========================  ========================
 Instance      Orientation  Lower left                Upper right
 ============  ===========  ========================  ========================
-``u_quad0``   R0           31.28, 1,544.96           1,030.40, 1,849.60
-``u_quad1``   MY           1,251.20, 1,544.96        2,250.32, 1,849.60
-``u_quad2``   MX           31.28, 5.44               1,030.40, 310.08
-``u_quad3``   R180         1,251.20, 5.44            2,250.32, 310.08
-``u_table0``  R180         59.80, 957.52             515.10, 1,403.98
-``u_table1``  R180         575.46, 957.52            1,030.76, 1,403.98
-``u_table2``  MX           1,251.20, 957.52          1,706.50, 1,403.98
-``u_table3``  MX           1,766.86, 957.52          2,222.16, 1,403.98
-``u_table4``  MY           59.80, 451.06             515.10, 897.52
-``u_table5``  MY           575.46, 451.06            1,030.76, 897.52
-``u_table6``  R0           1,251.20, 451.06          1,706.50, 897.52
-``u_table7``  R0           1,766.86, 451.06          2,222.16, 897.52
+``u_quad0``   R0           11.96, 1,648.32           1,030.40, 1,936.64
+``u_quad1``   MY           1,251.20, 1,648.32        2,269.64, 1,936.64
+``u_quad2``   MX           11.96, 5.44               1,030.40, 293.76
+``u_quad3``   R180         1,251.20, 5.44            2,269.64, 293.76
+``u_table0``  R180         59.80, 1,001.04           515.10, 1,447.50
+``u_table1``  R180         575.46, 1,001.04          1,030.76, 1,447.50
+``u_table2``  MX           1,251.20, 1,001.04        1,706.50, 1,447.50
+``u_table3``  MX           1,766.86, 1,001.04        2,222.16, 1,447.50
+``u_table4``  MY           59.80, 494.58             515.10, 941.04
+``u_table5``  MY           575.46, 494.58            1,030.76, 941.04
+``u_table6``  R0           1,251.20, 494.58          1,706.50, 941.04
+``u_table7``  R0           1,766.86, 494.58          2,222.16, 941.04
 ============  ===========  ========================  ========================
 
 The partitions are mirrored so that the pin edge of each faces the die centre.
 They close on the spine and sit flush with the north or south edge of the core,
-so the spine, which holds logic, is the only space between two partitions, and
-no plain channel between partitions is wider than 30 um. In R0 a macro has port
+so the spine, which holds logic, is the only space between two partitions. The
+widest plain channel beside a partition is the 12.0 um between its outer short
+edge and the die edge. In R0 a macro has port
 0 on its south and west edges and port 1 on its north and east edges. Each
 orientation turns port 0 towards the band of its partition, and in the inner
 column also towards the spine, so that port 1 faces the middle channel of the
@@ -690,26 +693,39 @@ The tree may use any buffer or inverter of the library, which cut insertion by
 The ``clk_vec`` H-tree of the top is placed and drawn by its own script
 (``flow/top/htree.tcl``), which finds the partitions' clock pins by query and
 refuses taps that break the mirror. Its trunk runs on
-met4 down the spine from the clock pin to the die centre, about 928 um. Its
+met4 down the spine from the clock pin to the die centre, about 963 um. Its
 horizontal legs run on met5 along the midline to the middle channel of each
-SRAM block, about 596 um, and its vertical legs run on met4 in that channel to
-the partition's pin edge, about 617 um, with a stub of about 14 um to the tap.
+SRAM block, about 625 um, and its vertical legs run on met4 in that channel to
+a tap buffer beside the partition's pin edge, about 669 um. The tap buffer
+drives the partition's clock pin through a short routed net, which is where
+the balance of the two levels puts its delay buffers.
 The four legs are mirror images, so the taps match within the 0.15 ns target.
-Top registers and SRAM clock pins hang on a tree from the centre that is
-balanced to the partitions' internal latency. ``clk_fab`` has a small tree in
-the west strip.
+Top registers, clock gates and SRAM clock pins hang on a tree that is built
+below a root buffer beside the centre buffer, on the trunk. ``clk_fab`` has a
+small tree in the west strip.
 
-In run r07 the four taps arrive at 1.941 to 1.942 ns at ss, within 1 ps of
-each other, the latest register sees 3.96 ns of insertion, and the skew across
-the block is 0.258 ns. The insertion is over the planned 3.5 ns, because each
-stage of the tree drives about 0.2 pF of long wire. The plan was as follows. The
-insertion delay was planned under 3.5 ns, against the limit of 6.0 ns. About
-six buffer stages of about 0.3 ns at the slow corner bring the tap at about
-1.8 ns, and the partition's own tree adds its measured 1.66 ns. Every path
+The top's tree is built from clock buffers (clkbuf_1 to clkbuf_16) on clusters
+of up to 30 registers within 120 um, with edges held to 0.25 ns at ss, which
+keeps them under sign-off's 150 ps at tt. The registers behind a clock gate are
+gathered in groups within 150 um of a leaf buffer, and a buffer beside the gate
+drives the leaves, so that no gate drives a long wire. Once the tree is built,
+the mean arrival at the top's sinks is compared with the mean arrival at the
+partitions' registers, which is the tap's arrival plus the partition's own
+latency read from its timing view at ss (``min_clock_tree_path`` and
+``max_clock_tree_path`` at the tap's slew). The earlier side then waits for the
+later one: the top's sinks by clock buffers after the top's root, or the
+partitions by the same clock buffers after each of the four tap buffers. The
+tree builder's latency for the top's own sinks varies by about 0.5 ns between
+layouts, and the balance follows it without any value set by hand (runs r13
+and r14).
+
+In run r14 the four taps arrive within 0.010 ns at ss, the latest register sees
+4.11 ns of insertion, and the skew across the block is 0.380 ns. About six
+buffer stages bring the tap at about 2.1 ns, one delay buffer adds about
+0.1 ns, and the partition's own tree adds its measured 1.7 ns. Every path
 between the levels launches and captures on different legs below the centre.
 With 5% OCV on about 2.5 ns of latency below the centre at each end, the derate
-costs about 0.25 ns of setup and hold margin. A tree near the limit would cost
-twice that and would add hold buffers.
+costs about 0.25 ns of setup and hold margin.
 
 Each partition has met1 rails and met4 straps (1.6 um wide at a 55.2 um pitch),
 with its supply pins on met4. The top joins them, and the met4 rings of the
@@ -877,20 +893,39 @@ first placement, at -0.044 ns (section 12.3).
 11.2 Partition area
 ===================
 
+The specification's utilization of 54% is reached in the routed partition,
+within one row of the outline (53.5% to 54.5%, cells and taps over the rows).
 A core sized at 54% of the first netlist would end at 61 to 71%, because about a
 sixth of the cells are flops, scan adds 11 to 13% of area, and the clock tree,
 repair, tap and hold cells add 7 to 10 points of utilization. The core is
-therefore sized from the synthesized area with a growth factor of 1.30, which is
-1.13 for the scan twins and 1.15 more for taps, port and fanout buffers, the
-clock tree and hold buffers:
+therefore sized from the synthesized area with a growth factor measured on a
+routed partition:
 
-   core area = synthesized area x 1.30 / 0.54
+   core area = synthesized area x 1.258 / 0.54
 
-In this design the scan twins alone add 12.7% of the synthesized area. The first
-synthesis gave 119,949 um2, and the core needs 288,800 um2. Over the fixed width
-of 988.08 um that is 292.2 um, which rounds up to 54 row pairs of 5.44 um, or
-293.76 um. The utilization is 41.3% at synthesis and 52.2% after routing in the
-partition first full pass, under the 54% target.
+The factor was first derived from the routed partition of run r06, as the
+table below shows, and came to 1.272. A core sized with it (run r10, 999.12 x
+282.88 um) routed at 53.4%, because its lower outline needed less clock tree
+and repair than r06. The same steps measured on run r10 give 1.258, and the
+core sized with that (run r11) routes at 53.8%.
+
+=========================================  =========  =========
+Step                                       r06        r10
+=========================================  =========  =========
+scan twins                                 1.127      1.127
+port, fanout and scan-enable buffers       1.058      1.058
+clock tree and hold buffers                1.034      1.023
+all cells over the synthesized area        1.233      1.219
+taps, share of the rows                    1.68%      1.69%
+factor at 54% of the rows                  1.272      1.258
+=========================================  =========  =========
+
+The synthesized area is 119,993 um2, so the core needs 279,520 um2. The
+floorplan takes the tallest outline of whole row pairs (5.44 um) whose length
+at that area is at least 989.36 um, the core of a partition that ends 30 um
+from the die edge (section 8.2). That is 51 row pairs, or 277.44 um, and a
+length of 1,007.40 um on the site grid. The utilization is 42.9% at synthesis
+and 53.8% after routing.
 
 11.3 SRAM read margin
 =====================

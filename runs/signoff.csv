@@ -4,33 +4,33 @@ xtc_quad,bench_edges_per_cycle,16
 xtc_quad,bench_latency_cycles,9
 xtc_quad,bench_workload_end_ns,216881
 xtc_quad,bench_workload_start_ns,211881
-xtc_quad,cell_area_um2,147907
-xtc_quad,core_area_um2,290258
-xtc_quad,die_area_um2,304372
+xtc_quad,cell_area_um2,145658
+xtc_quad,core_area_um2,279493
+xtc_quad,die_area_um2,293637
 xtc_quad,excepted_endpoints,0
 xtc_quad,exceptions,3
-xtc_quad,hold_slack_ns,0.13542
+xtc_quad,hold_slack_ns,0.093211
 xtc_quad,period_ns,12.5
-xtc_quad,power_mw,6.07084
-xtc_quad,setup_slack_ns,0.799512
+xtc_quad,power_mw,5.89316
+xtc_quad,setup_slack_ns,0.70813
 xtc_quad,synth_cells,10266
 xtc_quad,timed_endpoints,17100
-xtc_quad,wire_length_um,666877
+xtc_quad,wire_length_um,657620
 xtc_top,bench_cycles,17365
 xtc_top,bench_edges_per_cycle,16
 xtc_top,bench_latency_cycles,9
 xtc_top,bench_workload_end_ns,216881
 xtc_top,bench_workload_start_ns,211881
-xtc_top,cell_area_um2,245178
-xtc_top,core_area_um2,4.45902e+06
-xtc_top,die_area_um2,4.50552e+06
+xtc_top,cell_area_um2,239781
+xtc_top,core_area_um2,4.38491e+06
+xtc_top,die_area_um2,4.43105e+06
 xtc_top,excepted_endpoints,130
 xtc_top,exceptions,7
-xtc_top,hold_slack_ns,0.114671
+xtc_top,hold_slack_ns,0.143885
 xtc_top,max_delays_ns,12.5
 xtc_top,period_ns,12.5
-xtc_top,power_mw,93.282
-xtc_top,setup_slack_ns,0.598562
-xtc_top,synth_cells,16009
+xtc_top,power_mw,91.7827
+xtc_top,setup_slack_ns,0.381595
+xtc_top,synth_cells,16374
 xtc_top,timed_endpoints,16675
-xtc_top,wire_length_um,3.41402e+06
+xtc_top,wire_length_um,3.22646e+06
