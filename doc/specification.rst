@@ -584,7 +584,7 @@ reset pins sit west of the middle, the test pins east of it, and the clock pin
 at the middle of the edge. At a pitch of 1.84 um the pins need 883 um of the
 1,007 um edge.
 
-The routed partition of run r05 is shown below, pin edge at the bottom. The four
+The routed partition of run r17 is shown below, pin edge at the bottom. The four
 channel slices show as four clusters of cells. The picture is drawn by
 ``flow/top/layout_picture.py`` from the partition's GDS.
 

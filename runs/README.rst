@@ -21,6 +21,15 @@ r06    f49a814     xtc_quad sign-off           11,634        +0.800     0       
 r07    dafa9e7     xtc_top routed              27,298        +0.599     0          +0.115    0         0      245,178
 r08    none        xtc_top, wider xtc_quad     27,808        +0.170     0          -0.165    0         n/a    244,683
 r09    1ef40a5     xtc_top sign-off            27,298        +0.599     0          +0.115    0         0      245,178
+r10    none        xtc_quad, growth 1.272      11,658        +0.651     0          +0.156    0         0      146,242
+r11    5ea1b3f     xtc_quad at 54%             11,562        +0.551     0          +0.104    0         0      145,658
+r12    5ea1b3f     xtc_top, reshaped           27,178        +0.380     0          +0.071    0         0      238,705
+r13    5ea1b3f     xtc_top, r08 outline        27,808        +0.170     0          -0.165    0         0      244,683
+r14    c170ca3     xtc_top, two-sided balance  27,438        +0.538     0          +0.052    0         0      240,170
+r15    5ea1b3f     xtc_quad sign-off           11,562        +0.708     0          +0.093    0         0      145,658
+r16    302e0b3     xtc_top, ECO after route    27,409        +0.599     0          +0.150    0         0      245,628
+r17    bbe2c26     xtc_quad sign-off           11,562        +0.708     0          +0.093    0         0      145,658
+r17    bbe2c26     xtc_top sign-off            27,520        +0.382     0          +0.144    0         0      239,781
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -33,9 +42,29 @@ The records of the runs are listed below.
 * ``r08_wide_partition.rst``: a wider partition against the channel limit,
   not kept.
 * ``r09_top_signoff.rst``: the top's first SIGNOFF PASS.
+* ``r10_partition_growth.rst``: the growth factor derived from r06.
+* ``r11_partition_outline.rst``: the partition at 54% of its rows.
+* ``r12_top_reshaped.rst``: the top around the reshaped partition.
+* ``r13_r08_outline_again.rst``: the r08 outline rebuilt, and why its
+  clock came out unbalanced.
+* ``r14_two_sided_balance.rst``: the clock balance in both directions,
+  on two outlines.
+* ``r16_eco_stage.rst``: the ECO stage after routing, on violating trials
+  and on the normal flow.
+* ``r17_signoff_reshaped.rst``: SIGNOFF PASS of both levels on the
+  reshaped outline, with the outline goals.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
-timing, with r08's hold taken from the flat timing of both levels.
+timing, with r08's hold taken from the flat timing of both levels. The same
+holds for runs r10 to r14, whose slack is the flow's own routed timing, with
+r13's hold from flat timing. Run r16 gives sign-off's slack on its repaired
+top. Runs r12, r13 and r14 were built again from their commits in a scratch
+folder for their cell counts, and came out with the slacks first seen.
+
+Run r15 is the partition's first sign-off run on the reshaped outline. Every
+check passed but the record, whose figures had moved more than 2% from those
+of r06, so the verdict was SIGNOFF FAIL. Run r17 repeated it with the figures
+recorded.
 
 Run r05 is the partition rebuilt from synthesis after its functional scan
 port budgets were aligned with the top's. Its figures come from the flow's

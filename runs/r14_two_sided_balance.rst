@@ -60,3 +60,26 @@ outlines, and the reshaped top pays for its later tree with 0.6 ns more
 insertion than in r12 and a thinner hold margin at ff, which derates at
 5% of the longer latency. A shorter tree for the top's own sinks is the
 next improvement.
+
+A follow-up (commit bae5ada) builds the top's tree on clusters of up to 30
+registers within 120 um, with edges held to 0.25 ns at ss. The builder's own
+clusters of about 17 registers had given eight levels of clkbuf_16 between
+the top's root and its registers. Both outlines were built again with it and
+with the ECO stage of run r16 (commit bbe2c26):
+
+==========================================  ============  ============
+Figure                                      r08 outline   r11 outline
+==========================================  ============  ============
+Top sinks early by, before balance          -0.334 ns     -0.268 ns
+Delay buffers at each tap                   1             1
+Insertion delay, ss                         4.177 ns      4.111 ns
+Skew within an instance                     0.297 ns      0.381 ns
+Skew across the block                       0.297 ns      0.381 ns
+Tap arrivals                                0.015 ns      0.010 ns
+Flat setup, func, ss                        +0.670 ns     +0.431 ns
+Flat hold, ff (worst mode)                  +0.070 ns     +0.153 ns
+Top hold buffers                            1.75%         1.59%
+==========================================  ============  ============
+
+The r11 outline's figures are those of run r17.
+

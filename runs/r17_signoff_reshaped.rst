@@ -2,9 +2,9 @@
 r17 Sign-off of both levels, reshaped outline
 =============================================
 
-Both levels were built from commit bbe2c26, with the reshaped partition
-(run r11), the two-sided clock balance and larger clusters of the top's
-tree (runs r14 and bae5ada), and the ECO stage (run r16). The sign-off
+Both levels were built from commit bbe2c26, with the reshaped partition (run
+r11), the two-sided clock balance and larger clusters of the top's tree (run
+r14, commits c170ca3 and bae5ada), and the ECO stage (run r16). The sign-off
 command ran whole on each level, the partition first, with ``--record``, and
 the project's own checks ran on the same layouts. The outline goals of both
 levels are met.

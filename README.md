@@ -12,48 +12,61 @@ configuration port and eight 1024 x 8 SRAMs.
 
 ![Placed top](doc/images/xtc_top.png)
 
-The picture shows the placed top of run r07 (commit dafa9e7): the four
+The picture shows the placed top of run r17 (commit bbe2c26): the four
 mirrored partitions (green), the two 2 x 2 SRAM blocks (orange) and the top's
 own cells in the 200 um crossbar bands and the spine. It is drawn by
-`flow/top/picture.py` from the placed DEF. The die is 2,281.6 x 1,974.7 um.
+`flow/top/picture.py` from the placed DEF (`make top-picture`). The die is
+2,281.6 x 1,942.08 um.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 figures. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless
 stated. Figures that rest on the SRAMs' typical-only view are estimates.
+Every layout figure comes from run r17, built from commit bbe2c26 and
+recorded in commit b61b383.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 16 edges per cycle | 16.00 | testbench workload, r06 |
-| Latency | at most 9 cycles | 9 | testbench workload, r06 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | r06, f49a814 |
-| Partition setup / hold slack | at least 0 | +0.800 / +0.135 ns | r06, f49a814 |
-| Partition utilization | 54% | 52.6% | r06, f49a814 |
-| Partition skew | at most 0.5 ns | 0.108 ns | r06, f49a814 |
-| Partition static IR drop | 1.5% | 0.008% | r06, f49a814 |
-| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.599 / +0.115 ns | r09, 1ef40a5 |
-| Flat timing of both levels (estimate) | at least 0 | setup +0.657, hold +0.112 ns | r07, dafa9e7 |
-| Insertion delay | at most 6.0 ns | 3.96 ns | r07, dafa9e7 |
-| Skew across the block | at most 0.7 ns | 0.258 ns | r07, dafa9e7 |
-| Tap arrivals | within 0.15 ns | 0.001 ns | r07, dafa9e7 |
-| Hold buffers, partition / top | under 8% of cell area | 0.00% / 1.42% | r06, r07 |
-| Plain channels | at most 30 um | 31.3 um at the die edge | r07, dafa9e7 (open) |
-| Scan shift through every chain | 16 chains intact | 19 of 19 chain segments | r07, dafa9e7 |
-| No control output unknown after reset | none | none of 158 | r07, dafa9e7 |
-| Top static IR drop | 1.5% | 0.035% | r09, 1ef40a5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | r09, 1ef40a5 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload, r17, bbe2c26 |
+| Latency | at most 9 cycles | 9 | testbench workload, r17, bbe2c26 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | r17, bbe2c26 |
+| Partition die area | at most 300,000 um2 | 293,637 um2 | r17, bbe2c26 |
+| Partition setup / hold slack | at least 0 | +0.708 / +0.093 ns | r17, bbe2c26 |
+| Partition utilization | 54% (53.5% to 54.5%) | 53.8% | r17, bbe2c26 |
+| Partition skew | at most 0.5 ns | 0.100 ns | r17, bbe2c26 |
+| Partition static IR drop | 1.5% | 0.008% | r17, bbe2c26 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | r17, bbe2c26 |
+| Top die area | at most 4,480,000 um2 | 4,431,050 um2 | r17, bbe2c26 |
+| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.382 / +0.144 ns | r17, bbe2c26 |
+| Flat timing of both levels, func and shift, ss and ff (estimate) | at least 0 | setup +0.431, hold +0.153 ns | r17, bbe2c26 |
+| Insertion delay | at most 6.0 ns | 4.111 ns | r17, bbe2c26 |
+| Skew within an instance | at most 0.5 ns | 0.381 ns | r17, bbe2c26 |
+| Skew across the block | at most 0.7 ns | 0.381 ns | r17, bbe2c26 |
+| Tap arrivals | within 0.15 ns | 0.010 ns | r17, bbe2c26 |
+| Hold buffers, partition / top | under 8% of cell area | 0.03% / 1.59% | r17, bbe2c26 |
+| Plain channels | at most 30 um | 12.0 um at the die edge | r17, bbe2c26 |
+| Scan shift through every chain | 16 chains intact | 19 of 19 chain segments | r17, bbe2c26 |
+| No control output unknown after reset | none | none of 158 | r17, bbe2c26 |
+| Top static IR drop | 1.5% | 0.033% | r17, bbe2c26 |
+| Top power, workload (estimate) | none set | 91.8 mW | r17, bbe2c26 |
 
 ## Status
 
-The partition is signed off (run r06). The top passes every check of the
-sign-off command on its routed and assembled layout (run r09), and the
-project's own checks pass except one: the empty strip between the outer
-short edge of each partition and the die edge is 31.3 um, over the 30 um
-limit for plain channels (run r08 tried a wider partition, which broke the
-top's clock balance). The design is therefore not signed off as a whole.
-signoff/pending lists every open item with its figure, and runs/ holds the
-table of runs and their records.
+Both levels pass the sign-off command with their outline goals met (run
+r17), and every own check passes on the same layouts: flat timing of both
+levels in both modes at ss and ff, the targets outside sign-off, the scan
+shift through every chain and the four-state reset simulation. The
+partition is sized to 54% of its rows and reaches within 12 um of the die
+edge, and the top's clock tree is balanced against the partition's built
+latency in either direction (runs r13 and r14). Each level ends in a
+scripted ECO stage on the routed database (run r16).
+
+Still open: signoff/pending lists the planted testbench fault that the
+testbench misses, and the one mutant that survives at the top is listed in
+the testbench notes. No capture pattern set has been generated, so the
+stuck-at coverage of the scan test is not known. runs/ holds the table of
+runs and their records.
 
 The RTL is frozen at commit 3d01ee6. The testbench covers 100% of its lines
 and branches, and CI holds coverage and mutants from then on. A later change
