@@ -987,6 +987,52 @@ Run                                 Content                                     
 ``+test=test_mode``, seed 6         scan observe pattern of the SRAM wrappers             pass
 ==================================  ====================================================  ======
 
+``scan_out`` is compared with ``scan_in`` only where the design passes them
+through, as the RTL does. Before the first clock edge the testbench drives two
+complementary patterns on ``scan_in``, and each group of chains (one partition,
+or the top's own four) whose ``scan_out`` follows both is compared in every
+cycle after that. No flop has been clocked at that time, so a stitched netlist
+never follows, and its chains are left to the scan shift simulation.
+
+At the top, the mutant check of the sign-off command catches 28 of the 30
+mutants drawn over all modules and 20 of the 20 drawn in control logic. The two
+survivors are listed below.
+
+=======  ==============================================  ==============================================
+Mutant   Change                                          Outcome
+=======  ==============================================  ==============================================
+2        ``rtl/xtc_config_engine.sv`` line 107, hold     proved to change no output of the engine, so
+         input of ``op_partition`` inverted, so the      no test can catch it
+         register toggles in every cycle without
+         ``start``
+29       ``rtl/xtc_quad_term.sv`` line 56, bit 3 of      not caught. The random weights of the
+         bucket 0's weight masked in slot 6 of           ``test_mode`` run give this weight (6'b110101)
+         channel 15                                      a 0 in bit 3.
+=======  ==============================================  ==============================================
+
+Mutant 2 is silent for the following reason. ``op_partition`` is loaded at
+every ``start`` and read only in the dispatch cycle (``cfg_req`` and the CTRL
+write through ``op_control``) and in the fetch cycle (``response_rdata``), one
+and three cycles after the load. The two toggles in between cancel, and the
+register holds a toggled value only in cycles that read nothing. ``start``
+needs the access sequence idle, so no new load falls between the load and the
+fetch. A vector reset in between clears dispatch, access and fetch, so no fetch
+follows it without a new load.
+
+The mutated engine was proved equal to the original at every output of
+``xtc_config_engine``, with every input of the engine free in every cycle.
+This covers all that the ports of the top can do, including resets in any phase
+of a transfer, back-to-back transfers, CTRL writes, ERROR responses and the
+test mode. ``tools/engine_mutant_proof.py`` makes two proofs. Yosys reads both
+versions into one miter, and ABC's PDR proves from a start of zeros that no
+output ever differs (an unbounded proof). The equivalence tool then proves each
+version's RTL equal to the other's synthesized netlist from one cycle of
+``rst_vec_n`` low. A control variant that skips the toggle in the access cycle
+fails both proofs, and the equivalence tool shows the difference on
+``response_rdata``. The sign-off command's own proof
+works on the whole top and did not decide within its time limit, so it still
+counts mutant 2 as a survivor.
+
 12.2 Partition
 ==============
 
