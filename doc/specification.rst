@@ -965,7 +965,7 @@ Eight slots bring the partition nearest its estimate of 13,000 cells, so
 
 The self-checking testbench of the top compares every output bit in every cycle
 with the reference model. Its twelve runs on the RTL all pass, as listed below.
-The runs on the netlists have not been made yet.
+The sign-off command runs them on the netlists as well (gate simulation), where they pass (run r17).
 
 ==================================  ====================================================  ======
 Run                                 Content                                               Result
@@ -1036,62 +1036,64 @@ counts mutant 2 as a survivor.
 12.2 Partition
 ==============
 
-The results of the partition first full pass, from synthesis through routing and
-the sign-off timing with extracted parasitics, are listed below.
+The partition at its reshaped outline was routed and given the whole sign-off
+run (run r17, commit bbe2c26). Its ECO stage had nothing to repair. The results
+are listed below.
 
 ==================================  ========================  ===================
 Figure                              Result                    Target
 ==================================  ========================  ===================
-cells after routing                 11,547                    
-utilization                         52.2%                     54%
-clock tree                          73 buffers, 6 levels
-insertion delay                     1.66 ns at ss             at most 6.0 ns
-skew                                0.114 ns                  at most 0.5 ns
-hold buffers                        2 cells, 0.01% of area    under 8%
-func, ss                            setup +1.076 ns,
-                                    hold +0.297 ns
-func, ff                            setup +3.281 ns,
-                                    hold +0.158 ns
-shift, ss                           setup +19.60 ns,
-                                    hold +0.297 ns
-shift, ff                           setup +22.83 ns,
-                                    hold +0.140 ns
-global route overflow               none
-router violations                   0
-DRC markers                         0
-antenna violations                  0
-LVS                                 clean
+die                                 1,018.44 x 288.32 um,     at most 300,000 um2
+                                    293,637 um2
+cells after routing                 11,562
+utilization                         53.8%                     53.5% to 54.5%
+clock tree                          127 buffers
+insertion delay                     1.67 ns at ss (mean)      at most 6.0 ns
+skew                                0.100 ns                  at most 0.5 ns
+hold buffers                        9 cells, 0.03% of area    under 8%
+func, ss                            setup +0.708 ns,
+                                    hold +0.336 ns
+func, ff                            setup +3.289 ns,
+                                    hold +0.156 ns
+shift, ss                           setup +19.71 ns,
+                                    hold +0.336 ns
+shift, ff                           setup +22.89 ns,
+                                    hold +0.093 ns
+static IR drop                      0.008%                    at most 1.5%
+router violations, DRC, LVS         none
+sign-off                            SIGNOFF PASS
 ==================================  ========================  ===================
 
 The slack of paths from ``tab_rdata`` rests on a budget derived from the SRAMs'
-typical view and is an estimate. In the same run the sign-off checks that need
-the testbench did not build, because the partition's configuration named no SRAM
-model for the top's testbench files, and the sign-off command did not pass as a
-whole. The configuration was corrected afterwards, and those checks remain to be
-run.
+typical view and is an estimate.
 
 12.3 Top
 ========
 
-The top was routed and assembled with the partition of run r05 (run r07), and
-the sign-off command ran whole on it. Paths through the SRAMs use their typical
-view, and their slacks are estimates. The results are listed below.
+The top was routed and assembled around the partition of run r17, and the
+sign-off command ran whole on it after the partition. Paths through the SRAMs
+use their typical view, and their slacks and the power are estimates. The
+results are listed below.
 
 ==================================  ====================================================
 Figure                              Result
 ==================================  ====================================================
-setup slack, func, ss / ff          +0.599 / +2.740 ns (sign-off)
-hold slack, func, ss / ff           +0.359 / +0.115 ns (sign-off)
-flat timing of both levels, func    setup +0.657 ns, hold +0.113 ns (worst corner)
-tap arrivals at ss                  1.941 to 1.942 ns
-insertion, skew across the block    3.96 ns, 0.258 ns
-hold buffers                        1.42% of the top's cell area
+die                                 2,281.6 x 1,942.08 um, 4,431,050 um2 (at most
+                                    4,480,000 um2)
+setup slack, func, ss / ff          +0.382 / +2.566 ns (sign-off)
+hold slack, func, ss / ff           +0.472 / +0.146 ns (sign-off)
+hold slack, shift, ff               +0.144 ns (sign-off)
+flat timing of both levels          setup +0.431 ns, hold +0.153 ns (worst mode and
+                                    corner)
+tap arrivals at ss                  0.010 ns apart
+insertion, skew across the block    4.111 ns, 0.381 ns
+hold buffers                        1.59% of the top's cell area
+plain channels                      12.0 um at most (die edge)
+static IR drop                      0.033%
+power, workload                     91.8 mW, of which 79.7 mW in the SRAMs
 global route overflow, DRC, LVS     none
-plain channel at the die edge       31.3 um, over the 30 um limit
+sign-off                            SIGNOFF PASS
 ==================================  ====================================================
-
-The plain channel stands open. A wider partition closed it but unbalanced the
-top's clock tree (run r08).
 
 12.4 Checks not yet run
 =======================
