@@ -984,7 +984,8 @@ Run                                 Content                                     
 ``+test=reset_both``, seeds 4, 8    both resets together at their minimum lengths         pass
 ``+test=reset_table``, seed 5       ``rst_vec_n`` in each cycle of a run of table         pass
                                     writes, with read-back
-``+test=test_mode``, seed 6         scan observe pattern of the SRAM wrappers             pass
+``+test=test_mode``, seed 6         scan observe pattern of the SRAM wrappers, every      pass
+                                    weight term with its weight and its complement
 ==================================  ====================================================  ======
 
 ``scan_out`` is compared with ``scan_in`` only where the design passes them
@@ -994,9 +995,25 @@ or the top's own four) whose ``scan_out`` follows both is compared in every
 cycle after that. No flop has been clocked at that time, so a stitched netlist
 never follows, and its chains are left to the scan shift simulation.
 
-At the top, the mutant check of the sign-off command catches 28 of the 30
-mutants drawn over all modules and 20 of the 20 drawn in control logic. The two
-survivors are listed below.
+The ``test_mode`` run checks the weight terms through the observe pattern,
+which carries the table index of every event. A term (victim, slot, bucket and
+whether the two polarities are equal) counts as seen only where the index shows
+it. The same channel must have a valid event in the cycle before, whose
+correction carries the pattern, and the victim's sum must lie between -96 and
+95, so that saturation cannot hide a change of one weight bit (at most 32). The
+run sees all 2,048 terms with the random weights, then writes the complement of
+all 1,024 weights and sees every term again. Each weight bit is then seen at 0
+and at 1 while its bucket is selected, whatever value the random weights gave
+it. The second pass lengthens the run from 12.1 s to 17.4 s on the RTL, and the
+twelve runs take 36.3 s together on an idle machine, against the 40 s that the
+sign-off command allows.
+
+At the top, the mutant check of the sign-off command catches 29 of the 30
+mutants drawn over all modules and 20 of the 20 drawn in control logic. Mutant
+29 (``rtl/xtc_quad_term.sv`` line 56, bit 3 of bucket 0's weight masked in slot
+6 of channel 15) survived the random weights alone, which give this weight
+(6'b110101) a 0 in bit 3, and is caught by the complemented pass. The one
+survivor is listed below.
 
 =======  ==============================================  ==============================================
 Mutant   Change                                          Outcome
@@ -1005,9 +1022,6 @@ Mutant   Change                                          Outcome
          input of ``op_partition`` inverted, so the      no test can catch it
          register toggles in every cycle without
          ``start``
-29       ``rtl/xtc_quad_term.sv`` line 56, bit 3 of      not caught. The random weights of the
-         bucket 0's weight masked in slot 6 of           ``test_mode`` run give this weight (6'b110101)
-         channel 15                                      a 0 in bit 3.
 =======  ==============================================  ==============================================
 
 Mutant 2 is silent for the following reason. ``op_partition`` is loaded at
