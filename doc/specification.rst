@@ -972,8 +972,9 @@ Run                                 Content                                     
 ==================================  ====================================================  ======
 ``+test=workload``                  sustained traffic on every channel, 16.00 edges a     pass
                                     cycle, latency 9 cycles
-``+test=directed``                  directed cases of the model, carried edges against    pass
-                                    DESKEW writes in traffic
+``+test=directed``                  directed cases of the model, negative window sums     pass
+                                    at the bucket edge, carried edges against DESKEW
+                                    writes in traffic
 ``+test=random``                    random configuration and traffic from the model       pass
 ``+test=ahb``, seeds 1 and 9        register map, sizes, errors, bursts, BYPASS in        pass
                                     traffic
@@ -1004,25 +1005,59 @@ correction carries the pattern, and the victim's sum must lie between -96 and
 run sees all 2,048 terms with the random weights, then writes the complement of
 all 1,024 weights and sees every term again. Each weight bit is then seen at 0
 and at 1 while its bucket is selected, whatever value the random weights gave
-it. The second pass lengthens the run from 12.1 s to 17.4 s on the RTL, and the
-twelve runs take 36.3 s together on an idle machine, against the 40 s that the
-sign-off command allows.
+it. The second pass lengthens the run from 12.1 s to 17.4 s on the RTL.
 
-At the top, the mutant check of the sign-off command catches 29 of the 30
-mutants drawn over all modules and 20 of the 20 drawn in control logic. Mutant
-29 (``rtl/xtc_quad_term.sv`` line 56, bit 3 of bucket 0's weight masked in slot
-6 of channel 15) survived the random weights alone, which give this weight
-(6'b110101) a 0 in bit 3, and is caught by the complemented pass. The one
-survivor is listed below.
+The directed run also tests the sign of every sorted window sum. A negative
+sum k is reached by every aggressor, so a fault that reads its sign bit as 0
+moves an aggressor from bucket k+1 to bucket k exactly when sum k is negative
+and sum k+1 lies above the aggressor's coarse time. The ports can produce this,
+because a victim coarse below -EDGE gives a negative sum. In the case the four
+channels of ``u_quad0`` have the edges -32, -26, -21, -16, -11, -6 and -1. Each
+of them in turn takes the victim coarse 28 - 5k for k = 0 to 5 against
+aggressors at coarse 0, which puts sum k at -3 or -4 and sum k+1 at 2. The
+victims left at coarse 0 have every sum negative and every aggressor in bucket
+7, which tests k = 6. Every slot has one weight of 5 to 15 in the odd buckets
+and 0 in the even ones, and the table entry that the lower bucket would select
+is written with another value. The generator checks that all 224 combinations
+of victim, slot and sorted sum are reached. The case adds 3,917 cycles to the
+run (8,071 to 11,988) and lengthens it by the same ratio, from 2.2 s to
+about 3.3 s on an idle machine. Only the partition's own four channels
+are tested in this way, to keep the run short, so at the top the same fault in
+``u_quad1`` to ``u_quad3`` is found only where the random cases reach it.
 
-=======  ==============================================  ==============================================
-Mutant   Change                                          Outcome
-=======  ==============================================  ==============================================
-2        ``rtl/xtc_config_engine.sv`` line 107, hold     proved to change no output of the engine, so
-         input of ``op_partition`` inverted, so the      no test can catch it
-         register toggles in every cycle without
-         ``start``
-=======  ==============================================  ==============================================
+The twelve runs took 36.1 s together on an idle machine before the
+negative-sum case, so they take about 37.2 s with it, against the 40 s that the
+sign-off command allows. On a loaded machine they were measured at 39.7 s.
+
+The mutant check of the sign-off command gives the figures below.
+
+=========  ====================  ======================  =========
+Level      Drawn over all        Drawn in control        Survivor
+           modules, caught       logic, caught
+=========  ====================  ======================  =========
+Partition  29 of 30              20 of 20                24
+Top        29 of 30              20 of 20                2
+=========  ====================  ======================  =========
+
+At the top, mutant 29 (``rtl/xtc_quad_term.sv`` line 56, bit 3 of bucket 0's
+weight masked in slot 6 of channel 15) survived the random weights alone,
+which give this weight (6'b110101) a 0 in bit 3, and is caught by the
+complemented pass. At the partition, mutant 21 (``rtl/xtc_quad_term.sv`` line
+26, the sign bit of the sixth sorted window sum stuck at 0 in the compare of
+slot 1 of channel 2) survived the earlier directed cases, in which no negative
+sum decided a bucket with unequal weights on its two sides. The negative-sum
+case above catches it. The survivors are listed below.
+
+=======  =========  ==============================================  ==============================================
+Mutant   Level      Change                                          Outcome
+=======  =========  ==============================================  ==============================================
+2        top        ``rtl/xtc_config_engine.sv`` line 107, hold     proved to change no output of the engine, so
+                    input of ``op_partition`` inverted, so the      no test can catch it
+                    register toggles in every cycle without
+                    ``start``
+24       partition  ``rtl/xtc_quad_correct.sv`` line 31,            changes no output after any reset that the
+                    ``read_valid`` of channel 0 never reset         specification allows, so no test can catch it
+=======  =========  ==============================================  ==============================================
 
 Mutant 2 is silent for the following reason. ``op_partition`` is loaded at
 every ``start`` and read only in the dispatch cycle (``cfg_req`` and the CTRL
@@ -1046,6 +1081,23 @@ fails both proofs, and the equivalence tool shows the difference on
 ``response_rdata``. The sign-off command's own proof
 works on the whole top and did not decide within its time limit, so it still
 counts mutant 2 as a survivor.
+
+Mutant 24 is silent for the following reason. ``read_valid`` of
+``xtc_quad_correct`` loads the valid bit of the table-address register and
+drives only ``data_valid``, which resets asynchronously. The table-address
+valid clears at the first rising edge of ``clk_vec`` that samples ``rst_vec_n``
+low (section 6.1). Without its reset, ``read_valid`` can therefore be 1 only
+until the second edge in reset, and ``data_valid`` is held at 0 until the
+release. A vector reset is asserted and released on rising edges and lasts at
+least four periods (section 6.3), so four edges sample it low, and
+``read_valid`` is 0 from the second of them on. The first edge after the
+release loads ``data_valid`` with 0 in both versions, and from then on both
+carry the same values. The mutant would show only after a reset that fewer
+than two edges sample, which the specification does not allow. The reset runs
+assert ``rst_vec_n`` in traffic on channels 0 to 7, so also while
+``read_valid`` is 1, and they pass on the mutated RTL. The sign-off command's
+proof takes ``rst_vec_n`` as a free input, under which the mutant does change
+the outputs, so it counts mutant 24 as a survivor.
 
 12.2 Partition
 ==============

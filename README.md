@@ -63,8 +63,8 @@ latency in either direction (runs r13 and r14). Each level ends in a
 scripted ECO stage on the routed database (run r16).
 
 Still open: signoff/pending lists the planted testbench fault that the
-testbench misses, and the one mutant that survives at the top is listed in
-the testbench notes. No capture pattern set has been generated, so the
+testbench misses, and the one mutant that survives at each level is listed
+in the testbench notes with the reason why no test can catch it. No capture pattern set has been generated, so the
 stuck-at coverage of the scan test is not known. runs/ holds the table of
 runs and their records.
 
