@@ -30,6 +30,7 @@ r15    5ea1b3f     xtc_quad sign-off           11,562        +0.708     0       
 r16    302e0b3     xtc_top, ECO after route    27,409        +0.599     0          +0.150    0         0      245,628
 r17    bbe2c26     xtc_quad sign-off           11,562        +0.708     0          +0.093    0         0      145,658
 r17    bbe2c26     xtc_top sign-off            27,520        +0.382     0          +0.144    0         0      239,781
+r18    88551ea     both levels, clean checkout 27,520        +0.382     0          +0.144    0         0      239,781
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -53,6 +54,7 @@ The records of the runs are listed below.
   and on the normal flow.
 * ``r17_signoff_reshaped.rst``: SIGNOFF PASS of both levels on the
   reshaped outline, with the outline goals.
+* ``r18_clean_signoff.rst``: ``make signoff`` from a clean checkout.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same

@@ -62,11 +62,11 @@ edge, and the top's clock tree is balanced against the partition's built
 latency in either direction (runs r13 and r14). Each level ends in a
 scripted ECO stage on the routed database (run r16).
 
-Still open: signoff/pending lists the planted testbench fault that the
-testbench misses, and the one mutant that survives at each level is listed
-in the testbench notes with the reason why no test can catch it. No capture pattern set has been generated, so the
-stuck-at coverage of the scan test is not known. runs/ holds the table of
-runs and their records.
+Nothing stands in signoff/pending. One mutant survives at each level, and
+the testbench notes give the reason why no test can catch it (specification,
+section 12.1). No capture pattern set has been generated, so the stuck-at
+coverage of the scan test is not known. runs/ holds the table of runs and
+their records, and run r18 is `make signoff` from a clean checkout.
 
 The RTL is frozen at commit 3d01ee6. The testbench covers 100% of its lines
 and branches, and CI holds coverage and mutants from then on. A later change
