@@ -30,7 +30,8 @@ r15    5ea1b3f     xtc_quad sign-off           11,562        +0.708     0       
 r16    302e0b3     xtc_top, ECO after route    27,409        +0.599     0          +0.150    0         0      245,628
 r17    bbe2c26     xtc_quad sign-off           11,562        +0.708     0          +0.093    0         0      145,658
 r17    bbe2c26     xtc_top sign-off            27,520        +0.382     0          +0.144    0         0      239,781
-r18    88551ea     both levels, clean checkout 27,520        +0.382     0          +0.144    0         0      239,781
+r18    88551ea     xtc_quad, clean checkout    11,562        +0.708     0          +0.093    0         0      145,658
+r18    88551ea     xtc_top, clean checkout     27,520        +0.382     0          +0.144    0         0      239,781
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
