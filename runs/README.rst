@@ -32,6 +32,8 @@ r17    bbe2c26     xtc_quad sign-off           11,562        +0.708     0       
 r17    bbe2c26     xtc_top sign-off            27,520        +0.382     0          +0.144    0         0      239,781
 r18    88551ea     xtc_quad, clean checkout    11,562        +0.708     0          +0.093    0         0      145,658
 r18    88551ea     xtc_top, clean checkout     27,520        +0.382     0          +0.144    0         0      239,781
+r19    9d55b82     xtc_quad, clean checkout    11,562        +0.708     0          +0.093    0         0      145,658
+r19    9d55b82     xtc_top, clean checkout     27,520        +0.382     0          +0.144    0         0      239,781
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -56,6 +58,8 @@ The records of the runs are listed below.
 * ``r17_signoff_reshaped.rst``: SIGNOFF PASS of both levels on the
   reshaped outline, with the outline goals.
 * ``r18_clean_signoff.rst``: ``make signoff`` from a clean checkout.
+* ``r19_release_signoff.rst``: the same at the final commit, with the
+  lock compared.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same

@@ -24,7 +24,8 @@ The table compares the specification's targets with the latest measured
 figures. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless
 stated. Figures that rest on the SRAMs' typical-only view are estimates.
 Every layout figure comes from run r17, built from commit bbe2c26 and
-recorded in commit b61b383.
+recorded in commit b61b383, and runs r18 and r19 rebuilt the same figures
+from clean checkouts (r19 at commit 9d55b82).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,6 +51,8 @@ recorded in commit b61b383.
 | No control output unknown after reset | none | none of 158 | r17, bbe2c26 |
 | Top static IR drop | 1.5% | 0.033% | r17, bbe2c26 |
 | Top power, workload (estimate) | none set | 91.8 mW | r17, bbe2c26 |
+| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r19, 9d55b82 |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | as required, 7 of 7 own checks | r19, 9d55b82 |
 
 ## Status
 
@@ -66,7 +69,8 @@ Nothing stands in signoff/pending. One mutant survives at each level, and
 the testbench notes give the reason why no test can catch it (specification,
 section 12.1). No capture pattern set has been generated, so the stuck-at
 coverage of the scan test is not known. runs/ holds the table of runs and
-their records, and run r18 is `make signoff` from a clean checkout.
+their records, and runs r18 and r19 are `make signoff` from clean
+checkouts.
 
 The RTL is frozen at commit 3d01ee6. The testbench covers 100% of its lines
 and branches, and CI holds coverage and mutants from then on. A later change
