@@ -28,8 +28,11 @@ synthesize = $(SYNTH_TOOL) --run-record $1.json --no-guess tools/synth.tcl > $1 
 # tools/README.rst.
 PNR_ALLOW := DRT-9890,EST-0323,STA-3793
 
-PNR_FLAGS := -exit -no_init -threads $(THREADS) --no-guess \
-             $(if $(PNR_ALLOW),--allow $(PNR_ALLOW))
+# A stage may let more messages pass through STAGE_ALLOW, a target-specific
+# variable set beside its rule.
+comma := ,
+PNR_FLAGS = -exit -no_init -threads $(THREADS) --no-guess \
+            --allow $(PNR_ALLOW)$(if $(STAGE_ALLOW),$(comma)$(STAGE_ALLOW))
 
 # $(call pnr_stage,SCRIPT,LOG,CHECKS) runs one stage script of the flow.
 # CHECKS are the end checks of the run: placement, power_grid, clocked,
