@@ -13,6 +13,7 @@ include flow/common/stages.mk
 include tools/tools.mk
 include flow/quad/quad.mk
 -include flow/top/top.mk
+include flow/handoff.mk
 
 .PHONY: all clean
 

@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# handoff.py   Hand-off folder and manifest for chip integration
+# ---------------------------------------------------------------
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+# Destination, source under the build folder (or the checkout), the stage
+# that wrote it
+VIEWS = [
+    ("xtc_quad/xtc_quad.gds",          "build:xtc_quad/6_final.gds",           "stream gds, flow/quad/stream_gds.py"),
+    ("xtc_quad/xtc_quad.lef",          "build:xtc_quad/xtc_quad.lef",          "abstract, flow/quad/abstract.tcl"),
+    ("xtc_quad/xtc_quad_ss.lib",       "build:xtc_quad/xtc_quad_ss.lib",       "view ss, flow/quad/timing_view.tcl"),
+    ("xtc_quad/xtc_quad_tt.lib",       "build:xtc_quad/xtc_quad_tt.lib",       "view tt, flow/quad/timing_view.tcl"),
+    ("xtc_quad/xtc_quad_ff.lib",       "build:xtc_quad/xtc_quad_ff.lib",       "view ff, flow/quad/timing_view.tcl"),
+    ("xtc_quad/xtc_quad.v",            "build:xtc_quad/6_final.v",             "fill, flow/quad/final.tcl"),
+    ("xtc_quad/xtc_quad_pg.v",         "build:xtc_quad/6_final_pg.v",          "netlist pg, flow/common/netlist_pg.tcl"),
+    ("xtc_quad/xtc_quad_slow.spef",    "build:xtc_quad/6_final_slow.spef",     "rc slow, flow/quad/extract.tcl"),
+    ("xtc_quad/xtc_quad_typical.spef", "build:xtc_quad/6_final_typical.spef",  "rc typical, flow/quad/extract.tcl"),
+    ("xtc_quad/xtc_quad_fast.spef",    "build:xtc_quad/6_final_fast.spef",     "rc fast, flow/quad/extract.tcl"),
+    ("xtc_quad/xtc_quad_func.sdc",     "src:constraints/xtc_quad_func.sdc",    "constraints"),
+    ("xtc_quad/xtc_quad_shift.sdc",    "src:constraints/xtc_quad_shift.sdc",   "constraints"),
+    ("xtc_top/xtc_top.gds",            "build:xtc_top/6_final.gds",            "stream gds, flow/top/stream_gds.py"),
+    ("xtc_top/xtc_top.lef",            "build:xtc_top/xtc_top.lef",            "abstract, flow/top/abstract.tcl"),
+    ("xtc_top/xtc_top_ss.lib",         "build:xtc_top/xtc_top_ss.lib",         "view ss, flow/top/timing_view.tcl"),
+    ("xtc_top/xtc_top_tt.lib",         "build:xtc_top/xtc_top_tt.lib",         "view tt, flow/top/timing_view.tcl"),
+    ("xtc_top/xtc_top_ff.lib",         "build:xtc_top/xtc_top_ff.lib",         "view ff, flow/top/timing_view.tcl"),
+    ("xtc_top/xtc_top.v",              "build:xtc_top/6_final.v",              "fill, flow/top/final.tcl"),
+    ("xtc_top/xtc_top_pg.v",           "build:xtc_top/6_final_pg.v",           "netlist pg, flow/common/netlist_pg.tcl"),
+    ("xtc_top/xtc_top_slow.spef",      "build:xtc_top/6_final_slow.spef",      "rc slow, flow/quad/extract.tcl"),
+    ("xtc_top/xtc_top_typical.spef",   "build:xtc_top/6_final_typical.spef",   "rc typical, flow/quad/extract.tcl"),
+    ("xtc_top/xtc_top_fast.spef",      "build:xtc_top/6_final_fast.spef",      "rc fast, flow/quad/extract.tcl"),
+    ("xtc_top/xtc_top_func.sdc",       "src:constraints/xtc_top_func.sdc",     "constraints"),
+    ("xtc_top/xtc_top_shift.sdc",      "src:constraints/xtc_top_shift.sdc",    "constraints"),
+]
+
+BUDGET_LINE = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+([\d.]+)\s+\[get_ports\s+(\{[^}]*\}|\S+)\]")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True)
+    if head.returncode != 0:
+        sys.exit("handoff: no git commit found")
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    return head.stdout.strip() + (" with uncommitted changes" if dirty.stdout.strip() else "")
+
+
+def budgets(output):
+    """The partition's port budgets as its constraints state them, by mode."""
+    rows = []
+    for mode in ("func", "shift"):
+        path = f"constraints/xtc_quad_{mode}.sdc"
+        found = 0
+        for line in open(path):
+            match = BUDGET_LINE.match(line.strip())
+            if match:
+                direction, bound, value, ports = match.groups()
+                rows.append((mode, direction, bound, float(value), ports.strip("{}")))
+                found += 1
+        if not found:
+            sys.exit(f"handoff: no port budget read from {path}")
+    with open(output, "w") as target:
+        target.write("# Port budgets of xtc_quad against the mean clk_vec arrival at its registers,\n")
+        target.write("# as constraints/xtc_quad_func.sdc and xtc_quad_shift.sdc state them (ns).\n")
+        target.write(f"# {'mode':<6} {'port':<7} {'bound':<5} {'ns':>7}  ports\n")
+        for mode, direction, bound, value, ports in rows:
+            target.write(f"  {mode:<6} {direction:<7} {bound:<5} {value:7.3f}  {ports}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hand-off folder of both levels")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    missing = []
+    for _, source, _ in VIEWS:
+        place, path = source.split(":", 1)
+        full = os.path.join(arguments.build, path) if place == "build" else path
+        if not os.path.isfile(full) or os.path.getsize(full) == 0:
+            missing.append(full)
+    if missing:
+        sys.exit("handoff: missing or empty " + ", ".join(missing))
+
+    shutil.rmtree(arguments.out, ignore_errors=True)
+    entries = []
+    for destination, source, stage in VIEWS:
+        place, path = source.split(":", 1)
+        full = os.path.join(arguments.build, path) if place == "build" else path
+        target = os.path.join(arguments.out, destination)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(full, target)
+        entries.append((destination, stage))
+
+    destination = "xtc_quad/xtc_quad_budgets.txt"
+    budgets(os.path.join(arguments.out, destination))
+    entries.append((destination, "scripts/handoff.py, from the partition's constraints"))
+
+    # The top's views name the ports whose arcs pass through an SRAM.
+    marked = {}
+    for view in ("ss", "tt", "ff"):
+        path = os.path.join(arguments.build, f"xtc_top/xtc_top_{view}_sram_arcs.txt")
+        if not os.path.isfile(path):
+            sys.exit(f"handoff: missing {path}")
+        marked[view] = [line.strip() for line in open(path) if line.strip()]
+
+    with open(os.path.join(arguments.out, "MANIFEST.txt"), "w") as manifest:
+        manifest.write("Manizales-XTC hand-off views\n\n")
+        manifest.write(f"commit  {commit()}\n\n")
+        manifest.write(f"{'file':<32} {'sha256':<64}  stage\n")
+        for destination, stage in entries:
+            digest = sha256(os.path.join(arguments.out, destination))
+            manifest.write(f"{destination:<32} {digest}  {stage}\n")
+        manifest.write("\n")
+        manifest.write("The SRAMs have only a typical timing view, which stands in at every corner\n")
+        manifest.write("with a derate of 10%. Every path through them is an estimate. In the top's\n")
+        manifest.write("Liberty views the pins whose arcs pass through an SRAM carry a comment that\n")
+        manifest.write("says so. Such pins:\n")
+        for view in ("ss", "tt", "ff"):
+            names = ", ".join(marked[view]) if marked[view] else "none; every port arc starts or ends at a register"
+            manifest.write(f"  xtc_top_{view}.lib  {names}\n")
+        manifest.write("\nThe partition's views are those the top was closed with.\n")
+    print(f"handoff: {len(entries)} files in {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
