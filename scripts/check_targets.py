@@ -267,6 +267,21 @@ def clock_targets(registers, taps, results):
                     spread <= TAP_SPREAD_NS, detail))
 
 
+def clock_table(registers, taps):
+    """Arrivals at the clock pins of each instance, and at each tap."""
+    lines = ["Clock arrivals by instance, late and middle (ns)",
+             f"  {'clock':<8} {'instance':<9} {'pins':>6} {'earliest':>9} {'latest':>9} {'mean':>9} {'skew':>9}"]
+    for (clock, instance), group in sorted(registers.items()):
+        lates = [late for _, late, _ in group]
+        middles = [(early + late) / 2 for early, late, _ in group]
+        lines.append(f"  {clock:<8} {instance:<9} {len(group):>6} {min(lates):9.3f} {max(lates):9.3f} "
+                     f"{sum(lates) / len(lates):9.3f} {max(middles) - min(middles):9.3f}")
+    lines += ["", "Tap arrivals (ns)", f"  {'pin':<28} {'early':>9} {'late':>9}"]
+    for pin, (_, early, late) in sorted(taps.items()):
+        lines.append(f"  {pin:<28} {early:9.3f} {late:9.3f}")
+    return lines
+
+
 # ===============================================================
 # Report
 # ===============================================================
@@ -339,6 +354,9 @@ def main():
     def check_clocks():
         registers, taps = read_arrivals(arguments.arrivals)
         clock_targets(registers, taps, results)
+        clock_lines.extend(clock_table(registers, taps))
+
+    clock_lines = []
 
     try:
         check_clocks()
@@ -364,6 +382,8 @@ def main():
         lines.append(f"{name:<26} {figure:>16}  {target:<16} {'pass' if passed else 'FAIL':<4}  {detail}")
     if channel_lines:
         lines += ["", "Clear width beside each partition side"] + channel_lines
+    if clock_lines:
+        lines += [""] + clock_lines
     failed = [entry for entry in results if not entry[3]]
     met = len(results) - len(failed)
     figure = f"{met}/{len(results)}"

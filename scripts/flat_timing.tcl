@@ -197,33 +197,48 @@ foreach {delay title} {max setup min hold} {
 # Paths across the partition boundary
 # ===============================================================
 
-proc crossing_paths {delay} {
+proc crossing_paths {delay instance count {directions {input output}}} {
     set found {}
-    foreach direction {input output} {
-        set pins [get_pins -filter "direction == $direction" {u_quad*/*}]
+    foreach direction $directions {
+        set pins [get_pins -filter "direction == $direction" "$instance/*"]
         foreach path_end [find_timing_paths -through $pins -path_delay $delay \
-                              -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+                              -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
             set path  [$path_end path]
             set start [[$path start_path] pin]
             lappend found [list [sta::time_sta_ui [$path_end slack]] \
                 [side $start] [side [$path pin]] [get_full_name $start] [get_full_name [$path pin]]]
         }
     }
-    lrange [lsort -real -index 0 $found] 0 9
+    lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]
+}
+
+proc print_paths {title paths} {
+    puts $::out "\n$title"
+    puts $::out [format "  %8s  %-8s %-8s %s" slack from to "startpoint -> endpoint"]
+    foreach path $paths {
+        lassign $path slack from to start end
+        puts $::out [format "  %8.3f  %-8s %-8s %s -> %s" $slack $from $to $start $end]
+    }
 }
 
 foreach {delay title} {max setup min hold} {
-    set paths [crossing_paths $delay]
-    puts $out "\nWorst $title paths across the partition boundary"
-    puts $out [format "  %8s  %-8s %-8s %s" slack from to "startpoint -> endpoint"]
-    foreach path $paths {
-        lassign $path slack from to start end
-        puts $out [format "  %8.3f  %-8s %-8s %s -> %s" $slack $from $to $start $end]
-    }
+    set paths [crossing_paths $delay u_quad* 10]
+    print_paths "Worst $title paths across the partition boundary" $paths
     if {![llength $paths]} {
         verdict FAIL - "no timed path crosses the partition boundary"
     }
     set crossing_$title [lindex $paths 0 0]
+
+    # Each placement of the partition on its own, into it and out of it
+    foreach instance $instances {
+        foreach direction {input output} way {into "out of"} {
+            set paths [crossing_paths $delay $instance 2 $direction]
+            print_paths "Worst $title paths $way $instance" $paths
+            if {![llength $paths]} {
+                verdict FAIL - "no timed path runs $way $instance"
+            }
+        }
+    }
 }
 
 # ===============================================================
