@@ -148,10 +148,10 @@ Port              Dir  Bits        Meaning                                      
 ``scan_en``       in   1           clock gate test enable                                                      0 in func, in
                                                                                                                25.0 in shift,
                                                                                                                min 0
-``scan_in``       in   3           chain inputs                                                                in 4.0, in
+``scan_in``       in   3           chain inputs                                                                in 6.0, in
                                                                                                                25.0 in shift,
                                                                                                                min 0 in shift
-``scan_out``      out  3           chain outputs, equal to ``scan_in`` in the                                  out 4.0, out
+``scan_out``      out  3           chain outputs, equal to ``scan_in`` in the                                  out 7.25, out
                                    RTL                                                                         25.0 in shift
 ================  ===  ==========  ============================================  ============================  ==============
 

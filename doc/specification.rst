@@ -578,7 +578,7 @@ derives, and the top's outline follows it. The channel at the die edge is
 12.0 um.
 
 All 480 pins lie on the long edge that faces the die centre (the south edge in
-R0), on met2 and met3. They are grouped in four channel slices side by side, each
+R0), on met2. They are grouped in four channel slices side by side, each
 with its ``vic``, ``agg``, ``tab`` and ``out`` groups. The configuration and
 reset pins sit west of the middle, the test pins east of it, and the clock pin
 at the middle of the edge. At a pitch of 1.84 um the pins need 883 um of the
@@ -677,8 +677,8 @@ the north partitions (2 x 96 = 192) and about 30 for configuration, reset and
 test. The macros block met1 to met4 and met5 runs east-west, so these signals
 use met2 and met4. In 220 um there are 478 met2 tracks (0.46 um pitch) and 239
 met4 tracks (0.92 um pitch), so the buses take 60% of the tracks and leave room
-for the clock trunk and the supply straps. The top has not been routed yet, so
-this share is a plan.
+for the clock trunk and the supply straps. The routed top has no global-route
+overflow (run r17).
 
 ----------------------
 9 Clock tree and power
@@ -841,8 +841,9 @@ of a partition chain to the top's ``scan_out``. The partition's budgets on them
 are the top's port budgets with the wire across the die added.
 
 Hold on every boundary path is checked at the fast corner with the 50 ps
-uncertainty, against the minimum budgets within each partition. The flat check
-across both levels has not been run yet.
+uncertainty, against the minimum budgets within each partition. Flat timing of
+both levels, with all four placements, holds the budgets in both modes at ss
+and ff (run r17).
 
 --------------------
 11 Sizes and margins

@@ -1,0 +1,544 @@
+===============================
+Manizales-XTC Integration Notes
+===============================
+
+-------
+1 Block
+-------
+
+Manizales-XTC (``xtc_top``) is the edge crosstalk compensator of the 16-channel
+tester pin ASIC. It is built in sky130A with the sky130hd cells and runs on an
+80 MHz vector clock. It contains four instances of the hardened partition
+``xtc_quad`` (``u_quad0`` to ``u_quad3``) and eight
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros. The chip places ``xtc_top`` as
+one hard block. The partition is already placed inside it and is never placed
+by the chip. Function, pipeline and register map are given in the
+Manizales-XTC Specification and the Manizales-XTC Interface.
+
+Figures in this document come from run r17 (commit bbe2c26), and runs r18 and
+r19 (commit 9d55b82) rebuilt the same layouts and figures from clean
+checkouts. The release run r20 builds the hand-off folder and may update them.
+Figures that rest on the SRAMs' typical-only timing view are marked as
+estimates. The top holds 27,520 cells and each partition 11,562. The latency
+is 8 or 9 ``clk_vec`` cycles, fixed for each edge, and the power in the
+workload run at tt is 91.8 mW, of which 79.7 mW in the SRAMs (an estimate).
+Both levels gave SIGNOFF PASS in runs r17 and r19.
+
+----------------
+2 Hand-off views
+----------------
+
+``make handoff`` copies the views of both levels into ``build/handoff/``. The
+folder of record is built by the release run (r20). ``MANIFEST.txt`` lists
+every file with the stage that wrote it, the commit it was built from and its
+SHA-256. The files are listed below.
+
+==================================  ===================================================
+File                                Content
+==================================  ===================================================
+``MANIFEST.txt``                    file, stage, commit and SHA-256 of every view, and
+                                    the top's Liberty pins marked as estimates
+``xtc_top/xtc_top.gds``             assembled block, with the partitions and SRAMs
+                                    merged
+``xtc_top/xtc_top.lef``             abstract for the chip floorplan
+``xtc_top/xtc_top_ss.lib``,         timing views of the block's ports at ss 100C 1.60V,
+``_tt.lib``, ``_ff.lib``            tt 25C 1.80V and ff -40C 1.95V. Arcs that rest on
+                                    the SRAMs' typical-only view are marked as estimates.
+``xtc_top/xtc_top.v``,              netlist without and with supply pins, with the
+``xtc_top_pg.v``                    partitions and SRAMs as instances
+``xtc_top/xtc_top_slow.spef``,      extraction of the top at the max, nominal and min
+``_typical.spef``, ``_fast.spef``   RC rules
+``xtc_top/xtc_top_func.sdc``,       constraints of the functional and scan shift modes
+``xtc_top_shift.sdc``
+``xtc_quad/xtc_quad.gds``,          routed partition and its abstract, supply pins on
+``xtc_quad.lef``                    met4
+``xtc_quad/xtc_quad_ss.lib``, ...   the partition's Liberty views, netlists, SPEF and
+``xtc_quad_shift.sdc``              SDCs, named as for the top
+``xtc_quad/xtc_quad_budgets.txt``   the port budgets the partition was closed against
+==================================  ===================================================
+
+The ss view goes with the slow extraction, tt with typical and ff with fast.
+The views that serve each step of the chip flow are listed below.
+
+====================  ===================================================================
+Chip step             Views
+====================  ===================================================================
+floorplan             ``xtc_top.lef`` (outline, pins, obstructions, supply pins)
+placement, routing    ``xtc_top.lef``, which closes every layer of the block
+timing with views     ``xtc_top_ss.lib``, ``_tt.lib`` and ``_ff.lib``. The SDCs give the
+                      budgets behind them.
+timing, flat          ``xtc_top.v`` and ``xtc_quad.v``, both levels' SPEF of the corner
+                      (the partition's read once for each ``u_quad`` instance), the
+                      sky130hd and SRAM Liberty files, ``xtc_top_func.sdc`` and
+                      ``xtc_top_shift.sdc``
+DRC and LVS merge     ``xtc_top.gds``, ``xtc_top_pg.v`` and ``xtc_quad_pg.v``
+simulation            ``xtc_top.v`` and ``xtc_quad.v`` with the sky130hd and SRAM models
+====================  ===================================================================
+
+``xtc_top.gds`` already holds the partitions and the SRAMs, so the chip merges
+only that file. The SRAM's LEF, Liberty and models come from the PDK. The
+block was timed with a copy of the SRAM's Liberty view that limits the
+transition at ``addr0``, ``addr1`` and ``wmask0`` to 0.5 ns instead of
+0.04 ns, which no cell meets at ss (Manizales-XTC Specification, section 4),
+and a flat chip analysis must make the same change. The SDCs of both levels
+source ``at_mean_arrival`` from the installed ``signoff`` command
+(``/opt/signoff/sdc.tcl``), which is not in the folder. They are read with
+the Tcl variable ``::clock_tree_built`` set to 1, so that the clocks are
+propagated and each budget finds its reference register.
+
+--------------------------
+3 Outline, pins and layers
+--------------------------
+
+3.1 Outline and keep-outs
+=========================
+
+The block is a rectangle of 2,281.6 x 1,942.08 um in R0, with its origin at
+the lower left corner. Its core of 2,270.56 x 1,931.20 um lies inside margins
+of 5.52 um (west and east) and 5.44 um (north and south). It routes on met1
+to met5 and uses li1 inside its cells. The partitions route on met1 to met4,
+and the top routes met5 over them. The abstract closes every layer that the
+block uses over the whole outline, as the partition's abstract does for its
+layers, so the chip places no cell and routes no wire or via over the block.
+Chip wires meet the signal pins at the die boundary from outside, and the
+chip's supply wires join the met5 straps only at their ends (section 4). The
+space in front of each pin row is kept free for those wires. The core
+margins hold no cells, and every SRAM and partition has a 5 um placement
+halo. Metal density was not checked at either level, so the chip's density
+check must cover the block's area.
+
+3.2 Pins
+========
+
+The block has 711 signal pins and no pin on the east edge. Every pin is a
+FIXED shape at the die boundary. A met2 pin is 0.14 x 0.49 um, a met4 pin is
+0.30 x 0.80 um and a met3 pin is 0.80 x 0.30 um. The north and south rows
+alternate between met2 and met4, and a position under an upright met4 supply
+strap is passed over. The pins are listed below by group. Positions are in um.
+
+==============================  =====  ====  ==============  ==========  ========================
+Group                           Edge   Pins  Layers          Pitch (um)  Position
+==============================  =====  ====  ==============  ==========  ========================
+``clk_vec``                     north  1     met2                        x = 1,141.03
+``rst_vec_n``                   north  1     met2                        x = 1,142.41
+``seq_*``                       north  192   met2 96,        0.92,       x = 1,044.89 to 1,237.86
+                                             met4 96         1.84 each
+``vnr_*``                       south  384   met2 189,       0.46,       x = 1,042.82 to 1,236.25
+                                             met4 195        0.92 each
+``clk_fab``                     west   1     met3                        y = 971.38
+``rst_fab_n``                   west   1     met3                        y = 974.10
+AHB-Lite inputs                 west   63    met3            1.36        y = 975.46 to 1,059.10
+AHB-Lite outputs                west   34    met3            1.36        y = 923.10 to 967.98
+``test_mode``, ``scan_en``,     west   10    met3            1.36        y = 908.14 to 920.38
+scan bits 12 to 15
+scan bits 0 to 5                west   12    met3            1.36        y = 1,541.22 to 1,556.18
+scan bits 6 to 11               west   12    met3            1.36        y = 385.90 to 400.86
+==============================  =====  ====  ==============  ==========  ========================
+
+Events of the west partitions' channels enter west of ``clk_vec``, and their
+corrected edges leave west of the south edge's middle. The partition's own
+480 pins lie on met2 at a pitch of 1.84 um on the edge that faces the top's
+crossbar band, and only the top reaches them.
+
+--------
+4 Supply
+--------
+
+The block has one supply domain on VPWR and VGND. The SRAMs' ``vccd1`` and
+``vssd1`` and the cells' ``VPB`` and ``VNB`` are tied to them in
+``xtc_top_pg.v``. The grid of each level is listed below.
+
+=========  ======  ======  =====  ===========  ==========================================
+Level      Layer   Width   Pitch  Direction    Use
+=========  ======  ======  =====  ===========  ==========================================
+partition  met1    0.48    row    east-west    cell rails
+partition  met4    1.60    55.2   north-south  straps at offset 27.6, and supply pins
+top        met1    0.48    row    east-west    cell rails in the bands, spine and strips
+top        met4    1.60    55.2   north-south  straps at offset 27.6 in the bands, spine
+                                               and strips
+top        met5    1.60    27.2   east-west    straps at offset 13.6 over the whole core,
+                                               and supply pins
+=========  ======  ======  =====  ===========  ==========================================
+
+Widths and pitches are in um, and each pitch is that of one net, so VPWR and
+VGND straps alternate at half of it. The met5 straps cross the partitions'
+met4 straps and the SRAMs' met4 rings and join them with vias. The block's
+supply pins are its met5 straps: 71 for VPWR (centres y = 32.64 to 1,936.64 um)
+and 71 for VGND (y = 19.04 to 1,923.04 um), each 1.6 um wide and running from
+x = 5.52 to 2,276.08 um. The chip reaches them only at their ends, on met5.
+
+The static drop limit of 3% per rail is divided between the levels,
+because their drops add: 1.5% within the partition and 1.5% at the top, each
+SRAM taken at 4 mW. The measured drops of run r17 are listed below.
+
+==========  ======  =====================  ===========================================
+Level       Share   Measured, worst rail   Supplies taken as ideal at
+==========  ======  =====================  ===========================================
+partition   1.5%    0.008% (0.145 mV)      the partition's met4 supply pins
+top         1.5%    0.033% (0.599 mV,      the block's 71 met5 straps of each net,
+                    VGND at ``u_table0``)  over their whole length
+block       3%      0.041%
+==========  ======  =====================  ===========================================
+
+The shares leave nothing of the 3% for the chip. The drop of the chip grid up
+to the block's straps, and the drop along the straps from the ends where the
+chip feeds them, are outside these figures and must be held within the chip's
+budget. The top's drop rests on the SRAMs at 4 mW each and is an estimate.
+
+--------
+5 Clocks
+--------
+
+5.1 Clock entry and H-tree
+==========================
+
+``clk_vec`` enters on met2 at the middle of the north edge. A drawn H-tree of
+``sky130_fd_sc_hd__clkbuf_16`` buffers carries it to the four partitions
+(Manizales-XTC Specification, section 9). Its trunk runs on met4 down the
+spine (x = 1,125.62 um) to the centre buffer, its legs on met5 along the
+midline (y = 963.90 um) and its branches on met4 (x = 521.18 and 1,760.42 um)
+to one tap buffer beside each partition's pin edge. Each tap drives its
+partition's clock pin through one delay buffer that balances the two levels.
+The top's registers, clock gates and SRAM clock pins hang on a tree below a
+root buffer beside the centre buffer. ``clk_fab`` enters on the west edge and
+has a small tree in the west strip.
+
+The arrivals of run r17 are listed below, measured from the ``clk_vec`` pin
+with the 5% derate. An arrival at a register is the mean of its early and
+late figure unless stated.
+
+========================================================  ===========  ===========
+Figure                                                    ss           ff
+========================================================  ===========  ===========
+tap arrivals at the four partition clock pins             2.137 to     0.776 to
+                                                          2.147 ns     0.779 ns
+mean ``clk_vec`` arrival at the registers                 3.801 ns     1.425 ns
+earliest ``clk_vec`` register, early                      3.358 ns     1.232 ns
+latest ``clk_vec`` register, late (insertion delay)       4.111 ns     1.517 ns
+mean ``clk_fab`` arrival at the registers                 3.754 ns     1.396 ns
+========================================================  ===========  ===========
+
+At tt the mean arrivals are 2.125 ns (``clk_vec``) and 2.089 ns
+(``clk_fab``). The skew is 0.381 ns within an instance and across the block,
+against 0.5 ns and 0.7 ns, and the clock slew at tt is 137 ps. The port
+registers of ``clk_vec`` lie within 0.236 ns of the mean arrival at ss.
+
+5.2 Latency and budgets
+=======================
+
+The block needs no source latency from the chip. Its SDCs define each clock
+at its pin and set no clock latency, and every port budget is referenced to
+the register nearest the mean arrival of its clock (``-reference_pin``, chosen
+by ``at_mean_arrival`` once the tree is built). The budgets are therefore
+counted from the block's registers, and a delay that the chip puts ahead of a
+clock pin moves those registers and the reference together.
+
+The chip tree must take each clock pin as a sink with the internal latency of
+section 5.1, 3.80 ns at ss and 1.43 ns at ff for ``clk_vec``. The budgets of
+section 6 then hold for chip registers clocked at the same time as the
+block's. A chip register clocked d later loses d of each input budget and d of
+the hold margin at the outputs. The Liberty views state the internal latency
+on their clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``),
+which a chip tree builder can take as the pin's insertion delay.
+
+The SRAMs deliver read data after the falling edge of ``clk_vec``, so the
+timing assumes a duty cycle of 50% (falling edge at 6.25 ns). A later falling
+edge comes off the read paths, of which the least slack is +0.676 ns at ss in
+flat timing (``u_table7`` to the engine's held read data, an estimate). The
+least pulse width slack is +5.11 ns at ss, at the partitions' clock pins.
+
+5.3 The fabric clock
+====================
+
+``clk_fab`` is asynchronous to ``clk_vec`` in the func mode. Every path
+between them lies inside the block and is bounded to 12.5 ns with clock
+latency ignored (Manizales-XTC Specification, section 5.2). No port is timed
+against both clocks, so the chip needs no exception at the block's ports. The
+bounds form no port arc and are not in the Liberty views, and a flat chip
+analysis takes them from ``xtc_top_func.sdc``.
+
+In the shift mode the tester drives both clocks in phase from one 50 ns
+source, and paths between them are timed as single-cycle paths. The block
+balances its ``clk_fab`` tree to ``clk_vec`` by five delay cells after the
+port (mean arrivals 3.754 and 3.801 ns at ss), so the chip must bring the two
+edges to the two pins at the same time. Any skew between the pins comes off
+the shift-mode hold margin at ff, which is +0.144 ns from ``clk_fab`` to
+``clk_vec`` (sign-off) and +0.155 ns from ``clk_vec`` to ``clk_fab`` (flat
+timing).
+
+-------------
+6 Port timing
+-------------
+
+6.1 Block ports
+===============
+
+The port budgets of the top are listed below in ns, each an input or output
+delay against its clock's mean arrival at the registers (section 5.2). Every
+minimum is 0. They stand in the SDCs and in the locked limits of the top.
+
+===================  ==================  ========  ====================  ====================
+Interface            Ports               Clock     func                  shift
+===================  ==================  ========  ====================  ====================
+sequencer            ``seq_*``           clk_vec   in 5.0                in 5.0
+verniers             ``vnr_*``           clk_vec   out 6.25              out 6.25
+vector reset         ``rst_vec_n``       clk_vec   in 2.5                in 2.5
+AHB-Lite             ``ahb_*``           clk_fab   in and out 9.0        in and out 9.0
+fabric reset         ``rst_fab_n``       clk_fab   in 9.0                in 9.0
+vector chains        ``scan_in[14:0]``,  clk_vec   in 5.0, out 6.25      in and out 20.0
+                     ``scan_out[14:0]``
+fabric chain         ``scan_in[15]``,    clk_fab   in and out 9.0        in and out 20.0
+                     ``scan_out[15]``
+scan enable          ``scan_en``         both      constant 0            in 20.0
+test mode            ``test_mode``                 constant 0            constant 1
+===================  ==================  ========  ====================  ====================
+
+The first and last flop of each chain are functional registers, so the scan
+ports stay timed in the func mode. The block was timed with
+``sky130_fd_sc_hd__clkbuf_8`` driving the two clock pins,
+``sky130_fd_sc_hd__buf_2`` driving every other input, 10 fF on every output
+and 25 fF on ``vnr_*``, and a transition limit of 1.0 ns. The chip must drive
+the pins at least as strongly and load them no more, or time the ports again
+with the chip's drivers and loads. ``rst_vec_n`` must come from a register on
+``clk_vec`` and reach the pin within 2.5 ns of the block's mean clock arrival,
+the tightest budget of the block. The least port slacks of the sign-off run
+(r17) are listed below.
+
+=====================  ======  ===========  ==========================================
+Check                  Corner  Slack (ns)   Path
+=====================  ======  ===========  ==========================================
+setup, func            ss      +0.382       ``rst_vec_n`` to ``u_quad1/rst_vec_n``
+output setup, func     ss      +0.682       held read data to ``ahb_hrdata[25]``
+input hold, func       ff      +0.146       ``ahb_haddr[4]`` to the slave
+removal, func          ff      +0.176       ``rst_fab_n`` to the slave's state
+output hold, func      ff      +0.265       output register to ``vnr_pol[31]``
+=====================  ======  ===========  ==========================================
+
+6.2 Partition budgets
+=====================
+
+The partition was closed against the budgets below, in ns, which
+``xtc_quad_budgets.txt`` lists from its SDCs. Each is the top's share of the
+boundary path, and the partition keeps the rest (Manizales-XTC Specification,
+section 10.2). ``test_mode`` is held by case analysis and has no budget.
+
+=============================  ========================  ========================
+Ports                          func                      shift
+=============================  ========================  ========================
+``vic_*``                      in 3.0, min 0.2           as func
+``agg_*``                      in 1.2, min 0.2           as func
+``tab_ren``, ``tab_addr``      out 5.5, min 0.0          as func
+``tab_rdata``                  in 8.5, min 6.25          in 25.0, min 0.2
+                               (estimate)
+``cfg_*`` inputs               in 4.0, min 0.2           as func
+``cfg_rdata``                  out 8.0, min 0.0          as func
+``out_*``                      out 8.0, min 0.0          as func
+``rst_vec_n``                  in 6.0, min 0.2           as func
+``scan_in``                    in 6.0, min 0.2           in 25.0, min 0.0
+``scan_out``                   out 7.25, min 0.0         out 25.0, min 0.0
+``scan_en``                    constant 0                in 25.0, min 0.0
+=============================  ========================  ========================
+
+The partitions are mirror images of one hardened block, so the budgets must
+hold in all four placements. Flat timing reads both levels' netlists and
+extracted parasitics at each corner with the top's SDC, and so times every
+boundary path in the placement, orientation and wiring of its instance.
+Every path of all four instances passes in both modes at both corners, with
+a TNS of 0, so the budgets hold in all four placements. The figures of run
+r17 are listed below in ns.
+
+=====  ======  =========  ========  =====================  ===================
+Mode   Corner  Setup WNS  Hold WNS  Boundary setup         Boundary hold
+=====  ======  =========  ========  =====================  ===================
+func   ss      +0.431     +0.492    +0.431, ``u_quad1``    +0.920, ``u_quad0``
+func   ff      +2.584     +0.153    +4.426, ``u_quad3``    +0.225, ``u_quad0``
+shift  ss      +18.188    +0.492    +18.188, ``u_quad3``   +0.920, ``u_quad0``
+shift  ff      +25.667    +0.153    +25.667, ``u_quad3``   +0.225, ``u_quad0``
+=====  ======  =========  ========  =====================  ===================
+
+At ss the worst boundary path is ``rst_vec_n`` into ``u_quad1``, and the
+worst data path runs from the crossbar register into ``u_quad2`` (+0.492 ns).
+At ff the worst boundary setup path starts at SRAM read data and is an
+estimate.
+
+--------
+7 Resets
+--------
+
+Each clock domain has an active-low reset, ``rst_vec_n`` on ``clk_vec``
+and ``rst_fab_n`` on ``clk_fab``, which is HRESETn of the AHB-Lite port. The
+chip's reset controller must assert and release each of them on a rising edge
+of its clock. Neither reset passes through a synchronizer of its
+domain inside the block, and recovery, removal and the synchronous clear paths
+are timed against the budgets of section 6.1. The minimum lengths, alone or
+together, are 4 ``clk_vec`` periods (50 ns) for ``rst_vec_n`` and 5
+``clk_fab`` periods (100 ns) for ``rst_fab_n`` (Manizales-XTC Specification,
+section 6.3). The testbench applies each reset at exactly these lengths. The
+effect of each reset alone is listed below.
+
+==============================  ==================================  ==================================
+Item                            ``rst_vec_n`` alone                 ``rst_fab_n`` alone
+==============================  ==================================  ==================================
+events in the pipeline          lost, every slot whole or invalid   kept
+SEL, EN, EDGE, WEIGHT, DESKEW   cleared to 0                        kept
+BYPASS and TABLES_READY         set to 1                            kept
+table contents                  kept                                kept
+``vnr_*``                       0 from the first edge in reset      kept
+AHB-Lite slave                  answers ERROR while the vector      state cleared, HREADYOUT 1, HRESP
+                                domain is in reset                  0 and HRDATA 0 from the assertion
+transfer under way              performed once or not at all        performed once or not at all,
+                                                                    master in reset
+==============================  ==================================  ==================================
+
+The first event accepted after a vector reset is the one presented in the
+first cycle with ``rst_vec_n`` high. Transfers sampled at the first two
+``clk_fab`` edges after ``rst_vec_n`` rises are answered with ERROR, one at
+the third edge may be, and later ones are accepted. After a fabric reset the
+first transfer accepted is the one sampled at the first ``clk_fab`` edge with
+``rst_fab_n`` high. The outcome in each phase of a transfer is given in the
+Manizales-XTC Interface, section 6.
+
+---------------------------------
+8 Configuration and table loading
+---------------------------------
+
+The correction tables are held in the SRAMs, which are not reset and hold
+random data at power-up. They can be written only while ``CTRL.BYPASS`` is
+set, and an access with BYPASS clear is answered with ERROR. While BYPASS is
+set every event takes a correction of 0 and the deskew and the constant of
+1.5625 ns still apply. The register map is given in the Manizales-XTC
+Interface, section 3. The order of operations after power-up is listed below.
+
+====  ============================================================================
+Step  Operation
+====  ============================================================================
+1     Hold ``test_mode`` and ``scan_en`` at 0 and start both clocks.
+2     Assert both resets for at least their minimum lengths and release each on
+      a rising edge of its clock. BYPASS and TABLES_READY read 1.
+3     Start the first transfer at the fourth ``clk_fab`` edge after
+      ``rst_vec_n`` rises or later, or repeat one that is answered with ERROR.
+4     Write XSEL (SEL and EN), EDGE, WEIGHT and DESKEW of every channel.
+5     Write the 512 entries of each of the 16 tables (8,192 transfers) as byte
+      transfers (HSIZE 000) on the lane of ``ahb_haddr[1:0]``.
+6     Read back the tables if required.
+7     Write 0 to CTRL to clear BYPASS. Every event presented after the OKAY
+      response of that write reads its table.
+====  ============================================================================
+
+Every table access gets wait states while it crosses between the clocks.
+Sequencer events may be presented from the first cycle after ``rst_vec_n``
+rises. Per-pin deskew calibration absorbs the latency and the fixed
+1.5625 ns, so it is made with the configuration in place.
+
+To reload tables in operation, write 1 to CTRL, load them and clear BYPASS
+again. The engine makes a table access only when BYPASS has been set for at
+least four ``clk_vec`` cycles, so no pipeline read is left by then
+(Manizales-XTC Specification, section 4). Setting BYPASS before several
+weights, edges or selects are changed also avoids mixed corrections
+(Manizales-XTC Interface, section 7.3). A vector reset clears the
+configuration registers and sets BYPASS but keeps the tables, so after it
+steps 3, 4 and 7 are repeated.
+
+------
+9 Scan
+------
+
+The block has full scan with 16 chains. Every flop is a scan flop, and the
+chains were stitched by location after global placement. No chain ends on the
+first stage of a synchronizer. The chains of run r17 are listed below.
+
+==========  ========  ========  =======  ========================================
+Scan bits   Clock     Flops     Level    Contents
+==========  ========  ========  =======  ========================================
+[2:0]       clk_vec   814 each  u_quad0  the partition's three chains, passed
+                                         through the top on bits 3q to 3q+2
+[5:3]       clk_vec   814 each  u_quad1  as above
+[8:6]       clk_vec   814 each  u_quad2  as above
+[11:9]      clk_vec   814 each  u_quad3  as above
+[12]        clk_vec   722       top      datapath, SRAM port logic, configuration
+                                         engine, vector side of the crossing
+[13]        clk_vec   722       top      as above
+[14]        clk_vec   723       top      as above
+[15]        clk_fab   36        top      AHB-Lite slave, fabric side of the
+                                         crossing
+==========  ========  ========  =======  ========================================
+
+The chains hold 11,971 flops. The longest has 814, so one load takes 814
+shift cycles (40.7 us at 50 ns). Both clocks run at 50 ns in phase in shift
+and capture (section 5.3). In shift (``test_mode`` 1, ``scan_en`` 1) every
+clock gate is open through its test enable. In capture (``test_mode`` 1,
+``scan_en`` 0) the flops take their functional inputs and the gates follow
+their enables. In operation both inputs are held at 0.
+
+While ``test_mode`` is 1 every SRAM is deselected and its wrapper returns a
+function of its port inputs as read data, so capture sees the table-address
+adders, the saturation and the port logic (Manizales-XTC Specification,
+section 5). The tables therefore keep their contents through a scan test, but
+every flop is overwritten, so both resets and the steps of section 8 must
+follow it. In the RTL each ``scan_out`` bit is a feed-through of its
+``scan_in`` bit, and only the netlists carry the chains. The scan shift
+simulation of run r17 found all 19 chains intact (the partition's 3 alone and
+the block's 16).
+
+---------------------------------------
+10 Limits, estimates and checks not run
+---------------------------------------
+
+10.1 Estimates
+==============
+
+The SRAMs have a typical Liberty view only. It stands in at every corner with
+a derate of 10% instead of the cells' 5%, so every figure on a path through an
+SRAM is an estimate. This covers the ``tab_rdata`` budget of the partition,
+the slacks of the table paths at the top and in flat timing, the arcs marked
+in the top's Liberty views, the power of 91.8 mW and the top's IR drop, for
+which each SRAM is taken at 4 mW. The behavioural model of the SRAM delivers
+its read data after the falling edge by delays, so a simulation without
+delays loses it.
+
+10.2 Limit of the function
+==========================
+
+Correction terms come only from aggressor events of the same period. An
+aggressor edge late in the previous period is never seen, even when it lies
+one fine step (12 ps) from the victim's edge, for example channel 6 at
+{31,31} in period 20 and victim channel 5 at {0,0} in period 21. Looking back
+one period would need a tenth cycle of latency (Manizales-XTC Specification,
+section 2.8).
+
+10.3 Checks not run
+===================
+
+The checks that were not run, or were run only in part, are listed below.
+
+=================================  ===========================================================
+Check                              Reason
+=================================  ===========================================================
+stuck-at coverage of scan          no capture pattern set has been generated, so the coverage
+                                   is not known. Only the shift is simulated.
+testbench on the netlists          run only inside the sign-off command's gate simulation
+equivalence of the scan path       compared with ``scan_en`` at 0, and the chains are left to
+                                   the scan shift simulation
+resets of the registers at SRAM    listed by reading the RTL, with no structural check tool
+pins and outputs
+clock domain crossings             structure only. Pulse widths and the data's stability are
+                                   left to the testbench.
+metal density                      not checked at either level
+DRC and LVS inside the partitions  black boxes at the top, checked at their edges. The
+and SRAMs                          partition passed in its sign-off run, and the SRAM is the
+                                   PDK's macro.
+some LEF58_ENCLOSURE rules         skipped by the router's checker. The DRC deck ran on the
+                                   GDS of both levels.
+IR drop                            static only, with ideal supplies along the whole supply
+                                   pins. Dynamic drop, the drop along the straps and
+                                   electromigration were not analysed.
+power                              activity without cell delays, so glitch power is left out
+top timing in the sign-off run     made with the partitions' Liberty views, while flat timing
+                                   (section 6.2) covers both levels
+release of ``rst_vec_n`` at the    not timed against ``clk_fab``, because the second stage
+fabric reset synchronizer          holds the reset value across the release (Manizales-XTC
+                                   Specification, section 5.2)
+hand-off views                     built first by the release run. The top's Liberty views,
+                                   abstract and netlists with supply pins have not been
+                                   compared with the layout or with flat timing.
+=================================  ===========================================================

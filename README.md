@@ -84,7 +84,9 @@ command's lock, design, bench, coverage and mutant checks, the partition's
 flow through placement with its equivalence proof, the floorplan and scan
 check, and the early sign-off of both levels. `make signoff` rebuilds every
 level to GDS and runs the sign-off command on both levels, then the
-project's own checks (`make own-checks`).
+project's own checks (`make own-checks`). `make handoff` then collects the
+views of both levels for chip integration into `build/handoff/`, with a
+manifest (doc/integration.rst describes them).
 
 The project needs these tools on the path:
 
@@ -106,5 +108,5 @@ The project needs these tools on the path:
 | tools/ | everything that names the team's tools |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| doc/ | specification, interface and design review |
+| doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and their records |
