@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_targets  # noqa: E402
+
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 INSTANCES = ("u_quad0", "u_quad1", "u_quad2", "u_quad3")
@@ -60,18 +63,24 @@ def flat(own, mode, corner):
 
 def clocks(own):
     path = os.path.join(own, "targets.rpt")
-    text = open(path).read() if os.path.isfile(path) else sys.exit(f"report_excerpts: missing {path}")
-    lines = ["Clock targets"]
-    for line in text.splitlines():
+    if not os.path.isfile(path):
+        sys.exit(f"report_excerpts: missing {path}")
+    lines = ["Clock targets, ss"]
+    for line in open(path).read().splitlines():
         if re.match(r"^(insertion delay|skew within|skew across|tap arrivals)", line):
             lines.append("  " + line)
-    blocks = sections(path)
-    for title in ("Clock arrivals by instance, late and middle (ns)", "Tap arrivals (ns)"):
-        if title not in blocks:
-            sys.exit(f"report_excerpts: {path} has no section '{title}'")
-        lines += ["", title] + blocks[title]
     if len(lines) < 5:
         sys.exit(f"report_excerpts: {path} gives no clock target")
+
+    # Arrivals at both corners, by instance and tap
+    for corner in CORNERS:
+        arrivals = os.path.join(own, f"flat_timing_func_{corner}.arrivals")
+        try:
+            registers, taps = check_targets.read_arrivals(arrivals)
+        except check_targets.Fault as fault:
+            sys.exit(f"report_excerpts: {fault}")
+        table = check_targets.clock_table(registers, taps)
+        lines += ["", f"Corner {corner}: " + table[0]] + table[1:]
     return lines
 
 
@@ -90,8 +99,8 @@ def main():
         f"(commit {arguments.commit}). Flat timing is written by ``scripts/flat_timing.tcl``",
         "with both levels' netlists and extracted parasitics, all four placements of the",
         "partition and the SRAMs' typical view (an estimate). The clock figures are written",
-        "by ``scripts/check_targets.py`` from the arrivals of the functional session at ss,",
-        "late derate for insertion and the middle of early and late for skew.", "",
+        "by ``scripts/check_targets.py`` from the arrivals of the functional sessions at ss",
+        "and ff, late derate for insertion and the middle of early and late for skew.", "",
     ]
     for mode in MODES:
         for corner in CORNERS:

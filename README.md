@@ -12,65 +12,62 @@ configuration port and eight 1024 x 8 SRAMs.
 
 ![Placed top](doc/images/xtc_top.png)
 
-The picture shows the placed top of run r17 (commit bbe2c26): the four
-mirrored partitions (green), the two 2 x 2 SRAM blocks (orange) and the top's
-own cells in the 200 um crossbar bands and the spine. It is drawn by
-`flow/top/picture.py` from the placed DEF (`make top-picture`). The die is
-2,281.6 x 1,942.08 um.
+The picture shows the placed top of release 1.0 (run r20, commit 36cd5d4):
+the four mirrored partitions (green), the two 2 x 2 SRAM blocks (orange) and
+the top's own cells in the 200 um crossbar bands and the spine. It is drawn
+by `flow/top/picture.py` from the placed DEF (`make top-picture`). The die
+is 2,281.6 x 1,942.08 um.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless
-stated. Figures that rest on the SRAMs' typical-only view are estimates.
-Every layout figure comes from run r17, built from commit bbe2c26 and
-recorded in commit b61b383, and runs r18 and r19 rebuilt the same figures
-from clean checkouts (r19 at commit 9d55b82).
+The table compares the specification's targets with the figures of release
+1.0, all from run r20: `make signoff` and `make handoff` on a clean
+checkout of commit 36cd5d4. Slack is at the slow corner (ss, 1.60 V,
+100 C) with 5% OCV unless stated. Figures that rest on the SRAMs'
+typical-only view are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 16 edges per cycle | 16.00 | testbench workload, r17, bbe2c26 |
-| Latency | at most 9 cycles | 9 | testbench workload, r17, bbe2c26 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | r17, bbe2c26 |
-| Partition die area | at most 300,000 um2 | 293,637 um2 | r17, bbe2c26 |
-| Partition setup / hold slack | at least 0 | +0.708 / +0.093 ns | r17, bbe2c26 |
-| Partition utilization | 54% (53.5% to 54.5%) | 53.8% | r17, bbe2c26 |
-| Partition skew | at most 0.5 ns | 0.100 ns | r17, bbe2c26 |
-| Partition static IR drop | 1.5% | 0.008% | r17, bbe2c26 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | r17, bbe2c26 |
-| Top die area | at most 4,480,000 um2 | 4,431,050 um2 | r17, bbe2c26 |
-| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.382 / +0.144 ns | r17, bbe2c26 |
-| Flat timing of both levels, func and shift, ss and ff (estimate) | at least 0 | setup +0.431, hold +0.153 ns | r17, bbe2c26 |
-| Insertion delay | at most 6.0 ns | 4.111 ns | r17, bbe2c26 |
-| Skew within an instance | at most 0.5 ns | 0.381 ns | r17, bbe2c26 |
-| Skew across the block | at most 0.7 ns | 0.381 ns | r17, bbe2c26 |
-| Tap arrivals | within 0.15 ns | 0.010 ns | r17, bbe2c26 |
-| Hold buffers, partition / top | under 8% of cell area | 0.03% / 1.59% | r17, bbe2c26 |
-| Plain channels | at most 30 um | 12.0 um at the die edge | r17, bbe2c26 |
-| Scan shift through every chain | 16 chains intact | 19 of 19 chain segments | r17, bbe2c26 |
-| No control output unknown after reset | none | none of 158 | r17, bbe2c26 |
-| Top static IR drop | 1.5% | 0.033% | r17, bbe2c26 |
-| Top power, workload (estimate) | none set | 91.8 mW | r17, bbe2c26 |
-| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r19, 9d55b82 |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels, own checks pass | as required, 7 of 7 own checks | r19, 9d55b82 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload, r20, 36cd5d4 |
+| Latency | at most 9 cycles | 9 | testbench workload, r20, 36cd5d4 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | r20, 36cd5d4 |
+| Partition die area | at most 300,000 um2 | 293,637 um2 | r20, 36cd5d4 |
+| Partition setup / hold slack | at least 0 | +0.708 / +0.093 ns | r20, 36cd5d4 |
+| Partition utilization | 54% (53.5% to 54.5%) | 53.8% | r20, 36cd5d4 |
+| Partition skew | at most 0.5 ns | 0.100 ns | r20, 36cd5d4 |
+| Partition static IR drop | 1.5% | 0.008% | r20, 36cd5d4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | r20, 36cd5d4 |
+| Top die area | at most 4,480,000 um2 | 4,431,050 um2 | r20, 36cd5d4 |
+| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.382 / +0.144 ns | r20, 36cd5d4 |
+| Flat timing of both levels, func and shift, ss and ff (estimate) | at least 0 | setup +0.431, hold +0.153 ns | r20, 36cd5d4 |
+| Insertion delay | at most 6.0 ns | 4.111 ns | r20, 36cd5d4 |
+| Skew within an instance | at most 0.5 ns | 0.381 ns | r20, 36cd5d4 |
+| Skew across the block | at most 0.7 ns | 0.381 ns | r20, 36cd5d4 |
+| Tap arrivals | within 0.15 ns | 0.010 ns | r20, 36cd5d4 |
+| Hold buffers, partition / top | under 8% of cell area | 0.03% / 1.59% | r20, 36cd5d4 |
+| Plain channels | at most 30 um | 12.0 um at the die edge | r20, 36cd5d4 |
+| Scan shift through every chain | 16 chains intact | 19 of 19 chain segments | r20, 36cd5d4 |
+| No control output unknown after reset | none | none of 158 | r20, 36cd5d4 |
+| Top static IR drop | 1.5% | 0.033% | r20, 36cd5d4 |
+| Top power, workload (estimate) | none set | 91.8 mW | r20, 36cd5d4 |
+| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r20, 36cd5d4 |
+| Own checks | all pass | 7 of 7 | r20, 36cd5d4 |
 
 ## Status
 
-Both levels pass the sign-off command with their outline goals met (run
-r17), and every own check passes on the same layouts: flat timing of both
-levels in both modes at ss and ff, the targets outside sign-off, the scan
-shift through every chain and the four-state reset simulation. The
-partition is sized to 54% of its rows and reaches within 12 um of the die
-edge, and the top's clock tree is balanced against the partition's built
-latency in either direction (runs r13 and r14). Each level ends in a
-scripted ECO stage on the routed database (run r16).
+Release 1.0 is commit 36cd5d4. The design is signed off: in run r20 both
+levels gave SIGNOFF PASS with their outline goals met, and every own check
+passed (flat timing of both levels in both modes at ss and ff, the targets
+outside sign-off, the scan shift through every chain and the four-state
+reset simulation). `make handoff` built the views for chip integration,
+which doc/integration.rst describes. signoff/pending is empty.
 
-Nothing stands in signoff/pending. One mutant survives at each level, and
-the testbench notes give the reason why no test can catch it (specification,
-section 12.1). No capture pattern set has been generated, so the stuck-at
-coverage of the scan test is not known. runs/ holds the table of runs and
-their records, and runs r18 and r19 are `make signoff` from clean
-checkouts.
+Still open, outside the sign-off: one mutant survives at each level, and
+the testbench notes give the reason why no test can catch it
+(specification, section 12.1). No capture pattern set has been generated,
+so the stuck-at coverage of the scan test is not known. runs/ holds the
+table of runs and their records, and `runs/r20_reports.rst` the excerpts of
+the release's flat timing and clock reports.
 
 The RTL is frozen at commit 3d01ee6. The testbench covers 100% of its lines
 and branches, and CI holds coverage and mutants from then on. A later change
