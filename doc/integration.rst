@@ -15,21 +15,21 @@ one hard block. The partition is already placed inside it and is never placed
 by the chip. Function, pipeline and register map are given in the
 Manizales-XTC Specification and the Manizales-XTC Interface.
 
-Figures in this document come from run r17 (commit bbe2c26), and runs r18 and
-r19 (commit 9d55b82) rebuilt the same layouts and figures from clean
-checkouts. The release run r20 builds the hand-off folder and may update them.
+Figures in this document come from run r17 (commit bbe2c26). Release 1.0
+(run r20, commit 36cd5d4) rebuilt the same layouts and figures from a clean
+checkout, as runs r18 and r19 did before it, and built the hand-off folder.
 Figures that rest on the SRAMs' typical-only timing view are marked as
 estimates. The top holds 27,520 cells and each partition 11,562. The latency
 is 8 or 9 ``clk_vec`` cycles, fixed for each edge, and the power in the
 workload run at tt is 91.8 mW, of which 79.7 mW in the SRAMs (an estimate).
-Both levels gave SIGNOFF PASS in runs r17 and r19.
+Both levels gave SIGNOFF PASS in runs r17, r19 and r20.
 
 ----------------
 2 Hand-off views
 ----------------
 
 ``make handoff`` copies the views of both levels into ``build/handoff/``. The
-folder of record is built by the release run (r20). ``MANIFEST.txt`` lists
+folder of release 1.0 was built by run r20. ``MANIFEST.txt`` lists
 every file with the stage that wrote it, the commit it was built from and its
 SHA-256. The files are listed below.
 
