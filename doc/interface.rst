@@ -46,7 +46,10 @@ the die. The chip's reset controller must therefore drive it from a register on
 ==============
 
 The south edge ports are listed below. Slots 2c and 2c+1 belong to channel c,
-and their use is given in the specification, section 2.7.
+and their use is given in the specification, section 2.7. From release 1.1,
+when both slots of a channel are valid, slot 2c+1 comes at least 8 fine steps
+(97.7 ps) after slot 2c, as the pin timing verniers need; release 1.0 let it
+come 0 to 7 steps after.
 
 ==============  ===  =====  ========  ================================  ================================  ==========
 Port            Dir  Bits   Clock     Meaning                           Reset                             Budget (ns)

@@ -107,33 +107,48 @@ carried by more than one period.
 
 Output period p of channel v holds up to two edges. The first is the edge
 carried from period p-1 and the second is the edge of period p that was not
-carried. When the second would come earlier than the first, its time is raised
-to the time of the carried edge. The pair then stays in time order and in
-source order, so the pin never ends at the wrong level. No edge is dropped, and
-every edge keeps its polarity.
+carried. The pin timing verniers take two edges of one channel in one output
+period only if the second comes at least 8 fine steps (8 x 12.5 ns / 1024 =
+97.7 ps) after the first; a second edge closer than that is lost. Times below
+are in fine steps, coarse x 32 + fine.
+
+When slot 2v holds a carried edge at time t_C and slot 2v+1 the own edge at
+time t_E, slot 2v+1 leaves with time max(t_E, t_C + 8). Because t_C is at most
+765 (section 2.6), t_C + 8 is at most 773 and the edge stays in its period. A
+lone edge, carried or own, is not moved. The pair then stays in time order and
+in source order, 8 steps apart or more, so the pin takes both transitions and
+never ends at the wrong level. No edge is dropped, and every edge keeps its
+polarity. Edges of two different periods are not compared.
 
 The slots of channel v are assigned as the following table shows. Slot i is
 ``vnr_*`` slot i at the top and slot i - 8q of ``out_*`` in ``u_quad(q)``.
 
-=============  =================  ==============  =====================
-Carried edge   Own edge           Slot 2v         Slot 2v+1
-=============  =================  ==============  =====================
-none           none               invalid         invalid
-none           E                  E               invalid
-C              none               C               invalid
-C              E, time >= C's     C               E
-C              E, time < C's      C               E with the time of C
-=============  =================  ==============  =====================
+=============  =====================  ==============  ==========================
+Carried edge   Own edge               Slot 2v         Slot 2v+1
+=============  =====================  ==============  ==========================
+none           none                   invalid         invalid
+none           E                      E               invalid
+C              none                   C               invalid
+C              E, t_E >= t_C + 8      C               E
+C              E, t_E < t_C + 8       C               E with the time t_C + 8
+=============  =====================  ==============  ==========================
 
-Two edges at the same time are both emitted, the carried one first. The
-polarity and time fields of an invalid slot are 0. An event with valid 0 gives
-no edge, makes no table read and leaves a carried edge of the previous period
-unchanged.
+The polarity and time fields of an invalid slot are 0. An event with valid 0
+gives no edge, makes no table read and leaves a carried edge of the previous
+period unchanged.
 
 For example, with DESKEW 0, a rise at t = 1008 with correction +15 gives
 u = 1151 and is carried to time 127 of the next period. That period's own fall
-at t = 8 with correction -15 gives u = 121. It leaves in slot 2v+1 with time 127,
-after the rise, and the pin ends low.
+at t = 8 with correction -15 gives u = 121. It leaves in slot 2v+1 with time
+135, 8 steps after the rise, and the pin ends low. An own edge at t_C + 3 leaves
+at t_C + 8; one at t_C + 8 or later keeps its time.
+
+Release 1.0 raised an own edge that would come earlier than the carried edge to
+exactly the carried edge's time, 0 steps apart, and left an own edge 1 to 7
+steps after the carried one where it was. In the example above it emitted 127
+and 127, and the verniers lost the fall. Release 1.1 (ECO 1) makes the rule
+above; valid, polarity, slot order, the latency of 8 or 9 cycles, BYPASS and
+DESKEW are as in release 1.0.
 
 2.8 Limit of the function
 =========================
