@@ -2,10 +2,14 @@
 # own.mk   Checks of the targets that sign-off leaves out
 # ---------------------------------------------------------------
 
-OWN_DIR       := $(BUILD_DIR)/own
-OWN_BAD       := $(OWN_DIR)/bad
-OWN_PARTITION := $(BUILD_DIR)/xtc_quad
-OWN_TOP       := $(BUILD_DIR)/xtc_top
+# A release after an ECO names its own folders and sources on the command
+# line.
+OWN_DIR         ?= $(BUILD_DIR)/own
+OWN_BAD         := $(OWN_DIR)/bad
+OWN_PARTITION   ?= $(BUILD_DIR)/xtc_quad
+OWN_TOP         ?= $(BUILD_DIR)/xtc_top
+OWN_DESIGN      ?= design.json
+OWN_RESET_BENCH ?= tests/cases/reset_x_tb.sv
 
 # The top's routed results. Other files can be named on the command line.
 OWN_TOP_NETLIST   ?= $(OWN_TOP)/6_final.v
@@ -100,7 +104,7 @@ own-scan:
 scan-shift-sim: own-scan
 	@$(call own_passed,scan_shift)
 
-own_reset = python3 scripts/reset_x_sim.py --design design.json --bench tests/cases/reset_x_tb.sv \
+own_reset = python3 scripts/reset_x_sim.py --design $(OWN_DESIGN) --bench $(OWN_RESET_BENCH) \
     --cells $(OWN_CELL_MODELS) --sram-model $(SRAM_MODEL) --simulator '$(SIM_FOUR_STATE)' --work $1 $2
 
 own-reset:
