@@ -44,5 +44,13 @@ step quad-early       make quad-early
 step quad-final       make quad-final
 step top-early        make top-early
 
+# ECO 1: patched sources, their function, and the partition's patched layout
+step eco1-src         make eco1-src
+step eco1-model       python3 -m pytest -q -p no:cacheprovider build/eco1/src/tests
+step signoff-top-eco1 signoff run signoff/xtc_top_eco1.toml  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_eco1
+step signoff-quad-eco1 signoff run signoff/xtc_quad_eco1.toml --only lock,design,bench -j 8 --out build/signoff/ci_quad_eco1
+step eco1-quad-final  make eco1-quad-final
+step eco1-equivalence make eco1-equivalence
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
