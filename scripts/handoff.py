@@ -10,31 +10,31 @@ import shutil
 import subprocess
 import sys
 
-# Destination, source under the build folder (or the checkout), the stage
-# that wrote it
+# Destination, source in a level folder (or the checkout), the stage that
+# wrote it
 VIEWS = [
-    ("xtc_quad/xtc_quad.gds",          "build:xtc_quad/6_final.gds",           "stream gds, flow/quad/stream_gds.py"),
-    ("xtc_quad/xtc_quad.lef",          "build:xtc_quad/xtc_quad.lef",          "abstract, flow/quad/abstract.tcl"),
-    ("xtc_quad/xtc_quad_ss.lib",       "build:xtc_quad/xtc_quad_ss.lib",       "view ss, flow/quad/timing_view.tcl"),
-    ("xtc_quad/xtc_quad_tt.lib",       "build:xtc_quad/xtc_quad_tt.lib",       "view tt, flow/quad/timing_view.tcl"),
-    ("xtc_quad/xtc_quad_ff.lib",       "build:xtc_quad/xtc_quad_ff.lib",       "view ff, flow/quad/timing_view.tcl"),
-    ("xtc_quad/xtc_quad.v",            "build:xtc_quad/6_final.v",             "fill, flow/quad/final.tcl"),
-    ("xtc_quad/xtc_quad_pg.v",         "build:xtc_quad/6_final_pg.v",          "netlist pg, flow/common/netlist_pg.tcl"),
-    ("xtc_quad/xtc_quad_slow.spef",    "build:xtc_quad/6_final_slow.spef",     "rc slow, flow/quad/extract.tcl"),
-    ("xtc_quad/xtc_quad_typical.spef", "build:xtc_quad/6_final_typical.spef",  "rc typical, flow/quad/extract.tcl"),
-    ("xtc_quad/xtc_quad_fast.spef",    "build:xtc_quad/6_final_fast.spef",     "rc fast, flow/quad/extract.tcl"),
+    ("xtc_quad/xtc_quad.gds",          "quad:6_final.gds",           "stream gds, flow/quad/stream_gds.py"),
+    ("xtc_quad/xtc_quad.lef",          "quad:xtc_quad.lef",          "abstract, flow/quad/abstract.tcl"),
+    ("xtc_quad/xtc_quad_ss.lib",       "quad:xtc_quad_ss.lib",       "view ss, flow/quad/timing_view.tcl"),
+    ("xtc_quad/xtc_quad_tt.lib",       "quad:xtc_quad_tt.lib",       "view tt, flow/quad/timing_view.tcl"),
+    ("xtc_quad/xtc_quad_ff.lib",       "quad:xtc_quad_ff.lib",       "view ff, flow/quad/timing_view.tcl"),
+    ("xtc_quad/xtc_quad.v",            "quad:6_final.v",             "fill, flow/quad/final.tcl"),
+    ("xtc_quad/xtc_quad_pg.v",         "quad:6_final_pg.v",          "netlist pg, flow/common/netlist_pg.tcl"),
+    ("xtc_quad/xtc_quad_slow.spef",    "quad:6_final_slow.spef",     "rc slow, flow/quad/extract.tcl"),
+    ("xtc_quad/xtc_quad_typical.spef", "quad:6_final_typical.spef",  "rc typical, flow/quad/extract.tcl"),
+    ("xtc_quad/xtc_quad_fast.spef",    "quad:6_final_fast.spef",     "rc fast, flow/quad/extract.tcl"),
     ("xtc_quad/xtc_quad_func.sdc",     "src:constraints/xtc_quad_func.sdc",    "constraints"),
     ("xtc_quad/xtc_quad_shift.sdc",    "src:constraints/xtc_quad_shift.sdc",   "constraints"),
-    ("xtc_top/xtc_top.gds",            "build:xtc_top/6_final.gds",            "stream gds, flow/top/stream_gds.py"),
-    ("xtc_top/xtc_top.lef",            "build:xtc_top/xtc_top.lef",            "abstract, flow/top/abstract.tcl"),
-    ("xtc_top/xtc_top_ss.lib",         "build:xtc_top/xtc_top_ss.lib",         "view ss, flow/top/timing_view.tcl"),
-    ("xtc_top/xtc_top_tt.lib",         "build:xtc_top/xtc_top_tt.lib",         "view tt, flow/top/timing_view.tcl"),
-    ("xtc_top/xtc_top_ff.lib",         "build:xtc_top/xtc_top_ff.lib",         "view ff, flow/top/timing_view.tcl"),
-    ("xtc_top/xtc_top.v",              "build:xtc_top/6_final.v",              "fill, flow/top/final.tcl"),
-    ("xtc_top/xtc_top_pg.v",           "build:xtc_top/6_final_pg.v",           "netlist pg, flow/common/netlist_pg.tcl"),
-    ("xtc_top/xtc_top_slow.spef",      "build:xtc_top/6_final_slow.spef",      "rc slow, flow/quad/extract.tcl"),
-    ("xtc_top/xtc_top_typical.spef",   "build:xtc_top/6_final_typical.spef",   "rc typical, flow/quad/extract.tcl"),
-    ("xtc_top/xtc_top_fast.spef",      "build:xtc_top/6_final_fast.spef",      "rc fast, flow/quad/extract.tcl"),
+    ("xtc_top/xtc_top.gds",            "top:6_final.gds",            "stream gds, flow/top/stream_gds.py"),
+    ("xtc_top/xtc_top.lef",            "top:xtc_top.lef",            "abstract, flow/top/abstract.tcl"),
+    ("xtc_top/xtc_top_ss.lib",         "top:xtc_top_ss.lib",         "view ss, flow/top/timing_view.tcl"),
+    ("xtc_top/xtc_top_tt.lib",         "top:xtc_top_tt.lib",         "view tt, flow/top/timing_view.tcl"),
+    ("xtc_top/xtc_top_ff.lib",         "top:xtc_top_ff.lib",         "view ff, flow/top/timing_view.tcl"),
+    ("xtc_top/xtc_top.v",              "top:6_final.v",              "fill, flow/top/final.tcl"),
+    ("xtc_top/xtc_top_pg.v",           "top:6_final_pg.v",           "netlist pg, flow/common/netlist_pg.tcl"),
+    ("xtc_top/xtc_top_slow.spef",      "top:6_final_slow.spef",      "rc slow, flow/quad/extract.tcl"),
+    ("xtc_top/xtc_top_typical.spef",   "top:6_final_typical.spef",   "rc typical, flow/quad/extract.tcl"),
+    ("xtc_top/xtc_top_fast.spef",      "top:6_final_fast.spef",      "rc fast, flow/quad/extract.tcl"),
     ("xtc_top/xtc_top_func.sdc",       "src:constraints/xtc_top_func.sdc",     "constraints"),
     ("xtc_top/xtc_top_shift.sdc",      "src:constraints/xtc_top_shift.sdc",    "constraints"),
 ]
@@ -82,14 +82,16 @@ def budgets(output):
 
 def main():
     parser = argparse.ArgumentParser(description="Hand-off folder of both levels")
-    parser.add_argument("--build", required=True)
+    parser.add_argument("--quad", required=True, help="folder of the partition's results")
+    parser.add_argument("--top", required=True, help="folder of the top's results")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    folders = {"quad": arguments.quad, "top": arguments.top, "src": "."}
     missing = []
     for _, source, _ in VIEWS:
         place, path = source.split(":", 1)
-        full = os.path.join(arguments.build, path) if place == "build" else path
+        full = os.path.join(folders[place], path)
         if not os.path.isfile(full) or os.path.getsize(full) == 0:
             missing.append(full)
     if missing:
@@ -99,7 +101,7 @@ def main():
     entries = []
     for destination, source, stage in VIEWS:
         place, path = source.split(":", 1)
-        full = os.path.join(arguments.build, path) if place == "build" else path
+        full = os.path.join(folders[place], path)
         target = os.path.join(arguments.out, destination)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copyfile(full, target)
@@ -112,7 +114,7 @@ def main():
     # The top's views name the ports whose arcs pass through an SRAM.
     marked = {}
     for view in ("ss", "tt", "ff"):
-        path = os.path.join(arguments.build, f"xtc_top/xtc_top_{view}_sram_arcs.txt")
+        path = os.path.join(arguments.top, f"xtc_top_{view}_sram_arcs.txt")
         if not os.path.isfile(path):
             sys.exit(f"handoff: missing {path}")
         marked[view] = [line.strip() for line in open(path) if line.strip()]
