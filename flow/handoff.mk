@@ -80,18 +80,69 @@ $(eval $(call top_view,tt,typical))
 $(eval $(call top_view,ff,fast))
 
 # ===============================================================
+# Standalone constraints
+# ===============================================================
+
+# The project's SDCs find the reference register of each port delay on the
+# built tree, through a procedure of the sign-off command. The hand-off gets
+# them as the timer holds them once read at the slow corner: plain SDC with
+# every reference pin named and the clocks propagated.
+HANDOFF_SDC_LIBS_xtc_quad := $(SLOW_LIB)
+HANDOFF_SDC_LIBS_xtc_top  := $(SLOW_LIB) $(TOP_SRAM_LIB) $(HANDOFF_QUAD)/xtc_quad_ss.lib
+
+# $(call handoff_sdc,DESIGN,FOLDER,MODE,SDC) writes FOLDER/6_final_MODE.sdc.
+define handoff_sdc
+$(eval $(call stage,$2/6_final_$3.sdc,$(FLOW_INPUTS) flow/handoff.mk $4 $(HANDOFF_SDC_LIBS_$1) $2/6_final.odb $2/6_final_slow.spef flow/common/handoff_sdc.tcl))
+$2/6_final_$3.sdc:
+	@printf '%-14s %s\n' "sdc $3" $1
+	@mkdir -p $2/logs
+	@$(KIT_ENV) DESIGN_NAME=$1 RESULTS_DIR=$2 SDC_FILE=$4 HANDOFF_LIBS="$(HANDOFF_SDC_LIBS_$1)" \
+	    HANDOFF_SPEF=$2/6_final_slow.spef HANDOFF_SDC=$$@ \
+	    $$(call pnr_stage,flow/common/handoff_sdc.tcl,$2/logs/6_sdc_$3.log,)
+endef
+
+$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),func,$(QUAD_SDC)))
+$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),shift,$(QUAD_SHIFT_SDC)))
+$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,$(TOP_SDC)))
+$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,$(TOP_SHIFT_SDC)))
+
+# ===============================================================
 # Hand-off folder
 # ===============================================================
 
 HANDOFF_QUAD_FILES := 6_final.gds xtc_quad.lef $(foreach view,ss tt ff,xtc_quad_$(view).lib) \
-                      6_final.v 6_final_pg.v $(foreach corner,slow typical fast,6_final_$(corner).spef)
+                      6_final.v 6_final_pg.v $(foreach corner,slow typical fast,6_final_$(corner).spef) \
+                      6_final_func.sdc 6_final_shift.sdc
 HANDOFF_TOP_FILES  := 6_final.gds xtc_top.lef $(foreach view,ss tt ff,xtc_top_$(view).lib) \
-                      6_final.v 6_final_pg.v $(foreach corner,slow typical fast,6_final_$(corner).spef)
+                      6_final.v 6_final_pg.v $(foreach corner,slow typical fast,6_final_$(corner).spef) \
+                      6_final_func.sdc 6_final_shift.sdc
 
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_QUAD)/,$(HANDOFF_QUAD_FILES)) \
                   $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_FILES))
 
+# The folder's SDCs are checked, then copies of them broken on purpose, each
+# of which the check must refuse: a sourced file, a Tcl variable and a
+# missing mode.
+HANDOFF_BAD       := $(BUILD_DIR)/handoff_bad
+HANDOFF_BAD_CASES := sourced variable missing_mode
+
 .PHONY: handoff
-handoff: $(HANDOFF_INPUTS) scripts/handoff.py
+handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py
 	@echo "handoff        $(HANDOFF_DIR)"
 	@python3 scripts/handoff.py --quad $(HANDOFF_QUAD) --top $(HANDOFF_TOP) --out $(HANDOFF_DIR)
+	@python3 scripts/check_handoff_sdc.py $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@for case in $(HANDOFF_BAD_CASES); do \
+	    mkdir -p $(HANDOFF_BAD)/$$case/xtc_quad $(HANDOFF_BAD)/$$case/xtc_top; \
+	    cp $(HANDOFF_DIR)/xtc_quad/*.sdc $(HANDOFF_BAD)/$$case/xtc_quad; \
+	    cp $(HANDOFF_DIR)/xtc_top/*.sdc $(HANDOFF_BAD)/$$case/xtc_top; \
+	done
+	@sed -i '1i source sdc.tcl' $(HANDOFF_BAD)/sourced/xtc_top/xtc_top_func.sdc
+	@echo 'set_load $$vnr_load [get_ports {vnr_valid[0]}]' >> $(HANDOFF_BAD)/variable/xtc_top/xtc_top_shift.sdc
+	@rm $(HANDOFF_BAD)/missing_mode/xtc_quad/xtc_quad_shift.sdc
+	@for case in $(HANDOFF_BAD_CASES); do \
+	    if python3 scripts/check_handoff_sdc.py $(HANDOFF_BAD)/$$case > $(HANDOFF_BAD)/$$case.log 2>&1; then \
+	        echo "check_handoff_sdc.py passed the broken input $$case"; exit 1; \
+	    fi; \
+	    echo "refused $$case: $$(tail -1 $(HANDOFF_BAD)/$$case.log)"; \
+	done

@@ -10,33 +10,32 @@ import shutil
 import subprocess
 import sys
 
-# Destination, source in a level folder (or the checkout), the stage that
-# wrote it
+# Destination, source in a level folder, the stage that wrote it
 VIEWS = [
-    ("xtc_quad/xtc_quad.gds",          "quad:6_final.gds",           "stream gds, flow/quad/stream_gds.py"),
-    ("xtc_quad/xtc_quad.lef",          "quad:xtc_quad.lef",          "abstract, flow/quad/abstract.tcl"),
-    ("xtc_quad/xtc_quad_ss.lib",       "quad:xtc_quad_ss.lib",       "view ss, flow/quad/timing_view.tcl"),
-    ("xtc_quad/xtc_quad_tt.lib",       "quad:xtc_quad_tt.lib",       "view tt, flow/quad/timing_view.tcl"),
-    ("xtc_quad/xtc_quad_ff.lib",       "quad:xtc_quad_ff.lib",       "view ff, flow/quad/timing_view.tcl"),
-    ("xtc_quad/xtc_quad.v",            "quad:6_final.v",             "fill, flow/quad/final.tcl"),
-    ("xtc_quad/xtc_quad_pg.v",         "quad:6_final_pg.v",          "netlist pg, flow/common/netlist_pg.tcl"),
-    ("xtc_quad/xtc_quad_slow.spef",    "quad:6_final_slow.spef",     "rc slow, flow/quad/extract.tcl"),
-    ("xtc_quad/xtc_quad_typical.spef", "quad:6_final_typical.spef",  "rc typical, flow/quad/extract.tcl"),
-    ("xtc_quad/xtc_quad_fast.spef",    "quad:6_final_fast.spef",     "rc fast, flow/quad/extract.tcl"),
-    ("xtc_quad/xtc_quad_func.sdc",     "src:constraints/xtc_quad_func.sdc",    "constraints"),
-    ("xtc_quad/xtc_quad_shift.sdc",    "src:constraints/xtc_quad_shift.sdc",   "constraints"),
-    ("xtc_top/xtc_top.gds",            "top:6_final.gds",            "stream gds, flow/top/stream_gds.py"),
-    ("xtc_top/xtc_top.lef",            "top:xtc_top.lef",            "abstract, flow/top/abstract.tcl"),
-    ("xtc_top/xtc_top_ss.lib",         "top:xtc_top_ss.lib",         "view ss, flow/top/timing_view.tcl"),
-    ("xtc_top/xtc_top_tt.lib",         "top:xtc_top_tt.lib",         "view tt, flow/top/timing_view.tcl"),
-    ("xtc_top/xtc_top_ff.lib",         "top:xtc_top_ff.lib",         "view ff, flow/top/timing_view.tcl"),
-    ("xtc_top/xtc_top.v",              "top:6_final.v",              "fill, flow/top/final.tcl"),
-    ("xtc_top/xtc_top_pg.v",           "top:6_final_pg.v",           "netlist pg, flow/common/netlist_pg.tcl"),
-    ("xtc_top/xtc_top_slow.spef",      "top:6_final_slow.spef",      "rc slow, flow/quad/extract.tcl"),
-    ("xtc_top/xtc_top_typical.spef",   "top:6_final_typical.spef",   "rc typical, flow/quad/extract.tcl"),
-    ("xtc_top/xtc_top_fast.spef",      "top:6_final_fast.spef",      "rc fast, flow/quad/extract.tcl"),
-    ("xtc_top/xtc_top_func.sdc",       "src:constraints/xtc_top_func.sdc",     "constraints"),
-    ("xtc_top/xtc_top_shift.sdc",      "src:constraints/xtc_top_shift.sdc",    "constraints"),
+    ("xtc_quad/xtc_quad.gds",          "quad:6_final.gds",          "stream gds, flow/quad/stream_gds.py"),
+    ("xtc_quad/xtc_quad.lef",          "quad:xtc_quad.lef",         "abstract, flow/quad/abstract.tcl"),
+    ("xtc_quad/xtc_quad_ss.lib",       "quad:xtc_quad_ss.lib",      "view ss, flow/quad/timing_view.tcl"),
+    ("xtc_quad/xtc_quad_tt.lib",       "quad:xtc_quad_tt.lib",      "view tt, flow/quad/timing_view.tcl"),
+    ("xtc_quad/xtc_quad_ff.lib",       "quad:xtc_quad_ff.lib",      "view ff, flow/quad/timing_view.tcl"),
+    ("xtc_quad/xtc_quad.v",            "quad:6_final.v",            "fill, flow/quad/final.tcl"),
+    ("xtc_quad/xtc_quad_pg.v",         "quad:6_final_pg.v",         "netlist pg, flow/common/netlist_pg.tcl"),
+    ("xtc_quad/xtc_quad_slow.spef",    "quad:6_final_slow.spef",    "rc slow, flow/quad/extract.tcl"),
+    ("xtc_quad/xtc_quad_typical.spef", "quad:6_final_typical.spef", "rc typical, flow/quad/extract.tcl"),
+    ("xtc_quad/xtc_quad_fast.spef",    "quad:6_final_fast.spef",    "rc fast, flow/quad/extract.tcl"),
+    ("xtc_quad/xtc_quad_func.sdc",     "quad:6_final_func.sdc",     "sdc func, flow/common/handoff_sdc.tcl"),
+    ("xtc_quad/xtc_quad_shift.sdc",    "quad:6_final_shift.sdc",    "sdc shift, flow/common/handoff_sdc.tcl"),
+    ("xtc_top/xtc_top.gds",            "top:6_final.gds",           "stream gds, flow/top/stream_gds.py"),
+    ("xtc_top/xtc_top.lef",            "top:xtc_top.lef",           "abstract, flow/top/abstract.tcl"),
+    ("xtc_top/xtc_top_ss.lib",         "top:xtc_top_ss.lib",        "view ss, flow/top/timing_view.tcl"),
+    ("xtc_top/xtc_top_tt.lib",         "top:xtc_top_tt.lib",        "view tt, flow/top/timing_view.tcl"),
+    ("xtc_top/xtc_top_ff.lib",         "top:xtc_top_ff.lib",        "view ff, flow/top/timing_view.tcl"),
+    ("xtc_top/xtc_top.v",              "top:6_final.v",             "fill, flow/top/final.tcl"),
+    ("xtc_top/xtc_top_pg.v",           "top:6_final_pg.v",          "netlist pg, flow/common/netlist_pg.tcl"),
+    ("xtc_top/xtc_top_slow.spef",      "top:6_final_slow.spef",     "rc slow, flow/quad/extract.tcl"),
+    ("xtc_top/xtc_top_typical.spef",   "top:6_final_typical.spef",  "rc typical, flow/quad/extract.tcl"),
+    ("xtc_top/xtc_top_fast.spef",      "top:6_final_fast.spef",     "rc fast, flow/quad/extract.tcl"),
+    ("xtc_top/xtc_top_func.sdc",       "top:6_final_func.sdc",      "sdc func, flow/common/handoff_sdc.tcl"),
+    ("xtc_top/xtc_top_shift.sdc",      "top:6_final_shift.sdc",     "sdc shift, flow/common/handoff_sdc.tcl"),
 ]
 
 BUDGET_LINE = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+([\d.]+)\s+\[get_ports\s+(\{[^}]*\}|\S+)\]")
@@ -87,7 +86,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    folders = {"quad": arguments.quad, "top": arguments.top, "src": "."}
+    folders = {"quad": arguments.quad, "top": arguments.top}
     missing = []
     for _, source, _ in VIEWS:
         place, path = source.split(":", 1)
@@ -135,6 +134,9 @@ def main():
             names = ", ".join(marked[view]) if marked[view] else "none; every port arc starts or ends at a register"
             manifest.write(f"  xtc_top_{view}.lib  {names}\n")
         manifest.write("\nThe partition's views are those the top was closed with.\n")
+        manifest.write("\nThe SDCs were written from each level's final layout at the slow corner with\n")
+        manifest.write("the clock tree built. Every port delay names its reference register, and no\n")
+        manifest.write("file is sourced and no variable is needed to read them.\n")
     print(f"handoff: {len(entries)} files in {arguments.out}")
 
 
