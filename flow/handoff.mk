@@ -123,7 +123,7 @@ HANDOFF_INPUTS := $(addprefix $(HANDOFF_QUAD)/,$(HANDOFF_QUAD_FILES)) \
 # The folder's SDCs are checked, then copies of them broken on purpose, each
 # of which the check must refuse: a sourced file, a Tcl variable and a
 # missing mode.
-HANDOFF_BAD       := $(BUILD_DIR)/handoff_bad
+HANDOFF_BAD       := $(BUILD_DIR)/handoff_bad/sdc
 HANDOFF_BAD_CASES := sourced variable missing_mode
 
 .PHONY: handoff
@@ -146,3 +146,59 @@ handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py
 	    fi; \
 	    echo "refused $$case: $$(tail -1 $(HANDOFF_BAD)/$$case.log)"; \
 	done
+
+# ===============================================================
+# Hand-off timing against sign-off
+# ===============================================================
+
+# The top is timed from the hand-off folder alone, with the kit's cell and
+# SRAM Liberty, in both modes at ss and ff. Its setup and hold slacks must
+# lie within 5 ps of the top's sign-off figures, which are read from the
+# report of the sign-off configuration HANDOFF_TOP_CONFIG.
+HANDOFF_TOP_CONFIG    ?= xtc_top
+HANDOFF_TIMING_REPORT := $(BUILD_DIR)/signoff/$(HANDOFF_TOP_CONFIG)/report.json
+HANDOFF_TIMING        := $(BUILD_DIR)/handoff_timing
+
+# $(call handoff_timing,FOLDER,REPORT,WORK) runs the four sessions side by
+# side, on one thread each.
+handoff_timing = python3 scripts/handoff_timing.py --folder $1 --report $2 --work $3 \
+    --corner ss,slow,$(SLOW_LIB) --corner ff,fast,$(FAST_LIB) --sram-lib $(SRAM_LIB) --jobs 4
+
+.PHONY: handoff-timing handoff-timing-bad
+handoff-timing:
+	@$(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_TIMING_REPORT),$(HANDOFF_TIMING))
+
+# The comparison must refuse each broken input for the fault put in: a
+# clock period changed in the SDC, a sign-off figure taken out of the
+# report and an SDC line that the timer cannot read.
+HANDOFF_TIMING_BAD := $(BUILD_DIR)/handoff_bad/timing
+
+# $(call handoff_refuse,CASE,EXPECTED,FOLDER,REPORT) passes when the
+# comparison fails and its verdict holds EXPECTED.
+handoff_refuse = if $(call handoff_timing,$3,$4,$(HANDOFF_TIMING_BAD)/$1) > $(HANDOFF_TIMING_BAD)/$1.log 2>&1; then \
+        echo "ACCEPTED $1: $$(tail -1 $(HANDOFF_TIMING_BAD)/$1.log)"; \
+    elif grep -q -- '$2' $(HANDOFF_TIMING_BAD)/$1/verdict.txt; then \
+        echo "refused $1: $$(cut -c1-240 $(HANDOFF_TIMING_BAD)/$1/verdict.txt)"; \
+    else \
+        echo "OTHER FAULT $1: $$(tail -1 $(HANDOFF_TIMING_BAD)/$1.log | cut -c1-240)"; \
+    fi >> $(HANDOFF_TIMING_BAD)/summary.txt
+
+handoff-timing-bad:
+	@rm -rf $(HANDOFF_TIMING_BAD) && mkdir -p $(HANDOFF_TIMING_BAD) && touch $(HANDOFF_TIMING_BAD)/summary.txt
+	@for case in period unread; do \
+	    for level in xtc_quad xtc_top; do \
+	        mkdir -p $(HANDOFF_TIMING_BAD)/$$case/$$level; \
+	        ln -s $(abspath $(HANDOFF_DIR))/$$level/* $(HANDOFF_TIMING_BAD)/$$case/$$level/; \
+	    done; \
+	    rm $(HANDOFF_TIMING_BAD)/$$case/xtc_top/xtc_top_func.sdc; \
+	done
+	@sed 's/^\(create_clock -name clk_vec -period\) [0-9.]*/\1 12.000000/' $(HANDOFF_DIR)/xtc_top/xtc_top_func.sdc \
+	    > $(HANDOFF_TIMING_BAD)/period/xtc_top/xtc_top_func.sdc
+	@sed 's/^create_clock -name clk_fab -period [0-9.]*/create_clock -name clk_fab -period/' $(HANDOFF_DIR)/xtc_top/xtc_top_func.sdc \
+	    > $(HANDOFF_TIMING_BAD)/unread/xtc_top/xtc_top_func.sdc
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"][sys.argv[3]]; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(HANDOFF_TIMING_REPORT) $(HANDOFF_TIMING_BAD)/report.json hold_slack_shift_ff_n40C_1v95_ns
+	@$(call handoff_refuse,period,clk_vec period,$(HANDOFF_TIMING_BAD)/period,$(HANDOFF_TIMING_REPORT))
+	@$(call handoff_refuse,figure,hold_slack_shift_ff_n40C_1v95_ns,$(HANDOFF_DIR),$(HANDOFF_TIMING_BAD)/report.json)
+	@$(call handoff_refuse,unread,gave no figures,$(HANDOFF_TIMING_BAD)/unread,$(HANDOFF_TIMING_REPORT))
+	@cat $(HANDOFF_TIMING_BAD)/summary.txt; [ $$(grep -c '^refused' $(HANDOFF_TIMING_BAD)/summary.txt) -eq 3 ]
