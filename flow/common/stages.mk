@@ -42,3 +42,14 @@ $(TOOL_VERSIONS): FORCE
 	@mkdir -p $(dir $@)
 	@{ $(TOOL_VERSION_COMMANDS) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# ===============================================================
+# Stream time of GDS files
+# ===============================================================
+
+# A GDS stream records the time it was written, so two builds of one commit
+# would differ. flow/common/gds_time.py sets every stamp to GDS_EPOCH
+# instead, by default the date of the commit. $(gds_epoch) stops make where
+# it is empty, as outside a git checkout.
+GDS_EPOCH ?= $(shell git log -1 --format=%ct 2>/dev/null)
+gds_epoch = $(or $(GDS_EPOCH),$(error GDS_EPOCH is empty: no commit date was found, so give GDS_EPOCH=SECONDS))
