@@ -127,9 +127,9 @@ HANDOFF_BAD       := $(BUILD_DIR)/handoff_bad/sdc
 HANDOFF_BAD_CASES := sourced variable missing_mode
 
 .PHONY: handoff
-handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py
+handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/common/gds_time.py
 	@echo "handoff        $(HANDOFF_DIR)"
-	@python3 scripts/handoff.py --quad $(HANDOFF_QUAD) --top $(HANDOFF_TOP) --out $(HANDOFF_DIR)
+	@python3 scripts/handoff.py --quad $(HANDOFF_QUAD) --top $(HANDOFF_TOP) --gds-epoch $(gds_epoch) --out $(HANDOFF_DIR)
 	@python3 scripts/check_handoff_sdc.py $(HANDOFF_DIR)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@for case in $(HANDOFF_BAD_CASES); do \

@@ -9,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 # Destination, source in a level folder, the stage that wrote it
 VIEWS = [
@@ -83,6 +84,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hand-off folder of both levels")
     parser.add_argument("--quad", required=True, help="folder of the partition's results")
     parser.add_argument("--top", required=True, help="folder of the top's results")
+    parser.add_argument("--gds-epoch", required=True, help="time stamp of the GDS copies, seconds since 1970")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -106,6 +108,19 @@ def main():
         shutil.copyfile(full, target)
         entries.append((destination, stage))
 
+    # The copies of the streams get the fixed time, unless they carry it.
+    stamped = []
+    for destination, _ in entries:
+        if destination.endswith(".gds"):
+            command = [sys.executable, "flow/common/gds_time.py", "--epoch", arguments.gds_epoch,
+                       os.path.join(arguments.out, destination)]
+            run = subprocess.run(command, capture_output=True, text=True)
+            counts = re.search(r": (\d+) time stamps .*, (\d+) changed$", run.stdout.strip())
+            if run.returncode != 0 or not counts:
+                sys.exit(f"handoff: {destination}: {(run.stderr or run.stdout).strip()}")
+            stamped.append((destination, int(counts.group(1)), int(counts.group(2))))
+    when = time.strftime("%Y-%m-%d %H:%M:%S UTC", time.gmtime(int(arguments.gds_epoch)))
+
     destination = "xtc_quad/xtc_quad_budgets.txt"
     budgets(os.path.join(arguments.out, destination))
     entries.append((destination, "scripts/handoff.py, from the partition's constraints"))
@@ -120,7 +135,8 @@ def main():
 
     with open(os.path.join(arguments.out, "MANIFEST.txt"), "w") as manifest:
         manifest.write("Manizales-XTC hand-off views\n\n")
-        manifest.write(f"commit  {commit()}\n\n")
+        manifest.write(f"commit    {commit()}\n")
+        manifest.write(f"gds time  {when} ({arguments.gds_epoch} s since 1970)\n\n")
         manifest.write(f"{'file':<32} {'sha256':<64}  stage\n")
         for destination, stage in entries:
             digest = sha256(os.path.join(arguments.out, destination))
@@ -134,6 +150,10 @@ def main():
             names = ", ".join(marked[view]) if marked[view] else "none; every port arc starts or ends at a register"
             manifest.write(f"  xtc_top_{view}.lib  {names}\n")
         manifest.write("\nThe partition's views are those the top was closed with.\n")
+        manifest.write(f"\nEvery BGNLIB and BGNSTR record of the GDS files carries the gds time above,\n")
+        manifest.write("so two builds of one commit give the same checksums. Stamps set here:\n")
+        for destination, stamps, changed in stamped:
+            manifest.write(f"  {destination:<22} {changed} of {stamps}\n")
         manifest.write("\nThe SDCs were written from each level's final layout at the slow corner with\n")
         manifest.write("the clock tree built. Every port delay names its reference register, and no\n")
         manifest.write("file is sourced and no variable is needed to read them.\n")
