@@ -15,29 +15,30 @@ one hard block. The partition is already placed inside it and is never placed
 by the chip. Function, pipeline and register map are given in the
 Manizales-XTC Specification and the Manizales-XTC Interface.
 
-Figures in this document come from run r17 (commit bbe2c26). Release 1.0
-(run r20, commit 36cd5d4) rebuilt the same layouts and figures from a clean
-checkout, as runs r18 and r19 did before it, and built the hand-off folder.
-Figures that rest on the SRAMs' typical-only timing view are marked as
-estimates. The top holds 27,520 cells and each partition 11,562. The latency
-is 8 or 9 ``clk_vec`` cycles, fixed for each edge, and the power in the
-workload run at tt is 91.8 mW, of which 79.7 mW in the SRAMs (an estimate).
-Both levels gave SIGNOFF PASS in runs r17, r19 and r20.
+Figures in this document come from run r20 (commit 36cd5d4), the release run
+of release 1.0, which built every level, its sign-off and the hand-off folder
+from a clean checkout. A figure from another run names that run. Figures that
+rest on the SRAMs' typical-only timing view are marked as estimates. The top
+holds 27,520 cells and each partition 11,562. The latency is 8 or 9
+``clk_vec`` cycles, fixed for each edge, and the power in the workload run at
+tt is 91.8 mW, of which 79.7 mW in the SRAMs (an estimate). Both levels gave
+SIGNOFF PASS in the release run.
 
 ----------------
 2 Hand-off views
 ----------------
 
-``make handoff`` copies the views of both levels into ``build/handoff/``. The
-folder of release 1.0 was built by run r20. ``MANIFEST.txt`` lists
-every file with the stage that wrote it, the commit it was built from and its
-SHA-256. The files are listed below.
+``make handoff`` copies the views of both levels into ``build/handoff/``, and
+the release run built the folder. ``MANIFEST.txt`` lists every file with the
+stage that wrote it, the commit it was built from and its SHA-256. The files
+are listed below.
 
 ==================================  ===================================================
 File                                Content
 ==================================  ===================================================
-``MANIFEST.txt``                    file, stage, commit and SHA-256 of every view, and
-                                    the top's Liberty pins marked as estimates
+``MANIFEST.txt``                    file, stage, commit and SHA-256 of every view, the
+                                    time stamp of the GDS files, and the top's Liberty
+                                    pins marked as estimates
 ``xtc_top/xtc_top.gds``             assembled block, with the partitions and SRAMs
                                     merged
 ``xtc_top/xtc_top.lef``             abstract for the chip floorplan
@@ -48,8 +49,8 @@ File                                Content
 ``xtc_top_pg.v``                    partitions and SRAMs as instances
 ``xtc_top/xtc_top_slow.spef``,      extraction of the top at the max, nominal and min
 ``_typical.spef``, ``_fast.spef``   RC rules
-``xtc_top/xtc_top_func.sdc``,       constraints of the functional and scan shift modes
-``xtc_top_shift.sdc``
+``xtc_top/xtc_top_func.sdc``,       standalone constraints of the functional and scan
+``xtc_top_shift.sdc``               shift modes (section 2.1)
 ``xtc_quad/xtc_quad.gds``,          routed partition and its abstract, supply pins on
 ``xtc_quad.lef``                    met4
 ``xtc_quad/xtc_quad_ss.lib``, ...   the partition's Liberty views, netlists, SPEF and
@@ -80,11 +81,43 @@ only that file. The SRAM's LEF, Liberty and models come from the PDK. The
 block was timed with a copy of the SRAM's Liberty view that limits the
 transition at ``addr0``, ``addr1`` and ``wmask0`` to 0.5 ns instead of
 0.04 ns, which no cell meets at ss (Manizales-XTC Specification, section 4),
-and a flat chip analysis must make the same change. The SDCs of both levels
-source ``at_mean_arrival`` from the installed ``signoff`` command
-(``/opt/signoff/sdc.tcl``), which is not in the folder. They are read with
-the Tcl variable ``::clock_tree_built`` set to 1, so that the clocks are
-propagated and each budget finds its reference register.
+and a flat chip analysis must make the same change.
+
+Every GDS stream records the time at which it was written. The hand-off
+gives every BGNLIB and BGNSTR record of its GDS copies one fixed time, the
+date of the commit (``GDS_EPOCH``), which ``MANIFEST.txt`` states. Two
+builds of one commit therefore give the same checksums.
+
+2.1 Standalone constraints
+==========================
+
+The project's own SDCs find the reference register of each port budget on
+the built clock tree, through a procedure of the sign-off command, and only
+when a Tcl variable tells them that the tree is built. The SDCs in the
+folder need neither. Each is the project's SDC of its level and mode as the
+timer holds it once read on the final layout at ss, with the slow
+extraction, the tree built and the clocks propagated, written back by
+``write_sdc``. The file holds the clocks with ``set_propagated_clock``, the
+uncertainties, the case analysis of its mode, the derates, the drivers, the
+loads, the transition limit and the crossing bounds, and every input and
+output delay names its reference register by ``-reference_pin``. No file is
+sourced and no variable is read. ``make handoff`` refuses a hand-off SDC
+that holds any command outside SDC 2.1, a ``source`` or a ``$``
+substitution, and a folder that lacks a mode of either level.
+
+The reference register of each clock is the one nearest its mean arrival at
+ss. Sign-off picks the register again at each corner, so at ff the budgets of
+the folder's SDCs count from a register that can lie some picoseconds off the
+mean arrival there. The SRAM derate names the library of the PDK's Liberty
+view (``sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib``), which the chip's
+timer must read under that name.
+
+``make handoff-timing`` times the top from the folder alone in OpenSTA, with
+the PDK's sky130hd and SRAM Liberty views, in both modes at ss and ff. It
+compares the setup WNS and the worst hold slack of each session with the
+top's sign-off figures, and passes when each lies within 5 ps. Sign-off
+extracts its own parasitics, while the folder holds the flow's extraction, so
+the two sets of figures differ (section 10.3).
 
 --------------------------
 3 Outline, pins and layers
@@ -169,7 +202,7 @@ x = 5.52 to 2,276.08 um. The chip reaches them only at their ends, on met5.
 
 The static drop limit of 3% per rail is divided between the levels,
 because their drops add: 1.5% within the partition and 1.5% at the top, each
-SRAM taken at 4 mW. The measured drops of run r17 are listed below.
+SRAM taken at 4 mW. The measured drops of the release run are listed below.
 
 ==========  ======  =====================  ===========================================
 Level       Share   Measured, worst rail   Supplies taken as ideal at
@@ -203,9 +236,9 @@ The top's registers, clock gates and SRAM clock pins hang on a tree below a
 root buffer beside the centre buffer. ``clk_fab`` enters on the west edge and
 has a small tree in the west strip.
 
-The arrivals of run r17 are listed below, measured from the ``clk_vec`` pin
-with the 5% derate. An arrival at a register is the mean of its early and
-late figure unless stated.
+The arrivals of the release run are listed below, measured from the
+``clk_vec`` pin with the 5% derate. An arrival at a register is the mean of
+its early and late figure unless stated.
 
 ========================================================  ===========  ===========
 Figure                                                    ss           ff
@@ -229,9 +262,10 @@ registers of ``clk_vec`` lie within 0.236 ns of the mean arrival at ss.
 The block needs no source latency from the chip. Its SDCs define each clock
 at its pin and set no clock latency, and every port budget is referenced to
 the register nearest the mean arrival of its clock (``-reference_pin``, chosen
-by ``at_mean_arrival`` once the tree is built). The budgets are therefore
-counted from the block's registers, and a delay that the chip puts ahead of a
-clock pin moves those registers and the reference together.
+once the tree is built and named in the folder's SDCs, section 2.1). The
+budgets are therefore counted from the block's registers, and a delay that
+the chip puts ahead of a clock pin moves those registers and the reference
+together.
 
 The chip tree must take each clock pin as a sink with the internal latency of
 section 5.1, 3.80 ns at ss and 1.43 ns at ff for ``clk_vec``. The budgets of
@@ -301,8 +335,8 @@ and 25 fF on ``vnr_*``, and a transition limit of 1.0 ns. The chip must drive
 the pins at least as strongly and load them no more, or time the ports again
 with the chip's drivers and loads. ``rst_vec_n`` must come from a register on
 ``clk_vec`` and reach the pin within 2.5 ns of the block's mean clock arrival,
-the tightest budget of the block. The least port slacks of the sign-off run
-(r17) are listed below.
+the tightest budget of the block. The least port slacks of the release run's
+sign-off are listed below.
 
 =====================  ======  ===========  ==========================================
 Check                  Corner  Slack (ns)   Path
@@ -344,8 +378,8 @@ hold in all four placements. Flat timing reads both levels' netlists and
 extracted parasitics at each corner with the top's SDC, and so times every
 boundary path in the placement, orientation and wiring of its instance.
 Every path of all four instances passes in both modes at both corners, with
-a TNS of 0, so the budgets hold in all four placements. The figures of run
-r17 are listed below in ns.
+a TNS of 0, so the budgets hold in all four placements. The figures of the
+release run are listed below in ns.
 
 =====  ======  =========  ========  =====================  ===================
 Mode   Corner  Setup WNS  Hold WNS  Boundary setup         Boundary hold
@@ -445,7 +479,7 @@ steps 3, 4 and 7 are repeated.
 
 The block has full scan with 16 chains. Every flop is a scan flop, and the
 chains were stitched by location after global placement. No chain ends on the
-first stage of a synchronizer. The chains of run r17 are listed below.
+first stage of a synchronizer. The chains of the release run are listed below.
 
 ==========  ========  ========  =======  ========================================
 Scan bits   Clock     Flops     Level    Contents
@@ -477,7 +511,7 @@ section 5). The tables therefore keep their contents through a scan test, but
 every flop is overwritten, so both resets and the steps of section 8 must
 follow it. In the RTL each ``scan_out`` bit is a feed-through of its
 ``scan_in`` bit, and only the netlists carry the chains. The scan shift
-simulation of run r17 found all 19 chains intact (the partition's 3 alone and
+simulation of the release run found all 19 chains intact (the partition's 3 alone and
 the block's 16).
 
 ---------------------------------------
@@ -541,4 +575,8 @@ fabric reset synchronizer          holds the reset value across the release (Man
 hand-off views                     built first by the release run. The top's Liberty views,
                                    abstract and netlists with supply pins have not been
                                    compared with the layout or with flat timing.
+hand-off timing against sign-off   missed its 5 ps bar in ``make handoff-timing`` on the
+                                   build of release 1.0, by up to 0.113 ns in setup at ss.
+                                   The folder's SPEF comes from the flow's extraction, and
+                                   sign-off extracts its own.
 =================================  ===========================================================
