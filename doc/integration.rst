@@ -511,8 +511,8 @@ section 5). The tables therefore keep their contents through a scan test, but
 every flop is overwritten, so both resets and the steps of section 8 must
 follow it. In the RTL each ``scan_out`` bit is a feed-through of its
 ``scan_in`` bit, and only the netlists carry the chains. The scan shift
-simulation of the release run found all 19 chains intact (the partition's 3 alone and
-the block's 16).
+simulation of the release run found all 19 chains intact (the partition's 3
+alone and the block's 16).
 
 ---------------------------------------
 10 Limits, estimates and checks not run
