@@ -154,7 +154,8 @@ handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/
 # The top is timed from the hand-off folder alone, with the kit's cell and
 # SRAM Liberty, in both modes at ss and ff. Its setup and hold slacks must
 # lie within 5 ps of the top's sign-off figures, which are read from the
-# report of the sign-off configuration HANDOFF_TOP_CONFIG.
+# report of the sign-off configuration HANDOFF_TOP_CONFIG. It reads the
+# folder as make handoff last left it.
 HANDOFF_TOP_CONFIG    ?= xtc_top
 HANDOFF_TIMING_REPORT := $(BUILD_DIR)/signoff/$(HANDOFF_TOP_CONFIG)/report.json
 HANDOFF_TIMING        := $(BUILD_DIR)/handoff_timing
