@@ -142,17 +142,14 @@ ECO1_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO1_REPOR
 
 # The stream carries a fixed time, the commit's, so that two builds of one
 # commit give equal files.
-GDS_EPOCH ?= $(shell git log -1 --format=%ct 2>/dev/null)
-
 $(eval $(call stage,$(ECO1_QUAD)/6_final.gds,$(FLOW_INPUTS) flow/eco1/eco1.mk $(ECO1_QUAD)/6_final.odb flow/quad/stream_gds.py flow/common/gds_time.py))
 $(ECO1_QUAD)/6_final.gds:
 	@echo "stream gds     xtc_quad eco1"
-	@test -n "$(GDS_EPOCH)" || { echo "eco1: no commit date for the GDS time stamp (GDS_EPOCH)"; exit 1; }
 	@$(KLAYOUT_PYTHON) flow/quad/stream_gds.py --def $(ECO1_QUAD)/6_final.def \
 	    --tech $(PLATFORM_DIR)/sky130hd.lyt --lef $(TECH_LEF) $(SC_LEF) \
 	    --cells $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds --top xtc_quad --out $@ \
 	    > $(ECO1_LOGS)/7_final_gds.log 2>&1 || { cat $(ECO1_LOGS)/7_final_gds.log; exit 1; }
-	@python3 flow/common/gds_time.py --epoch $(GDS_EPOCH) $@
+	@python3 flow/common/gds_time.py --epoch $(gds_epoch) $@
 
 # ===============================================================
 # Views for the top
@@ -234,13 +231,12 @@ ECO1_TOP_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO1_T
 $(eval $(call stage,$(ECO1_TOP)/6_final.gds,$(FLOW_INPUTS) flow/eco1/eco1.mk $(ECO1_TOP)/6_final.def $(TOP_SRAM_LEF) $(SRAM_GDS) $(TOP_PARTITION_LEF) $(ECO1_QUAD)/6_final.gds flow/top/stream_gds.py flow/common/gds_time.py))
 $(ECO1_TOP)/6_final.gds:
 	@echo "stream gds     xtc_top eco1"
-	@test -n "$(GDS_EPOCH)" || { echo "eco1: no commit date for the GDS time stamp (GDS_EPOCH)"; exit 1; }
 	@$(KLAYOUT_PYTHON) flow/top/stream_gds.py --def $(ECO1_TOP)/6_final.def \
 	    --tech $(PLATFORM_DIR)/sky130hd.lyt --lef $(TECH_LEF) $(SC_LEF) $(TOP_SRAM_LEF) $(TOP_PARTITION_LEF) \
 	    --cells $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds --macros $(SRAM_GDS) --blocks $(ECO1_QUAD)/6_final.gds \
 	    --top xtc_top --out $@ > $(ECO1_TOP_LOGS)/7_final_gds.log 2>&1 \
 	    || { cat $(ECO1_TOP_LOGS)/7_final_gds.log; exit 1; }
-	@python3 flow/common/gds_time.py --epoch $(GDS_EPOCH) $@
+	@python3 flow/common/gds_time.py --epoch $(gds_epoch) $@
 
 .PHONY: eco1-top-final eco1-final
 eco1-top-final: $(ECO1_TOP)/6_final.gds $(ECO1_TOP_TIMING) $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_COPIES))
