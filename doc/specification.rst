@@ -1041,6 +1041,21 @@ about 3.3 s on an idle machine. Only the partition's own four channels
 are tested in this way, to keep the run short, so at the top the same fault in
 ``u_quad1`` to ``u_quad3`` is found only where the random cases reach it.
 
+The directed run also tests the pair rule of section 2.7 in all 16 channels.
+Each channel takes an own edge 1 step before the carried edge, at its time,
+and 7, 8 and 9 steps after it, with either polarity carried first, two pairs
+of equal polarity, lone carried edges and an early own edge after a late one
+of the period before. These cases run with BYPASS clear and again with BYPASS
+set. With BYPASS set both edges of a pair take the same DESKEW, so the own
+edge comes at least 1 step after the carried one, and the first two cases
+need a DESKEW write that acts between the two events. The testbench measures
+the edge at which a DESKEW write acts after its start and starts these writes
+at the same phase of the two clocks, so that the model file gives their
+outputs exactly. In the same way each channel gets a carried edge at 765
+against an own edge at 0, which leaves at 773. Independently of the model,
+every run checks in every cycle that slot 2v+1 is valid only with slot 2v
+and comes at least 8 steps after it.
+
 The twelve runs took 36.1 s together on an idle machine before the
 negative-sum case, so they take about 37.2 s with it, against the 40 s that the
 sign-off command allows. On a loaded machine they were measured at 39.7 s.
