@@ -423,9 +423,10 @@ written value, unless a vector reset lies between them.
 ==========================================
 
 When both are present, the carried edge takes slot 2c and the period's own edge
-slot 2c+1. When the own edge would come earlier, its time is raised to the
-carried edge's time. Two edges at the same time, whether so given or so raised,
-are both emitted, the carried one first.
+slot 2c+1. From release 1.1 the own edge leaves at its own time or 8 fine steps
+after the carried edge, whichever is later, so the pin timing verniers take
+both. Release 1.0 raised an own edge that would come earlier to the carried
+edge's time, and emitted two edges at the same time, the carried one first.
 
 7.7 Scan output in the RTL
 ==========================

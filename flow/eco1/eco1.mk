@@ -17,6 +17,10 @@ ECO1_LOGS    := $(ECO1_QUAD)/logs
 # Release 1.0's sources stay as committed. The patch is applied to a copy,
 # which the ECO's synthesis, testbench and sign-off read.
 ECO1_BASE_SOURCES := $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/*.py tests/cases/*))
+
+# The vector files of the copy are written again by its patched generator,
+# with the options that release 1.0's files name in their first line.
+ECO1_CASE_OPTIONS := --aggressors 8 --seed 1 --random-cycles 40
 ECO1_STAMP        := $(ECO1_SRC)/.patched
 
 $(eval $(call stage,$(ECO1_STAMP),$(ECO1_PATCH) $(ECO1_BASE_SOURCES) flow/eco1/eco1.mk))
@@ -26,6 +30,7 @@ $(ECO1_STAMP):
 	@cp -r rtl tb model tests $(ECO1_SRC)/
 	@patch -d $(ECO1_SRC) -p1 --quiet --forward --no-backup-if-mismatch < $(ECO1_PATCH) \
 	    || { echo "eco1: $(ECO1_PATCH) does not apply"; exit 1; }
+	@cd $(ECO1_SRC) && python3 model/gen_cases.py $(ECO1_CASE_OPTIONS) --output tests/cases > /dev/null
 	@touch $@
 
 ECO1_QUAD_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(QUAD_RTL))
