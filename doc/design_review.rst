@@ -11,7 +11,8 @@ began. The cases covered area and pin counts against the floorplan, timing
 budgets across the boundaries and corners, the clock and power plans, and the
 design's own hazards. Each row of the table is a fault shown by a failing case.
 Rows 1 to 10 were found on the first architecture, and rows 11 to 13 on the
-architecture with those fixes in place. Every fix listed has been taken into the
+architecture with those fixes in place. Row 14 was found after release 1.0 and
+is fixed by ECO 1 in release 1.1. Every fix listed has been taken into the
 specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
@@ -30,9 +31,9 @@ No.  Failing case                                        Severity  Fix or reason
 ===  ==================================================  ========  ===============================================  ==================================================
 1    With DESKEW 0, a rise at t = 1008 with correction   medium    The carried edge always leaves first, and a      ``+test=directed`` with a carried rise and an
      +15 is carried to 127 of the next period, whose               later edge that would come earlier takes its     earlier-corrected fall, and with DESKEW writes in
-     own fall at t = 8 with correction -15 lands at                time. Source order and time order both hold      traffic, checked against the reference model.
-     121. Sorting by time sends the fall first and the             (specification, section 2.7).                    Passes.
-     pin ends high. A DESKEW write in traffic does the
+     own fall at t = 8 with correction -15 lands at                time in release 1.0, or 8 steps after it from    traffic, checked against the reference model.
+     121. Sorting by time sends the fall first and the             release 1.1 (row 14). Source order and time      Passes.
+     pin ends high. A DESKEW write in traffic does the             order both hold (specification, section 2.7).
      same with wider pulses.
 2    The window sums were one bit too narrow.            medium    Sums and compares are 7-bit signed               ``+test=directed`` at victim coarse 0 and 31 with
      coarse(v) = 31 with an edge of +8 gives 39, which             (specification, section 2.3).                    the extreme edges, checked against the reference
@@ -102,4 +103,10 @@ No.  Failing case                                        Severity  Fix or reason
      60 + 971 + 220 + 971 = 2,222 um in an outline of              2,281.6 um, and the spine and partitions         macro clearances, and global route of the top,
      2,220 um leaves no room for the far-port wires                centred (specification, section 8.2).            without overflow (runs r07 and r17).
      and pin buffers of ``u_table3`` and ``u_table7``.
+14   The pin timing verniers take a second edge of one   medium    ECO 1: slot 2v+1 leaves at max(t_E, t_C + 8),    ``+test=directed`` in all 16 channels at t_C - 1,
+     period only 8 fine steps (97.7 ps) or more after              so the pair is at least 8 steps apart and        t_C, t_C + 7, t_C + 8 and t_C + 9, 765 against 0,
+     the first. In the case of row 1, release 1.0                  stays in its period (t_C + 8 is at most 773).    lone edges, both polarities, BYPASS set and
+     emits 127 and 127, and the fall is lost. An own               Lone edges are not moved (specification,         clear, checked against the patched model, and the
+     edge at t_C + 3 leaves at t_C + 3, and is lost                section 2.7). The change is a patch of the       testbench's own check of the gap on the ports in
+     too.                                                          routed release 1.0 partition.                    every run. Passes (runs r21 and r22).
 ===  ==================================================  ========  ===============================================  ==================================================

@@ -16,6 +16,23 @@ xtc_quad,setup_slack_ns,0.70813
 xtc_quad,synth_cells,10266
 xtc_quad,timed_endpoints,17100
 xtc_quad,wire_length_um,657620
+xtc_quad_eco1,bench_cycles,17365
+xtc_quad_eco1,bench_edges_per_cycle,16
+xtc_quad_eco1,bench_latency_cycles,9
+xtc_quad_eco1,bench_workload_end_ns,216881
+xtc_quad_eco1,bench_workload_start_ns,211881
+xtc_quad_eco1,cell_area_um2,145959
+xtc_quad_eco1,core_area_um2,279493
+xtc_quad_eco1,die_area_um2,293637
+xtc_quad_eco1,excepted_endpoints,0
+xtc_quad_eco1,exceptions,3
+xtc_quad_eco1,hold_slack_ns,0.093132
+xtc_quad_eco1,period_ns,12.5
+xtc_quad_eco1,power_mw,5.89931
+xtc_quad_eco1,setup_slack_ns,0.708365
+xtc_quad_eco1,synth_cells,10346
+xtc_quad_eco1,timed_endpoints,17100
+xtc_quad_eco1,wire_length_um,660060
 xtc_top,bench_cycles,17365
 xtc_top,bench_edges_per_cycle,16
 xtc_top,bench_latency_cycles,9
@@ -34,3 +51,21 @@ xtc_top,setup_slack_ns,0.381595
 xtc_top,synth_cells,16374
 xtc_top,timed_endpoints,16675
 xtc_top,wire_length_um,3.22646e+06
+xtc_top_eco1,bench_cycles,17365
+xtc_top_eco1,bench_edges_per_cycle,16
+xtc_top_eco1,bench_latency_cycles,9
+xtc_top_eco1,bench_workload_end_ns,216881
+xtc_top_eco1,bench_workload_start_ns,211881
+xtc_top_eco1,cell_area_um2,239781
+xtc_top_eco1,core_area_um2,4.38491e+06
+xtc_top_eco1,die_area_um2,4.43105e+06
+xtc_top_eco1,excepted_endpoints,130
+xtc_top_eco1,exceptions,7
+xtc_top_eco1,hold_slack_ns,0.143885
+xtc_top_eco1,max_delays_ns,12.5
+xtc_top_eco1,period_ns,12.5
+xtc_top_eco1,power_mw,91.8067
+xtc_top_eco1,setup_slack_ns,0.381561
+xtc_top_eco1,synth_cells,16374
+xtc_top_eco1,timed_endpoints,16675
+xtc_top_eco1,wire_length_um,3.22646e+06
