@@ -80,6 +80,40 @@ $(eval $(call top_view,tt,typical))
 $(eval $(call top_view,ff,fast))
 
 # ===============================================================
+# Signed-off parasitics
+# ===============================================================
+
+# The hand-off ships the extraction that each level was signed off with,
+# taken from the parasitics of its sign-off run. The flow's own extraction
+# lacks the kit's via cut resistances, which sign-off's sets, so a chip
+# timer reading it would not see the figures that were signed off. An ECO
+# release names its own sign-off configurations.
+HANDOFF_QUAD_CONFIG ?= xtc_quad
+HANDOFF_TOP_CONFIG  ?= xtc_top
+
+HANDOFF_RUN_xtc_quad := $(BUILD_DIR)/signoff/$(HANDOFF_QUAD_CONFIG)
+HANDOFF_RUN_xtc_top  := $(BUILD_DIR)/signoff/$(HANDOFF_TOP_CONFIG)
+
+HANDOFF_CORNERS     := ss tt ff
+HANDOFF_EXTRACT_ss  := ss_100C_1v60
+HANDOFF_EXTRACT_tt  := tt_025C_1v80
+HANDOFF_EXTRACT_ff  := ff_n40C_1v95
+
+# $(call handoff_spef,DESIGN,CORNER) is the sign-off SPEF of DESIGN.
+handoff_spef = $(HANDOFF_RUN_$1)/parasitics/$(HANDOFF_EXTRACT_$2).spef
+
+# A sign-off run is never started from here, so a missing extraction stops
+# make with the run that must be made first.
+define handoff_signed_spef
+$(call handoff_spef,$1,$2):
+	@echo "handoff: no sign-off parasitics $$@: run signoff run signoff/$3.toml --out $(HANDOFF_RUN_$1) first"
+	@exit 1
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_signed_spef,xtc_quad,$(corner),$(HANDOFF_QUAD_CONFIG))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_signed_spef,xtc_top,$(corner),$(HANDOFF_TOP_CONFIG))))
+
+# ===============================================================
 # Standalone constraints
 # ===============================================================
 
@@ -111,14 +145,13 @@ $(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,$(TOP_SHIFT_SDC)))
 # ===============================================================
 
 HANDOFF_QUAD_FILES := 6_final.gds xtc_quad.lef $(foreach view,ss tt ff,xtc_quad_$(view).lib) \
-                      6_final.v 6_final_pg.v $(foreach corner,slow typical fast,6_final_$(corner).spef) \
-                      6_final_func.sdc 6_final_shift.sdc
+                      6_final.v 6_final_pg.v 6_final_func.sdc 6_final_shift.sdc
 HANDOFF_TOP_FILES  := 6_final.gds xtc_top.lef $(foreach view,ss tt ff,xtc_top_$(view).lib) \
-                      6_final.v 6_final_pg.v $(foreach corner,slow typical fast,6_final_$(corner).spef) \
-                      6_final_func.sdc 6_final_shift.sdc
+                      6_final.v 6_final_pg.v 6_final_func.sdc 6_final_shift.sdc
 
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_QUAD)/,$(HANDOFF_QUAD_FILES)) \
-                  $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_FILES))
+                  $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_FILES)) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,xtc_quad,$(corner)) $(call handoff_spef,xtc_top,$(corner)))
 
 # The folder's SDCs are checked, then copies of them broken on purpose, each
 # of which the check must refuse: a sourced file, a Tcl variable and a
@@ -129,7 +162,9 @@ HANDOFF_BAD_CASES := sourced variable missing_mode
 .PHONY: handoff
 handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/common/gds_time.py
 	@echo "handoff        $(HANDOFF_DIR)"
-	@python3 scripts/handoff.py --quad $(HANDOFF_QUAD) --top $(HANDOFF_TOP) --gds-epoch $(gds_epoch) --out $(HANDOFF_DIR)
+	@python3 scripts/handoff.py --quad $(HANDOFF_QUAD) --top $(HANDOFF_TOP) \
+	    --quad-signoff $(HANDOFF_RUN_xtc_quad) --top-signoff $(HANDOFF_RUN_xtc_top) \
+	    --gds-epoch $(gds_epoch) --out $(HANDOFF_DIR)
 	@python3 scripts/check_handoff_sdc.py $(HANDOFF_DIR)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@for case in $(HANDOFF_BAD_CASES); do \
@@ -154,16 +189,16 @@ handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/
 # The top is timed from the hand-off folder alone, with the kit's cell and
 # SRAM Liberty, in both modes at ss and ff. Its setup and hold slacks must
 # lie within 5 ps of the top's sign-off figures, which are read from the
-# report of the sign-off configuration HANDOFF_TOP_CONFIG. It reads the
+# report of the sign-off run HANDOFF_TOP_CONFIG, the run whose parasitics
+# the folder holds. Each session reads the SPEF of its corner. It reads the
 # folder as make handoff last left it.
-HANDOFF_TOP_CONFIG    ?= xtc_top
-HANDOFF_TIMING_REPORT := $(BUILD_DIR)/signoff/$(HANDOFF_TOP_CONFIG)/report.json
+HANDOFF_TIMING_REPORT := $(HANDOFF_RUN_xtc_top)/report.json
 HANDOFF_TIMING        := $(BUILD_DIR)/handoff_timing
 
 # $(call handoff_timing,FOLDER,REPORT,WORK) runs the four sessions side by
 # side, on one thread each.
 handoff_timing = python3 scripts/handoff_timing.py --folder $1 --report $2 --work $3 \
-    --corner ss,slow,$(SLOW_LIB) --corner ff,fast,$(FAST_LIB) --sram-lib $(SRAM_LIB) --jobs 4
+    --corner ss,$(SLOW_LIB) --corner ff,$(FAST_LIB) --sram-lib $(SRAM_LIB) --jobs 4
 
 .PHONY: handoff-timing handoff-timing-bad
 handoff-timing:

@@ -11,33 +11,34 @@ import subprocess
 import sys
 import time
 
-# Destination, source in a level folder, the stage that wrote it
-VIEWS = [
-    ("xtc_quad/xtc_quad.gds",          "quad:6_final.gds",          "stream gds, flow/quad/stream_gds.py"),
-    ("xtc_quad/xtc_quad.lef",          "quad:xtc_quad.lef",         "abstract, flow/quad/abstract.tcl"),
-    ("xtc_quad/xtc_quad_ss.lib",       "quad:xtc_quad_ss.lib",      "view ss, flow/quad/timing_view.tcl"),
-    ("xtc_quad/xtc_quad_tt.lib",       "quad:xtc_quad_tt.lib",      "view tt, flow/quad/timing_view.tcl"),
-    ("xtc_quad/xtc_quad_ff.lib",       "quad:xtc_quad_ff.lib",      "view ff, flow/quad/timing_view.tcl"),
-    ("xtc_quad/xtc_quad.v",            "quad:6_final.v",            "fill, flow/quad/final.tcl"),
-    ("xtc_quad/xtc_quad_pg.v",         "quad:6_final_pg.v",         "netlist pg, flow/common/netlist_pg.tcl"),
-    ("xtc_quad/xtc_quad_slow.spef",    "quad:6_final_slow.spef",    "rc slow, flow/quad/extract.tcl"),
-    ("xtc_quad/xtc_quad_typical.spef", "quad:6_final_typical.spef", "rc typical, flow/quad/extract.tcl"),
-    ("xtc_quad/xtc_quad_fast.spef",    "quad:6_final_fast.spef",    "rc fast, flow/quad/extract.tcl"),
-    ("xtc_quad/xtc_quad_func.sdc",     "quad:6_final_func.sdc",     "sdc func, flow/common/handoff_sdc.tcl"),
-    ("xtc_quad/xtc_quad_shift.sdc",    "quad:6_final_shift.sdc",    "sdc shift, flow/common/handoff_sdc.tcl"),
-    ("xtc_top/xtc_top.gds",            "top:6_final.gds",           "stream gds, flow/top/stream_gds.py"),
-    ("xtc_top/xtc_top.lef",            "top:xtc_top.lef",           "abstract, flow/top/abstract.tcl"),
-    ("xtc_top/xtc_top_ss.lib",         "top:xtc_top_ss.lib",        "view ss, flow/top/timing_view.tcl"),
-    ("xtc_top/xtc_top_tt.lib",         "top:xtc_top_tt.lib",        "view tt, flow/top/timing_view.tcl"),
-    ("xtc_top/xtc_top_ff.lib",         "top:xtc_top_ff.lib",        "view ff, flow/top/timing_view.tcl"),
-    ("xtc_top/xtc_top.v",              "top:6_final.v",             "fill, flow/top/final.tcl"),
-    ("xtc_top/xtc_top_pg.v",           "top:6_final_pg.v",          "netlist pg, flow/common/netlist_pg.tcl"),
-    ("xtc_top/xtc_top_slow.spef",      "top:6_final_slow.spef",     "rc slow, flow/quad/extract.tcl"),
-    ("xtc_top/xtc_top_typical.spef",   "top:6_final_typical.spef",  "rc typical, flow/quad/extract.tcl"),
-    ("xtc_top/xtc_top_fast.spef",      "top:6_final_fast.spef",     "rc fast, flow/quad/extract.tcl"),
-    ("xtc_top/xtc_top_func.sdc",       "top:6_final_func.sdc",      "sdc func, flow/common/handoff_sdc.tcl"),
-    ("xtc_top/xtc_top_shift.sdc",      "top:6_final_shift.sdc",     "sdc shift, flow/common/handoff_sdc.tcl"),
-]
+# Corners of the parasitics and constraints, each with the name of sign-off's
+# extraction
+CORNERS = [("ss", "ss_100C_1v60"), ("tt", "tt_025C_1v80"), ("ff", "ff_n40C_1v95")]
+
+
+def level_views(level, place, flow):
+    """Destination, source in a level or sign-off folder, and the stage that wrote it."""
+    views = [
+        (f"{level}/{level}.gds",    f"{place}:6_final.gds",     f"stream gds, flow/{flow}/stream_gds.py"),
+        (f"{level}/{level}.lef",    f"{place}:{level}.lef",     f"abstract, flow/{flow}/abstract.tcl"),
+    ]
+    for corner, _ in CORNERS:
+        views.append((f"{level}/{level}_{corner}.lib", f"{place}:{level}_{corner}.lib",
+                      f"view {corner}, flow/{flow}/timing_view.tcl"))
+    views += [
+        (f"{level}/{level}.v",      f"{place}:6_final.v",       f"fill, flow/{flow}/final.tcl"),
+        (f"{level}/{level}_pg.v",   f"{place}:6_final_pg.v",    "netlist pg, flow/common/netlist_pg.tcl"),
+    ]
+    for corner, extraction in CORNERS:
+        views.append((f"{level}/{level}_{corner}.spef", f"{place}_signoff:parasitics/{extraction}.spef",
+                      f"extraction of sign-off run {{{place}_signoff}} at {extraction}"))
+    for mode in ("func", "shift"):
+        views.append((f"{level}/{level}_{mode}.sdc", f"{place}:6_final_{mode}.sdc",
+                      f"sdc {mode}, flow/common/handoff_sdc.tcl"))
+    return views
+
+
+VIEWS = level_views("xtc_quad", "quad", "quad") + level_views("xtc_top", "top", "top")
 
 BUDGET_LINE = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+([\d.]+)\s+\[get_ports\s+(\{[^}]*\}|\S+)\]")
 
@@ -84,11 +85,14 @@ def main():
     parser = argparse.ArgumentParser(description="Hand-off folder of both levels")
     parser.add_argument("--quad", required=True, help="folder of the partition's results")
     parser.add_argument("--top", required=True, help="folder of the top's results")
+    parser.add_argument("--quad-signoff", required=True, help="sign-off run of the partition, whose parasitics are shipped")
+    parser.add_argument("--top-signoff", required=True, help="sign-off run of the top, whose parasitics are shipped")
     parser.add_argument("--gds-epoch", required=True, help="time stamp of the GDS copies, seconds since 1970")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    folders = {"quad": arguments.quad, "top": arguments.top}
+    folders = {"quad": arguments.quad, "top": arguments.top,
+               "quad_signoff": arguments.quad_signoff, "top_signoff": arguments.top_signoff}
     missing = []
     for _, source, _ in VIEWS:
         place, path = source.split(":", 1)
@@ -106,7 +110,7 @@ def main():
         target = os.path.join(arguments.out, destination)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copyfile(full, target)
-        entries.append((destination, stage))
+        entries.append((destination, stage.format(**folders)))
 
     # The copies of the streams get the fixed time, unless they carry it.
     stamped = []
@@ -154,6 +158,10 @@ def main():
         manifest.write("so two builds of one commit give the same checksums. Stamps set here:\n")
         for destination, stamps, changed in stamped:
             manifest.write(f"  {destination:<22} {changed} of {stamps}\n")
+        manifest.write("\nThe SPEF files are the parasitics that each level was signed off with, the\n")
+        manifest.write("extraction of its sign-off run at each corner, named in the list above. The\n")
+        manifest.write("flow's own extraction differs from it, and the top's Liberty views above were\n")
+        manifest.write("written with the flow's extraction.\n")
         manifest.write("\nThe SDCs were written from each level's final layout at the slow corner with\n")
         manifest.write("the clock tree built. Every port delay names its reference register, and no\n")
         manifest.write("file is sourced and no variable is needed to read them.\n")

@@ -34,10 +34,10 @@ def number(text):
 
 def session(arguments, mode, corner):
     """Slacks and clock periods of one timing session, or the reason it gave none."""
-    name, rc, cell_lib, _ = corner
+    name, cell_lib, _ = corner
     log = os.path.join(arguments.work, f"{mode}_{name}.log")
     environment = dict(os.environ, TIMING_FOLDER=arguments.folder, TIMING_MODE=mode,
-                       TIMING_CORNER=name, TIMING_RC=rc, TIMING_CELL_LIB=cell_lib,
+                       TIMING_CORNER=name, TIMING_CELL_LIB=cell_lib,
                        TIMING_SRAM_LIB=arguments.sram_lib)
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", arguments.script]
     try:
@@ -85,7 +85,7 @@ def main():
     parser.add_argument("--folder", required=True, help="hand-off folder")
     parser.add_argument("--report", required=True, help="the top's sign-off report.json")
     parser.add_argument("--corner", action="append", required=True,
-                        help="NAME,RC,CELL_LIB, such as ss,slow,sky130_fd_sc_hd__ss_100C_1v60.lib")
+                        help="NAME,CELL_LIB, such as ss,sky130_fd_sc_hd__ss_100C_1v60.lib")
     parser.add_argument("--sram-lib", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
@@ -104,9 +104,9 @@ def main():
     corners = []
     for entry in arguments.corner:
         fields = entry.split(",")
-        if len(fields) != 3:
-            verdict("FAIL", f"- corner {entry} is not NAME,RC,CELL_LIB")
-        corners.append((*fields, library_corner(fields[2])))
+        if len(fields) != 2:
+            verdict("FAIL", f"- corner {entry} is not NAME,CELL_LIB")
+        corners.append((*fields, library_corner(fields[1])))
 
     # Sign-off figures
     try:
@@ -128,7 +128,7 @@ def main():
     missing = []
     for (mode, corner), (result, _) in zip(jobs, results):
         (setup, hold), periods = result
-        name = corner[3]
+        name = corner[2]
         for check, value in (("setup", setup), ("hold", hold)):
             key = f"{check}_slack_{mode}_{name}_ns"
             if key in figures:

@@ -5,7 +5,6 @@
 set folder $::env(TIMING_FOLDER)
 set mode   $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
-set rc     $::env(TIMING_RC)
 
 # ===============================================================
 # Inputs
@@ -17,7 +16,7 @@ set inputs [list \
     $folder/xtc_quad/xtc_quad_$corner.lib \
     $folder/xtc_top/xtc_top.v \
     $folder/xtc_top/xtc_top_$mode.sdc \
-    $folder/xtc_top/xtc_top_$rc.spef]
+    $folder/xtc_top/xtc_top_$corner.spef]
 foreach path $inputs {
     if {![file readable $path]} {
         puts "MISSING $path"
