@@ -56,9 +56,9 @@ $(eval $(call stage,$(TOP_VIEW_SDC),flow/handoff.mk $(TOP_SDC)))
 $(TOP_VIEW_SDC):
 	@sed -e '/set_driving_cell/d' -e '/set_case_analysis 0 \[get_ports scan_en\]/d' $(TOP_SDC) > $@
 
-TOP_VIEW_CELLS_ss := $(SLOW_LIB)
-TOP_VIEW_CELLS_tt := $(TYPICAL_LIB)
-TOP_VIEW_CELLS_ff := $(FAST_LIB)
+HANDOFF_CELLS_ss := $(SLOW_LIB)
+HANDOFF_CELLS_tt := $(TYPICAL_LIB)
+HANDOFF_CELLS_ff := $(FAST_LIB)
 
 # $(call top_view,VIEW,CORNER) writes xtc_top_VIEW.lib at CORNER.
 define top_view
@@ -66,7 +66,7 @@ $(eval $(call stage,$(HANDOFF_TOP)/xtc_top_$1.lib,$(FLOW_INPUTS) flow/handoff.mk
 $(HANDOFF_TOP)/xtc_top_$1.lib:
 	@printf '%-14s xtc_top\n' "view $1"
 	@mkdir -p $(HANDOFF_TOP_LOGS)
-	@$(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP) VIEW_CORNER=$2 VIEW_SDC=$(TOP_VIEW_SDC) VIEW_FILE=$$@ CELL_LIB=$(TOP_VIEW_CELLS_$1) \
+	@$(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP) VIEW_CORNER=$2 VIEW_SDC=$(TOP_VIEW_SDC) VIEW_FILE=$$@ CELL_LIB=$(HANDOFF_CELLS_$1) \
 	    SRAM_VIEW=$(TOP_SRAM_LIB) PARTITION_VIEW=$(HANDOFF_QUAD)/xtc_quad_$1.lib SRAM_PINS='u_table*.u_sram/*' \
 	    $$(call pnr_stage,flow/top/timing_view.tcl,$(HANDOFF_TOP_LOGS)/6_view_$1.log,)
 endef
@@ -118,46 +118,52 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_signed_spef,xtc_top,$(
 # ===============================================================
 
 # The project's SDCs find the reference register of each port delay on the
-# built tree, through a procedure of the sign-off command. The hand-off gets
-# them as the timer holds them once read at the slow corner: plain SDC with
-# every reference pin named and the clocks propagated.
-HANDOFF_SDC_LIBS_xtc_quad := $(SLOW_LIB)
-HANDOFF_SDC_LIBS_xtc_top  := $(SLOW_LIB) $(TOP_SRAM_LIB) $(HANDOFF_QUAD)/xtc_quad_ss.lib
+# built tree, through a procedure of the sign-off command, and sign-off
+# makes that choice again at every corner. The hand-off gets one SDC for
+# each mode and corner, as the timer holds it once read at that corner alone
+# with the signed-off parasitics: plain SDC with every reference pin named
+# and the clocks propagated. Each corner has a session of its own, because
+# with two corners loaded write_sdc names the slow library in the drivers.
+HANDOFF_SDC_LIBS_xtc_quad = $(HANDOFF_CELLS_$1)
+HANDOFF_SDC_LIBS_xtc_top  = $(HANDOFF_CELLS_$1) $(TOP_SRAM_LIB) $(HANDOFF_QUAD)/xtc_quad_$1.lib
 
-# $(call handoff_sdc,DESIGN,FOLDER,MODE,SDC) writes FOLDER/6_final_MODE.sdc.
+# $(call handoff_sdc,DESIGN,FOLDER,MODE,SDC,CORNER) writes
+# FOLDER/6_final_MODE_CORNER.sdc.
 define handoff_sdc
-$(eval $(call stage,$2/6_final_$3.sdc,$(FLOW_INPUTS) flow/handoff.mk $4 $(HANDOFF_SDC_LIBS_$1) $2/6_final.odb $2/6_final_slow.spef flow/common/handoff_sdc.tcl))
-$2/6_final_$3.sdc:
-	@printf '%-14s %s\n' "sdc $3" $1
+$(eval $(call stage,$2/6_final_$3_$5.sdc,$(FLOW_INPUTS) flow/handoff.mk $4 $(call HANDOFF_SDC_LIBS_$1,$5) $2/6_final.odb $(call handoff_spef,$1,$5) flow/common/handoff_sdc.tcl))
+$2/6_final_$3_$5.sdc:
+	@printf '%-14s %s\n' "sdc $3 $5" $1
 	@mkdir -p $2/logs
-	@$(KIT_ENV) DESIGN_NAME=$1 RESULTS_DIR=$2 SDC_FILE=$4 HANDOFF_LIBS="$(HANDOFF_SDC_LIBS_$1)" \
-	    HANDOFF_SPEF=$2/6_final_slow.spef HANDOFF_SDC=$$@ \
-	    $$(call pnr_stage,flow/common/handoff_sdc.tcl,$2/logs/6_sdc_$3.log,)
+	@$(KIT_ENV) DESIGN_NAME=$1 RESULTS_DIR=$2 SDC_FILE=$4 HANDOFF_LIBS="$(call HANDOFF_SDC_LIBS_$1,$5)" \
+	    HANDOFF_SPEF=$(call handoff_spef,$1,$5) HANDOFF_SDC=$$@ \
+	    $$(call pnr_stage,flow/common/handoff_sdc.tcl,$2/logs/6_sdc_$3_$5.log,)
 endef
 
-$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),func,$(QUAD_SDC)))
-$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),shift,$(QUAD_SHIFT_SDC)))
-$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,$(TOP_SDC)))
-$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,$(TOP_SHIFT_SDC)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),func,$(QUAD_SDC),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),shift,$(QUAD_SHIFT_SDC),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,$(TOP_SDC),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,$(TOP_SHIFT_SDC),$(corner))))
 
 # ===============================================================
 # Hand-off folder
 # ===============================================================
 
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),6_final_$(mode)_$(corner).sdc))
+
 HANDOFF_QUAD_FILES := 6_final.gds xtc_quad.lef $(foreach view,ss tt ff,xtc_quad_$(view).lib) \
-                      6_final.v 6_final_pg.v 6_final_func.sdc 6_final_shift.sdc
+                      6_final.v 6_final_pg.v $(HANDOFF_SDCS)
 HANDOFF_TOP_FILES  := 6_final.gds xtc_top.lef $(foreach view,ss tt ff,xtc_top_$(view).lib) \
-                      6_final.v 6_final_pg.v 6_final_func.sdc 6_final_shift.sdc
+                      6_final.v 6_final_pg.v $(HANDOFF_SDCS)
 
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_QUAD)/,$(HANDOFF_QUAD_FILES)) \
                   $(addprefix $(HANDOFF_TOP)/,$(HANDOFF_TOP_FILES)) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,xtc_quad,$(corner)) $(call handoff_spef,xtc_top,$(corner)))
 
 # The folder's SDCs are checked, then copies of them broken on purpose, each
-# of which the check must refuse: a sourced file, a Tcl variable and a
-# missing mode.
+# of which the check must refuse: a sourced file, a Tcl variable, a missing
+# mode and a missing corner.
 HANDOFF_BAD       := $(BUILD_DIR)/handoff_bad/sdc
-HANDOFF_BAD_CASES := sourced variable missing_mode
+HANDOFF_BAD_CASES := sourced variable missing_mode missing_corner
 
 .PHONY: handoff
 handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/common/gds_time.py
@@ -172,9 +178,10 @@ handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/
 	    cp $(HANDOFF_DIR)/xtc_quad/*.sdc $(HANDOFF_BAD)/$$case/xtc_quad; \
 	    cp $(HANDOFF_DIR)/xtc_top/*.sdc $(HANDOFF_BAD)/$$case/xtc_top; \
 	done
-	@sed -i '1i source sdc.tcl' $(HANDOFF_BAD)/sourced/xtc_top/xtc_top_func.sdc
-	@echo 'set_load $$vnr_load [get_ports {vnr_valid[0]}]' >> $(HANDOFF_BAD)/variable/xtc_top/xtc_top_shift.sdc
-	@rm $(HANDOFF_BAD)/missing_mode/xtc_quad/xtc_quad_shift.sdc
+	@sed -i '1i source sdc.tcl' $(HANDOFF_BAD)/sourced/xtc_top/xtc_top_func_ss.sdc
+	@echo 'set_load $$vnr_load [get_ports {vnr_valid[0]}]' >> $(HANDOFF_BAD)/variable/xtc_top/xtc_top_shift_ff.sdc
+	@rm $(HANDOFF_BAD)/missing_mode/xtc_quad/xtc_quad_shift_*.sdc
+	@rm $(HANDOFF_BAD)/missing_corner/xtc_top/xtc_top_func_tt.sdc
 	@for case in $(HANDOFF_BAD_CASES); do \
 	    if python3 scripts/check_handoff_sdc.py $(HANDOFF_BAD)/$$case > $(HANDOFF_BAD)/$$case.log 2>&1; then \
 	        echo "check_handoff_sdc.py passed the broken input $$case"; exit 1; \
@@ -190,8 +197,8 @@ handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/
 # SRAM Liberty, in both modes at ss and ff. Its setup and hold slacks must
 # lie within 5 ps of the top's sign-off figures, which are read from the
 # report of the sign-off run HANDOFF_TOP_CONFIG, the run whose parasitics
-# the folder holds. Each session reads the SPEF of its corner. It reads the
-# folder as make handoff last left it.
+# the folder holds. Each session reads the SDC and SPEF of its corner. It
+# reads the folder as make handoff last left it.
 HANDOFF_TIMING_REPORT := $(HANDOFF_RUN_xtc_top)/report.json
 HANDOFF_TIMING        := $(BUILD_DIR)/handoff_timing
 
@@ -206,7 +213,9 @@ handoff-timing:
 
 # The comparison must refuse each broken input for the fault put in: a
 # clock period changed in the SDC, a sign-off figure taken out of the
-# report and an SDC line that the timer cannot read.
+# report, an SDC line that the timer cannot read and the ss SDCs read at ff.
+# The last is a plain SDC of the right level and mode, which only the
+# comparison can tell from the ff one.
 HANDOFF_TIMING_BAD := $(BUILD_DIR)/handoff_bad/timing
 
 # $(call handoff_refuse,CASE,EXPECTED,FOLDER,REPORT) passes when the
@@ -221,20 +230,25 @@ handoff_refuse = if $(call handoff_timing,$3,$4,$(HANDOFF_TIMING_BAD)/$1) > $(HA
 
 handoff-timing-bad:
 	@rm -rf $(HANDOFF_TIMING_BAD) && mkdir -p $(HANDOFF_TIMING_BAD) && touch $(HANDOFF_TIMING_BAD)/summary.txt
-	@for case in period unread; do \
+	@for case in period unread corner; do \
 	    for level in xtc_quad xtc_top; do \
 	        mkdir -p $(HANDOFF_TIMING_BAD)/$$case/$$level; \
 	        ln -s $(abspath $(HANDOFF_DIR))/$$level/* $(HANDOFF_TIMING_BAD)/$$case/$$level/; \
 	    done; \
-	    rm $(HANDOFF_TIMING_BAD)/$$case/xtc_top/xtc_top_func.sdc; \
 	done
-	@sed 's/^\(create_clock -name clk_vec -period\) [0-9.]*/\1 12.000000/' $(HANDOFF_DIR)/xtc_top/xtc_top_func.sdc \
-	    > $(HANDOFF_TIMING_BAD)/period/xtc_top/xtc_top_func.sdc
-	@sed 's/^create_clock -name clk_fab -period [0-9.]*/create_clock -name clk_fab -period/' $(HANDOFF_DIR)/xtc_top/xtc_top_func.sdc \
-	    > $(HANDOFF_TIMING_BAD)/unread/xtc_top/xtc_top_func.sdc
+	@rm $(HANDOFF_TIMING_BAD)/period/xtc_top/xtc_top_func_ss.sdc $(HANDOFF_TIMING_BAD)/unread/xtc_top/xtc_top_func_ss.sdc
+	@sed 's/^\(create_clock -name clk_vec -period\) [0-9.]*/\1 12.000000/' $(HANDOFF_DIR)/xtc_top/xtc_top_func_ss.sdc \
+	    > $(HANDOFF_TIMING_BAD)/period/xtc_top/xtc_top_func_ss.sdc
+	@sed 's/^create_clock -name clk_fab -period [0-9.]*/create_clock -name clk_fab -period/' $(HANDOFF_DIR)/xtc_top/xtc_top_func_ss.sdc \
+	    > $(HANDOFF_TIMING_BAD)/unread/xtc_top/xtc_top_func_ss.sdc
+	@for mode in func shift; do \
+	    rm $(HANDOFF_TIMING_BAD)/corner/xtc_top/xtc_top_$${mode}_ff.sdc; \
+	    cp $(HANDOFF_DIR)/xtc_top/xtc_top_$${mode}_ss.sdc $(HANDOFF_TIMING_BAD)/corner/xtc_top/xtc_top_$${mode}_ff.sdc; \
+	done
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"][sys.argv[3]]; json.dump(report, open(sys.argv[2], "w"))' \
 	    $(HANDOFF_TIMING_REPORT) $(HANDOFF_TIMING_BAD)/report.json hold_slack_shift_ff_n40C_1v95_ns
 	@$(call handoff_refuse,period,clk_vec period,$(HANDOFF_TIMING_BAD)/period,$(HANDOFF_TIMING_REPORT))
 	@$(call handoff_refuse,figure,hold_slack_shift_ff_n40C_1v95_ns,$(HANDOFF_DIR),$(HANDOFF_TIMING_BAD)/report.json)
 	@$(call handoff_refuse,unread,gave no figures,$(HANDOFF_TIMING_BAD)/unread,$(HANDOFF_TIMING_REPORT))
-	@cat $(HANDOFF_TIMING_BAD)/summary.txt; [ $$(grep -c '^refused' $(HANDOFF_TIMING_BAD)/summary.txt) -eq 3 ]
+	@$(call handoff_refuse,corner,ff setup,$(HANDOFF_TIMING_BAD)/corner,$(HANDOFF_TIMING_REPORT))
+	@cat $(HANDOFF_TIMING_BAD)/summary.txt; [ $$(grep -c '^refused' $(HANDOFF_TIMING_BAD)/summary.txt) -eq 4 ]

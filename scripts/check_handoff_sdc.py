@@ -8,6 +8,7 @@ import sys
 
 LEVELS = ("xtc_quad", "xtc_top")
 MODES = ("func", "shift")
+CORNERS = ("ss", "tt", "ff")
 
 # The commands of SDC 2.1, its object queries included
 SDC_COMMANDS = {
@@ -163,22 +164,21 @@ def main():
     arguments = parser.parse_args()
 
     failed = []
-    for level in LEVELS:
-        for mode in MODES:
-            name = f"{level}/{level}_{mode}.sdc"
-            faults = check(os.path.join(arguments.folder, name))
-            for fault in faults[:5]:
-                print(f"{name}: {fault}")
-            if len(faults) > 5:
-                print(f"{name}: {len(faults) - 5} more")
-            if faults:
-                failed.append(f"{name} {faults[0]}")
+    names = [f"{level}/{level}_{mode}_{corner}.sdc" for level in LEVELS for mode in MODES for corner in CORNERS]
+    for name in names:
+        faults = check(os.path.join(arguments.folder, name))
+        for fault in faults[:5]:
+            print(f"{name}: {fault}")
+        if len(faults) > 5:
+            print(f"{name}: {len(faults) - 5} more")
+        if faults:
+            failed.append(f"{name} {faults[0]}")
 
-    files = len(LEVELS) * len(MODES)
     if failed:
-        print(f"FAIL handoff_sdc {len(failed)} of {files} files: {failed[0]}")
+        print(f"FAIL handoff_sdc {len(failed)} of {len(names)} files: {failed[0]}")
         sys.exit(1)
-    print(f"PASS handoff_sdc {files} of {files} files plain SDC, both modes of both levels")
+    print(f"PASS handoff_sdc {len(names)} of {len(names)} files plain SDC, "
+          f"both modes of both levels at {', '.join(CORNERS)}")
 
 
 if __name__ == "__main__":

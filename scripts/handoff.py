@@ -33,8 +33,9 @@ def level_views(level, place, flow):
         views.append((f"{level}/{level}_{corner}.spef", f"{place}_signoff:parasitics/{extraction}.spef",
                       f"extraction of sign-off run {{{place}_signoff}} at {extraction}"))
     for mode in ("func", "shift"):
-        views.append((f"{level}/{level}_{mode}.sdc", f"{place}:6_final_{mode}.sdc",
-                      f"sdc {mode}, flow/common/handoff_sdc.tcl"))
+        for corner, _ in CORNERS:
+            views.append((f"{level}/{level}_{mode}_{corner}.sdc", f"{place}:6_final_{mode}_{corner}.sdc",
+                          f"sdc {mode} {corner}, flow/common/handoff_sdc.tcl"))
     return views
 
 
@@ -162,9 +163,12 @@ def main():
         manifest.write("extraction of its sign-off run at each corner, named in the list above. The\n")
         manifest.write("flow's own extraction differs from it, and the top's Liberty views above were\n")
         manifest.write("written with the flow's extraction.\n")
-        manifest.write("\nThe SDCs were written from each level's final layout at the slow corner with\n")
-        manifest.write("the clock tree built. Every port delay names its reference register, and no\n")
-        manifest.write("file is sourced and no variable is needed to read them.\n")
+        manifest.write("\nThere is one SDC for each level, mode and corner. Each was written from the\n")
+        manifest.write("level's final layout in a session of its own, with the Liberty views and the\n")
+        manifest.write("SPEF of that corner and the clock tree built, so every port delay names the\n")
+        manifest.write("reference register that sign-off chose at that corner. No file is sourced\n")
+        manifest.write("and no variable is needed to read them. Read the SDC and SPEF of one corner\n")
+        manifest.write("together.\n")
     print(f"handoff: {len(entries)} files in {arguments.out}")
 
 

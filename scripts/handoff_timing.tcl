@@ -15,7 +15,7 @@ set inputs [list \
     $::env(TIMING_SRAM_LIB) \
     $folder/xtc_quad/xtc_quad_$corner.lib \
     $folder/xtc_top/xtc_top.v \
-    $folder/xtc_top/xtc_top_$mode.sdc \
+    $folder/xtc_top/xtc_top_${mode}_$corner.sdc \
     $folder/xtc_top/xtc_top_$corner.spef]
 foreach path $inputs {
     if {![file readable $path]} {

@@ -9,8 +9,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The parasitics are read ahead of the constraints, because each port delay
 # takes as its reference the register nearest the mean clock arrival, and
-# that arrival must be the extracted one. Only one corner is loaded, so the
-# choice is made at that corner.
+# that arrival must be the extracted one. They are sign-off's extraction of
+# one corner, so the register is the one that sign-off picks there.
 read_spef $::env(HANDOFF_SPEF)
 
 set ::clock_tree_built 1
