@@ -28,10 +28,17 @@ SIGNOFF PASS in the release run.
 2 Hand-off views
 ----------------
 
-``make handoff`` copies the views of both levels into ``build/handoff/``, and
-the release run built the folder. ``MANIFEST.txt`` lists every file with the
-stage that wrote it, the commit it was built from and its SHA-256. The files
-are listed below.
+``make handoff`` copies the views of both levels into ``build/handoff/``. The
+SPEF files come from the sign-off run of each level, so both runs must be
+made first, and ``make handoff`` stops and names the run when one of their
+SPEF files is missing. Another release names its own sign-off configurations
+in ``HANDOFF_QUAD_CONFIG`` and ``HANDOFF_TOP_CONFIG`` beside its level folders
+in ``HANDOFF_QUAD`` and ``HANDOFF_TOP``. ``MANIFEST.txt`` lists every file
+with the stage or sign-off run that wrote it, the commit it was built from
+and its SHA-256. The release run built the folder with the flow's own
+extraction and one SDC for each mode. The folder described here is built
+from the same layouts and sign-off runs by the scripts of commit 6e810f7.
+The files are listed below.
 
 ==================================  ===================================================
 File                                Content
@@ -47,19 +54,21 @@ File                                Content
                                     the SRAMs' typical-only view are marked as estimates.
 ``xtc_top/xtc_top.v``,              netlist without and with supply pins, with the
 ``xtc_top_pg.v``                    partitions and SRAMs as instances
-``xtc_top/xtc_top_slow.spef``,      extraction of the top at the max, nominal and min
-``_typical.spef``, ``_fast.spef``   RC rules
-``xtc_top/xtc_top_func.sdc``,       standalone constraints of the functional and scan
-``xtc_top_shift.sdc``               shift modes (section 2.1)
+``xtc_top/xtc_top_ss.spef``,        sign-off's extraction of the top at ss, tt and ff,
+``_tt.spef``, ``_ff.spef``          the parasitics that the top was signed off with
+``xtc_top/xtc_top_func_ss.sdc``,    standalone constraints of the functional and scan
+..., ``xtc_top_shift_ff.sdc``       shift modes, one file for each corner (section 2.1)
 ``xtc_quad/xtc_quad.gds``,          routed partition and its abstract, supply pins on
 ``xtc_quad.lef``                    met4
 ``xtc_quad/xtc_quad_ss.lib``, ...   the partition's Liberty views, netlists, SPEF and
-``xtc_quad_shift.sdc``              SDCs, named as for the top
+``xtc_quad_shift_ff.sdc``           SDCs, named as for the top
 ``xtc_quad/xtc_quad_budgets.txt``   the port budgets the partition was closed against
 ==================================  ===================================================
 
-The ss view goes with the slow extraction, tt with typical and ff with fast.
-The views that serve each step of the chip flow are listed below.
+The Liberty views, SPEF and SDCs of one corner go together. The top's Liberty
+views were written with the flow's own extraction, not with the SPEF in the
+folder (section 10.3). The views that serve each step of the chip flow are
+listed below.
 
 ====================  ===================================================================
 Chip step             Views
@@ -70,8 +79,8 @@ timing with views     ``xtc_top_ss.lib``, ``_tt.lib`` and ``_ff.lib``. The SDCs 
                       budgets behind them.
 timing, flat          ``xtc_top.v`` and ``xtc_quad.v``, both levels' SPEF of the corner
                       (the partition's read once for each ``u_quad`` instance), the
-                      sky130hd and SRAM Liberty files, ``xtc_top_func.sdc`` and
-                      ``xtc_top_shift.sdc``
+                      sky130hd and SRAM Liberty files, and the top's SDC of the mode
+                      and corner
 DRC and LVS merge     ``xtc_top.gds``, ``xtc_top_pg.v`` and ``xtc_quad_pg.v``
 simulation            ``xtc_top.v`` and ``xtc_quad.v`` with the sky130hd and SRAM models
 ====================  ===================================================================
@@ -94,30 +103,57 @@ builds of one commit therefore give the same checksums.
 The project's own SDCs find the reference register of each port budget on
 the built clock tree, through a procedure of the sign-off command, and only
 when a Tcl variable tells them that the tree is built. The SDCs in the
-folder need neither. Each is the project's SDC of its level and mode as the
-timer holds it once read on the final layout at ss, with the slow
-extraction, the tree built and the clocks propagated, written back by
-``write_sdc``. The file holds the clocks with ``set_propagated_clock``, the
-uncertainties, the case analysis of its mode, the derates, the drivers, the
-loads, the transition limit and the crossing bounds, and every input and
-output delay names its reference register by ``-reference_pin``. No file is
-sourced and no variable is read. ``make handoff`` refuses a hand-off SDC
-that holds any command outside SDC 2.1, a ``source`` or a ``$``
-substitution, and a folder that lacks a mode of either level.
+folder need neither. There is one for each level, mode and corner (for
+example ``xtc_top_func_ss.sdc``). Each is the project's SDC of its level and
+mode as the timer holds it once read on the final layout with the Liberty
+views of its corner, the level's sign-off SPEF of that corner, the tree built
+and the clocks propagated, written back by ``write_sdc``. Every corner is
+read in a session of its own, because with two corners loaded ``write_sdc``
+names the ss library in the drivers. The file holds the clocks with
+``set_propagated_clock``, the uncertainties, the case analysis of its mode,
+the derates, the drivers, the loads, the transition limit and the crossing
+bounds, and every input and output delay names its reference register by
+``-reference_pin``. No file is sourced and no variable is read. ``make
+handoff`` refuses a hand-off SDC that holds any command outside SDC 2.1, a
+``source`` or a ``$`` substitution, and a folder that lacks a mode or a
+corner of either level.
 
 The reference register of each clock is the one nearest its mean arrival at
-ss. Sign-off picks the register again at each corner, so at ff the budgets of
-the folder's SDCs count from a register that can lie some picoseconds off the
-mean arrival there. The SRAM derate names the library of the PDK's Liberty
-view (``sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib``), which the chip's
+the file's corner, and it differs between corners, so a chip analysis must
+read the SDC of the corner that it times. Read at ff, the ss SDCs of the top
+move its setup slack in shift by +30.3 ps (``make handoff-timing-bad``). Where
+two registers lie within a fraction of a picosecond of the mean arrival, the
+folder's SDC can name another one than sign-off did. At ss the top's
+``clk_vec`` budgets count from
+``u_crossbar.u_select.g_victim[14].g_slot[6].word[1]`` in the folder and from
+``u_crossbar.agg_valid[72]`` in sign-off. Their mean arrivals in the folder's
+timing at ss are 3.80137 and 3.80109 ns, which gives the 0.3 ps of setup
+below. The SRAM derate names the library of the PDK's Liberty view
+(``sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib``), which the chip's
 timer must read under that name.
 
 ``make handoff-timing`` times the top from the folder alone in OpenSTA, with
-the PDK's sky130hd and SRAM Liberty views, in both modes at ss and ff. It
-compares the setup WNS and the worst hold slack of each session with the
-top's sign-off figures, and passes when each lies within 5 ps. Sign-off
-extracts its own parasitics, while the folder holds the flow's extraction, so
-the two sets of figures differ (section 10.3).
+the PDK's sky130hd and SRAM Liberty views, in both modes at ss and ff, and
+each session reads the SDC and SPEF of its corner. It compares the setup WNS
+and the worst hold slack of each session with the figures of the sign-off run
+whose SPEF the folder holds, and passes when each lies within 5 ps. The
+comparison of ``make handoff-timing`` at commit 6e810f7 with the top's
+sign-off in run r20 is listed below. Slacks are in ns and differences in ps.
+
+=====  ======  ==========  ==========  ==========  ==========  ===========
+Mode   Corner  Setup,      Hold,       Setup,      Hold,       Difference,
+               sign-off    sign-off    hand-off    hand-off    setup/hold
+=====  ======  ==========  ==========  ==========  ==========  ===========
+func   ss      +0.3816     +0.4719     +0.3813     +0.4719     -0.3 / 0.0
+func   ff      +2.5661     +0.1456     +2.5661     +0.1456     0.0 / 0.0
+shift  ss      +18.3483    +0.4719     +18.3480    +0.4719     -0.3 / 0.0
+shift  ff      +25.6754    +0.1439     +25.6755    +0.1439     0.0 / 0.0
+=====  ======  ==========  ==========  ==========  ==========  ===========
+
+The clock periods of the func SDC match sign-off's. ``make handoff-timing-bad``
+shows that the comparison refuses a changed clock period, a figure missing
+from the sign-off report, an SDC line that the timer cannot read and the ss
+SDCs read at ff.
 
 --------------------------
 3 Outline, pins and layers
@@ -262,10 +298,10 @@ registers of ``clk_vec`` lie within 0.236 ns of the mean arrival at ss.
 The block needs no source latency from the chip. Its SDCs define each clock
 at its pin and set no clock latency, and every port budget is referenced to
 the register nearest the mean arrival of its clock (``-reference_pin``, chosen
-once the tree is built and named in the folder's SDCs, section 2.1). The
-budgets are therefore counted from the block's registers, and a delay that
-the chip puts ahead of a clock pin moves those registers and the reference
-together.
+at each corner once the tree is built and named in the folder's SDCs, section
+2.1). The budgets are therefore counted from the block's registers, and a
+delay that the chip puts ahead of a clock pin moves those registers and the
+reference together.
 
 The chip tree must take each clock pin as a sink with the internal latency of
 section 5.1, 3.80 ns at ss and 1.43 ns at ff for ``clk_vec``. The budgets of
@@ -289,7 +325,7 @@ between them lies inside the block and is bounded to 12.5 ns with clock
 latency ignored (Manizales-XTC Specification, section 5.2). No port is timed
 against both clocks, so the chip needs no exception at the block's ports. The
 bounds form no port arc and are not in the Liberty views, and a flat chip
-analysis takes them from ``xtc_top_func.sdc``.
+analysis takes them from the top's func SDCs.
 
 In the shift mode the tester drives both clocks in phase from one 50 ns
 source, and paths between them are timed as single-cycle paths. The block
@@ -574,9 +610,11 @@ fabric reset synchronizer          holds the reset value across the release (Man
                                    Specification, section 5.2)
 hand-off views                     built first by the release run. The top's Liberty views,
                                    abstract and netlists with supply pins have not been
-                                   compared with the layout or with flat timing.
-hand-off timing against sign-off   missed its 5 ps bar in ``make handoff-timing`` on the
-                                   build of release 1.0, by up to 0.113 ns in setup at ss.
-                                   The folder's SPEF comes from the flow's extraction, and
-                                   sign-off extracts its own.
+                                   compared with the layout or with flat timing. The top's
+                                   Liberty views rest on the flow's own extraction, with
+                                   which the release run's folder timed up to 0.113 ns off
+                                   sign-off in setup at ss.
+hand-off timing at tt and of the   ``make handoff-timing`` compares the top at ss and ff
+partition                          only. The tt files and the partition's SPEF and SDCs are
+                                   not compared with sign-off.
 =================================  ===========================================================

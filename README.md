@@ -82,8 +82,11 @@ flow through placement with its equivalence proof, the floorplan and scan
 check, and the early sign-off of both levels. `make signoff` rebuilds every
 level to GDS and runs the sign-off command on both levels, then the
 project's own checks (`make own-checks`). `make handoff` then collects the
-views of both levels for chip integration into `build/handoff/`, with a
-manifest (doc/integration.rst describes them). `make handoff-timing` times the top from that folder alone against its sign-off figures (`make handoff-timing-bad` for its broken inputs).
+views of both levels for chip integration into `build/handoff/`, with the
+SPEF of both levels' sign-off runs, an SDC for each mode and corner and a
+manifest (doc/integration.rst describes them). `make handoff-timing` times
+the top from that folder alone against its sign-off figures
+(`make handoff-timing-bad` for its broken inputs).
 
 The project needs these tools on the path:
 
