@@ -4,13 +4,13 @@
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
-# Level folders that the views are taken from. Another folder with the
-# same file names, such as an ECO's results, can be named on the command
-# line. The top's netlist with supplies, abstract and Liberty views are
-# written into its folder, and its views read the partition's Liberty from
-# HANDOFF_QUAD.
-HANDOFF_QUAD ?= $(QUAD_DIR)
-HANDOFF_TOP  ?= $(TOP_DIR)
+# Level folders that the views are taken from, by default those of
+# release 1.1 (ECO 1). Release 1.0's are $(QUAD_DIR) and $(TOP_DIR), with
+# the sign-off runs xtc_quad and xtc_top. The top's netlist with supplies,
+# abstract and Liberty views are written into its folder, and its views
+# read the partition's Liberty from HANDOFF_QUAD.
+HANDOFF_QUAD ?= $(BUILD_DIR)/eco1/xtc_quad
+HANDOFF_TOP  ?= $(BUILD_DIR)/eco1/xtc_top
 
 HANDOFF_QUAD_LOGS := $(HANDOFF_QUAD)/logs
 HANDOFF_TOP_LOGS  := $(HANDOFF_TOP)/logs
@@ -88,8 +88,8 @@ $(eval $(call top_view,ff,fast))
 # lacks the kit's via cut resistances, which sign-off's sets, so a chip
 # timer reading it would not see the figures that were signed off. An ECO
 # release names its own sign-off configurations.
-HANDOFF_QUAD_CONFIG ?= xtc_quad
-HANDOFF_TOP_CONFIG  ?= xtc_top
+HANDOFF_QUAD_CONFIG ?= xtc_quad_eco1
+HANDOFF_TOP_CONFIG  ?= xtc_top_eco1
 
 HANDOFF_RUN_xtc_quad := $(BUILD_DIR)/signoff/$(HANDOFF_QUAD_CONFIG)
 HANDOFF_RUN_xtc_top  := $(BUILD_DIR)/signoff/$(HANDOFF_TOP_CONFIG)
