@@ -10,12 +10,11 @@ import klayout.lay as lay
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 
-# Layer, datatype and colour of the routing, drawn faintly under the marks
+# Layer, datatype and colour of the background: the cell area and the
+# met4 straps, drawn faintly under the marks
 ROUTING = {
-    "met1": (68, 20, 0x8090c0),
-    "met2": (69, 20, 0xb090b0),
-    "met3": (70, 20, 0x80a0a0),
-    "met4": (71, 20, 0xb0a080),
+    "prBoundary": (235, 4, 0xc0c0c0),
+    "met4": (71, 20, 0xd0c0a0),
 }
 ADDED   = (1000, 0, 0xff2020)
 REMOVED = (1001, 0, 0x20c020)
@@ -53,7 +52,7 @@ def main():
     parser.add_argument("--removed", required=True, help="names of the removed cells, one a line")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--width", type=int, default=2400)
+    parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -83,6 +82,7 @@ def main():
     handle = view.show_layout(layout, False)
     view.active_cellview_index = handle
     view.select_cell(top.cell_index(), handle)
+    view.clear_layers()
     for layer, datatype, colour in list(ROUTING.values()) + [REMOVED, ADDED]:
         properties = lay.LayerProperties()
         properties.source = f"{layer}/{datatype}@1"
