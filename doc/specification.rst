@@ -1056,9 +1056,10 @@ against an own edge at 0, which leaves at 773. Independently of the model,
 every run checks in every cycle that slot 2v+1 is valid only with slot 2v
 and comes at least 8 steps after it.
 
-The twelve runs took 36.1 s together on an idle machine before the
-negative-sum case, so they take about 37.2 s with it, against the 40 s that the
-sign-off command allows. On a loaded machine they were measured at 39.7 s.
+The twelve runs take 14.1 s together in the sign-off command's bench check
+of release 1.1 (run r21), and 13.8 s in release 1.0's, against the 40 s that
+the command allows. Earlier measurements of release 1.0 on a more heavily
+loaded machine gave 36 to 40 s.
 
 The mutant check of the sign-off command gives the figures below.
 
@@ -1192,7 +1193,40 @@ global route overflow, DRC, LVS     none
 sign-off                            SIGNOFF PASS
 ==================================  ====================================================
 
-12.4 Checks not yet run
+12.4 ECO 1 (release 1.1)
+========================
+
+The pair rule of section 2.7 was made as a functional ECO of the routed
+release 1.0 partition (run r21). The fan-in cones of the changed registers
+(slot 2v+1's time in each channel's reorder stage, 40 flops) were taken from
+the synthesis of the patched RTL and copied into the routed database by
+register name. The gates left dead were removed, and the new cells were
+placed in free sites with every other cell locked. Only the nets whose pins
+changed were routed again. No flop was added, so the clock tree and the scan
+chains are those of release 1.0. The top keeps its release 1.0 layout and
+takes the patched partition's views and GDS. The results are listed below.
+
+==================================  ====================================================
+Figure                              Result
+==================================  ====================================================
+cells added / removed / resized     206 / 148 / 0 (at most 400 added)
+cells moved                         0
+nets routed again                   318, router violations 0, antennas 0
+repair after extraction             none needed
+partition setup, func, ss / ff      +0.708 / +3.289 ns (release 1.0 the same)
+partition hold, func ff / shift ff  +0.156 / +0.093 ns (release 1.0 the same)
+top setup / hold                    +0.382 / +0.144 ns (release 1.0 the same)
+flat timing of both levels          setup +0.431 ns, hold +0.153 ns (worst mode and
+                                    corner)
+partition die and utilization       293,637 um2, 53.9% (release 1.0: 53.8%)
+equivalence                         routed netlist proved equal to the patched RTL;
+                                    release 1.0's netlist refused
+sign-off                            SIGNOFF PASS at the partition; at the top, SIGNOFF
+                                    OPEN on the frozen check, which cannot compare a
+                                    layout with an identical start (signoff/pending)
+==================================  ====================================================
+
+12.5 Checks not yet run
 =======================
 
 The scan shift simulation runs on the netlists in the shift mode, but no
