@@ -36,6 +36,8 @@ r19    9d55b82     xtc_quad, clean checkout    11,562        +0.708     0       
 r19    9d55b82     xtc_top, clean checkout     27,520        +0.382     0          +0.144    0         0      239,781
 r20    36cd5d4     xtc_quad, release 1.0       11,562        +0.708     0          +0.093    0         0      145,658
 r20    36cd5d4     xtc_top, release 1.0        27,520        +0.382     0          +0.144    0         0      239,781
+r21    068ffde     xtc_quad, ECO 1             11,620        +0.708     0          +0.093    0         0      145,959
+r21    068ffde     xtc_top, ECO 1              27,520        +0.382     0          +0.144    0         0      239,781
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
