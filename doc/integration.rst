@@ -15,14 +15,18 @@ one hard block. The partition is already placed inside it and is never placed
 by the chip. Function, pipeline and register map are given in the
 Manizales-XTC Specification and the Manizales-XTC Interface.
 
-Figures in this document come from run r20 (commit 36cd5d4), the release run
-of release 1.0, which built every level, its sign-off and the hand-off folder
-from a clean checkout. A figure from another run names that run. Figures that
-rest on the SRAMs' typical-only timing view are marked as estimates. The top
-holds 27,520 cells and each partition 11,562. The latency is 8 or 9
-``clk_vec`` cycles, fixed for each edge, and the power in the workload run at
-tt is 91.8 mW, of which 79.7 mW in the SRAMs (an estimate). Both levels gave
-SIGNOFF PASS in the release run.
+Figures in this document come from run r22 (commit 19e1c9a), the release run
+of release 1.1, which built every level of release 1.0 and of ECO 1, their
+sign-off and the hand-off folder from a clean checkout. A figure from another
+run names that run. Figures that rest on the SRAMs' typical-only timing view
+are marked as estimates. Release 1.1 differs from release 1.0 only inside the
+partition (the pair rule of the Manizales-XTC Specification, section 2.7), and
+the top's layout is release 1.0's. The top holds 27,520 cells and each
+partition 11,620. The latency is 8 or 9 ``clk_vec`` cycles, fixed for each
+edge, and the power in the workload run at tt is 91.8 mW, of which 79.7 mW in
+the SRAMs (an estimate). The partition gave SIGNOFF PASS in the release run.
+The top gave SIGNOFF OPEN on two items that the sign-off command cannot judge
+on a layout identical to its start, and passed every other check.
 
 ----------------
 2 Hand-off views
@@ -35,9 +39,7 @@ SPEF files is missing. Another release names its own sign-off configurations
 in ``HANDOFF_QUAD_CONFIG`` and ``HANDOFF_TOP_CONFIG`` beside its level folders
 in ``HANDOFF_QUAD`` and ``HANDOFF_TOP``. ``MANIFEST.txt`` lists every file
 with the stage or sign-off run that wrote it, the commit it was built from
-and its SHA-256. The release run built the folder with the flow's own
-extraction and one SDC for each mode. The folder described here is built
-from the same layouts and sign-off runs by the scripts of commit 6e810f7.
+and its SHA-256.
 The files are listed below.
 
 ==================================  ===================================================
@@ -137,8 +139,8 @@ the PDK's sky130hd and SRAM Liberty views, in both modes at ss and ff, and
 each session reads the SDC and SPEF of its corner. It compares the setup WNS
 and the worst hold slack of each session with the figures of the sign-off run
 whose SPEF the folder holds, and passes when each lies within 5 ps. The
-comparison of ``make handoff-timing`` at commit 6e810f7 with the top's
-sign-off in run r20 is listed below. Slacks are in ns and differences in ps.
+comparison of ``make handoff-timing`` in the release run with the top's
+sign-off is listed below. Slacks are in ns and differences in ps.
 
 =====  ======  ==========  ==========  ==========  ==========  ===========
 Mode   Corner  Setup,      Hold,       Setup,      Hold,       Difference,
@@ -608,12 +610,12 @@ top timing in the sign-off run     made with the partitions' Liberty views, whil
 release of ``rst_vec_n`` at the    not timed against ``clk_fab``, because the second stage
 fabric reset synchronizer          holds the reset value across the release (Manizales-XTC
                                    Specification, section 5.2)
-hand-off views                     built first by the release run. The top's Liberty views,
-                                   abstract and netlists with supply pins have not been
-                                   compared with the layout or with flat timing. The top's
-                                   Liberty views rest on the flow's own extraction, with
-                                   which the release run's folder timed up to 0.113 ns off
-                                   sign-off in setup at ss.
+hand-off views                     The top's Liberty views, abstract and netlists with supply
+                                   pins have not been compared with the layout or with flat
+                                   timing. The top's Liberty views rest on the flow's own
+                                   extraction, with which release 1.0's folder timed up to
+                                   0.113 ns off sign-off in setup at ss (the first form of
+                                   the hand-off timing, in the record of run r22).
 hand-off timing at tt and of the   ``make handoff-timing`` compares the top at ss and ff
 partition                          only. The tt files and the partition's SPEF and SDCs are
                                    not compared with sign-off.

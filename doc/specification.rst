@@ -1056,8 +1056,8 @@ against an own edge at 0, which leaves at 773. Independently of the model,
 every run checks in every cycle that slot 2v+1 is valid only with slot 2v
 and comes at least 8 steps after it.
 
-The twelve runs take 14.1 s together in the sign-off command's bench check
-of release 1.1 (run r21), and 13.8 s in release 1.0's, against the 40 s that
+The twelve runs take 13.8 s together in the sign-off command's bench check
+of release 1.1, and 15.0 s in release 1.0's (run r22), against the 40 s that
 the command allows. Earlier measurements of release 1.0 on a more heavily
 loaded machine gave 36 to 40 s.
 
@@ -1197,14 +1197,15 @@ sign-off                            SIGNOFF PASS
 ========================
 
 The pair rule of section 2.7 was made as a functional ECO of the routed
-release 1.0 partition (run r21). The fan-in cones of the changed registers
-(slot 2v+1's time in each channel's reorder stage, 40 flops) were taken from
-the synthesis of the patched RTL and copied into the routed database by
-register name. The gates left dead were removed, and the new cells were
-placed in free sites with every other cell locked. Only the nets whose pins
-changed were routed again. No flop was added, so the clock tree and the scan
-chains are those of release 1.0. The top keeps its release 1.0 layout and
-takes the patched partition's views and GDS. The results are listed below.
+release 1.0 partition (run r21, repeated in the release run r22). The fan-in
+cones of the changed registers (slot 2v+1's time in each channel's reorder
+stage, 40 flops) were taken from the synthesis of the patched RTL and copied
+into the routed database by register name. The gates left dead were
+removed, and the new cells were placed in free sites with every other cell
+locked. Only the nets whose pins changed were routed again. No flop was
+added, so the clock tree and the scan chains are those of release 1.0. The
+top keeps its release 1.0 layout and takes the patched partition's views and
+GDS. The results are listed below.
 
 ==================================  ====================================================
 Figure                              Result

@@ -12,81 +12,122 @@ configuration port and eight 1024 x 8 SRAMs.
 
 ![Placed top](doc/images/xtc_top.png)
 
-The picture shows the placed top of release 1.0 (run r20, commit 36cd5d4):
-the four mirrored partitions (green), the two 2 x 2 SRAM blocks (orange) and
-the top's own cells in the 200 um crossbar bands and the spine. It is drawn
-by `flow/top/picture.py` from the placed DEF (`make top-picture`). The die
-is 2,281.6 x 1,942.08 um.
+The picture shows the placed top (run r20, commit 36cd5d4), which release
+1.1 keeps unchanged: the four mirrored partitions (green), the two 2 x 2 SRAM
+blocks (orange) and the top's own cells in the 200 um crossbar bands and the
+spine. It is drawn by `flow/top/picture.py` from the placed DEF
+(`make top-picture`). The die is 2,281.6 x 1,942.08 um.
+
+## Releases
+
+| Release | Commit | Run | Content |
+|---|---|---|---|
+| 1.0 | 36cd5d4 | r20 | the design as specified, signed off at both levels |
+| 1.1 | 19e1c9a | r22 | release 1.0 with ECO 1 and the hand-off corrections |
+
+Release 1.1 changes one rule of the reorder stage: when both slots of a
+channel are valid, slot 2v+1 leaves at least 8 fine steps (97.7 ps) after
+slot 2v, as the pin timing verniers need (specification, section 2.7;
+design review, row 14). The change was made as an ECO on the routed release
+1.0 partition, which gained 206 cells and lost 148, with every other cell,
+the clock tree and the scan chains left in place, and the top kept its
+release 1.0 layout. The hand-off SDCs now stand alone, one for each mode and
+corner, the hand-off SPEF files are the parasitics of the sign-off runs, and
+the GDS files carry the commit's time, so that a rebuild gives the same
+checksums.
+
+![ECO 1 in the partition](doc/images/xtc_quad_eco1.png)
+
+The picture shows the partition after ECO 1 (run r21), with the added cells
+in red and the removed ones in green, drawn by `flow/eco1/picture.py`
+(`make eco1-picture`).
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of release
-1.0, all from run r20: `make signoff` and `make handoff` on a clean
-checkout of commit 36cd5d4. Slack is at the slow corner (ss, 1.60 V,
-100 C) with 5% OCV unless stated. Figures that rest on the SRAMs'
-typical-only view are estimates.
+1.1, all from run r22: `make signoff`, `make handoff` and
+`make handoff-timing` on a clean checkout of commit 19e1c9a. Slack is at the
+slow corner (ss, 1.60 V, 100 C) with 5% OCV unless stated. Figures that rest
+on the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 16 edges per cycle | 16.00 | testbench workload, r20, 36cd5d4 |
-| Latency | at most 9 cycles | 9 | testbench workload, r20, 36cd5d4 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | r20, 36cd5d4 |
-| Partition die area | at most 300,000 um2 | 293,637 um2 | r20, 36cd5d4 |
-| Partition setup / hold slack | at least 0 | +0.708 / +0.093 ns | r20, 36cd5d4 |
-| Partition utilization | 54% (53.5% to 54.5%) | 53.8% | r20, 36cd5d4 |
-| Partition skew | at most 0.5 ns | 0.100 ns | r20, 36cd5d4 |
-| Partition static IR drop | 1.5% | 0.008% | r20, 36cd5d4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | r20, 36cd5d4 |
-| Top die area | at most 4,480,000 um2 | 4,431,050 um2 | r20, 36cd5d4 |
-| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.382 / +0.144 ns | r20, 36cd5d4 |
-| Flat timing of both levels, func and shift, ss and ff (estimate) | at least 0 | setup +0.431, hold +0.153 ns | r20, 36cd5d4 |
-| Insertion delay | at most 6.0 ns | 4.111 ns | r20, 36cd5d4 |
-| Skew within an instance | at most 0.5 ns | 0.381 ns | r20, 36cd5d4 |
-| Skew across the block | at most 0.7 ns | 0.381 ns | r20, 36cd5d4 |
-| Tap arrivals | within 0.15 ns | 0.010 ns | r20, 36cd5d4 |
-| Hold buffers, partition / top | under 8% of cell area | 0.03% / 1.59% | r20, 36cd5d4 |
-| Plain channels | at most 30 um | 12.0 um at the die edge | r20, 36cd5d4 |
-| Scan shift through every chain | 16 chains intact | 19 of 19 chain segments | r20, 36cd5d4 |
-| No control output unknown after reset | none | none of 158 | r20, 36cd5d4 |
-| Top static IR drop | 1.5% | 0.033% | r20, 36cd5d4 |
-| Top power, workload (estimate) | none set | 91.8 mW | r20, 36cd5d4 |
-| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r20, 36cd5d4 |
-| Own checks | all pass | 7 of 7 | r20, 36cd5d4 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload, r22, 19e1c9a |
+| Latency | at most 9 cycles | 9 | testbench workload, r22, 19e1c9a |
+| Pair gap (ECO 1) | slot 2v+1 at least 8 steps after slot 2v | every directed case and every cycle of every run | testbench, r22, 19e1c9a |
+| Partition sign-off (`xtc_quad_eco1`) | SIGNOFF PASS | SIGNOFF PASS | r22, 19e1c9a |
+| ECO cells added / moved | at most 400 / none | 206 / 0 | r22, 19e1c9a |
+| Partition die area | as release 1.0, at most 300,000 um2 | 293,637 um2 | r22, 19e1c9a |
+| Partition setup / hold slack | at least 0 | +0.708 / +0.093 ns | r22, 19e1c9a |
+| Partition utilization | 54% (53.5% to 54.5%) | 53.9% | r22, 19e1c9a |
+| Partition skew | at most 0.5 ns | 0.101 ns | r22, 19e1c9a |
+| Partition static IR drop | 1.5% | 0.008% | r22, 19e1c9a |
+| Top sign-off (`xtc_top_eco1`) | SIGNOFF PASS | SIGNOFF OPEN (two rows of signoff/pending, faults of the command) | r22, 19e1c9a |
+| Top layout unchanged from release 1.0 | byte for byte | equal | `make eco1-top-unchanged`, r22, 19e1c9a |
+| Top die area | as release 1.0, at most 4,480,000 um2 | 4,431,050 um2 | r22, 19e1c9a |
+| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.382 / +0.144 ns | r22, 19e1c9a |
+| Flat timing of both levels, func and shift, ss and ff (estimate) | at least 0 | setup +0.431, hold +0.153 ns | r22, 19e1c9a |
+| Insertion delay | at most 6.0 ns | 4.111 ns | r22, 19e1c9a |
+| Skew within an instance | at most 0.5 ns | 0.381 ns | r22, 19e1c9a |
+| Skew across the block | at most 0.7 ns | 0.381 ns | r22, 19e1c9a |
+| Tap arrivals | within 0.15 ns | 0.010 ns | r22, 19e1c9a |
+| Hold buffers, partition / top | under 8% of cell area | 0.03% / 1.59% | r22, 19e1c9a |
+| Plain channels | at most 30 um | 12.0 um at the die edge | r22, 19e1c9a |
+| Scan shift through every chain | 16 chains intact | 19 of 19 chain segments | r22, 19e1c9a |
+| No control output unknown after reset | none | none of 158 | r22, 19e1c9a |
+| Top static IR drop | 1.5% | 0.033% | r22, 19e1c9a |
+| Top power, workload (estimate) | none set | 91.8 mW | r22, 19e1c9a |
+| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r22, 19e1c9a |
+| Hand-off timing against sign-off | within 5 ps | 0.3 ps at most | r22, 19e1c9a |
+| Own checks, release 1.0 / release 1.1 | all pass | 7 of 7 / 7 of 7 | r22, 19e1c9a |
 
 ## Status
 
-Release 1.0 is commit 36cd5d4. The design is signed off: in run r20 both
-levels gave SIGNOFF PASS with their outline goals met, and every own check
-passed (flat timing of both levels in both modes at ss and ff, the targets
-outside sign-off, the scan shift through every chain and the four-state
-reset simulation). `make handoff` built the views for chip integration,
-which doc/integration.rst describes. signoff/pending is empty.
+Release 1.1 is commit 19e1c9a. In run r22, `xtc_quad`, `xtc_top` and
+`xtc_quad_eco1` gave SIGNOFF PASS, and `xtc_top_eco1` gave SIGNOFF OPEN. Its
+29 other checks passed, and the two items left open are faults of the
+sign-off command, listed in signoff/pending with the reason `tool:`. The
+command stops its frozen check when the final layout is the same file as its
+start, and the ECO leaves the top's layout byte for byte that of release 1.0,
+so the frozen check and its figure of added cells cannot be judged.
+`make eco1-top-unchanged` stands in and shows the two layouts equal. Release
+1.1 is therefore signed off at the partition, and at the top only on that
+stand-in check. Every own check of both releases passed, and so did the
+equivalence proof of the ECO netlist against the patched RTL.
 
 Still open, outside the sign-off: one mutant survives at each level, and
 the testbench notes give the reason why no test can catch it
 (specification, section 12.1). No capture pattern set has been generated,
-so the stuck-at coverage of the scan test is not known. runs/ holds the
-table of runs and their records, and `runs/r20_reports.rst` the excerpts of
-the release's flat timing and clock reports.
+so the stuck-at coverage of the scan test is not known. The top's Liberty
+views are written from the flow's own extraction, which lacks the kit's via
+resistances, while the hand-off SPEF is sign-off's (doc/integration.rst).
+runs/ holds the table of runs and their records.
 
-The RTL is frozen at commit 3d01ee6. The testbench covers 100% of its lines
-and branches, and CI holds coverage and mutants from then on. A later change
-to rtl/ names, in its commit, the report, review finding or failing test
-that calls for it.
+Release 1.0's RTL is frozen at commit 3d01ee6, and release 1.1's change to it
+is the patch in eco/. The testbench covers 100% of the lines and branches of
+both, and CI holds coverage and mutants for both.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the sign-off
-command's lock, design, bench, coverage and mutant checks, the partition's
-flow through placement with its equivalence proof, the floorplan and scan
-check, and the early sign-off of both levels. `make signoff` rebuilds every
-level to GDS and runs the sign-off command on both levels, then the
-project's own checks (`make own-checks`). `make handoff` then collects the
-views of both levels for chip integration into `build/handoff/`, with the
-SPEF of both levels' sign-off runs, an SDC for each mode and corner and a
-manifest (doc/integration.rst describes them). `make handoff-timing` times
-the top from that folder alone against its sign-off figures
-(`make handoff-timing-bad` for its broken inputs).
+command's lock, design, bench, coverage and mutant checks of both releases,
+the partition's flow through placement with its equivalence proof, the
+floorplan and scan check, the early sign-off of both levels, and ECO 1's
+patched sources, partition layout and equivalence proof.
+
+Each release is built from this checkout. `make quad-final top-final`
+builds the layouts of release 1.0, and `make eco1-final` those of release
+1.1, which start from release 1.0's routed databases (`flow/eco1/`, with the
+source patch in `eco/`). `make signoff` rebuilds both releases to GDS, runs
+the sign-off command on all four configurations (`xtc_quad`, `xtc_top`,
+`xtc_quad_eco1`, `xtc_top_eco1`), and then the project's own checks of both
+(`make own-checks`, `make eco1-checks`). `make handoff` then collects the
+views of release 1.1 for chip integration into `build/handoff/`, with a
+manifest (doc/integration.rst describes them), and `make handoff-timing`
+times the top from that folder alone against its sign-off figures
+(`make handoff-timing-bad` for its broken inputs). Release 1.0's hand-off is
+`make handoff HANDOFF_QUAD=build/xtc_quad HANDOFF_TOP=build/xtc_top
+HANDOFF_QUAD_CONFIG=xtc_quad HANDOFF_TOP_CONFIG=xtc_top`.
 
 The project needs these tools on the path:
 
@@ -101,12 +142,13 @@ The project needs these tools on the path:
 
 | Folder | Contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.0, one module per file |
+| eco/ | source patch of ECO 1 (release 1.1) |
 | tb/, model/, tests/ | testbench, bit-exact reference model, model tests and vector files |
 | constraints/ | SDC of each level and mode |
 | flow/ | layout scripts, one per stage, and their make includes |
 | tools/ | everything that names the team's tools |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations, locked limits and the pending list |
+| signoff/ | sign-off configurations of both releases, locked limits and the pending list |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and their records |
