@@ -137,7 +137,8 @@ for the top).
 
 The top's Liberty views are written from the flow's own extraction, so they
 are not compared with sign-off here. ``make handoff-timing`` times the top at
-ss and ff only, not tt and not the partition alone. ``make eco1-src`` redoes
-the source copy in every make call, because its stamp lies inside the folder
-that it writes again. The copy's contents are the same each time, so nothing
-downstream was redone.
+ss and ff only, not tt and not the partition alone. At 19e1c9a ``make eco1-src``
+redid the source copy in every make call, because its stamp lay inside the
+folder that it writes again. The copy's contents were the same each time, so
+nothing downstream was redone. The stamp was moved out of the folder after the
+release, which changes no result.

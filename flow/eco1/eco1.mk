@@ -21,7 +21,7 @@ ECO1_BASE_SOURCES := $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/*.py tests
 # The vector files of the copy are written again by its patched generator,
 # with the options that release 1.0's files name in their first line.
 ECO1_CASE_OPTIONS := --aggressors 8 --seed 1 --random-cycles 40
-ECO1_STAMP        := $(ECO1_SRC)/.patched
+ECO1_STAMP        := $(ECO1_DIR)/src.patched
 
 $(eval $(call stage,$(ECO1_STAMP),$(ECO1_PATCH) $(ECO1_BASE_SOURCES) flow/eco1/eco1.mk))
 $(ECO1_STAMP):
