@@ -299,9 +299,10 @@ eco1-picture: $(ECO1_REPORTS)/7_eco.png
 # Unchanged top
 # ===============================================================
 
-# Sign-off cannot compare a layout with a start that is the same file, so
-# the top's frozen items stand on this check: the ECO's top layout must be
-# byte for byte the release 1.0 one. A copy with one cell moved must fail.
+# Records that the top's ECO stage wrote release 1.0's layout again, byte
+# for byte. Sign-off of release 1.1 reads release 1.0's DEF with the GDS
+# streamed from this one, so the two must be equal. A copy with one cell
+# moved must fail.
 eco1_same_def = if cmp -s $1 $2; then echo "PASS top_unchanged $1 equals $2"; \
     else echo "FAIL top_unchanged $1 differs from $2: $$(cmp $1 $2 2>&1 | head -1)"; exit 1; fi
 
