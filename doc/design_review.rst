@@ -12,8 +12,9 @@ budgets across the boundaries and corners, the clock and power plans, and the
 design's own hazards. Each row of the table is a fault shown by a failing case.
 Rows 1 to 10 were found on the first architecture, and rows 11 to 13 on the
 architecture with those fixes in place. Row 14 was found after release 1.0 and
-is fixed by ECO 1 in release 1.1. Every fix listed has been taken into the
-specification.
+is fixed by ECO 1 in release 1.1. Row 15 was found in the sign-off of release
+1.1 and is fixed in the top's sign-off configuration. Every fix listed has been
+taken into the specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -109,4 +110,11 @@ No.  Failing case                                        Severity  Fix or reason
      emits 127 and 127, and the fall is lost. An own               Lone edges are not moved (specification,         clear, checked against the patched model, and the
      edge at t_C + 3 leaves at t_C + 3, and is lost                section 2.7). The change is a patch of the       testbench's own check of the gap on the ports in
      too.                                                          routed release 1.0 partition.                    every run. Passes (runs r21 and r22).
+15   The top's sign-off of release 1.1 could not pass.   medium    The configuration of the release 1.1 top reads   ``xtc_top_eco1`` gives SIGNOFF PASS, 31 checks
+     ECO 1 leaves the top's layout byte for byte                   release 1.0's DEF with the GDS that merges the   passed (run r23). The two DEFs are equal (run
+     release 1.0's, and its ``[frozen]`` table asked               patched partition's, and has no ``[frozen]``     r22).
+     sign-off to compare that layout with itself. Run              table and no added-cell goal. ``make
+     r22 stopped with ``frozen.start is the final                  eco1-top-unchanged`` records that the ECO stage
+     layout itself``, and the goal of no added cell                wrote the same DEF.
+     had no figure.
 ===  ==================================================  ========  ===============================================  ==================================================

@@ -24,9 +24,9 @@ partition (the pair rule of the Manizales-XTC Specification, section 2.7), and
 the top's layout is release 1.0's. The top holds 27,520 cells and each
 partition 11,620. The latency is 8 or 9 ``clk_vec`` cycles, fixed for each
 edge, and the power in the workload run at tt is 91.8 mW, of which 79.7 mW in
-the SRAMs (an estimate). The partition gave SIGNOFF PASS in the release run.
-The top gave SIGNOFF OPEN on two items that the sign-off command cannot judge
-on a layout identical to its start, and passed every other check.
+the SRAMs (an estimate). The partition gave SIGNOFF PASS in the release run,
+and the top in run r23 (commit aa8377d), whose sign-off reads release 1.0's DEF
+with the GDS that merges the patched partition.
 
 ----------------
 2 Hand-off views

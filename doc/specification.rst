@@ -1222,9 +1222,9 @@ flat timing of both levels          setup +0.431 ns, hold +0.153 ns (worst mode 
 partition die and utilization       293,637 um2, 53.9% (release 1.0: 53.8%)
 equivalence                         routed netlist proved equal to the patched RTL;
                                     release 1.0's netlist refused
-sign-off                            SIGNOFF PASS at the partition; at the top, SIGNOFF
-                                    OPEN on the frozen check, which cannot compare a
-                                    layout with an identical start (signoff/pending)
+sign-off                            SIGNOFF PASS at the partition (run r22) and at the
+                                    top (run r23), whose sign-off reads release 1.0's
+                                    DEF with the GDS that merges the patched partition
 ==================================  ====================================================
 
 12.5 Checks not yet run

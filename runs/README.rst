@@ -40,6 +40,8 @@ r21    068ffde     xtc_quad, ECO 1             11,620        +0.708     0       
 r21    068ffde     xtc_top, ECO 1              27,520        +0.382     0          +0.144    0         0      239,781
 r22    19e1c9a     xtc_quad, release 1.1       11,620        +0.708     0          +0.093    0         0      145,959
 r22    19e1c9a     xtc_top, release 1.1        27,520        +0.382     0          +0.144    0         0      239,781
+r23    aa8377d     xtc_quad, release 1.1       11,620        +0.708     0          +0.093    0         0      145,959
+r23    aa8377d     xtc_top, release 1.1        27,520        +0.382     0          +0.144    0         0      239,781
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -74,6 +76,8 @@ The records of the runs are listed below.
   timing before and after, and frozen items.
 * ``r22_release_1_1.rst``: release 1.1, ``make signoff`` of both releases,
   ``make handoff`` and the hand-off timing against sign-off.
+* ``r23_top_eco1_signoff.rst``: SIGNOFF PASS of the release 1.1 top on
+  release 1.0's DEF, after a first run against a stale partition report.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same

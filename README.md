@@ -23,7 +23,7 @@ spine. It is drawn by `flow/top/picture.py` from the placed DEF
 | Release | Commit | Run | Content |
 |---|---|---|---|
 | 1.0 | 36cd5d4 | r20 | the design as specified, signed off at both levels |
-| 1.1 | 19e1c9a | r22 | release 1.0 with ECO 1 and the hand-off corrections |
+| 1.1 | 19e1c9a | r22, r23 | release 1.0 with ECO 1 and the hand-off corrections, signed off at both levels (the top in r23, at aa8377d) |
 
 Release 1.1 changes one rule of the reorder stage: when both slots of a
 channel are valid, slot 2v+1 leaves at least 8 fine steps (97.7 ps) after
@@ -45,10 +45,10 @@ in red and the removed ones in green, drawn by `flow/eco1/picture.py`
 ## Targets and results
 
 The table compares the specification's targets with the figures of release
-1.1, all from run r22: `make signoff`, `make handoff` and
-`make handoff-timing` on a clean checkout of commit 19e1c9a. Slack is at the
-slow corner (ss, 1.60 V, 100 C) with 5% OCV unless stated. Figures that rest
-on the SRAMs' typical-only view are estimates.
+1.1, from run r22 (`make signoff`, `make handoff` and `make handoff-timing`
+on a clean checkout of commit 19e1c9a) and, for the top's verdict, from run
+r23. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless
+stated. Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -62,7 +62,7 @@ on the SRAMs' typical-only view are estimates.
 | Partition utilization | 54% (53.5% to 54.5%) | 53.9% | r22, 19e1c9a |
 | Partition skew | at most 0.5 ns | 0.101 ns | r22, 19e1c9a |
 | Partition static IR drop | 1.5% | 0.008% | r22, 19e1c9a |
-| Top sign-off (`xtc_top_eco1`) | SIGNOFF PASS | SIGNOFF OPEN (two rows of signoff/pending, faults of the command) | r22, 19e1c9a |
+| Top sign-off (`xtc_top_eco1`) | SIGNOFF PASS | SIGNOFF PASS | r23, aa8377d |
 | Top layout unchanged from release 1.0 | byte for byte | equal | `make eco1-top-unchanged`, r22, 19e1c9a |
 | Top die area | as release 1.0, at most 4,480,000 um2 | 4,431,050 um2 | r22, 19e1c9a |
 | Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.382 / +0.144 ns | r22, 19e1c9a |
@@ -83,17 +83,14 @@ on the SRAMs' typical-only view are estimates.
 
 ## Status
 
-Release 1.1 is commit 19e1c9a. In run r22, `xtc_quad`, `xtc_top` and
-`xtc_quad_eco1` gave SIGNOFF PASS, and `xtc_top_eco1` gave SIGNOFF OPEN. Its
-29 other checks passed, and the two items left open are faults of the
-sign-off command, listed in signoff/pending with the reason `tool:`. The
-command stops its frozen check when the final layout is the same file as its
-start, and the ECO leaves the top's layout byte for byte that of release 1.0,
-so the frozen check and its figure of added cells cannot be judged.
-`make eco1-top-unchanged` stands in and shows the two layouts equal. Release
-1.1 is therefore signed off at the partition, and at the top only on that
-stand-in check. Every own check of both releases passed, and so did the
-equivalence proof of the ECO netlist against the patched RTL.
+Release 1.1 is commit 19e1c9a, and its layouts are signed off at both
+levels. In run r22, `xtc_quad`, `xtc_top` and `xtc_quad_eco1` gave SIGNOFF
+PASS. The top of release 1.1 gave SIGNOFF PASS in run r23 (commit aa8377d),
+with 31 checks passed. Its configuration reads release 1.0's DEF, which the ECO leaves
+byte for byte unchanged, with the GDS that merges the patched partition's
+(`make eco1-top-unchanged` compares the two DEFs). Every own check of both
+releases passed in run r22, and so did the equivalence proof of the ECO
+netlist against the patched RTL.
 
 Still open, outside the sign-off: one mutant survives at each level, and
 the testbench notes give the reason why no test can catch it
@@ -144,11 +141,11 @@ The project needs these tools on the path:
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.0, one module per file |
 | eco/ | source patch of ECO 1 (release 1.1) |
-| tb/, model/, tests/ | testbench, bit-exact reference model, model tests and vector files |
+| tb/, model/, tests/ | testbench, list of open sign-off items, bit-exact reference model, model tests and vector files |
 | constraints/ | SDC of each level and mode |
 | flow/ | layout scripts, one per stage, and their make includes |
 | tools/ | everything that names the team's tools |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of both releases, locked limits and the pending list |
+| signoff/ | sign-off configurations of both releases and locked limits |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and their records |
