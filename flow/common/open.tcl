@@ -19,7 +19,7 @@ if {[file extension $input] eq ".odb"} {
 
 set_dont_use $::env(DONT_USE_CELLS)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RC_SETUP)
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -46,6 +46,14 @@ SRAM_MODEL   := $(SRAM_DIR)/verilog/$(SRAM_NAME).v
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # ===============================================================
+# Wire and via resistance of estimates and extraction
+# ===============================================================
+
+# Sourced after every read of the design. A release may name its own
+# script, which must source the platform's first.
+RC_SETUP ?= $(PLATFORM_DIR)/setRC.tcl
+
+# ===============================================================
 # Environment of a flow stage
 # ===============================================================
 
@@ -56,4 +64,5 @@ KIT_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
           SLOW_LIB=$(SLOW_LIB) LIB_FILES=$(SLOW_LIB) \
           ADDITIONAL_LEFS= ADDITIONAL_LIBS= \
           PLACE_SITE=$(PLACE_SITE) TAP_CELL_NAME=$(TAP_CELL_NAME) TIE_CELL=$(TIE_CELL) \
-          DONT_USE_CELLS="$(DONT_USE_CELLS)" SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR)
+          DONT_USE_CELLS="$(DONT_USE_CELLS)" SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+          RC_SETUP=$(RC_SETUP)

@@ -11,6 +11,9 @@ QUAD_SDC       := constraints/xtc_quad_func.sdc
 QUAD_SHIFT_SDC := constraints/xtc_quad_shift.sdc
 QUAD_SETTINGS  := flow/quad/settings.tcl
 
+# Script that a later release may replace
+QUAD_FLOORPLAN_TCL := flow/quad/floorplan.tcl
+
 QUAD_ENV := DESIGN_NAME=xtc_quad \
             RESULTS_DIR=$(QUAD_DIR) REPORTS_DIR=$(QUAD_REPORTS) \
             FLOW_SETTINGS=$(QUAD_SETTINGS) FLOW_COMMON=flow/common \
@@ -36,10 +39,10 @@ $(QUAD_DIR)/1_synth.v:
 # 2 Floorplan
 # ===============================================================
 
-$(eval $(call stage,$(QUAD_DIR)/2_floorplan.odb,$(QUAD_COMMON) $(QUAD_DIR)/1_synth.v flow/quad/floorplan.tcl))
+$(eval $(call stage,$(QUAD_DIR)/2_floorplan.odb,$(QUAD_COMMON) $(QUAD_DIR)/1_synth.v $(QUAD_FLOORPLAN_TCL)))
 $(QUAD_DIR)/2_floorplan.odb:
 	@echo "floorplan      xtc_quad"
-	@$(QUAD_ENV) $(call pnr_stage,flow/quad/floorplan.tcl,$(QUAD_LOGS)/2_floorplan.log,)
+	@$(QUAD_ENV) $(call pnr_stage,$(QUAD_FLOORPLAN_TCL),$(QUAD_LOGS)/2_floorplan.log,)
 
 # ===============================================================
 # 3 Scan flip-flops

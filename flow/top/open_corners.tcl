@@ -32,7 +32,7 @@ proc read_constraints {} {
 }
 read_constraints
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RC_SETUP)
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

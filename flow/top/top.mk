@@ -13,6 +13,10 @@ TOP_SDC       := constraints/xtc_top_func.sdc
 TOP_SHIFT_SDC := constraints/xtc_top_shift.sdc
 TOP_SETTINGS  := flow/top/settings.tcl
 
+# Scripts that a later release may replace
+TOP_FLOORPLAN_TCL := flow/top/floorplan.tcl
+TOP_PINS_TCL      := flow/top/pins.tcl
+
 # The partition's views come from its own flow. Another folder holding
 # xtc_quad.lef and xtc_quad_ss.lib can be named on the command line.
 PARTITION_VIEWS ?= $(BUILD_DIR)/xtc_quad
@@ -87,10 +91,10 @@ $(TOP_DIR)/1_synth.v:
 # 2 Floorplan
 # ===============================================================
 
-$(eval $(call stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_COMMON) $(TOP_DIR)/1_synth.v flow/top/floorplan.tcl))
+$(eval $(call stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_COMMON) $(TOP_DIR)/1_synth.v $(TOP_FLOORPLAN_TCL)))
 $(TOP_DIR)/2_floorplan.odb:
 	@echo "floorplan      xtc_top"
-	@$(TOP_ENV) $(call pnr_stage,flow/top/floorplan.tcl,$(TOP_LOGS)/2_floorplan.log,)
+	@$(TOP_ENV) $(call pnr_stage,$(TOP_FLOORPLAN_TCL),$(TOP_LOGS)/2_floorplan.log,)
 
 # ===============================================================
 # 3 Scan flip-flops
@@ -111,10 +115,10 @@ $(TOP_DIR)/4_1_pdn.odb:
 	@echo "power grid     xtc_top"
 	@$(TOP_ENV) $(call pnr_stage,flow/top/pdn.tcl,$(TOP_LOGS)/4_1_pdn.log,power_grid)
 
-$(eval $(call stage,$(TOP_DIR)/4_2_pins.odb,$(TOP_COMMON) $(TOP_DIR)/4_1_pdn.odb flow/top/pins.tcl))
+$(eval $(call stage,$(TOP_DIR)/4_2_pins.odb,$(TOP_COMMON) $(TOP_DIR)/4_1_pdn.odb $(TOP_PINS_TCL)))
 $(TOP_DIR)/4_2_pins.odb:
 	@echo "pins           xtc_top"
-	@$(TOP_ENV) $(call pnr_stage,flow/top/pins.tcl,$(TOP_LOGS)/4_2_pins.log,)
+	@$(TOP_ENV) $(call pnr_stage,$(TOP_PINS_TCL),$(TOP_LOGS)/4_2_pins.log,)
 
 # ===============================================================
 # 5 Placement
