@@ -15,6 +15,7 @@ include flow/quad/quad.mk
 -include flow/top/top.mk
 include flow/handoff.mk
 include flow/eco1/eco1.mk
+include flow/r2/r2.mk
 
 .PHONY: all clean
 

@@ -52,5 +52,14 @@ step signoff-quad-eco1 signoff run signoff/xtc_quad_eco1.toml --only lock,design
 step eco1-quad-final  make eco1-quad-final
 step eco1-equivalence make eco1-equivalence
 
+# Release 2.0: configurations, and the partition in the smaller outline
+step signoff-top-r2   signoff run signoff/xtc_top_r2.toml  --only lock,design -j 8 --out build/signoff/ci_top_r2
+step signoff-quad-r2  signoff run signoff/xtc_quad_r2.toml --only lock,design -j 8 --out build/signoff/ci_quad_r2
+step r2-quad-place    make r2-quad-place
+step r2-quad-equivalence make r2-quad-equivalence
+step r2-quad-floorplan make r2-quad-floorplan-check
+step r2-quad-early    make r2-quad-early
+step r2-top-early     make r2-top-early
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

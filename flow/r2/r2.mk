@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------
+# r2.mk   Release 2.0 layouts in the smaller outline
+# ---------------------------------------------------------------
+
+R2_DIR  ?= $(BUILD_DIR)/r2
+R2_QUAD := $(R2_DIR)/xtc_quad
+R2_TOP  := $(R2_DIR)/xtc_top
+
+# Release 2.0 is release 1.1's sources, synthesized afresh at both levels
+# and laid out by release 1.0's stages. Only the settings, the RC setup and
+# the folders differ, so each level runs release 1.0's rules in a second
+# make with these names.
+R2_QUAD_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(QUAD_RTL))
+R2_TOP_RTL  := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
+
+R2_QUAD_SETTINGS ?= flow/r2/quad_settings.tcl
+R2_TOP_SETTINGS  ?= flow/r2/top_settings.tcl
+
+R2_COMMON_VARS := RC_SETUP=flow/r2/rc.tcl
+R2_QUAD_VARS   := $(R2_COMMON_VARS) QUAD_DIR=$(R2_QUAD) QUAD_RTL="$(R2_QUAD_RTL)" \
+                  QUAD_SETTINGS=$(R2_QUAD_SETTINGS)
+R2_TOP_VARS    := $(R2_COMMON_VARS) TOP_DIR=$(R2_TOP) TOP_RTL="$(R2_TOP_RTL)" \
+                  TOP_FLOORPLAN_TCL=flow/r2/top_floorplan.tcl \
+                  TOP_SETTINGS=$(R2_TOP_SETTINGS) PARTITION_VIEWS=$(R2_QUAD)
+
+r2_quad = $(MAKE) --no-print-directory $(R2_QUAD_VARS) $1
+r2_top  = $(MAKE) --no-print-directory $(R2_TOP_VARS) $1
+
+# ===============================================================
+# Partition
+# ===============================================================
+
+.PHONY: r2-quad-synth r2-quad-place r2-quad-floorplan-check r2-quad-equivalence r2-quad-early
+.PHONY: r2-quad-groute r2-quad-final
+
+r2-quad-synth: eco1-src
+	@$(call r2_quad,quad-synth)
+
+r2-quad-place: eco1-src
+	@$(call r2_quad,quad-place)
+
+r2-quad-floorplan-check: eco1-src
+	@$(call r2_quad,quad-floorplan-check)
+
+r2-quad-equivalence: eco1-src
+	@$(call r2_quad,quad-equivalence)
+
+r2-quad-groute: eco1-src
+	@$(call r2_quad,quad-groute)
+
+r2-quad-final: eco1-src
+	@$(call r2_quad,quad-final)
+
+r2-quad-early: r2-quad-place
+	signoff run signoff/xtc_quad_r2.toml --early $(R2_QUAD)/5_place.def --out $(BUILD_DIR)/signoff/xtc_quad_r2.early
+
+# ===============================================================
+# Top
+# ===============================================================
+
+.PHONY: r2-top-synth r2-top-place r2-top-picture r2-top-groute r2-top-final r2-top-early
+
+r2-top-synth: r2-quad-final
+	@$(call r2_top,top-synth)
+
+r2-top-place: r2-quad-final
+	@$(call r2_top,top-place top-picture)
+
+r2-top-groute: r2-quad-final
+	@$(call r2_top,top-groute)
+
+r2-top-final: r2-quad-final
+	@$(call r2_top,top-final)
+
+r2-top-early: r2-top-synth
+	signoff run signoff/xtc_top_r2.toml --early $(R2_TOP)/1_synth.v --out $(BUILD_DIR)/signoff/xtc_top_r2.early
+
+# ===============================================================
+# Release 2.0
+# ===============================================================
+
+.PHONY: r2-final
+r2-final: r2-top-final
