@@ -134,6 +134,19 @@ foreach inst [concat [dict values $tables] [dict values $partitions]] {
 }
 
 # ===============================================================
+# Partition reset
+# ===============================================================
+
+# The vector reset reaches the partitions' pins through a net of its own.
+# On the top's reset tree, whose route visits every top register, the
+# south partitions' pins sat 30 repeaters from the port and missed setup.
+set reset_pins [lmap index [lsort -integer [dict keys $partitions]] {
+    get_pins [[dict get $partitions $index] getName]/rst_vec_n
+}]
+insert_buffer -load_pins $reset_pins -buffer_cell $reset_buffer \
+    -location [list $centre_x $centre_y] -buffer_name rst_vec_partitions -net_name rst_vec_partitions
+
+# ===============================================================
 # Placement blockages
 # ===============================================================
 

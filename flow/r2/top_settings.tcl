@@ -22,6 +22,8 @@ set core_margin_y           5.44
 # Macros and partitions
 # ===============================================================
 
+set reset_buffer          sky130_fd_sc_hd__buf_16
+
 set table_master          sky130_sram_1kbyte_1rw1r_8x1024_8
 set table_pattern         {u_table(\d+)}
 set partition_master      xtc_quad
@@ -159,11 +161,13 @@ set clock_long_delay      sky130_fd_sc_hd__clkdlybuf4s50_2
 # The tree stops at the clock gates. A gate with registers farther away
 # than this drives each group of them through a leaf buffer, and the
 # leaves through a reach buffer: beyond it, the edge at the registers came
-# near the 150 ps that sign-off allows at the typical corner.
+# near the 150 ps that sign-off allows at the typical corner. In release
+# 2.0 a gate with five registers within 140 um gave 157 ps, so the reach
+# is 100 um.
 set clock_gate_output     GCLK
 set clock_leaf_buffer     sky130_fd_sc_hd__clkbuf_4
 set clock_reach_buffer    sky130_fd_sc_hd__clkbuf_8
-set gated_reach           150.0
+set gated_reach           100.0
 
 # ===============================================================
 # Timing repair
