@@ -2,21 +2,26 @@
 # own.mk   Checks of the targets that sign-off leaves out
 # ---------------------------------------------------------------
 
-# A release after an ECO names its own folders and sources on the command
-# line.
+# A later release names its own folders, sign-off configurations and
+# sources on the command line, as eco1-own-checks does for release 1.1.
 OWN_DIR         ?= $(BUILD_DIR)/own
 OWN_BAD         := $(OWN_DIR)/bad
 OWN_PARTITION   ?= $(BUILD_DIR)/xtc_quad
 OWN_TOP         ?= $(BUILD_DIR)/xtc_top
+OWN_QUAD_CONFIG ?= xtc_quad
+OWN_TOP_CONFIG  ?= xtc_top
 OWN_DESIGN      ?= design.json
 OWN_RESET_BENCH ?= tests/cases/reset_x_tb.sv
 
+# Release 1.1 reads the sign-off runs of ECO 1. Its other names are set in
+# eco1.mk, which is an input of every ECO 1 stage, so the configurations are
+# added here to leave those stages as they are.
+ECO1_OWN += OWN_QUAD_CONFIG=xtc_quad_eco1 OWN_TOP_CONFIG=xtc_top_eco1
+
 # The top's routed results. Other files can be named on the command line.
-OWN_TOP_NETLIST   ?= $(OWN_TOP)/6_final.v
-OWN_TOP_DEF       ?= $(OWN_TOP)/6_final.def
-OWN_TOP_SPEF_slow ?= $(OWN_TOP)/6_final_slow.spef
-OWN_TOP_SPEF_fast ?= $(OWN_TOP)/6_final_fast.spef
-OWN_TOP_CHAINS    ?= $(OWN_TOP)/5_2_scan_chains.txt
+OWN_TOP_NETLIST ?= $(OWN_TOP)/6_final.v
+OWN_TOP_DEF     ?= $(OWN_TOP)/6_final.def
+OWN_TOP_CHAINS  ?= $(OWN_TOP)/5_2_scan_chains.txt
 
 OWN_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 OWN_LEFS        := $(TECH_LEF) $(SC_LEF) $(OWN_PARTITION)/xtc_quad.lef $(SRAM_LEF)
@@ -48,8 +53,18 @@ OWN_MODES   := func shift
 OWN_CORNERS := ss ff
 OWN_LIB_ss  := $(SLOW_LIB)
 OWN_LIB_ff  := $(FAST_LIB)
-OWN_RC_ss   := slow
-OWN_RC_ff   := fast
+
+# Each level is timed on the parasitics that it was signed off with, the
+# extraction of its sign-off run at the corner, because the flow's own
+# extraction lacks the kit's via cut resistances. A missing file fails the
+# session and is never replaced by another extraction, so the sign-off runs
+# must be made first.
+OWN_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+OWN_EXTRACT_ss  := ss_100C_1v60
+OWN_EXTRACT_ff  := ff_n40C_1v95
+
+# $(call own_spef,CONFIG,CORNER) is the SPEF of sign-off run CONFIG.
+own_spef = $(OWN_SIGNOFF_DIR)/$1/parasitics/$(OWN_EXTRACT_$2).spef
 
 # $(call own_flat,MODE,CORNER,PARTITION_SPEF,OUTPUT) times the top with its
 # four partitions in one session, each level with its own parasitics.
@@ -58,14 +73,14 @@ own_flat = rm -f $4.rpt $4.arrivals; \
     FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_SDC=constraints/xtc_top_$1.sdc \
     FLAT_CELL_LIB=$(OWN_LIB_$2) FLAT_SRAM_LIB=$(SRAM_LIB) \
     FLAT_PARTITION_NETLIST=$(OWN_PARTITION)/6_final.v FLAT_PARTITION_SPEF=$3 \
-    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF_$(OWN_RC_$2)) \
+    FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(call own_spef,$(OWN_TOP_CONFIG),$2) \
     FLAT_REPORT=$4.rpt FLAT_ARRIVALS=$4.arrivals \
     sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
 OWN_FLAT_NAMES := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),flat_timing_$(mode)_$(corner)))
 
 # The four sessions run side by side on one thread each.
-own_flat_session = ( $(call own_check,flat_timing_$1_$2,$(call own_flat,$1,$2,$(OWN_PARTITION)/6_final_$(OWN_RC_$2).spef,$(OWN_DIR)/flat_timing_$1_$2)) ) &
+own_flat_session = ( $(call own_check,flat_timing_$1_$2,$(call own_flat,$1,$2,$(call own_spef,$(OWN_QUAD_CONFIG),$2),$(OWN_DIR)/flat_timing_$1_$2)) ) &
 
 .PHONY: own-flat own-targets own-scan own-reset
 
@@ -144,7 +159,8 @@ own_refuse = if { $3; } > $(OWN_BAD)/$1.log 2>&1; then \
     fi >> $(OWN_BAD)/summary.txt
 
 OWN_BAD_BASE_DEF := $(firstword $(wildcard $(OWN_TOP_DEF) $(OWN_TOP)/5_place.def))
-OWN_BAD_CASES    := wide_channel low_utilization tap_spread cut_chain short_chain thin_parasitics early_reset
+OWN_BAD_CASES    := wide_channel low_utilization tap_spread cut_chain short_chain thin_parasitics \
+                    missing_parasitics early_reset
 
 # Each check is run on inputs broken on purpose, and must refuse each
 # for the fault that was put in.
@@ -166,8 +182,11 @@ own-checks-bad:
 	    python3 scripts/bad_inputs.py short_chain $(OWN_PARTITION)/5_2_scan_chains.txt $(OWN_BAD)/short_chain.txt \
 	    && $(call own_scan,$(OWN_PARTITION)/6_final.v,$(OWN_BAD)/short_chain.txt,$(OWN_BAD)/short_chain))
 	@$(call own_refuse,thin_parasitics,loaded drivers without parasitics, \
-	    python3 scripts/bad_inputs.py thin_parasitics $(OWN_PARTITION)/6_final_slow.spef $(OWN_BAD)/thin.spef \
+	    python3 scripts/bad_inputs.py thin_parasitics $(call own_spef,$(OWN_QUAD_CONFIG),ss) $(OWN_BAD)/thin.spef \
 	    && $(call own_flat,func,ss,$(OWN_BAD)/thin.spef,$(OWN_BAD)/thin_parasitics))
+	@$(call own_refuse,missing_parasitics,missing $(OWN_BAD)/no_signoff/$(OWN_QUAD_CONFIG)/parasitics/$(OWN_EXTRACT_ss).spef, \
+	    mkdir -p $(OWN_BAD)/no_signoff \
+	    && $(MAKE) --no-print-directory flat-timing OWN_DIR=$(OWN_BAD)/missing_parasitics OWN_SIGNOFF_DIR=$(OWN_BAD)/no_signoff)
 	@$(call own_refuse,early_reset,first unknown, \
 	    $(call own_reset,$(OWN_BAD)/early_reset,--plusargs '+unknown_cycles=0 +vec_reset_cycles=0 +fab_reset_cycles=0'))
 	@cat $(OWN_BAD)/summary.txt; \
