@@ -5,15 +5,48 @@
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
 # Level folders that the views are taken from, by default those of
-# release 1.1 (ECO 1). Release 1.0's are $(QUAD_DIR) and $(TOP_DIR), with
-# the sign-off runs xtc_quad and xtc_top. The top's netlist with supplies,
-# abstract and Liberty views are written into its folder, and its views
-# read the partition's Liberty from HANDOFF_QUAD.
-HANDOFF_QUAD ?= $(BUILD_DIR)/eco1/xtc_quad
-HANDOFF_TOP  ?= $(BUILD_DIR)/eco1/xtc_top
+# release 1.1 (ECO 1), and the sign-off runs whose parasitics are shipped.
+# Release 1.0's are $(QUAD_DIR) and $(TOP_DIR), with the sign-off runs
+# xtc_quad and xtc_top. The top's netlist with supplies, abstract and the
+# hand-off views of both levels are written into the level folders.
+HANDOFF_QUAD        ?= $(BUILD_DIR)/eco1/xtc_quad
+HANDOFF_TOP         ?= $(BUILD_DIR)/eco1/xtc_top
+HANDOFF_QUAD_CONFIG ?= xtc_quad_eco1
+HANDOFF_TOP_CONFIG  ?= xtc_top_eco1
 
 HANDOFF_QUAD_LOGS := $(HANDOFF_QUAD)/logs
 HANDOFF_TOP_LOGS  := $(HANDOFF_TOP)/logs
+
+# ===============================================================
+# Signed-off parasitics
+# ===============================================================
+
+# The hand-off ships the extraction that each level was signed off with,
+# taken from the parasitics of its sign-off run. The flow's own extraction
+# lacks the kit's via cut resistances, which sign-off's sets, so a chip
+# timer reading it would not see the figures that were signed off. The
+# Liberty views below are written on the same files.
+HANDOFF_RUN_xtc_quad := $(BUILD_DIR)/signoff/$(HANDOFF_QUAD_CONFIG)
+HANDOFF_RUN_xtc_top  := $(BUILD_DIR)/signoff/$(HANDOFF_TOP_CONFIG)
+
+HANDOFF_CORNERS     := ss tt ff
+HANDOFF_EXTRACT_ss  := ss_100C_1v60
+HANDOFF_EXTRACT_tt  := tt_025C_1v80
+HANDOFF_EXTRACT_ff  := ff_n40C_1v95
+
+# $(call handoff_spef,DESIGN,CORNER) is the sign-off SPEF of DESIGN.
+handoff_spef = $(HANDOFF_RUN_$1)/parasitics/$(HANDOFF_EXTRACT_$2).spef
+
+# A sign-off run is never started from here, so a missing extraction stops
+# make with the run that must be made first.
+define handoff_signed_spef
+$(call handoff_spef,$1,$2):
+	@echo "handoff: no sign-off parasitics $$@: run signoff run signoff/$3.toml --out $(HANDOFF_RUN_$1) first"
+	@exit 1
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_signed_spef,xtc_quad,$(corner),$(HANDOFF_QUAD_CONFIG))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_signed_spef,xtc_top,$(corner),$(HANDOFF_TOP_CONFIG))))
 
 # ===============================================================
 # Netlists with supply connections
@@ -45,73 +78,62 @@ $(HANDOFF_TOP)/xtc_top.lef:
 	    $(call pnr_stage,flow/top/abstract.tcl,$(HANDOFF_TOP_LOGS)/6_abstract.log,)
 
 # ===============================================================
-# Timing views of the top
+# Timing views
 # ===============================================================
 
-# As for the partition, the views are written without the port drivers and
-# with scan_en free, so that the scan arcs stand beside the functional ones.
+# Each level's hand-off views are written on its sign-off SPEF, one corner
+# a session, into LEVEL/handoff/. The partition's views in its own folder
+# are those of the flow's extraction, which the top was built and signed off
+# with, and stay as they are.
+HANDOFF_QUAD_VIEWS := $(HANDOFF_QUAD)/handoff
+HANDOFF_TOP_VIEWS  := $(HANDOFF_TOP)/handoff
+
+HANDOFF_CELLS_ss := $(SLOW_LIB)
+HANDOFF_CELLS_tt := $(TYPICAL_LIB)
+HANDOFF_CELLS_ff := $(FAST_LIB)
+
+# $(call quad_handoff_view,CORNER) writes the partition's view at CORNER.
+define quad_handoff_view
+$(eval $(call stage,$(HANDOFF_QUAD_VIEWS)/xtc_quad_$1.lib,$(FLOW_INPUTS) flow/handoff.mk $(QUAD_VIEW_SDC) $(HANDOFF_CELLS_$1) $(HANDOFF_QUAD)/6_final.odb $(call handoff_spef,xtc_quad,$1) flow/common/handoff_view.tcl))
+$(HANDOFF_QUAD_VIEWS)/xtc_quad_$1.lib:
+	@printf '%-14s xtc_quad hand-off\n' "view $1"
+	@mkdir -p $(HANDOFF_QUAD_VIEWS) $(HANDOFF_QUAD_LOGS)
+	@$(QUAD_ENV) RESULTS_DIR=$(HANDOFF_QUAD) VIEW_LIBS="$(HANDOFF_CELLS_$1)" VIEW_SDC=$(QUAD_VIEW_SDC) \
+	    VIEW_SPEF=$(call handoff_spef,xtc_quad,$1) VIEW_FILE=$$@ \
+	    $$(call pnr_stage,flow/common/handoff_view.tcl,$(HANDOFF_QUAD_LOGS)/6_handoff_view_$1.log,)
+endef
+
+# As for the partition, the top's views are written without the port
+# drivers and with scan_en free, so that the scan arcs stand beside the
+# functional ones.
 TOP_VIEW_SDC := $(HANDOFF_TOP)/xtc_top_views.sdc
 
 $(eval $(call stage,$(TOP_VIEW_SDC),flow/handoff.mk $(TOP_SDC)))
 $(TOP_VIEW_SDC):
 	@sed -e '/set_driving_cell/d' -e '/set_case_analysis 0 \[get_ports scan_en\]/d' $(TOP_SDC) > $@
 
-HANDOFF_CELLS_ss := $(SLOW_LIB)
-HANDOFF_CELLS_tt := $(TYPICAL_LIB)
-HANDOFF_CELLS_ff := $(FAST_LIB)
+HANDOFF_TOP_LIBS_ss := $(HANDOFF_CELLS_ss) $(TOP_SRAM_LIB) $(HANDOFF_QUAD_VIEWS)/xtc_quad_ss.lib
+HANDOFF_TOP_LIBS_tt := $(HANDOFF_CELLS_tt) $(TOP_SRAM_LIB) $(HANDOFF_QUAD_VIEWS)/xtc_quad_tt.lib
+HANDOFF_TOP_LIBS_ff := $(HANDOFF_CELLS_ff) $(TOP_SRAM_LIB) $(HANDOFF_QUAD_VIEWS)/xtc_quad_ff.lib
 
-# $(call top_view,VIEW,CORNER) writes xtc_top_VIEW.lib at CORNER.
-define top_view
-$(eval $(call stage,$(HANDOFF_TOP)/xtc_top_$1.lib,$(FLOW_INPUTS) flow/handoff.mk $(TOP_VIEW_SDC) $(TOP_SRAM_LIB) $(HANDOFF_QUAD)/xtc_quad_$1.lib $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final_$2.spef flow/top/timing_view.tcl))
-$(HANDOFF_TOP)/xtc_top_$1.lib:
-	@printf '%-14s xtc_top\n' "view $1"
-	@mkdir -p $(HANDOFF_TOP_LOGS)
-	@$(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP) VIEW_CORNER=$2 VIEW_SDC=$(TOP_VIEW_SDC) VIEW_FILE=$$@ CELL_LIB=$(HANDOFF_CELLS_$1) \
-	    SRAM_VIEW=$(TOP_SRAM_LIB) PARTITION_VIEW=$(HANDOFF_QUAD)/xtc_quad_$1.lib SRAM_PINS='u_table*.u_sram/*' \
-	    $$(call pnr_stage,flow/top/timing_view.tcl,$(HANDOFF_TOP_LOGS)/6_view_$1.log,)
+# $(call top_handoff_view,CORNER) writes the top's view at CORNER, on the
+# partition's hand-off view of that corner.
+define top_handoff_view
+$(eval $(call stage,$(HANDOFF_TOP_VIEWS)/xtc_top_$1.lib,$(FLOW_INPUTS) flow/handoff.mk $(TOP_VIEW_SDC) $(HANDOFF_TOP_LIBS_$1) $(HANDOFF_TOP)/6_final.odb $(call handoff_spef,xtc_top,$1) flow/common/handoff_view.tcl))
+$(HANDOFF_TOP_VIEWS)/xtc_top_$1.lib:
+	@printf '%-14s xtc_top hand-off\n' "view $1"
+	@mkdir -p $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_LOGS)
+	@$(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP) VIEW_LIBS="$(HANDOFF_TOP_LIBS_$1)" VIEW_SDC=$(TOP_VIEW_SDC) \
+	    VIEW_SPEF=$(call handoff_spef,xtc_top,$1) VIEW_FILE=$$@ SRAM_PINS='u_table*.u_sram/*' \
+	    $$(call pnr_stage,flow/common/handoff_view.tcl,$(HANDOFF_TOP_LOGS)/6_handoff_view_$1.log,)
 endef
 
-# The views leave out the crossing bounds between the clocks, which form no
-# port arc (tools/README.rst).
-$(foreach view,ss tt ff,$(HANDOFF_TOP)/xtc_top_$(view).lib): STAGE_ALLOW := LPN-0006
+# The top's views leave out the crossing bounds between the clocks, which
+# form no port arc (tools/README.rst).
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/xtc_top_$(corner).lib): STAGE_ALLOW := LPN-0006
 
-$(eval $(call top_view,ss,slow))
-$(eval $(call top_view,tt,typical))
-$(eval $(call top_view,ff,fast))
-
-# ===============================================================
-# Signed-off parasitics
-# ===============================================================
-
-# The hand-off ships the extraction that each level was signed off with,
-# taken from the parasitics of its sign-off run. The flow's own extraction
-# lacks the kit's via cut resistances, which sign-off's sets, so a chip
-# timer reading it would not see the figures that were signed off. An ECO
-# release names its own sign-off configurations.
-HANDOFF_QUAD_CONFIG ?= xtc_quad_eco1
-HANDOFF_TOP_CONFIG  ?= xtc_top_eco1
-
-HANDOFF_RUN_xtc_quad := $(BUILD_DIR)/signoff/$(HANDOFF_QUAD_CONFIG)
-HANDOFF_RUN_xtc_top  := $(BUILD_DIR)/signoff/$(HANDOFF_TOP_CONFIG)
-
-HANDOFF_CORNERS     := ss tt ff
-HANDOFF_EXTRACT_ss  := ss_100C_1v60
-HANDOFF_EXTRACT_tt  := tt_025C_1v80
-HANDOFF_EXTRACT_ff  := ff_n40C_1v95
-
-# $(call handoff_spef,DESIGN,CORNER) is the sign-off SPEF of DESIGN.
-handoff_spef = $(HANDOFF_RUN_$1)/parasitics/$(HANDOFF_EXTRACT_$2).spef
-
-# A sign-off run is never started from here, so a missing extraction stops
-# make with the run that must be made first.
-define handoff_signed_spef
-$(call handoff_spef,$1,$2):
-	@echo "handoff: no sign-off parasitics $$@: run signoff run signoff/$3.toml --out $(HANDOFF_RUN_$1) first"
-	@exit 1
-endef
-
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_signed_spef,xtc_quad,$(corner),$(HANDOFF_QUAD_CONFIG))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_signed_spef,xtc_top,$(corner),$(HANDOFF_TOP_CONFIG))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call quad_handoff_view,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_handoff_view,$(corner))))
 
 # ===============================================================
 # Standalone constraints
@@ -125,7 +147,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_signed_spef,xtc_top,$(
 # and the clocks propagated. Each corner has a session of its own, because
 # with two corners loaded write_sdc names the slow library in the drivers.
 HANDOFF_SDC_LIBS_xtc_quad = $(HANDOFF_CELLS_$1)
-HANDOFF_SDC_LIBS_xtc_top  = $(HANDOFF_CELLS_$1) $(TOP_SRAM_LIB) $(HANDOFF_QUAD)/xtc_quad_$1.lib
+HANDOFF_SDC_LIBS_xtc_top  = $(HANDOFF_TOP_LIBS_$1)
 
 # $(call handoff_sdc,DESIGN,FOLDER,MODE,SDC,CORNER) writes
 # FOLDER/6_final_MODE_CORNER.sdc.
@@ -150,9 +172,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_
 
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),6_final_$(mode)_$(corner).sdc))
 
-HANDOFF_QUAD_FILES := 6_final.gds xtc_quad.lef $(foreach view,ss tt ff,xtc_quad_$(view).lib) \
+HANDOFF_QUAD_FILES := 6_final.gds xtc_quad.lef $(foreach corner,$(HANDOFF_CORNERS),handoff/xtc_quad_$(corner).lib) \
                       6_final.v 6_final_pg.v $(HANDOFF_SDCS)
-HANDOFF_TOP_FILES  := 6_final.gds xtc_top.lef $(foreach view,ss tt ff,xtc_top_$(view).lib) \
+HANDOFF_TOP_FILES  := 6_final.gds xtc_top.lef $(foreach corner,$(HANDOFF_CORNERS),handoff/xtc_top_$(corner).lib) \
                       6_final.v 6_final_pg.v $(HANDOFF_SDCS)
 
 HANDOFF_INPUTS := $(addprefix $(HANDOFF_QUAD)/,$(HANDOFF_QUAD_FILES)) \
@@ -195,12 +217,25 @@ handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/
 
 # The top is timed from the hand-off folder alone, with the kit's cell and
 # SRAM Liberty, in both modes at ss and ff. Its setup and hold slacks must
-# lie within 5 ps of the top's sign-off figures, which are read from the
-# report of the sign-off run HANDOFF_TOP_CONFIG, the run whose parasitics
-# the folder holds. Each session reads the SDC and SPEF of its corner. It
-# reads the folder as make handoff last left it.
-HANDOFF_TIMING_REPORT := $(HANDOFF_RUN_xtc_top)/report.json
-HANDOFF_TIMING        := $(BUILD_DIR)/handoff_timing
+# lie within 5 ps of sign-off's figures for the same views. Each session
+# reads the SDC and SPEF of its corner. It reads the folder as make handoff
+# last left it.
+HANDOFF_TIMING := $(BUILD_DIR)/handoff_timing
+
+# The top's sign-off run times the partition by the views that the top was
+# built with, on the flow's extraction, and the hand-off views move its
+# setup slack by up to 0.18 ns. The reference is therefore a timing run of
+# the sign-off command on the same layout with the partition's hand-off
+# views, in a folder of its own.
+HANDOFF_REFERENCE     := $(BUILD_DIR)/signoff/$(HANDOFF_TOP_CONFIG)_handoff
+HANDOFF_TIMING_REPORT := $(HANDOFF_REFERENCE)/report.json
+
+$(HANDOFF_TIMING_REPORT): signoff/$(HANDOFF_TOP_CONFIG).toml \
+                          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_QUAD_VIEWS)/xtc_quad_$(corner).lib)
+	@echo "sign-off timing $(HANDOFF_TOP_CONFIG) on the hand-off views"
+	@signoff run signoff/$(HANDOFF_TOP_CONFIG).toml --only timing -D partition_views=$(HANDOFF_QUAD_VIEWS) \
+	    -j $(THREADS) --out $(HANDOFF_REFERENCE) > $(HANDOFF_REFERENCE).log 2>&1 \
+	    || { tail -20 $(HANDOFF_REFERENCE).log; exit 1; }
 
 # $(call handoff_timing,FOLDER,REPORT,WORK) runs the four sessions side by
 # side, on one thread each.
@@ -208,14 +243,16 @@ handoff_timing = python3 scripts/handoff_timing.py --folder $1 --report $2 --wor
     --corner ss,$(SLOW_LIB) --corner ff,$(FAST_LIB) --sram-lib $(SRAM_LIB) --jobs 4
 
 .PHONY: handoff-timing handoff-timing-bad
-handoff-timing:
+handoff-timing: $(HANDOFF_TIMING_REPORT)
 	@$(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_TIMING_REPORT),$(HANDOFF_TIMING))
 
 # The comparison must refuse each broken input for the fault put in: a
 # clock period changed in the SDC, a sign-off figure taken out of the
 # report, an SDC line that the timer cannot read and the ss SDCs read at ff.
 # The last is a plain SDC of the right level and mode, which only the
-# comparison can tell from the ff one.
+# comparison can tell from the ff one. The report of the top's own sign-off
+# run, made with the partition views of the flow's extraction, must be
+# refused too.
 HANDOFF_TIMING_BAD := $(BUILD_DIR)/handoff_bad/timing
 
 # $(call handoff_refuse,CASE,EXPECTED,FOLDER,REPORT) passes when the
@@ -228,7 +265,7 @@ handoff_refuse = if $(call handoff_timing,$3,$4,$(HANDOFF_TIMING_BAD)/$1) > $(HA
         echo "OTHER FAULT $1: $$(tail -1 $(HANDOFF_TIMING_BAD)/$1.log | cut -c1-240)"; \
     fi >> $(HANDOFF_TIMING_BAD)/summary.txt
 
-handoff-timing-bad:
+handoff-timing-bad: $(HANDOFF_TIMING_REPORT)
 	@rm -rf $(HANDOFF_TIMING_BAD) && mkdir -p $(HANDOFF_TIMING_BAD) && touch $(HANDOFF_TIMING_BAD)/summary.txt
 	@for case in period unread corner; do \
 	    for level in xtc_quad xtc_top; do \
@@ -251,4 +288,5 @@ handoff-timing-bad:
 	@$(call handoff_refuse,figure,hold_slack_shift_ff_n40C_1v95_ns,$(HANDOFF_DIR),$(HANDOFF_TIMING_BAD)/report.json)
 	@$(call handoff_refuse,unread,gave no figures,$(HANDOFF_TIMING_BAD)/unread,$(HANDOFF_TIMING_REPORT))
 	@$(call handoff_refuse,corner,ff setup,$(HANDOFF_TIMING_BAD)/corner,$(HANDOFF_TIMING_REPORT))
-	@cat $(HANDOFF_TIMING_BAD)/summary.txt; [ $$(grep -c '^refused' $(HANDOFF_TIMING_BAD)/summary.txt) -eq 4 ]
+	@$(call handoff_refuse,flow_views,func ss setup,$(HANDOFF_DIR),$(HANDOFF_RUN_xtc_top)/report.json)
+	@cat $(HANDOFF_TIMING_BAD)/summary.txt; [ $$(grep -c '^refused' $(HANDOFF_TIMING_BAD)/summary.txt) -eq 5 ]

@@ -22,9 +22,9 @@ def level_views(level, place, flow):
         (f"{level}/{level}.gds",    f"{place}:6_final.gds",     f"stream gds, flow/{flow}/stream_gds.py"),
         (f"{level}/{level}.lef",    f"{place}:{level}.lef",     f"abstract, flow/{flow}/abstract.tcl"),
     ]
-    for corner, _ in CORNERS:
-        views.append((f"{level}/{level}_{corner}.lib", f"{place}:{level}_{corner}.lib",
-                      f"view {corner}, flow/{flow}/timing_view.tcl"))
+    for corner, extraction in CORNERS:
+        views.append((f"{level}/{level}_{corner}.lib", f"{place}:handoff/{level}_{corner}.lib",
+                      f"view {corner}, flow/common/handoff_view.tcl on sign-off's {extraction} SPEF"))
     views += [
         (f"{level}/{level}.v",      f"{place}:6_final.v",       f"fill, flow/{flow}/final.tcl"),
         (f"{level}/{level}_pg.v",   f"{place}:6_final_pg.v",    "netlist pg, flow/common/netlist_pg.tcl"),
@@ -133,7 +133,7 @@ def main():
     # The top's views name the ports whose arcs pass through an SRAM.
     marked = {}
     for view in ("ss", "tt", "ff"):
-        path = os.path.join(arguments.top, f"xtc_top_{view}_sram_arcs.txt")
+        path = os.path.join(arguments.top, "handoff", f"xtc_top_{view}_sram_arcs.txt")
         if not os.path.isfile(path):
             sys.exit(f"handoff: missing {path}")
         marked[view] = [line.strip() for line in open(path) if line.strip()]
@@ -154,15 +154,16 @@ def main():
         for view in ("ss", "tt", "ff"):
             names = ", ".join(marked[view]) if marked[view] else "none; every port arc starts or ends at a register"
             manifest.write(f"  xtc_top_{view}.lib  {names}\n")
-        manifest.write("\nThe partition's views are those the top was closed with.\n")
+        manifest.write("\nThe Liberty views of both levels were written on the SPEF files listed, one\n")
+        manifest.write("corner a session, and the top's views on the partition's views of the same\n")
+        manifest.write("corner. The top's layout was closed and signed off with partition views\n")
+        manifest.write("written on the flow's own extraction, which are not shipped.\n")
         manifest.write(f"\nEvery BGNLIB and BGNSTR record of the GDS files carries the gds time above,\n")
         manifest.write("so two builds of one commit give the same checksums. Stamps set here:\n")
         for destination, stamps, changed in stamped:
             manifest.write(f"  {destination:<22} {changed} of {stamps}\n")
         manifest.write("\nThe SPEF files are the parasitics that each level was signed off with, the\n")
-        manifest.write("extraction of its sign-off run at each corner, named in the list above. The\n")
-        manifest.write("flow's own extraction differs from it, and the top's Liberty views above were\n")
-        manifest.write("written with the flow's extraction.\n")
+        manifest.write("extraction of its sign-off run at each corner, named in the list above.\n")
         manifest.write("\nThere is one SDC for each level, mode and corner. Each was written from the\n")
         manifest.write("level's final layout in a session of its own, with the Liberty views and the\n")
         manifest.write("SPEF of that corner and the clock tree built, so every port delay names the\n")

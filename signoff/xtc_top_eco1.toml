@@ -5,6 +5,11 @@ include = "signoff/xtc_top.limits.toml"
 design  = "designs/xtc_top_eco1.json"
 patience = 4.0
 
+# The partition's Liberty views, those that the top was built with. make
+# handoff-timing times the top again on the hand-off views, by -D.
+[vars]
+partition_views = "build/eco1/xtc_quad"
+
 # ECO 1 leaves the top's RTL and layout as they were, so its synthesis
 # and DEF are release 1.0's. Only the GDS is the ECO's, since it merges the
 # patched partition's.
@@ -43,7 +48,7 @@ lef  = "build/xtc_top/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 name   = "xtc_quad"
 lef    = "build/eco1/xtc_quad/xtc_quad.lef"
 gds    = "build/eco1/xtc_quad/6_final.gds"
-lib    = { slow = "build/eco1/xtc_quad/xtc_quad_ss.lib", typical = "build/eco1/xtc_quad/xtc_quad_tt.lib", fast = "build/eco1/xtc_quad/xtc_quad_ff.lib" }
+lib    = { slow = "$partition_views/xtc_quad_ss.lib", typical = "$partition_views/xtc_quad_tt.lib", fast = "$partition_views/xtc_quad_ff.lib" }
 report = "build/signoff/xtc_quad_eco1/report.json"
 
 # ---------------------------------------------------------------
