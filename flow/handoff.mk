@@ -4,15 +4,51 @@
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
-# Level folders that the views are taken from, by default those of
-# release 1.1 (ECO 1), and the sign-off runs whose parasitics are shipped.
-# Release 1.0's are $(QUAD_DIR) and $(TOP_DIR), with the sign-off runs
-# xtc_quad and xtc_top. The top's netlist with supplies, abstract and the
-# hand-off views of both levels are written into the level folders.
-HANDOFF_QUAD        ?= $(BUILD_DIR)/eco1/xtc_quad
-HANDOFF_TOP         ?= $(BUILD_DIR)/eco1/xtc_top
-HANDOFF_QUAD_CONFIG ?= xtc_quad_eco1
-HANDOFF_TOP_CONFIG  ?= xtc_top_eco1
+# ===============================================================
+# Release
+# ===============================================================
+
+# The release handed off, by default 1.1 (ECO 1). It sets the level folders,
+# the sign-off runs whose parasitics are shipped, and the stages that the
+# manifest names for each level's GDS, abstract and netlist. Each of them
+# can also be named on the command line.
+HANDOFF_RELEASE ?= 1.1
+
+HANDOFF_QUAD_1.0        := $(QUAD_DIR)
+HANDOFF_TOP_1.0         := $(TOP_DIR)
+HANDOFF_QUAD_CONFIG_1.0 := xtc_quad
+HANDOFF_TOP_CONFIG_1.0  := xtc_top
+HANDOFF_STAGES_1.0      := \
+    --stage 'xtc_quad.gds=stream gds, flow/quad/stream_gds.py' \
+    --stage 'xtc_quad.lef=abstract, flow/quad/abstract.tcl' \
+    --stage 'xtc_quad.v=fill, flow/quad/final.tcl' \
+    --stage 'xtc_top.gds=stream gds, flow/top/stream_gds.py' \
+    --stage 'xtc_top.v=fill, flow/top/final.tcl'
+
+# ECO 1 patched the routed partition, and release 1.0's repair, fill,
+# abstract and stream scripts then ran on it. The top keeps release 1.0's
+# layout, which the ECO's own stage timed and wrote again.
+HANDOFF_QUAD_1.1        := $(BUILD_DIR)/eco1/xtc_quad
+HANDOFF_TOP_1.1         := $(BUILD_DIR)/eco1/xtc_top
+HANDOFF_QUAD_CONFIG_1.1 := xtc_quad_eco1
+HANDOFF_TOP_CONFIG_1.1  := xtc_top_eco1
+HANDOFF_STAGES_1.1      := \
+    --stage 'xtc_quad.gds=stream gds eco1, flow/quad/stream_gds.py on the patched layout' \
+    --stage 'xtc_quad.lef=abstract eco1, flow/quad/abstract.tcl on the patched layout' \
+    --stage 'xtc_quad.v=fill eco1, flow/quad/final.tcl after flow/eco1/patch.tcl and flow/quad/eco.tcl' \
+    --stage 'xtc_top.gds=stream gds eco1, flow/top/stream_gds.py with the patched partition' \
+    --stage 'xtc_top.v=eco xtc_top eco1, flow/eco1/top_eco.tcl'
+
+ifeq ($(HANDOFF_STAGES_$(HANDOFF_RELEASE)),)
+$(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not a release of handoff.mk)
+endif
+
+# The top's netlist with supplies, abstract and the hand-off views of both
+# levels are written into the level folders.
+HANDOFF_QUAD        ?= $(HANDOFF_QUAD_$(HANDOFF_RELEASE))
+HANDOFF_TOP         ?= $(HANDOFF_TOP_$(HANDOFF_RELEASE))
+HANDOFF_QUAD_CONFIG ?= $(HANDOFF_QUAD_CONFIG_$(HANDOFF_RELEASE))
+HANDOFF_TOP_CONFIG  ?= $(HANDOFF_TOP_CONFIG_$(HANDOFF_RELEASE))
 
 HANDOFF_QUAD_LOGS := $(HANDOFF_QUAD)/logs
 HANDOFF_TOP_LOGS  := $(HANDOFF_TOP)/logs
@@ -192,6 +228,7 @@ handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/
 	@echo "handoff        $(HANDOFF_DIR)"
 	@python3 scripts/handoff.py --quad $(HANDOFF_QUAD) --top $(HANDOFF_TOP) \
 	    --quad-signoff $(HANDOFF_RUN_xtc_quad) --top-signoff $(HANDOFF_RUN_xtc_top) \
+	    --release $(HANDOFF_RELEASE) $(HANDOFF_STAGES_$(HANDOFF_RELEASE)) \
 	    --gds-epoch $(gds_epoch) --out $(HANDOFF_DIR)
 	@python3 scripts/check_handoff_sdc.py $(HANDOFF_DIR)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)

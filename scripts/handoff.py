@@ -16,17 +16,21 @@ import time
 CORNERS = [("ss", "ss_100C_1v60"), ("tt", "tt_025C_1v80"), ("ff", "ff_n40C_1v95")]
 
 
-def level_views(level, place, flow):
+# Files whose stage depends on the release, named by --stage
+RELEASE_STAGED = ["xtc_quad.gds", "xtc_quad.lef", "xtc_quad.v", "xtc_top.gds", "xtc_top.v"]
+
+
+def level_views(level, place, stages):
     """Destination, source in a level or sign-off folder, and the stage that wrote it."""
     views = [
-        (f"{level}/{level}.gds",    f"{place}:6_final.gds",     f"stream gds, flow/{flow}/stream_gds.py"),
-        (f"{level}/{level}.lef",    f"{place}:{level}.lef",     f"abstract, flow/{flow}/abstract.tcl"),
+        (f"{level}/{level}.gds",    f"{place}:6_final.gds",     stages[f"{level}.gds"]),
+        (f"{level}/{level}.lef",    f"{place}:{level}.lef",     stages[f"{level}.lef"]),
     ]
     for corner, extraction in CORNERS:
         views.append((f"{level}/{level}_{corner}.lib", f"{place}:handoff/{level}_{corner}.lib",
                       f"view {corner}, flow/common/handoff_view.tcl on sign-off's {extraction} SPEF"))
     views += [
-        (f"{level}/{level}.v",      f"{place}:6_final.v",       f"fill, flow/{flow}/final.tcl"),
+        (f"{level}/{level}.v",      f"{place}:6_final.v",       stages[f"{level}.v"]),
         (f"{level}/{level}_pg.v",   f"{place}:6_final_pg.v",    "netlist pg, flow/common/netlist_pg.tcl"),
     ]
     for corner, extraction in CORNERS:
@@ -39,7 +43,19 @@ def level_views(level, place, flow):
     return views
 
 
-VIEWS = level_views("xtc_quad", "quad", "quad") + level_views("xtc_top", "top", "top")
+def release_stages(pairs):
+    """The --stage NAME=TEXT pairs, one for each file of RELEASE_STAGED."""
+    stages = {"xtc_top.lef": "abstract, flow/top/abstract.tcl"}
+    for pair in pairs:
+        name, separator, text = pair.partition("=")
+        if not separator or name not in RELEASE_STAGED or not text.strip():
+            sys.exit(f"handoff: --stage {pair!r} does not name a file of {', '.join(RELEASE_STAGED)} with its stage")
+        stages[name] = text.strip()
+    missing = [name for name in RELEASE_STAGED if name not in stages]
+    if missing:
+        sys.exit(f"handoff: no stage given for {', '.join(missing)}")
+    return stages
+
 
 BUDGET_LINE = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+([\d.]+)\s+\[get_ports\s+(\{[^}]*\}|\S+)\]")
 
@@ -88,14 +104,20 @@ def main():
     parser.add_argument("--top", required=True, help="folder of the top's results")
     parser.add_argument("--quad-signoff", required=True, help="sign-off run of the partition, whose parasitics are shipped")
     parser.add_argument("--top-signoff", required=True, help="sign-off run of the top, whose parasitics are shipped")
+    parser.add_argument("--release", required=True, help="release whose folders are handed off")
+    parser.add_argument("--stage", action="append", default=[], metavar="FILE=TEXT",
+                        help="stage that wrote FILE in this release, for each of " + ", ".join(RELEASE_STAGED))
     parser.add_argument("--gds-epoch", required=True, help="time stamp of the GDS copies, seconds since 1970")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    stages = release_stages(arguments.stage)
+    views = level_views("xtc_quad", "quad", stages) + level_views("xtc_top", "top", stages)
+
     folders = {"quad": arguments.quad, "top": arguments.top,
                "quad_signoff": arguments.quad_signoff, "top_signoff": arguments.top_signoff}
     missing = []
-    for _, source, _ in VIEWS:
+    for _, source, _ in views:
         place, path = source.split(":", 1)
         full = os.path.join(folders[place], path)
         if not os.path.isfile(full) or os.path.getsize(full) == 0:
@@ -105,7 +127,7 @@ def main():
 
     shutil.rmtree(arguments.out, ignore_errors=True)
     entries = []
-    for destination, source, stage in VIEWS:
+    for destination, source, stage in views:
         place, path = source.split(":", 1)
         full = os.path.join(folders[place], path)
         target = os.path.join(arguments.out, destination)
@@ -140,6 +162,7 @@ def main():
 
     with open(os.path.join(arguments.out, "MANIFEST.txt"), "w") as manifest:
         manifest.write("Manizales-XTC hand-off views\n\n")
+        manifest.write(f"release   {arguments.release}\n")
         manifest.write(f"commit    {commit()}\n")
         manifest.write(f"gds time  {when} ({arguments.gds_epoch} s since 1970)\n\n")
         manifest.write(f"{'file':<32} {'sha256':<64}  stage\n")
