@@ -42,6 +42,8 @@ r22    19e1c9a     xtc_quad, release 1.1       11,620        +0.708     0       
 r22    19e1c9a     xtc_top, release 1.1        27,520        +0.382     0          +0.144    0         0      239,781
 r23    aa8377d     xtc_quad, release 1.1       11,620        +0.708     0          +0.093    0         0      145,959
 r23    aa8377d     xtc_top, release 1.1        27,520        +0.382     0          +0.144    0         0      239,781
+r24    fd087d7     flat, release 1.0           27,520        +0.461     0          +0.144    n/a       n/a    239,781
+r24    fd087d7     flat, release 1.1           27,520        +0.460     0          +0.144    n/a       n/a    239,781
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -78,6 +80,8 @@ The records of the runs are listed below.
   ``make handoff`` and the hand-off timing against sign-off.
 * ``r23_top_eco1_signoff.rst``: SIGNOFF PASS of the release 1.1 top on
   release 1.0's DEF, after a first run against a stale partition report.
+* ``r24_flat_signoff_parasitics.rst``: flat timing and the hand-off views of
+  both releases on the parasitics of the sign-off runs, before and after.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same
@@ -85,6 +89,9 @@ holds for runs r10 to r14, whose slack is the flow's own routed timing, with
 r13's hold from flat timing. Run r16 gives sign-off's slack on its repaired
 top. Runs r12, r13 and r14 were built again from their commits in a scratch
 folder for their cell counts, and came out with the slacks first seen.
+
+Run r24's slack is the flat timing of both levels on the parasitics of their
+sign-off runs, and its cells and area are the top's. It built no layout.
 
 Run r15 is the partition's first sign-off run on the reshaped outline. Every
 check passed but the record, whose figures had moved more than 2% from those
