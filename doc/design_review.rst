@@ -13,8 +13,9 @@ design's own hazards. Each row of the table is a fault shown by a failing case.
 Rows 1 to 10 were found on the first architecture, and rows 11 to 13 on the
 architecture with those fixes in place. Row 14 was found after release 1.0 and
 is fixed by ECO 1 in release 1.1. Row 15 was found in the sign-off of release
-1.1 and is fixed in the top's sign-off configuration. Every fix listed has been
-taken into the specification.
+1.1 and is fixed in the top's sign-off configuration. Rows 16 and 17 were found
+in the checks and hand-off of release 1.1, and are fixed in the scripts with no
+change of layout. Every fix listed has been taken into the specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -117,4 +118,16 @@ No.  Failing case                                        Severity  Fix or reason
      r22 stopped with ``frozen.start is the final                  eco1-top-unchanged`` records that the ECO stage
      layout itself``, and the goal of no added cell                wrote the same DEF.
      had no figure.
+16   Flat timing and the top's hand-off Liberty views    medium    Flat timing and the hand-off views of both       Own checks of releases 1.0 and 1.1 with their
+     read the flow's own extraction, which lacks the               levels read each level's sign-off SPEF of the    refused thin and missing parasitics, ``make
+     kit's via cut resistances. On it, release 1.0's               corner, each view in a session with one corner,  handoff``, and ``make handoff-timing`` within 0.3
+     hand-off folder timed up to 0.113 ns off the top's            and a missing SPEF fails. The flow's partition   ps, which refuses the figures of the top's own
+     sign-off in setup at ss (run r22), and flat hold              views stay, so no layout changes. The hand-off   sign-off run (run r24).
+     at ff reads +0.153 ns against +0.146 ns on the                timing is compared with sign-off's timing of
+     sign-off parasitics.                                          the hand-off views.
+17   The hand-off manifest of release 1.1 named release  low       ``HANDOFF_RELEASE`` selects the level folders,   ``make handoff`` of release 1.1 (run r24). Release
+     1.0's stages: fill (``flow/top/final.tcl``) for               the sign-off runs and the stage of each GDS,     1.0's hand-off was not built, and its stage
+     the top's netlist, which ``flow/eco1/top_eco.tcl``            abstract and netlist, and the manifest states    arguments were read with ``make -n``.
+     wrote again, and fill alone for the patched                   the release. A missing or unknown stage stops
+     partition's netlist.                                          the manifest.
 ===  ==================================================  ========  ===============================================  ==================================================

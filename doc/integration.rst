@@ -17,8 +17,10 @@ Manizales-XTC Specification and the Manizales-XTC Interface.
 
 Figures in this document come from run r22 (commit 19e1c9a), the release run
 of release 1.1, which built every level of release 1.0 and of ECO 1, their
-sign-off and the hand-off folder from a clean checkout. A figure from another
-run names that run. Figures that rest on the SRAMs' typical-only timing view
+sign-off and the hand-off folder from a clean checkout. The flat timing, the
+clock arrivals, the hand-off views and the hand-off timing come from run r24
+(commit fd087d7), which timed the same layouts on the parasitics of the
+sign-off runs. A figure from another run names that run. Figures that rest on the SRAMs' typical-only timing view
 are marked as estimates. Release 1.1 differs from release 1.0 only inside the
 partition (the pair rule of the Manizales-XTC Specification, section 2.7), and
 the top's layout is release 1.0's. The top holds 27,520 cells and each
@@ -35,11 +37,11 @@ with the GDS that merges the patched partition.
 ``make handoff`` copies the views of both levels into ``build/handoff/``. The
 SPEF files come from the sign-off run of each level, so both runs must be
 made first, and ``make handoff`` stops and names the run when one of their
-SPEF files is missing. Another release names its own sign-off configurations
-in ``HANDOFF_QUAD_CONFIG`` and ``HANDOFF_TOP_CONFIG`` beside its level folders
-in ``HANDOFF_QUAD`` and ``HANDOFF_TOP``. ``MANIFEST.txt`` lists every file
-with the stage or sign-off run that wrote it, the commit it was built from
-and its SHA-256.
+SPEF files is missing. ``HANDOFF_RELEASE`` (1.0 or 1.1, by default 1.1)
+selects the level folders, the sign-off runs and the stages that the manifest
+names for each level's GDS, abstract and netlist. ``MANIFEST.txt`` lists every
+file with the stage or sign-off run that wrote it, the release and commit it
+was built from and its SHA-256.
 The files are listed below.
 
 ==================================  ===================================================
@@ -52,8 +54,9 @@ File                                Content
                                     merged
 ``xtc_top/xtc_top.lef``             abstract for the chip floorplan
 ``xtc_top/xtc_top_ss.lib``,         timing views of the block's ports at ss 100C 1.60V,
-``_tt.lib``, ``_ff.lib``            tt 25C 1.80V and ff -40C 1.95V. Arcs that rest on
-                                    the SRAMs' typical-only view are marked as estimates.
+``_tt.lib``, ``_ff.lib``            tt 25C 1.80V and ff -40C 1.95V, on the top's SPEF of
+                                    the corner. Arcs that rest on the SRAMs'
+                                    typical-only view are marked as estimates.
 ``xtc_top/xtc_top.v``,              netlist without and with supply pins, with the
 ``xtc_top_pg.v``                    partitions and SRAMs as instances
 ``xtc_top/xtc_top_ss.spef``,        sign-off's extraction of the top at ss, tt and ff,
@@ -67,10 +70,13 @@ File                                Content
 ``xtc_quad/xtc_quad_budgets.txt``   the port budgets the partition was closed against
 ==================================  ===================================================
 
-The Liberty views, SPEF and SDCs of one corner go together. The top's Liberty
-views were written with the flow's own extraction, not with the SPEF in the
-folder (section 10.3). The views that serve each step of the chip flow are
-listed below.
+The Liberty views, SPEF and SDCs of one corner go together. Each level's
+Liberty view was written on the folder's SPEF of its corner, in a session
+with that corner alone, and the top's views read the partition's view of the
+same corner. The partition views that the top was built and signed off with
+were written on the flow's own extraction, which lacks the kit's via cut
+resistances, and are not shipped (section 2.2). The views that serve each
+step of the chip flow are listed below.
 
 ====================  ===================================================================
 Chip step             Views
@@ -137,25 +143,58 @@ timer must read under that name.
 ``make handoff-timing`` times the top from the folder alone in OpenSTA, with
 the PDK's sky130hd and SRAM Liberty views, in both modes at ss and ff, and
 each session reads the SDC and SPEF of its corner. It compares the setup WNS
-and the worst hold slack of each session with the figures of the sign-off run
-whose SPEF the folder holds, and passes when each lies within 5 ps. The
-comparison of ``make handoff-timing`` in the release run with the top's
-sign-off is listed below. Slacks are in ns and differences in ps.
+and the worst hold slack of each session with sign-off's figures for the same
+views, and passes when each lies within 5 ps. Those figures come from a
+timing run of the sign-off command on the top's layout with the partition's
+hand-off views (``signoff run --only timing`` with ``partition_views`` set,
+into ``build/signoff/CONFIG_handoff``), which ``make handoff-timing`` makes
+when the views or the configuration change. That run extracts the layout
+again and gives the SPEF of the folder, apart from its date line. The
+comparison of run r24 is listed below. Slacks are in ns and differences in
+ps.
 
 =====  ======  ==========  ==========  ==========  ==========  ===========
 Mode   Corner  Setup,      Hold,       Setup,      Hold,       Difference,
                sign-off    sign-off    hand-off    hand-off    setup/hold
 =====  ======  ==========  ==========  ==========  ==========  ===========
-func   ss      +0.3816     +0.4719     +0.3813     +0.4719     -0.3 / 0.0
+func   ss      +0.4815     +0.4719     +0.4815     +0.4719     0.0 / 0.0
 func   ff      +2.5661     +0.1456     +2.5661     +0.1456     0.0 / 0.0
-shift  ss      +18.3483    +0.4719     +18.3480    +0.4719     -0.3 / 0.0
-shift  ff      +25.6754    +0.1439     +25.6755    +0.1439     0.0 / 0.0
+shift  ss      +18.5259    +0.4719     +18.5256    +0.4719     -0.3 / 0.0
+shift  ff      +25.7219    +0.1439     +25.7219    +0.1439     0.0 / 0.0
 =====  ======  ==========  ==========  ==========  ==========  ===========
 
 The clock periods of the func SDC match sign-off's. ``make handoff-timing-bad``
 shows that the comparison refuses a changed clock period, a figure missing
-from the sign-off report, an SDC line that the timer cannot read and the ss
-SDCs read at ff.
+from the sign-off report, an SDC line that the timer cannot read, the ss
+SDCs read at ff, and the figures of the top's own sign-off run, which used
+the partition views of the flow's extraction.
+
+2.2 Partition views
+===================
+
+The top's layout was built, and signed off, with the partition's Liberty
+views written on the flow's own extraction. The kit's via cut resistances,
+which that extraction lacks, delay the clock inside the partition, so those
+views ask more setup time at the partition's inputs than its signed-off
+parasitics do. The hand-off views are written on the signed-off parasitics.
+The top's setup slack with each set of views, and in flat timing, is listed
+below in ns (run r24). Hold is the same with both sets of views.
+
+=====  ======  =====================  =====================  ===========
+Mode   Corner  Top, flow views        Top, hand-off views    Flat
+               (sign-off run)
+=====  ======  =====================  =====================  ===========
+func   ss      +0.382                 +0.482                 +0.460
+func   ff      +2.566                 +2.566                 +2.566
+shift  ss      +18.348                +18.526                +18.503
+shift  ff      +25.675                +25.722                +25.719
+=====  ======  =====================  =====================  ===========
+
+Flat timing reads both levels' netlists and is the reference. At func ss the
+top's worst path, ``rst_vec_n`` into ``u_quad1``, is about 0.02 ns more
+optimistic with the hand-off views than flat. The cause of that difference
+has not been analysed, so a chip analysis with views must keep that margin,
+or time the block flat.
 
 --------------------------
 3 Outline, pins and layers
@@ -274,23 +313,24 @@ The top's registers, clock gates and SRAM clock pins hang on a tree below a
 root buffer beside the centre buffer. ``clk_fab`` enters on the west edge and
 has a small tree in the west strip.
 
-The arrivals of the release run are listed below, measured from the
-``clk_vec`` pin with the 5% derate. An arrival at a register is the mean of
-its early and late figure unless stated.
+The arrivals of the flat timing of run r24 are listed below, measured from
+the ``clk_vec`` pin with the 5% derate on the sign-off parasitics of both
+levels. An arrival at a register is the mean of its early and late figure
+unless stated, and the registers are the top's own.
 
 ========================================================  ===========  ===========
 Figure                                                    ss           ff
 ========================================================  ===========  ===========
-tap arrivals at the four partition clock pins             2.137 to     0.776 to
-                                                          2.147 ns     0.779 ns
+tap arrivals at the four partition clock pins             2.173 to     0.804 to
+                                                          2.196 ns     0.811 ns
 mean ``clk_vec`` arrival at the registers                 3.801 ns     1.425 ns
-earliest ``clk_vec`` register, early                      3.358 ns     1.232 ns
-latest ``clk_vec`` register, late (insertion delay)       4.111 ns     1.517 ns
+earliest ``clk_vec`` register, early                      3.433 ns     1.279 ns
+latest ``clk_vec`` register, late (insertion delay)       4.239 ns     1.593 ns
 mean ``clk_fab`` arrival at the registers                 3.754 ns     1.396 ns
 ========================================================  ===========  ===========
 
 At tt the mean arrivals are 2.125 ns (``clk_vec``) and 2.089 ns
-(``clk_fab``). The skew is 0.381 ns within an instance and across the block,
+(``clk_fab``). The skew is 0.424 ns within an instance and across the block,
 against 0.5 ns and 0.7 ns, and the clock slew at tt is 137 ps. The port
 registers of ``clk_vec`` lie within 0.236 ns of the mean arrival at ss.
 
@@ -412,24 +452,24 @@ Ports                          func                      shift
 =============================  ========================  ========================
 
 The partitions are mirror images of one hardened block, so the budgets must
-hold in all four placements. Flat timing reads both levels' netlists and
-extracted parasitics at each corner with the top's SDC, and so times every
-boundary path in the placement, orientation and wiring of its instance.
-Every path of all four instances passes in both modes at both corners, with
-a TNS of 0, so the budgets hold in all four placements. The figures of the
-release run are listed below in ns.
+hold in all four placements. Flat timing reads both levels' netlists and the
+parasitics of their sign-off runs at each corner with the top's SDC, and so
+times every boundary path in the placement, orientation and wiring of its
+instance. Every path of all four instances passes in both modes at both
+corners, with a TNS of 0, so the budgets hold in all four placements. The
+figures of release 1.1 in run r24 are listed below in ns.
 
 =====  ======  =========  ========  =====================  ===================
 Mode   Corner  Setup WNS  Hold WNS  Boundary setup         Boundary hold
 =====  ======  =========  ========  =====================  ===================
-func   ss      +0.431     +0.492    +0.431, ``u_quad1``    +0.920, ``u_quad0``
-func   ff      +2.584     +0.153    +4.426, ``u_quad3``    +0.225, ``u_quad0``
-shift  ss      +18.188    +0.492    +18.188, ``u_quad3``   +0.920, ``u_quad0``
-shift  ff      +25.667    +0.153    +25.667, ``u_quad3``   +0.225, ``u_quad0``
+func   ss      +0.460     +0.472    +0.460, ``u_quad1``    +0.944, ``u_quad0``
+func   ff      +2.566     +0.146    +4.356, ``u_quad1``    +0.237, ``u_quad2``
+shift  ss      +18.503    +0.472    +18.503, ``u_quad3``   +0.944, ``u_quad0``
+shift  ff      +25.719    +0.144    +25.719, ``u_quad3``   +0.237, ``u_quad2``
 =====  ======  =========  ========  =====================  ===================
 
 At ss the worst boundary path is ``rst_vec_n`` into ``u_quad1``, and the
-worst data path runs from the crossbar register into ``u_quad2`` (+0.492 ns).
+worst data path runs from the crossbar register into ``u_quad2`` (+0.569 ns).
 At ff the worst boundary setup path starts at SRAM read data and is an
 estimate.
 
@@ -605,17 +645,19 @@ IR drop                            static only, with ideal supplies along the wh
                                    pins. Dynamic drop, the drop along the straps and
                                    electromigration were not analysed.
 power                              activity without cell delays, so glitch power is left out
-top timing in the sign-off run     made with the partitions' Liberty views, while flat timing
-                                   (section 6.2) covers both levels
+top timing in the sign-off run     made with the partitions' Liberty views of the flow's own
+                                   extraction (section 2.2), while flat timing (section 6.2)
+                                   covers both levels on their sign-off parasitics
 release of ``rst_vec_n`` at the    not timed against ``clk_fab``, because the second stage
 fabric reset synchronizer          holds the reset value across the release (Manizales-XTC
                                    Specification, section 5.2)
-hand-off views                     The top's Liberty views, abstract and netlists with supply
-                                   pins have not been compared with the layout or with flat
-                                   timing. The top's Liberty views rest on the flow's own
-                                   extraction, with which release 1.0's folder timed up to
-                                   0.113 ns off sign-off in setup at ss (the first form of
-                                   the hand-off timing, in the record of run r22).
+hand-off views                     The top's abstract and netlists with supply pins have not
+                                   been compared with the layout. The top's timing on the
+                                   Liberty views has been compared with flat timing only in
+                                   the worst setup and hold slack of each mode and corner
+                                   (section 2.2), and the 0.02 ns by which the views are
+                                   optimistic at func ss has not been analysed. The
+                                   partition's own views were compared with nothing.
 hand-off timing at tt and of the   ``make handoff-timing`` compares the top at ss and ff
 partition                          only. The tt files and the partition's SPEF and SDCs are
                                    not compared with sign-off.

@@ -858,7 +858,9 @@ are the top's port budgets with the wire across the die added.
 Hold on every boundary path is checked at the fast corner with the 50 ps
 uncertainty, against the minimum budgets within each partition. Flat timing of
 both levels, with all four placements, holds the budgets in both modes at ss
-and ff (run r17).
+and ff (run r17). It reads each level's netlist and the parasitics of the
+level's sign-off run at the corner, which carry the kit's via cut
+resistances that the flow's own extraction lacks (run r24).
 
 --------------------
 11 Sizes and margins
@@ -1181,10 +1183,10 @@ die                                 2,281.6 x 1,942.08 um, 4,431,050 um2 (at mos
 setup slack, func, ss / ff          +0.382 / +2.566 ns (sign-off)
 hold slack, func, ss / ff           +0.472 / +0.146 ns (sign-off)
 hold slack, shift, ff               +0.144 ns (sign-off)
-flat timing of both levels          setup +0.431 ns, hold +0.153 ns (worst mode and
-                                    corner)
-tap arrivals at ss                  0.010 ns apart
-insertion, skew across the block    4.111 ns, 0.381 ns
+flat timing of both levels          setup +0.461 ns, hold +0.144 ns (worst mode and
+                                    corner, sign-off parasitics, run r24)
+tap arrivals at ss                  0.023 ns apart (run r24)
+insertion, skew across the block    4.239 ns, 0.424 ns (run r24)
 hold buffers                        1.59% of the top's cell area
 plain channels                      12.0 um at most (die edge)
 static IR drop                      0.033%
@@ -1217,8 +1219,8 @@ repair after extraction             none needed
 partition setup, func, ss / ff      +0.708 / +3.289 ns (release 1.0 the same)
 partition hold, func ff / shift ff  +0.156 / +0.093 ns (release 1.0 the same)
 top setup / hold                    +0.382 / +0.144 ns (release 1.0 the same)
-flat timing of both levels          setup +0.431 ns, hold +0.153 ns (worst mode and
-                                    corner)
+flat timing of both levels          setup +0.460 ns, hold +0.144 ns (worst mode and
+                                    corner, sign-off parasitics, run r24)
 partition die and utilization       293,637 um2, 53.9% (release 1.0: 53.8%)
 equivalence                         routed netlist proved equal to the patched RTL;
                                     release 1.0's netlist refused
