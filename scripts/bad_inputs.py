@@ -31,6 +31,19 @@ def wide_channel(arguments):
     open(arguments.output, "w").write(text)
 
 
+def tall_die(arguments):
+    """Move the die's north edge until the die is 1.25 times as tall as it
+    is wide."""
+    text = open(arguments.input).read()
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        sys.exit(f"{arguments.input}: no DIEAREA")
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    north = y0 + round(1.25 * (x1 - x0))
+    text = text.replace(die.group(0), f"DIEAREA ( {x0} {y0} ) ( {x1} {north} ) ;", 1)
+    open(arguments.output, "w").write(text)
+
+
 def low_utilization(arguments):
     """Lengthen every row of the partition by 2.5%, which takes a routed
     partition at 54% to under 53%, as in run r06 (52.6%)."""
@@ -82,7 +95,7 @@ def thin_parasitics(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Broken copies of build products")
-    parser.add_argument("kind", choices=["wide_channel", "low_utilization", "cut_chain", "short_chain", "thin_parasitics"])
+    parser.add_argument("kind", choices=["wide_channel", "tall_die", "low_utilization", "cut_chain", "short_chain", "thin_parasitics"])
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--lef", help="partition LEF, for wide_channel")

@@ -17,6 +17,7 @@ SKEW_INSTANCE_NS   = 0.5
 SKEW_BLOCK_NS      = 0.7
 TAP_SPREAD_NS      = 0.15
 HOLD_SHARE_MAX     = 0.08
+ASPECT_MAX         = 1.2
 
 PARTITIONS = ["u_quad0", "u_quad1", "u_quad2", "u_quad3"]
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL")
@@ -333,6 +334,16 @@ def main():
     utilization_limit = (f"{100 * (UTILIZATION_TARGET - UTILIZATION_BAND):.1f} "
                          f"to {100 * (UTILIZATION_TARGET + UTILIZATION_BAND):.1f} %")
     attempt(results, "partition utilization", utilization_limit, check_utilization)
+
+    # Near-square outline
+    def check_aspect():
+        x0, y0, x1, y1 = layout("top")["die"]
+        width, height = x1 - x0, y1 - y0
+        ratio = max(width, height) / min(width, height)
+        results.append(("die aspect ratio", f"{ratio:.3f}", f"at most {ASPECT_MAX}", ratio <= ASPECT_MAX,
+                        f"{width:.2f} x {height:.2f} um"))
+
+    attempt(results, "die aspect ratio", f"at most {ASPECT_MAX}", check_aspect)
 
     # Channels
     def check_channels():

@@ -159,7 +159,7 @@ own_refuse = if { $3; } > $(OWN_BAD)/$1.log 2>&1; then \
     fi >> $(OWN_BAD)/summary.txt
 
 OWN_BAD_BASE_DEF := $(firstword $(wildcard $(OWN_TOP_DEF) $(OWN_TOP)/5_place.def))
-OWN_BAD_CASES    := wide_channel low_utilization tap_spread cut_chain short_chain thin_parasitics \
+OWN_BAD_CASES    := wide_channel tall_die low_utilization tap_spread cut_chain short_chain thin_parasitics \
                     missing_parasitics early_reset
 
 # Each check is run on inputs broken on purpose, and must refuse each
@@ -170,6 +170,9 @@ own-checks-bad:
 	    python3 scripts/bad_inputs.py wide_channel $(OWN_BAD_BASE_DEF) $(OWN_BAD)/wide_channel.def \
 	        --lef $(OWN_PARTITION)/xtc_quad.lef \
 	    && $(call own_targets,$(OWN_BAD)/wide_channel.def,$(OWN_DIR)/flat_timing_func_ss.arrivals,$(OWN_BAD)/wide_channel.rpt))
+	@$(call own_refuse,tall_die,die aspect ratio: 1.250, \
+	    python3 scripts/bad_inputs.py tall_die $(OWN_BAD_BASE_DEF) $(OWN_BAD)/tall_die.def \
+	    && $(call own_targets,$(OWN_BAD)/tall_die.def,$(OWN_DIR)/flat_timing_func_ss.arrivals,$(OWN_BAD)/tall_die.rpt))
 	@$(call own_refuse,low_utilization,partition utilization: 52, \
 	    python3 scripts/bad_inputs.py low_utilization $(OWN_PARTITION)/6_final.def $(OWN_BAD)/low_utilization.def \
 	    && $(call own_targets,$(OWN_TOP_DEF),$(OWN_DIR)/flat_timing_func_ss.arrivals,$(OWN_BAD)/low_utilization.rpt,$(OWN_BAD)/low_utilization.def))
