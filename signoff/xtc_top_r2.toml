@@ -5,6 +5,11 @@ include = "signoff/xtc_top.limits.toml"
 design  = "designs/xtc_top_r2.json"
 patience = 4.0
 
+# The partition's Liberty views, those that the top was built with. make
+# handoff-timing times the top again on the hand-off views, by -D.
+[vars]
+partition_views = "build/r2/xtc_quad"
+
 [files]
 synth = "build/r2/xtc_top/1_synth.v"
 def   = "build/r2/xtc_top/6_final.def"
@@ -40,7 +45,7 @@ lef  = "build/r2/xtc_top/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 name = "xtc_quad"
 lef  = "build/r2/xtc_quad/xtc_quad.lef"
 gds  = "build/r2/xtc_quad/6_final.gds"
-lib  = { slow = "build/r2/xtc_quad/xtc_quad_ss.lib", typical = "build/r2/xtc_quad/xtc_quad_tt.lib", fast = "build/r2/xtc_quad/xtc_quad_ff.lib" }
+lib  = { slow = "$partition_views/xtc_quad_ss.lib", typical = "$partition_views/xtc_quad_tt.lib", fast = "$partition_views/xtc_quad_ff.lib" }
 report = "build/signoff/xtc_quad_r2/report.json"
 
 # ---------------------------------------------------------------

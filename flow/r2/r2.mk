@@ -81,3 +81,21 @@ r2-top-early: r2-top-synth
 
 .PHONY: r2-final
 r2-final: r2-top-final
+
+# ===============================================================
+# Own checks of release 2.0
+# ===============================================================
+
+R2_OWN := OWN_DIR=$(R2_DIR)/own OWN_PARTITION=$(R2_QUAD) OWN_TOP=$(R2_TOP) \
+          OWN_QUAD_CONFIG=xtc_quad_r2 OWN_TOP_CONFIG=xtc_top_r2 \
+          OWN_DESIGN=designs/xtc_top_r2.json OWN_RESET_BENCH=$(ECO1_SRC)/tests/cases/reset_x_tb.sv
+
+.PHONY: r2-own-checks r2-own-checks-bad
+r2-own-checks: r2-final
+	@$(MAKE) --no-print-directory own-checks $(R2_OWN)
+
+r2-own-checks-bad: r2-final
+	@$(MAKE) --no-print-directory own-checks-bad $(R2_OWN)
+
+.PHONY: r2-checks
+r2-checks: r2-own-checks r2-own-checks-bad
