@@ -695,6 +695,191 @@ met4 tracks (0.92 um pitch), so the buses take 60% of the tracks and leave room
 for the clock trunk and the supply straps. The routed top has no global-route
 overflow (run r17).
 
+8.3 Release 2.0
+===============
+
+Release 2.0 places the same instances in the same order and orientations as
+release 1.0, in an outline 10% smaller. Each part is derived again below from
+what it carries, and the trial layouts T1 to T8 of runs r25 to r28 bound the
+parts that the derivation alone cannot settle. The figures of this section
+come from flow runs, not from sign-off. A near-square outline has a ratio of
+at most 1.2.
+
+The east-west parts are listed below. Their sum is rounded up to an even
+number of sites, as in release 1.0.
+
+===================  ==========  ============================================================
+Part                 Width (um)  Reason
+===================  ==========  ============================================================
+west strip           30          side edges of the far ports of ``u_table0`` and
+                                 ``u_table4`` with the buffers at their pins, and the
+                                 AHB-Lite and scan pins
+SRAM block           950.6       two macros of 455.3 um and the column channel
+column channel       40          side edges of two far ports, and the H-tree branch on met4
+(in each block)                  with its buffer beside the channel
+spine                180         384 ``vnr_*`` pins at 0.46 um need 176.6 um, and the
+                                 north-south signals take 73% of its tracks
+SRAM block           950.6       as the west block
+east strip           30          side edges of the far ports of ``u_table3`` and
+                                 ``u_table7`` with the buffers at their pins
+sum                  2,141.2     die width 2,141.76 um
+===================  ==========  ============================================================
+
+The north-south parts are listed below. Their sum is the core height,
+rounded up to whole row pairs, and core margins of 5.44 um are added to it.
+
+===================  ===========  ============================================================
+Part                 Height (um)  Reason
+===================  ===========  ============================================================
+partition            304.64       54% of its rows at a length that ends within 30 um of the
+                                  die edge (section 11.2)
+band                 160          routes where the spine meets the band, which overflowed
+                                  at 150 um
+SRAM block           918.92       two macros of 446.46 um and the row channel
+row channel          26           the edges of four far ports that carry the read data,
+(in each block)                   with a buffer beside each read-data pin, and the H-tree
+                                  legs on met5
+band                 160          as the north band
+partition            304.64       as the north partition
+sum                  1,848.2      core 1,849.6 um (340 row pairs), die 1,860.48 um
+===================  ===========  ============================================================
+
+Each macro's far port has 20 pins. Eleven lie on met4 on the edge that faces
+the row channel, the 8 read-data bits among them, and nine (address, clock and
+select) lie on met3 on the edge that faces a column channel or a strip.
+Because read data may drive only a small load (section 8.2), a buffer sits
+beside each read-data pin, and every channel and strip must keep rows with
+tap cells for such buffers. A row shorter than 14 um gets no tap cell. With
+the 5 um halo on each side, a 40 um column channel leaves rows of 29.9 um. A
+30 um strip, beside the core margin, leaves rows of 19.32 um. The 26 um row
+channel leaves four whole rows, which run the full width of the die.
+
+The smallest width of each part that the trials support, and what bounds it,
+are listed below.
+
+===============  ==========  ==============================================================  ==========
+Part             Floor (um)  Bound                                                           Runs
+===============  ==========  ==============================================================  ==========
+spine            180         The south pin row. At 160 um global routing overflowed at       r26
+                             that row, up to 204% of capacity, and only there.
+bands            160         The routes where the spine meets the band. At 150 um the        r25, r26,
+                             junction overflowed (187%). At 160 um it was clear in T3,       r28
+                             and in T8 with release 1.0's pin order.
+column channel   40          The H-tree branch buffer. At 30 um a tap cell took the          r27
+                             mirrored place of the east branch buffer, which moved to
+                             0.24 um from its track, under the 1 um jog minimum of met3.
+                             The 11 um jog that followed was not tried at 30 um.
+row channel      26          Not tried below 26 um. The four rows hold the read-data         r28
+                             buffers and the H-tree's branch buffers.
+strips           30          The far-port wiring and the tap rows. Band logic that the       r25
+                             placer spread into the strips crowded the far-port wires
+                             (292% beside ``u_table3``), so the strips are closed to it.
+                             Not tried below 30 um.
+===============  ==========  ==============================================================  ==========
+
+The floor is the outline chosen. A 30 um column channel would narrow the die
+by 20.24 um, but the spine edge would then lie 970.76 um from the die edge,
+and a partition that ends within 30 um of the die edge would be one row pair
+taller (948.06 x 310.08 um). The outline of trial T4, with 30 um channels both
+ways, came to 3,981,669 um2, only 0.08% under the outline chosen (run r27).
+
+The die is 2,141.76 x 1,860.48 um (3,984,702 um2), 10.07% under release
+1.0's 4,431,050 um2 and under the goal of 3,988,000 um2 in the sign-off
+configuration of the release 2.0 top. Its ratio is 1.15 (release 1.0: 1.17).
+
+The spine carries the 430 north-south signals of section 8.2. At 180 um it
+has 391 met2 tracks (0.46 um pitch) and 196 met4 tracks (0.92 um pitch), so
+the signals take 73% of its 587 tracks, against 60% of 717 in release 1.0.
+The pin rows at its ends bound it more closely than its tracks. The south
+row holds the 384 ``vnr_*`` pins at 0.46 um on alternate met2 and met4
+tracks, which need 176.6 um, and the north row holds 194 pins at 0.46 um.
+
+The bands hold most of the top's own cells, about 88,000 um2 each at placement
+(run r25). A 160 um band leaves 150 um of rows between the halos, about
+320,000 um2 across the die, so its rows are far from full and its height is
+set by routing. Every bit of the gather feeds all 64 slots of its band (8
+victims of 8 slots each), so the 112 bits of the south band's gather come down
+the spine and spread along the whole band. The band's crossbar register then
+drives 448 ``agg_*`` bits into the pin edges of its two partitions. Run r07
+overflowed where the spine meets the bands because the placer had packed the
+crossbar's selects into the spine between the SRAM blocks, and their outputs
+crowded into the junction. In release 2.0 it did the same in the spine between
+the partitions and, with that closed, in the strips (run r25). Soft blockages
+therefore close the spine, except where it crosses the bands, and both strips
+to logic, and only repair may put buffers there. The crossbar, its select
+words and its register stay in the bands, which face the pin edges of the
+partitions that they drive.
+
+The partition keeps release 1.0's pin order of four channel slices at 1.84 um.
+Trials T2 to T7 moved the ``vic_*`` and ``out_*`` pins of every slice to the
+spine end of the pin edge at 1.38 um, so that their wires would not run along
+the band. That put 144 pins of each partition at the corner where the spine's
+buses reach the band, and the band overflowed at that corner in trials T5 and
+T7 (200% at 158 um and 216% at 160 um, run r28). With the slices spread along
+the edge, global routing ended without overflow. Placement regions that held
+the input and output registers in the spine between the partitions made the
+corner worse (641%, run r28), so these registers are placed in the bands.
+
+No north-south bus moves to the macro channels, because the spine's width is
+set by its south pin row, so a bus taken out of the spine saves no area. The
+column channel could take only buses that serve one side of the die. The south
+band's gather serves both, since each half of the band needs all 112 bits, so
+it would run in the column channels of both sides. A 40 um channel has about
+130 vertical tracks, and about 40 macro signals and the tree branch already
+use it, so the gather does not fit. In release 1.0's 60 um channels it would
+have fitted by count, at the cost of 40 um of die width. The outputs of a
+north partition (96) serve one side but do not fit beside the macro signals
+either. The victims of a south partition (48) would fit, but they stay in the
+spine, which has room for them. Moving them was not tried.
+
+The macros and partitions are placed as the table below shows (floorplan of
+run r28). Coordinates are the lower left and upper right corners in um, and
+the orientations are those of release 1.0.
+
+============  ===========  ========================  ========================
+Instance      Orientation  Lower left                Upper right
+============  ===========  ========================  ========================
+``u_quad0``   R0           15.18, 1,550.40           980.72, 1,855.04
+``u_quad1``   MY           1,161.04, 1,550.40        2,126.58, 1,855.04
+``u_quad2``   MX           15.18, 5.44               980.72, 310.08
+``u_quad3``   R180         1,161.04, 5.44            2,126.58, 310.08
+``u_table0``  R180         29.90, 943.24             485.20, 1,389.70
+``u_table1``  R180         525.32, 943.24            980.62, 1,389.70
+``u_table2``  MX           1,161.04, 943.24          1,616.34, 1,389.70
+``u_table3``  MX           1,656.46, 943.24          2,111.76, 1,389.70
+``u_table4``  MY           29.90, 470.78             485.20, 917.24
+``u_table5``  MY           525.32, 470.78            980.62, 917.24
+``u_table6``  R0           1,161.04, 470.78          1,616.34, 917.24
+``u_table7``  R0           1,656.46, 470.78          2,111.76, 917.24
+============  ===========  ========================  ========================
+
+The partitions close on the spine, and the channel between each partition's
+outer short edge and the die edge is 15.18 um.
+
+The regions between the placed instances are used as listed below. Every
+region but the bands is closed to logic by a soft blockage, so it holds only
+the cells that its wiring needs and those that repair adds. The spine is
+open where it crosses the bands.
+
+================  =========================  ============================================================
+Region            Size (um)                  Contents
+================  =========================  ============================================================
+crossbar bands    full width x 160.70        crossbar, crossbar register, input and output registers,
+                                             SRAM port logic and buffers, configuration engine,
+                                             AHB-Lite slave at the west ends, H-tree tap buffers
+spine             about 180, full height     north-south buses, H-tree trunk and centre buffer, root of
+                                             the top's own tree, port buffers of the ``seq_*`` pins
+                                             (north) and ``vnr_*`` pins (south)
+west strip        29.90 x 918.92             AHB-Lite and scan pins, far-port wiring and buffers of
+                                             ``u_table0`` and ``u_table4``
+east strip        30.00 x 918.92             far-port wiring and buffers of ``u_table3`` and
+                                             ``u_table7``
+column channels   40.12 x 918.92             far-port wiring and buffers of the two macros beside each,
+                                             H-tree branch
+row channels      950.72 x 26.00             far-port wiring and read-data buffers of the four macros
+                                             of each block, H-tree legs and branch buffers
+================  =========================  ============================================================
+
 ----------------------
 9 Clock tree and power
 ----------------------
@@ -747,6 +932,37 @@ with its supply pins on met4. The top joins them, and the met4 rings of the
 macros, from met5 straps (1.6 um wide at a 27.2 um pitch). The static drop limit
 of 3% per rail is split as 1.5% within a partition and 1.5% at the top (24 mV
 each at 1.60 V), with each SRAM taken at 4 mW.
+
+In release 2.0 the H-tree keeps its structure and layers in the smaller
+outline, and its buffers are placed as the table below shows (H-tree stage of
+run r28). The trunk runs at x = 1,040.98 um from the root buffer to the
+centre buffer, about 922 um. The legs run at y = 936.70 um in the row
+channels, about 603 um each way from the die centre (x = 1,070.88 um). The
+branches run at x = 498.18 um and 1,643.58 um in the column channels, about
+612 um north and 615 um south to the tap buffers beside the partitions' pin
+edges.
+
+==============================  ====================  ===========  ============================
+Buffer                          Position (um)         Orientation  Place
+==============================  ====================  ===========  ============================
+``clk_vec_htree_root``          1,017.98, 1,852.32    MX           north end of the spine
+``clk_vec_htree_centre``        1,051.56, 930.24      R0           spine, at the midline
+``clk_vec_top_root``            1,054.78, 924.80      R0           spine, at the midline
+``clk_vec_htree_west``          478.86, 930.24        R0           west row channel
+``clk_vec_htree_east``          1,653.70, 930.24      MY           east row channel
+``clk_vec_htree_west_north``    488.98, 1,542.24      MX           north band, ``u_quad0`` tap
+``clk_vec_htree_east_north``    1,648.18, 1,542.24    R180         north band, ``u_quad1`` tap
+``clk_vec_htree_west_south``    488.98, 315.52        R0           south band, ``u_quad2`` tap
+``clk_vec_htree_east_south``    1,648.18, 315.52      MY           south band, ``u_quad3`` tap
+==============================  ====================  ===========  ============================
+
+Each buffer pin meets its track by a jog of 11 um on met3, against 3 um in
+release 1.0. A buffer whose place is taken by a tap cell moves along its row
+by up to its own width and a tap (9.7 um), and the longer jog keeps every jog
+over the 1 um minimum of met3 wherever the taps fall (run r27). At the clock
+tree stage of the flow the four taps arrive within 0.019 ns of each other at
+ss (run r28). The power grid keeps the layers, widths and pitches given above,
+and the split of the drop limit between the levels.
 
 -----------------------------
 10 Timing targets and budgets
@@ -944,6 +1160,17 @@ at that area is at least 989.36 um, the core of a partition that ends 30 um
 from the die edge (section 8.2). That is 51 row pairs, or 277.44 um, and a
 length of 1,007.40 um on the site grid. The utilization is 42.9% at synthesis
 and 53.8% after routing.
+
+In release 2.0 the synthesized area is 120,365 um2, so the core needs
+280,407 um2. The spine's edge lies 980.88 um from the die edge, so the
+partition must be at least 950.88 um long (a core of 939.84 um) to leave a
+plain channel of at most 30 um, and at most 975.36 um long to stay inside
+the top's core margin. The tallest outline of whole row pairs is then 54 row
+pairs, or 293.76 um, with a core length of 954.50 um on the site grid. The
+die is 965.54 x 304.64 um (294,142 um2), a ratio of 3.17 against release
+1.0's 3.53, and the channel at the die edge is 15.18 um. In the flow's own
+run the utilization is 42.9% at synthesis and 54.2% after routing, with
+12,029 cells (run r28).
 
 11.3 SRAM read margin
 =====================
