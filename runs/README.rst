@@ -44,6 +44,16 @@ r23    aa8377d     xtc_quad, release 1.1       11,620        +0.708     0       
 r23    aa8377d     xtc_top, release 1.1        27,520        +0.382     0          +0.144    0         0      239,781
 r24    fd087d7     flat, release 1.0           27,520        +0.461     0          +0.144    n/a       n/a    239,781
 r24    fd087d7     flat, release 1.1           27,520        +0.460     0          +0.144    n/a       n/a    239,781
+r25    none        xtc_top T1, global route    25,080        -          -          -         2,334     n/a    220,635
+r25    none        xtc_top T1b, global route   -             -          -          -         1,119     n/a    -
+r25    none        xtc_top T2, global route    -             -          -          -         243       n/a    -
+r26    none        xtc_top T3, global route    25,099        +0.79      0          +0.03     21        n/a    219,712
+r27    none        xtc_top T4, H-tree          25,199        +0.22      0          +0.34     n/a       n/a    219,746
+r28    none        xtc_top T5, global route    -             -          -          -         114       n/a    -
+r28    none        xtc_top T6, global route    -             -          -          -         3,683     n/a    -
+r28    none        xtc_top T7, global route    -             -          -          -         228       n/a    -
+r28    cd45944     xtc_quad, release 2.0       12,029        +0.496     0          +0.143    0         0      147,316
+r28    cd45944     xtc_top T8, release 2.0     28,748        +0.024     0          +0.172    0         0      250,697
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -82,6 +92,13 @@ The records of the runs are listed below.
   release 1.0's DEF, after a first run against a stale partition report.
 * ``r24_flat_signoff_parasitics.rst``: flat timing and the hand-off views of
   both releases on the parasitics of the sign-off runs, before and after.
+* ``r25_r2_outline1.rst``: release 2.0's first outline, whose three trials
+  overflowed at global route.
+* ``r26_r2_outline2.rst``: a 160 um spine, too narrow for its south pin row.
+* ``r27_r2_outline3.rst``: 30 um macro channels, stopped at the H-tree's east
+  branch buffer.
+* ``r28_r2_outline4.rst``: the outline taken, routed after the partition
+  returned to release 1.0's pin order.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same
@@ -101,6 +118,15 @@ recorded.
 Run r05 is the partition rebuilt from synthesis after its functional scan
 port budgets were aligned with the top's. Its figures come from the flow's
 own routed timing report at the slow corner, not from a sign-off run.
+
+Runs r25 to r28 are the trials T1 to T8 of release 2.0's outline. Their
+cells, slack and area are placed figures for the trials that stopped before
+routing, and a dash marks a figure whose database was overwritten. Overflow
+is the number of gcell edges short of tracks at the end of global routing.
+The release 2.0 rows of r28 give the flow's own routed timing, with the
+kit's via resistances in its extraction, and the hold column the worst over
+both corners in the func mode. Sign-off figures of release 2.0 are not
+recorded here.
 
 ``signoff.csv`` holds the figures that the sign-off command records.
 

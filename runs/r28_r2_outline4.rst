@@ -136,6 +136,6 @@ The placement and the routed top are shown below, drawn by
 .. image:: images/r28_t8_final.png
    :width: 600
 
-Not run in this record: sign-off of either level of release 2.0, flat timing
+Not part of this record: sign-off of either level of release 2.0, flat timing
 across both levels, static IR drop, and the project's target and floorplan
 checks on the top. The figures above are the flow's own.
