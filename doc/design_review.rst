@@ -15,7 +15,10 @@ architecture with those fixes in place. Row 14 was found after release 1.0 and
 is fixed by ECO 1 in release 1.1. Row 15 was found in the sign-off of release
 1.1 and is fixed in the top's sign-off configuration. Rows 16 and 17 were found
 in the checks and hand-off of release 1.1, and are fixed in the scripts with no
-change of layout. Every fix listed has been taken into the specification.
+change of layout. Rows 18 to 20 are the risks of release 2.0's smaller outline,
+each shown by a trial layout that failed (runs r25 to r28) rather than by a
+review before the layout. Every fix listed has been taken into the
+specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -130,4 +133,27 @@ No.  Failing case                                        Severity  Fix or reason
      the top's netlist, which ``flow/eco1/top_eco.tcl``            abstract and netlist, and the manifest states    arguments were read with ``make -n``.
      wrote again, and fill alone for the patched                   the release. A missing or unknown stage stops
      partition's netlist.                                          the manifest.
+18   The crossbar bands of the release 2.0 outline       high      Soft blockages close the spine between the       Global route of the outline taken without a short
+     overflowed where the spine meets them. With 140 um            partitions and both strips to logic, so the      gcell edge, and detailed routing without a
+     bands the placer filled the spine between the                 crossbar stays in the bands. The bands are       violation (run r28, trial T8). The trials that
+     south partitions with 928 crossbar gates, 501                 160 um, and the partition keeps release 1.0's    failed are in runs r25 and r28. The release run.
+     repair buffers and 127 output register flops, and             slice pin order at 1.84 um (specification,
+     global routing found 22% of the die over capacity,            section 8.3).
+     up to 416% beside ``u_quad3``. At 150 um the
+     junction still reached 187%, and with the
+     ``vic_*`` and ``out_*`` pins grouped at the spine
+     end it reached 216% at 160 um.
+19   The spine's south pin row does not fit a narrower   high      The spine stays 180 um, where the pins fit and   Global route of the 160 um spine (run r26) and of
+     spine. The 384 ``vnr_*`` pins at 0.46 um need                 the 430 north-south signals take 73% of 587      the outline taken, without a short gcell edge
+     176.6 um, and with a 160 um spine global routing              tracks. No bus moves to the macro channels,      (run r28). The release run.
+     overflowed at that row, up to 204%.                           since a narrower spine would not hold its pin
+                                                                   row (specification, section 8.3).
+20   The narrower strips and channels crowd the          medium    Soft blockages close the strips to logic, as     Global route of outline 1 with the strips closed
+     far-port wiring. Band logic that the placer spread            the middle channels are, so only repair puts     (run r25, trial T2), the H-tree stage at 30 um
+     into the 30 um strips overflowed beside                       buffers there. The column channels stay 40 um,   (run r27), and the routed outline taken, with no
+     ``u_table3`` (292%, 1,119 gcell edges short). With            and every H-tree jog is 11 um, which covers a    slew violation left after its ECO (run r28). Its
+     30 um column channels a tap cell took the mirrored            buffer moved by its own width and a tap          tightest place after repair is in the west strip
+     place of the east H-tree branch buffer, and its               (9.7 um). Every strip and channel keeps tapped   beside the AHB-Lite pins, without a short edge.
+     jog to its track fell to 0.24 um, under the 1 um              rows for the pin buffers (specification,         The release run.
+     minimum of met3.                                              sections 8.3 and 9).
 ===  ==================================================  ========  ===============================================  ==================================================
