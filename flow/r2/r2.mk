@@ -21,7 +21,18 @@ R2_QUAD_VARS   := $(R2_COMMON_VARS) QUAD_DIR=$(R2_QUAD) QUAD_RTL="$(R2_QUAD_RTL)
                   QUAD_SETTINGS=$(R2_QUAD_SETTINGS)
 R2_TOP_VARS    := $(R2_COMMON_VARS) TOP_DIR=$(R2_TOP) TOP_RTL="$(R2_TOP_RTL)" \
                   TOP_FLOORPLAN_TCL=flow/r2/top_floorplan.tcl \
+                  TOP_EXTRACT_RUNNER=r2_extract TOP_EXTRACT_TCL=flow/r2/extract.tcl \
+                  TOP_EXTRACT_INPUTS="flow/r2/extract.tcl flow/r2/write_def.tcl" \
                   TOP_SETTINGS=$(R2_TOP_SETTINGS) PARTITION_VIEWS=$(R2_QUAD)
+
+# The top's routed layouts are extracted by OpenROAD, as sign-off extracts
+# them. The layout tool's own extraction timed the routed top of this
+# outline up to 0.48 ns more optimistic on long wires, so its ECO left a
+# setup miss that only sign-off saw. The layout tool writes the DEF that
+# OpenROAD reads.
+r2_extract = sh -c '$(call pnr_stage,flow/r2/write_def.tcl,$2.def,) \
+    && openroad -no_splash -no_init -threads $(THREADS) -exit $1 > $2 2>&1 \
+    || { tail -20 $2; exit 1; }'
 
 r2_quad = $(MAKE) --no-print-directory $(R2_QUAD_VARS) $1
 r2_top  = $(MAKE) --no-print-directory $(R2_TOP_VARS) $1

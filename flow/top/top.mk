@@ -17,6 +17,11 @@ TOP_SETTINGS  := flow/top/settings.tcl
 TOP_FLOORPLAN_TCL := flow/top/floorplan.tcl
 TOP_PINS_TCL      := flow/top/pins.tcl
 
+# Extraction: the partition's script in a layout stage, by default
+TOP_EXTRACT_RUNNER := pnr_stage
+TOP_EXTRACT_TCL    := flow/quad/extract.tcl
+TOP_EXTRACT_INPUTS := $(TOP_EXTRACT_TCL)
+
 # The partition's views come from its own flow. Another folder holding
 # xtc_quad.lef and xtc_quad_ss.lib can be named on the command line.
 PARTITION_VIEWS ?= $(BUILD_DIR)/xtc_quad
@@ -213,12 +218,12 @@ $(TOP_DIR)/6_5_route.odb:
 # extraction script, and the ECO repairs what the extracted timing still
 # misses.
 define top_route_extract
-$(eval $(call stage,$(TOP_DIR)/6_5_route_$1.spef,$(FLOW_INPUTS) flow/top/top.mk $(TOP_RULES_$1) $(TOP_DIR)/6_5_route.odb flow/quad/extract.tcl))
+$(eval $(call stage,$(TOP_DIR)/6_5_route_$1.spef,$(FLOW_INPUTS) flow/top/top.mk $(TOP_RULES_$1) $(TOP_DIR)/6_5_route.odb $(TOP_EXTRACT_INPUTS)))
 $(TOP_DIR)/6_5_route_$1.spef:
 	@printf '%-14s xtc_top\n' "rc route $1"
 	@$(TOP_ENV) EXTRACT_CORNER=$1 EXTRACT_RULES=$(TOP_RULES_$1) \
 	    EXTRACT_DB=$(TOP_DIR)/6_5_route.odb EXTRACT_SPEF=$$@ \
-	    $$(call pnr_stage,flow/quad/extract.tcl,$(TOP_LOGS)/6_5_extract_$1.log,)
+	    $$(call $(TOP_EXTRACT_RUNNER),$(TOP_EXTRACT_TCL),$(TOP_LOGS)/6_5_extract_$1.log,)
 endef
 
 $(foreach corner,slow fast,$(eval $(call top_route_extract,$(corner))))
@@ -249,11 +254,11 @@ TOP_PARTITION_LIB_fast := $(PARTITION_FAST_LIB)
 # $(call top_extract,CORNER) extracts the final layout with the rules of
 # CORNER (slow, typical or fast), by the partition's extraction script.
 define top_extract
-$(eval $(call stage,$(TOP_DIR)/6_final_$1.spef,$(FLOW_INPUTS) flow/top/top.mk $(TOP_RULES_$1) $(TOP_DIR)/6_final.odb flow/quad/extract.tcl))
+$(eval $(call stage,$(TOP_DIR)/6_final_$1.spef,$(FLOW_INPUTS) flow/top/top.mk $(TOP_RULES_$1) $(TOP_DIR)/6_final.odb $(TOP_EXTRACT_INPUTS)))
 $(TOP_DIR)/6_final_$1.spef:
 	@printf '%-14s xtc_top\n' "rc $1"
 	@$(TOP_ENV) EXTRACT_CORNER=$1 EXTRACT_RULES=$(TOP_RULES_$1) \
-	    $$(call pnr_stage,flow/quad/extract.tcl,$(TOP_LOGS)/6_extract_$1.log,)
+	    $$(call $(TOP_EXTRACT_RUNNER),$(TOP_EXTRACT_TCL),$(TOP_LOGS)/6_extract_$1.log,)
 endef
 
 # $(call top_report,MODE,SDC,CORNER) times the final layout in one mode at

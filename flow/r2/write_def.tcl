@@ -1,0 +1,11 @@
+# ---------------------------------------------------------------
+# write_def.tcl   Routed layout as DEF for extraction
+# ---------------------------------------------------------------
+
+set database $::env(RESULTS_DIR)/6_final.odb
+if {[info exists ::env(EXTRACT_DB)]} {
+    set database $::env(EXTRACT_DB)
+}
+
+read_db $database
+write_def [file rootname $database].extract.def
