@@ -109,4 +109,8 @@ r2-own-checks-bad: r2-final
 	@$(MAKE) --no-print-directory own-checks-bad $(R2_OWN)
 
 .PHONY: r2-checks
-r2-checks: r2-own-checks r2-own-checks-bad
+r2-checks: r2-final
+	@status=0; \
+	$(MAKE) --no-print-directory r2-own-checks || status=1; \
+	$(MAKE) --no-print-directory r2-own-checks-bad || status=1; \
+	exit $$status
