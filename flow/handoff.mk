@@ -338,7 +338,7 @@ handoff-timing-bad: $(HANDOFF_TIMING_REPORT)
 	@$(call handoff_refuse,figure,hold_slack_shift_ff_n40C_1v95_ns,$(HANDOFF_DIR),$(HANDOFF_TIMING_BAD)/report.json)
 	@$(call handoff_refuse,unread,gave no figures,$(HANDOFF_TIMING_BAD)/unread,$(HANDOFF_TIMING_REPORT))
 	@$(call handoff_refuse,corner,ff setup,$(HANDOFF_TIMING_BAD)/corner,$(HANDOFF_TIMING_REPORT))
-	@$(call handoff_refuse,flow_views,func ss setup,$(HANDOFF_DIR),$(HANDOFF_RUN_xtc_top)/report.json)
+	@$(call handoff_refuse,flow_views,off sign-off by more than 5 ps,$(HANDOFF_DIR),$(HANDOFF_RUN_xtc_top)/report.json)
 	@cat $(HANDOFF_TIMING_BAD)/summary.txt; [ $$(grep -c '^refused' $(HANDOFF_TIMING_BAD)/summary.txt) -eq 5 ]
 
 # ===============================================================
