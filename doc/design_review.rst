@@ -17,8 +17,9 @@ is fixed by ECO 1 in release 1.1. Row 15 was found in the sign-off of release
 in the checks and hand-off of release 1.1, and are fixed in the scripts with no
 change of layout. Rows 18 to 20 are the risks of release 2.0's smaller outline,
 each shown by a trial layout that failed (runs r25 to r28) rather than by a
-review before the layout. Every fix listed has been taken into the
-specification.
+review before the layout. Rows 21 and 22 were found in the closure and
+release run of release 2.0 (runs r29 and r30), and row 22 is still open.
+Every fix listed has been taken into the specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -156,4 +157,14 @@ No.  Failing case                                        Severity  Fix or reason
      place of the east H-tree branch buffer, and its               (9.7 um). Every strip and channel keeps tapped   beside the AHB-Lite pins, without a short edge.
      jog to its track fell to 0.24 um, under the 1 um              rows for the pin buffers (specification,         The release run.
      minimum of met3.                                              sections 8.3 and 9).
+21   The layout tool's extraction timed the release 2.0  high      The release 2.0 top is extracted by OpenROAD,    Sign-off of the top at +0.038 ns against the
+     top's config read-back 0.48 ns more optimistic                as sign-off extracts it, after routing and at    flow's +0.036 ns (runs r29 and r30). The partition
+     than sign-off's extraction, so its ECO stopped at             the end. Its flow and sign-off slacks then       keeps the layout tool's extraction, which reads
+     +0.215 ns and sign-off read -0.144 ns. On the                 agree within 2 ps at func ss.                    0.24 ns pessimistic (run r30).
+     partition the same tool reads 11% more capacitance
+     than sign-off.
+22   Release 2.0 leaves 34.5 um without cells beside     medium    None in release 2.0. Three layouts (open strips  Own targets check of the release run (run r30) and
+     ``u_quad0`` in the north spine gap (limit 30 um),             in the gaps, north pins at 0.69 um, a larger     the three layouts of run r29. Both misses stand in
+     and its top's own tree has 0.502 ns of skew (limit            hold margin) failed the flow's routed checks.    ``tb/pending``.
+     0.5 ns).
 ===  ==================================================  ========  ===============================================  ==================================================

@@ -15,20 +15,46 @@ one hard block. The partition is already placed inside it and is never placed
 by the chip. Function, pipeline and register map are given in the
 Manizales-XTC Specification and the Manizales-XTC Interface.
 
-Figures in this document come from run r22 (commit 19e1c9a), the release run
-of release 1.1, which built every level of release 1.0 and of ECO 1, their
-sign-off and the hand-off folder from a clean checkout. The flat timing, the
-clock arrivals, the hand-off views and the hand-off timing come from run r24
+The hand-off folder holds release 2.0 by default (commit a923499, release
+run r30). Release 2.0 has the function of release 1.1 in a die of
+2,141.76 x 1,860.48 um (3,984,702 um2), with the partition at
+965.54 x 304.64 um. Its pins keep their edges, order and layers, but not the
+coordinates of release 1.1, so the chip floorplan must take the new LEF.
+The main figures of release 2.0 are listed below.
+
+==============================  ==================================================
+Figure                          Release 2.0 (run r30)
+==============================  ==================================================
+die                             2,141.76 x 1,860.48 um
+cells, top / each partition     28,985 / 12,029
+sign-off                        SIGNOFF PASS at the partition and the top
+setup / hold, top               +0.038 / +0.090 ns over all modes and corners
+                                (estimate)
+flat timing, both levels        setup +0.038 ns, hold +0.090 ns (estimate)
+power, workload at tt           91.9 mW (estimate)
+clock, top                      insertion 4.411 ns, skew 0.502 ns, taps 0.041 ns
+                                apart
+==============================  ==================================================
+
+The skew of 0.502 ns lies 2 ps over the specification's 0.5 ns within the
+top's own tree, and one plain channel is 34.5 um (limit 30 um). Both are
+open in ``tb/pending``.
+
+The other figures of this document come from run r22 (commit 19e1c9a), the
+release run of release 1.1, and describe release 1.1, whose hand-off is built
+with ``HANDOFF_RELEASE=1.1``. The flat timing, the clock arrivals, the
+hand-off views and the hand-off timing of release 1.1 come from run r24
 (commit fd087d7), which timed the same layouts on the parasitics of the
-sign-off runs. A figure from another run names that run. Figures that rest on the SRAMs' typical-only timing view
-are marked as estimates. Release 1.1 differs from release 1.0 only inside the
-partition (the pair rule of the Manizales-XTC Specification, section 2.7), and
-the top's layout is release 1.0's. The top holds 27,520 cells and each
-partition 11,620. The latency is 8 or 9 ``clk_vec`` cycles, fixed for each
-edge, and the power in the workload run at tt is 91.8 mW, of which 79.7 mW in
-the SRAMs (an estimate). The partition gave SIGNOFF PASS in the release run,
-and the top in run r23 (commit aa8377d), whose sign-off reads release 1.0's DEF
-with the GDS that merges the patched partition.
+sign-off runs. A figure from another run names that run. Figures that rest on
+the SRAMs' typical-only timing view are marked as estimates. Release 1.1
+differs from release 1.0 only inside the partition (the pair rule of the
+Manizales-XTC Specification, section 2.7), and the top's layout is release
+1.0's. The top holds 27,520 cells and each partition 11,620. The latency is 8
+or 9 ``clk_vec`` cycles, fixed for each edge, and the power in the workload
+run at tt is 91.8 mW, of which 79.7 mW in the SRAMs (an estimate). The
+partition gave SIGNOFF PASS in the release run, and the top in run r23
+(commit aa8377d), whose sign-off reads release 1.0's DEF with the GDS that
+merges the patched partition.
 
 ----------------
 2 Hand-off views
@@ -37,7 +63,7 @@ with the GDS that merges the patched partition.
 ``make handoff`` copies the views of both levels into ``build/handoff/``. The
 SPEF files come from the sign-off run of each level, so both runs must be
 made first, and ``make handoff`` stops and names the run when one of their
-SPEF files is missing. ``HANDOFF_RELEASE`` (1.0 or 1.1, by default 1.1)
+SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1 or 2.0, by default 2.0)
 selects the level folders, the sign-off runs and the stages that the manifest
 names for each level's GDS, abstract and netlist. ``MANIFEST.txt`` lists every
 file with the stage or sign-off run that wrote it, the release and commit it

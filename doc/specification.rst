@@ -1456,7 +1456,46 @@ sign-off                            SIGNOFF PASS at the partition (run r22) and 
                                     DEF with the GDS that merges the patched partition
 ==================================  ====================================================
 
-12.5 Checks not yet run
+12.5 Release 2.0
+================
+
+Release 2.0 is release 1.1's RTL, synthesized afresh at both levels, in the
+outline of section 8.3. Its layouts were closed in run r29 and rebuilt from
+a clean checkout in the release run r30. The results of the release run are
+listed below. Paths through the SRAMs are estimates.
+
+==================================  ====================================================
+Figure                              Result
+==================================  ====================================================
+die, top                            2,141.76 x 1,860.48 um, 3,984,702 um2 (10.07% under
+                                    release 1.0), ratio 1.151
+die, partition                      965.54 x 304.64 um, 294,142 um2, utilization 54.2%
+cells, partition / top              12,029 / 28,985
+partition setup / hold              +0.734 / +0.115 ns (worst of modes and corners)
+top setup / hold                    +0.038 / +0.090 ns (worst of modes and corners)
+flat timing of both levels          setup +0.038 ns, hold +0.090 ns, on the sign-off
+                                    parasitics of both levels
+clock, top                          insertion 4.411 ns, skew 0.502 ns within the top's
+                                    own tree and across the block, taps 0.041 ns apart
+static IR drop, partition / top     0.007% / 0.033%
+power, workload                     91.9 mW (estimate)
+equivalence                         both routed netlists proved equal to release 1.1's
+                                    RTL by sign-off
+==================================  ====================================================
+
+Two targets of section 10 are missed by release 2.0. The north spine gap
+leaves 34.5 um without cells beside ``u_quad0``'s east side (limit 30 um),
+and the skew within the top's own tree is 0.502 ns (limit 0.5 ns). Run r29
+gives the three layouts that tried to close them.
+
+The flow and sign-off agree within 10 ps on every routed figure of the top
+but the shift-mode setup slack at ss (+83 ps) and ff (-13 ps), which start
+from different reference registers of the port budgets, because the flow's
+report reads the constraints before the parasitics. At the partition, the
+layout tool's extraction reads 11% more capacitance than sign-off's, which
+puts the flow's setup slack at ss 0.24 ns under sign-off's (run r30).
+
+12.6 Checks not yet run
 =======================
 
 The scan shift simulation runs on the netlists in the shift mode, but no

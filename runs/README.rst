@@ -54,6 +54,11 @@ r28    none        xtc_top T6, global route    -             -          -       
 r28    none        xtc_top T7, global route    -             -          -          -         228       n/a    -
 r28    cd45944     xtc_quad, release 2.0       12,029        +0.496     0          +0.143    0         0      147,316
 r28    cd45944     xtc_top T8, release 2.0     28,748        +0.024     0          +0.172    0         0      250,697
+r29    cd45944     xtc_top_r2 sign-off         28,748        -0.060     -0.060     +0.156    0         0      250,700
+r29    3f470be     xtc_top_r2 sign-off         -             -0.144     -0.144     -         0         0      -
+r29    c37fa85     xtc_top_r2 sign-off         28,985        +0.038     0          +0.090    0         0      251,285
+r30    a923499     xtc_quad_r2, release 2.0    12,029        +0.734     0          +0.115    0         0      147,316
+r30    a923499     xtc_top_r2, release 2.0     28,985        +0.038     0          +0.090    0         0      251,285
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -99,6 +104,11 @@ The records of the runs are listed below.
   branch buffer.
 * ``r28_r2_outline4.rst``: the outline taken, routed after the partition
   returned to release 1.0's pin order.
+* ``r29_r2_closure.rst``: release 2.0's top through three sign-off runs, the
+  reset net, clock-gate reach and OpenROAD extraction, and the two own
+  targets left open.
+* ``r30_release_2_0.rst``: release 2.0 from a clean checkout, six SIGNOFF
+  PASS, the checksums of release 1.1 and the flow against sign-off.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same

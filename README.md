@@ -10,127 +10,132 @@ in two levels: the hardened partition `xtc_quad`, which serves four channels
 and is placed four times, and the top `xtc_top` with the crossbar, the AHB-Lite
 configuration port and eight 1024 x 8 SRAMs.
 
-![Placed top](doc/images/xtc_top.png)
+![Routed top, release 2.0](doc/images/xtc_top_r2.png)
 
-The picture shows the placed top (run r20, commit 36cd5d4), which release
-1.1 keeps unchanged: the four mirrored partitions (green), the two 2 x 2 SRAM
-blocks (orange) and the top's own cells in the 200 um crossbar bands and the
-spine. It is drawn by `flow/top/picture.py` from the placed DEF
-(`make top-picture`). The die is 2,281.6 x 1,942.08 um.
+The picture shows the routed top of release 2.0 (run r30, commit a923499),
+drawn from its GDS by `flow/top/layout_picture.py --width 600`: the four mirrored
+partitions at the north and south edges, the two 2 x 2 SRAM blocks, the
+crossbar bands between them and the spine in the middle. The die is
+2,141.76 x 1,860.48 um.
 
 ## Releases
 
-| Release | Commit | Run | Content |
+| Release | Commit | Runs | Content |
 |---|---|---|---|
 | 1.0 | 36cd5d4 | r20 | the design as specified, signed off at both levels |
-| 1.1 | 19e1c9a | r22, r23 | release 1.0 with ECO 1 and the hand-off corrections, signed off at both levels (the top in r23, at aa8377d) |
+| 1.1 | 19e1c9a | r22, r23 | release 1.0 with ECO 1 (the pair rule of the reorder stage), signed off at both levels |
+| 2.0 | a923499 | r25 to r30 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
 
-Release 1.1 changes one rule of the reorder stage: when both slots of a
-channel are valid, slot 2v+1 leaves at least 8 fine steps (97.7 ps) after
-slot 2v, as the pin timing verniers need (specification, section 2.7;
-design review, row 14). The change was made as an ECO on the routed release
-1.0 partition, which gained 206 cells and lost 148, with every other cell,
-the clock tree and the scan chains left in place, and the top kept its
-release 1.0 layout. The hand-off SDCs now stand alone, one for each mode and
-corner, the hand-off SPEF files are the parasitics of the sign-off runs, and
-the GDS files carry the commit's time, so that a rebuild gives the same
-checksums.
-
-![ECO 1 in the partition](doc/images/xtc_quad_eco1.png)
-
-The picture shows the partition after ECO 1 (run r21), with the added cells
-in red and the removed ones in green, drawn by `flow/eco1/picture.py`
-(`make eco1-picture`).
+Release 2.0 has release 1.1's RTL, synthesized afresh, in a die of
+3,984,702 um2, 10.07% under release 1.0's 4,431,050 um2 (specification,
+section 8.3). The strips, spine, macro channels and crossbar bands were
+narrowed from a derivation of what each carries, judged on eight layouts
+at global route (runs r25 to r28), and the release 2.0 flow uses the kit's
+via resistances and extracts the routed top as sign-off does (run r29).
+Flat timing and the hand-off Liberty views of every release now read the
+sign-off parasitics (run r24), and the hand-off builds release 2.0 by
+default.
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of release
-1.1 from run r22: `make signoff`, `make handoff` and `make handoff-timing` on
-a clean checkout of commit 19e1c9a, and for the top's verdict from run r23.
-The flat timing, clock and hand-off timing figures come from run r24 (commit
-fd087d7), which timed the same layouts on the parasitics of the sign-off runs.
-Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless stated.
-Figures that rest on the SRAMs' typical-only view are estimates.
+2.0 from the release run r30: `make signoff`, `make handoff` and `make
+handoff-timing` on a clean checkout of commit a923499 with an empty build
+folder. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless
+stated. Figures that rest on the SRAMs' typical-only view are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 edges per cycle | 16.00 | testbench workload, r22, 19e1c9a |
-| Latency | at most 9 cycles | 9 | testbench workload, r22, 19e1c9a |
-| Pair gap (ECO 1) | slot 2v+1 at least 8 steps after slot 2v | every directed case and every cycle of every run | testbench, r22, 19e1c9a |
-| Partition sign-off (`xtc_quad_eco1`) | SIGNOFF PASS | SIGNOFF PASS | r22, 19e1c9a |
-| ECO cells added / moved | at most 400 / none | 206 / 0 | r22, 19e1c9a |
-| Partition die area | as release 1.0, at most 300,000 um2 | 293,637 um2 | r22, 19e1c9a |
-| Partition setup / hold slack | at least 0 | +0.708 / +0.093 ns | r22, 19e1c9a |
-| Partition utilization | 54% (53.5% to 54.5%) | 53.9% | r22, 19e1c9a |
-| Partition skew | at most 0.5 ns | 0.101 ns | r22, 19e1c9a |
-| Partition static IR drop | 1.5% | 0.008% | r22, 19e1c9a |
-| Top sign-off (`xtc_top_eco1`) | SIGNOFF PASS | SIGNOFF PASS | r23, aa8377d |
-| Top layout unchanged from release 1.0 | byte for byte | equal | `make eco1-top-unchanged`, r22, 19e1c9a |
-| Top die area | as release 1.0, at most 4,480,000 um2 | 4,431,050 um2 | r22, 19e1c9a |
-| Top setup / hold slack, ss and ff (estimate) | at least 0 | +0.382 / +0.144 ns | r22, 19e1c9a |
-| Flat timing of both levels, func and shift, ss and ff (estimate) | at least 0 | setup +0.460, hold +0.144 ns | r24, fd087d7 |
-| Insertion delay | at most 6.0 ns | 4.239 ns | r24, fd087d7 |
-| Skew within an instance | at most 0.5 ns | 0.424 ns | r24, fd087d7 |
-| Skew across the block | at most 0.7 ns | 0.424 ns | r24, fd087d7 |
-| Tap arrivals | within 0.15 ns | 0.023 ns | r24, fd087d7 |
-| Hold buffers, partition / top | under 8% of cell area | 0.03% / 1.59% | r22, 19e1c9a |
-| Plain channels | at most 30 um | 12.0 um at the die edge | r22, 19e1c9a |
-| Scan shift through every chain | 16 chains intact | 19 of 19 chain segments | r22, 19e1c9a |
-| No control output unknown after reset | none | none of 158 | r22, 19e1c9a |
-| Top static IR drop | 1.5% | 0.033% | r22, 19e1c9a |
-| Top power, workload (estimate) | none set | 91.8 mW | r22, 19e1c9a |
-| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r22, 19e1c9a |
-| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.3 ps at most | r24, fd087d7 |
-| Own checks, release 1.0 / release 1.1 | all pass | 7 of 7 / 7 of 7 | r24, fd087d7 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload, r30 |
+| Latency | at most 9 cycles | 9 | testbench workload, r30 |
+| Top die area | at most 3,988,000 um2 (10% under release 1.0's 4,431,050 um2) | 3,984,702 um2, 2,141.76 x 1,860.48 um | r30 |
+| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r30 |
+| Partition sign-off (`xtc_quad_r2`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r30 |
+| Top sign-off (`xtc_top_r2`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r30 |
+| Partition setup / hold slack, all modes and corners | at least 0 | +0.734 / +0.115 ns | r30 |
+| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.038 / +0.090 ns | r30 |
+| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.038, hold +0.090 ns | r30 |
+| Partition utilization | 54% (53.5% to 54.5%) | 54.2% (965.54 x 304.64 um) | r30 |
+| Plain channels | at most 30 um | **34.5 um** beside `u_quad0` in the north spine gap (missed) | r30 |
+| Insertion delay | at most 6.0 ns | 4.411 ns | r30 |
+| Skew within an instance | at most 0.5 ns | partitions 0.155 ns, **top 0.502 ns** (missed) | r30 |
+| Skew across the block | at most 0.7 ns | 0.502 ns | r30 |
+| Tap arrivals | within 0.15 ns | 0.041 ns | r30 |
+| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.55% | r30 |
+| Static IR drop, partition / top | 1.5% each | 0.007% / 0.033% | r30 |
+| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r30 |
+| No control output unknown after reset | none | none of 158 | r30 |
+| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r30 |
+| Top power, workload (estimate) | none set | 91.9 mW | r30 |
+| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.1 ps at most | r30 |
+| Releases 1.0 and 1.1 unchanged | GDS, LEF and netlists as in r22 | 8 of 8 checksums equal | r30 |
+| Own checks, releases 1.0 / 1.1 / 2.0 | all pass | 7 of 7 / 7 of 7 / 6 of 7 | r30 |
 
 ## Status
 
-Release 1.1 is commit 19e1c9a, and its layouts are signed off at both
-levels. In run r22, `xtc_quad`, `xtc_top` and `xtc_quad_eco1` gave SIGNOFF
-PASS. The top of release 1.1 gave SIGNOFF PASS in run r23 (commit aa8377d),
-with 31 checks passed. Its configuration reads release 1.0's DEF, which the ECO leaves
-byte for byte unchanged, with the GDS that merges the patched partition's
-(`make eco1-top-unchanged` compares the two DEFs). Every own check of both
-releases passed in run r22, and so did the equivalence proof of the ECO
-netlist against the patched RTL.
+Release 2.0 is commit a923499. In the release run r30, on a clean checkout
+with an empty build folder, all six sign-off configurations gave SIGNOFF
+PASS: `xtc_quad`, `xtc_top` (release 1.0), `xtc_quad_eco1`, `xtc_top_eco1`
+(release 1.1), `xtc_quad_r2` and `xtc_top_r2` (release 2.0). Every own check
+of releases 1.0 and 1.1 passed, and release 1.1's hand-off, rebuilt with the
+GDS time of its release commit, gave run r22's checksums for all of its GDS,
+LEF and netlist files. `make handoff` and `make handoff-timing` passed on
+release 2.0. The hand-off timing's broken-input control failed once in the
+release run, because its expected text was release 1.1's, and passed after
+the fix of commit 5ed4b19 (run r30).
 
-Still open, outside the sign-off: one mutant survives at each level, and
-the testbench notes give the reason why no test can catch it
-(specification, section 12.1). No capture pattern set has been generated,
-so the stuck-at coverage of the scan test is not known. The top's sign-off
-times the partitions by their Liberty views of the flow's own extraction,
-which lacks the kit's via cut resistances, and its setup slack at func ss
-lies 0.08 ns under the flat figure. The flat timing and the hand-off views
-of both levels read the sign-off parasitics (run r24), and the hand-off
-views are 0.02 ns optimistic against flat timing at func ss, for a reason
-not yet analysed (doc/integration.rst, section 2.2). runs/ holds the table
-of runs and their records.
+Release 2.0 is therefore signed off by the sign-off command at both levels,
+but it misses two targets of the specification that the command does not
+measure, and is not complete. The north spine gap is closed to logic, so
+34.5 um beside `u_quad0` hold no cell (limit 30 um). The top's own clock tree
+has 0.502 ns of skew (limit 0.5 ns), from the split clock-gate groups of the
+crossbar's select words. Three layouts that tried to close them failed the
+flow's routed checks (run r29), and both stand in `tb/pending`. Moving the
+north pins to 0.69 um closes the channel (15.2 um) once the shift-mode hold
+of the clock-crossing synchronizer input is repaired after routing.
+
+Still open, outside the sign-off: one mutant survives at each level, and the
+testbench notes give the reason why no test can catch it (specification,
+section 12.1). No capture pattern set has been generated, so the stuck-at
+coverage of the scan test is not known. The partition's flow extraction reads
+11% more capacitance than sign-off's, so the flow's partition setup slack at
+ss lies 0.24 ns under sign-off's, and the top's sign-off times the partitions
+by those flow views (run r30). runs/ holds the table of runs and their
+records.
 
 Release 1.0's RTL is frozen at commit 3d01ee6, and release 1.1's change to it
-is the patch in eco/. The testbench covers 100% of the lines and branches of
-both, and CI holds coverage and mutants for both.
+is the patch in eco/, which releases 1.1 and 2.0 share. The testbench covers
+100% of the lines and branches, and CI holds coverage and mutants.
+
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the sign-off
-command's lock, design, bench, coverage and mutant checks of both releases,
-the partition's flow through placement with its equivalence proof, the
-floorplan and scan check, the early sign-off of both levels, and ECO 1's
-patched sources, partition layout and equivalence proof.
+command's lock, design, bench, coverage and mutant checks of releases 1.0
+and 1.1, the lock and design checks of release 2.0, the partition's flow
+through placement with its equivalence proof, floorplan and scan check and
+early sign-off for releases 1.0 and 2.0, the early sign-off of both tops,
+and ECO 1's patched sources, partition layout and equivalence proof. It took
+13 minutes on this machine (23 steps).
 
-Each release is built from this checkout. `make quad-final top-final`
-builds the layouts of release 1.0, and `make eco1-final` those of release
-1.1, which start from release 1.0's routed databases (`flow/eco1/`, with the
-source patch in `eco/`). `make signoff` rebuilds both releases to GDS, runs
-the sign-off command on all four configurations (`xtc_quad`, `xtc_top`,
-`xtc_quad_eco1`, `xtc_top_eco1`), and then the project's own checks of both
-(`make own-checks`, `make eco1-checks`). `make handoff` then collects the
-views of release 1.1 for chip integration into `build/handoff/`, with a
-manifest (doc/integration.rst describes them), and `make handoff-timing`
-times the top from that folder alone against the sign-off command's timing
-of the same layout with the hand-off views
-(`make handoff-timing-bad` for its broken inputs). Release 1.0's hand-off is
-`make handoff HANDOFF_RELEASE=1.0`.
+Each release is built from this checkout:
+
+| Release | Layouts | Own checks | Hand-off |
+|---|---|---|---|
+| 1.0 | `make quad-final top-final` | `make own-checks` | `make handoff HANDOFF_RELEASE=1.0` |
+| 1.1 | `make eco1-final` (ECO 1 on release 1.0's routed databases, `flow/eco1/`) | `make eco1-checks` | `make handoff HANDOFF_RELEASE=1.1` |
+| 2.0 | `make r2-final` (release 1.0's stages in the outline of `flow/r2/`) | `make r2-checks` | `make handoff` |
+
+`make signoff` rebuilds all three releases to GDS, runs the sign-off command
+on their six configurations, three releases side by side, and then the own
+checks of each. `make handoff` collects release 2.0's views for chip
+integration into `build/handoff/`, with a manifest (doc/integration.rst
+describes them), and `make handoff-timing` times the top from that folder
+alone against the sign-off command's timing of the same layout with the
+hand-off views (`make handoff-timing-bad` for its broken inputs). `make
+release-1.1-checksums` builds release 1.1's hand-off again with the GDS time
+of its release commit and compares its GDS, LEF and netlists with the
+checksums of run r22.
 
 The project needs these tools on the path:
 
@@ -146,12 +151,12 @@ The project needs these tools on the path:
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.0, one module per file |
-| eco/ | source patch of ECO 1 (release 1.1) |
+| eco/ | source patch of ECO 1 (releases 1.1 and 2.0) |
 | tb/, model/, tests/ | testbench, list of open sign-off items, bit-exact reference model, model tests and vector files |
 | constraints/ | SDC of each level and mode |
 | flow/ | layout scripts, one per stage, and their make includes |
 | tools/ | everything that names the team's tools |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of both releases and locked limits |
+| signoff/ | sign-off configurations of the three releases and locked limits |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and their records |
