@@ -63,9 +63,12 @@ set partition_slots {
 
 # Sequencer events enter at the north end of the spine and corrected edges
 # leave at its south end, so both pin rows stay within the spine. The west
-# edge carries AHB-Lite, test and the scan chains.
+# edge carries AHB-Lite, test and the scan chains. At 0.46 um the north
+# row filled the middle 89 um of the north spine gap, which is closed to
+# logic, and left 34.5 um beside u_quad0 with no cell (run r30); at
+# 0.69 um it spans 134 um and leaves 15.2 um (run r31).
 set edge_layers           {met2 met4}
-set north_pitch             0.46
+set north_pitch             0.69
 set south_pitch             0.46
 set west_layer            met3
 set west_pitch              1.36
@@ -133,6 +136,15 @@ set htree_jog              11.0
 set htree_clearance         1.5
 set htree_vias            {L1M1_PR M1M2_PR M2M3_PR M3M4_PR M4M5_PR}
 
+# The tree builder keeps back a reserve, 0.28 ns at this top, for what
+# routing may add inside its skew bound. Release 1.0's bound of 0.20 ns
+# lies below that reserve, and at this top its tree came out with 0.315 ns
+# of its own skew, and the top's registers 0.496 to 0.502 ns apart after
+# routing (runs r29 and r31). With this bound the registers lay 0.458 ns
+# apart (run r31). The flow passes it to the tree builder as the level's
+# bound.
+set clock_max_skew          0.40
+
 # The top's registers, clock gates and SRAM clock pins hang on a tree from
 # the die centre; delay buffers at its root balance it to the partitions,
 # and delay cells after the clk_fab port balance that tree to clk_vec.
@@ -162,12 +174,13 @@ set clock_long_delay      sky130_fd_sc_hd__clkdlybuf4s50_2
 # than this drives each group of them through a leaf buffer, and the
 # leaves through a reach buffer: beyond it, the edge at the registers came
 # near the 150 ps that sign-off allows at the typical corner. In release
-# 2.0 a gate with five registers within 140 um gave 157 ps, so the reach
-# is 100 um.
+# 2.0 a gate with five registers within 140 um gave 157 ps (run r29). At
+# 120 um fewer gates split their registers, whose two added stages made
+# them the top's latest, and the edges stay within the limit (run r31).
 set clock_gate_output     GCLK
 set clock_leaf_buffer     sky130_fd_sc_hd__clkbuf_4
 set clock_reach_buffer    sky130_fd_sc_hd__clkbuf_8
-set gated_reach           100.0
+set gated_reach           120.0
 
 # ===============================================================
 # Timing repair
@@ -182,6 +195,14 @@ set limit_margin           30
 # out up to 2% over a slew or load limit once extracted, so the ECO keeps
 # 10% of each limit in hand.
 set eco_limit_margin       10
+
+# The repairs after the ECO mend shift-mode hold only where a corner
+# comes within this of a miss, so that a layout that holds it keeps its
+# wires. They hold the nets of the held inputs to the limits with the
+# inputs free, and put this buffer on an input that meets logic.
+set shift_hold_margin       0.05
+set held_inputs           {scan_en test_mode}
+set port_buffer_cell      sky130_fd_sc_hd__buf_2
 
 # ===============================================================
 # Routing

@@ -8,4 +8,5 @@ if {[info exists ::env(EXTRACT_DB)]} {
 }
 
 read_db $database
-write_def [file rootname $database].extract.def
+# One DEF a corner, so that the corners can be extracted side by side.
+write_def [file rootname $database].extract_$::env(EXTRACT_CORNER).def

@@ -5,6 +5,9 @@
 source $::env(FLOW_SETTINGS)
 
 set input $::env(RESULTS_DIR)/6_6_eco.odb
+if {[info exists ::env(FILL_INPUT)]} {
+    set input $::env(FILL_INPUT)
+}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open_corners.tcl]
 

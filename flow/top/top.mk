@@ -236,10 +236,14 @@ $(TOP_DIR)/6_6_eco.odb:
 	@$(TOP_CORNERS_ENV) SLOW_RULES=$(TOP_RULES_slow) FAST_RULES=$(TOP_RULES_fast) \
 	    $(call pnr_stage,flow/top/eco.tcl,$(TOP_LOGS)/6_6_eco.log,placement routed route_violations antennas)
 
-$(eval $(call stage,$(TOP_DIR)/6_final.odb,$(TOP_CORNERS_COMMON) $(TOP_DIR)/6_6_eco.odb flow/top/final.tcl))
+# The layout that the fill stage takes: the ECO's, unless a later release
+# repairs it once more.
+TOP_FILL_INPUT ?= $(TOP_DIR)/6_6_eco.odb
+
+$(eval $(call stage,$(TOP_DIR)/6_final.odb,$(TOP_CORNERS_COMMON) $(TOP_FILL_INPUT) flow/top/final.tcl))
 $(TOP_DIR)/6_final.odb:
 	@echo "fill           xtc_top"
-	@$(TOP_CORNERS_ENV) FILL_CELLS="$(FILL_CELLS)" \
+	@$(TOP_CORNERS_ENV) FILL_INPUT=$(TOP_FILL_INPUT) FILL_CELLS="$(FILL_CELLS)" \
 	    $(call pnr_stage,flow/top/final.tcl,$(TOP_LOGS)/6_final.log,placement power_grid routed route_violations antennas)
 
 # ===============================================================
