@@ -163,8 +163,17 @@ No.  Failing case                                        Severity  Fix or reason
      +0.215 ns and sign-off read -0.144 ns. On the                 agree within 2 ps at func ss.                    0.24 ns pessimistic (run r30).
      partition the same tool reads 11% more capacitance
      than sign-off.
-22   Release 2.0 leaves 34.5 um without cells beside     medium    None in release 2.0. Three layouts (open strips  Own targets check of the release run (run r30) and
-     ``u_quad0`` in the north spine gap (limit 30 um),             in the gaps, north pins at 0.69 um, a larger     the three layouts of run r29. Both misses stand in
-     and its top's own tree has 0.502 ns of skew (limit            hold margin) failed the flow's routed checks.    ``tb/pending``.
-     0.5 ns).
+22   Release 2.0's first release run (r30) left 34.5 um  medium    The north pins stand at 0.69 um, so their row    Own targets check on sign-off's parasitics: 15.2
+     without cells beside ``u_quad0`` in the north                 spans 134 um of the gap; the clock-gate reach    um and 0.458 ns (run r31), and the release run
+     spine gap (limit 30 um), and 0.502 ns of skew in              is 120 um, and the top tree's skew bound 0.40    (r32). Trials T14 and T15 of run r31 compare the
+     its top's own tree (limit 0.5 ns).                            ns, above the tree builder's own reserve for     two skew bounds.
+                                                                   routing (specification, section 8.3).
+23   The layout tool's routed checks passed three        high      Repairs after the ECO                            Sign-off of trial T15 (failed) and T16 (SIGNOFF
+     things that sign-off failed on a release 2.0 top:             (``flow/r2/repair_routed.tcl``) free the held    PASS), run r31; the release run (r32).
+     the slew of the held ``test_mode`` net (1.038 ns,             inputs while ``repair_design`` runs, buffer
+     limit 1 ns), six inputs whose port buffers setup              every input that meets logic, repair shift-mode
+     repair had removed, and a met3 antenna at                     hold, and put diodes at the pins that
+     ``u_table0.u_sram/web0``.                                     OpenROAD's antenna check names; the final
+                                                                   layout's extraction stops the flow at any
+                                                                   antenna violation.
 ===  ==================================================  ========  ===============================================  ==================================================

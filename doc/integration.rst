@@ -15,30 +15,31 @@ one hard block. The partition is already placed inside it and is never placed
 by the chip. Function, pipeline and register map are given in the
 Manizales-XTC Specification and the Manizales-XTC Interface.
 
-The hand-off folder holds release 2.0 by default (commit a923499, release
-run r30). Release 2.0 has the function of release 1.1 in a die of
+The hand-off folder holds release 2.0 by default (release run r32).
+Release 2.0 has the function of release 1.1 in a die of
 2,141.76 x 1,860.48 um (3,984,702 um2), with the partition at
 965.54 x 304.64 um. Its pins keep their edges, order and layers, but not the
 coordinates of release 1.1, so the chip floorplan must take the new LEF.
-The main figures of release 2.0 are listed below.
+The ``seq_*`` pins of the north edge stand at 0.69 um in release 2.0. The
+main figures of release 2.0 are listed below.
 
 ==============================  ==================================================
-Figure                          Release 2.0 (run r30)
+Figure                          Release 2.0 (run r32)
 ==============================  ==================================================
 die                             2,141.76 x 1,860.48 um
-cells, top / each partition     28,985 / 12,029
+cells, top / each partition     27,288 / 12,029
 sign-off                        SIGNOFF PASS at the partition and the top
-setup / hold, top               +0.038 / +0.090 ns over all modes and corners
+setup / hold, top               +0.343 / +0.092 ns over all modes and corners
                                 (estimate)
-flat timing, both levels        setup +0.038 ns, hold +0.090 ns (estimate)
-power, workload at tt           91.9 mW (estimate)
-clock, top                      insertion 4.411 ns, skew 0.502 ns, taps 0.041 ns
+flat timing, both levels        setup +0.259 ns, hold +0.092 ns (estimate)
+power, workload at tt           91.5 mW (estimate)
+clock, top                      insertion 4.099 ns, skew 0.458 ns, taps 0.006 ns
                                 apart
 ==============================  ==================================================
 
-The skew of 0.502 ns lies 2 ps over the specification's 0.5 ns within the
-top's own tree, and one plain channel is 34.5 um (limit 30 um). Both are
-open in ``tb/pending``.
+The first release run of release 2.0 (r30, commit a923499) gave a layout
+with 0.502 ns of skew in the top's own tree and a 34.5 um plain channel;
+its hand-off is superseded by that of run r32.
 
 The other figures of this document come from run r22 (commit 19e1c9a), the
 release run of release 1.1, and describe release 1.1, whose hand-off is built

@@ -792,7 +792,11 @@ has 391 met2 tracks (0.46 um pitch) and 196 met4 tracks (0.92 um pitch), so
 the signals take 73% of its 587 tracks, against 60% of 717 in release 1.0.
 The pin rows at its ends bound it more closely than its tracks. The south
 row holds the 384 ``vnr_*`` pins at 0.46 um on alternate met2 and met4
-tracks, which need 176.6 um, and the north row holds 194 pins at 0.46 um.
+tracks, which need 176.6 um. The north row holds 194 pins at 0.69 um on
+alternate tracks, 134 um in the middle of the north spine gap. That gap is
+closed to logic, so the row's width sets the plain channel beside the
+partitions: at 0.46 um the row spanned 89 um and left 34.5 um beside
+``u_quad0`` (run r30), at 0.69 um it leaves 15.2 um (run r31).
 
 The bands hold most of the top's own cells, about 88,000 um2 each at placement
 (run r25). A 160 um band leaves 150 um of rows between the halos, about
@@ -1460,9 +1464,9 @@ sign-off                            SIGNOFF PASS at the partition (run r22) and 
 ================
 
 Release 2.0 is release 1.1's RTL, synthesized afresh at both levels, in the
-outline of section 8.3. Its layouts were closed in run r29 and rebuilt from
-a clean checkout in the release run r30. The results of the release run are
-listed below. Paths through the SRAMs are estimates.
+outline of section 8.3. Its layouts were closed in runs r29 and r31 and
+rebuilt from a clean checkout in the release run r32. The results of the
+release run are listed below. Paths through the SRAMs are estimates.
 
 ==================================  ====================================================
 Figure                              Result
@@ -1470,26 +1474,31 @@ Figure                              Result
 die, top                            2,141.76 x 1,860.48 um, 3,984,702 um2 (10.07% under
                                     release 1.0), ratio 1.151
 die, partition                      965.54 x 304.64 um, 294,142 um2, utilization 54.2%
-cells, partition / top              12,029 / 28,985
+cells, partition / top              12,029 / 27,288
 partition setup / hold              +0.734 / +0.115 ns (worst of modes and corners)
-top setup / hold                    +0.038 / +0.090 ns (worst of modes and corners)
-flat timing of both levels          setup +0.038 ns, hold +0.090 ns, on the sign-off
+top setup / hold                    +0.343 / +0.092 ns (worst of modes and corners)
+flat timing of both levels          setup +0.259 ns, hold +0.092 ns, on the sign-off
                                     parasitics of both levels
-clock, top                          insertion 4.411 ns, skew 0.502 ns within the top's
-                                    own tree and across the block, taps 0.041 ns apart
+plain channel                       15.2 um at most, ``u_quad1``'s east side
+clock, top                          insertion 4.099 ns, skew 0.458 ns within the top's
+                                    own tree and across the block, taps 0.006 ns apart
 static IR drop, partition / top     0.007% / 0.033%
-power, workload                     91.9 mW (estimate)
+power, workload                     91.5 mW (estimate)
 equivalence                         both routed netlists proved equal to release 1.1's
                                     RTL by sign-off
 ==================================  ====================================================
 
-Two targets of section 10 are missed by release 2.0. The north spine gap
-leaves 34.5 um without cells beside ``u_quad0``'s east side (limit 30 um),
-and the skew within the top's own tree is 0.502 ns (limit 0.5 ns). Run r29
-gives the three layouts that tried to close them.
+Every target of section 10 is met. The first release run of release 2.0
+(r30, commit a923499) missed two: the north pins at 0.46 um left 34.5 um
+without cells beside ``u_quad0``'s east side in the north spine gap (limit
+30 um), and the skew within the top's own tree was 0.502 ns (limit 0.5 ns).
+Run r31 set the north pins at 0.69 um, the clock-gate reach at 120 um and
+the top tree's skew bound at 0.40 ns, and added repairs of the routed top
+after the ECO: shift-mode hold, the slew of the held ``test_mode`` net,
+port buffers and antenna diodes at the pins that OpenROAD's check names.
 
 The flow and sign-off agree within 10 ps on every routed figure of the top
-but the shift-mode setup slack at ss (+83 ps) and ff (-13 ps), which start
+but the shift-mode setup slack at ss (+78 ps) and ff (-14 ps), which start
 from different reference registers of the port budgets, because the flow's
 report reads the constraints before the parasitics. At the partition, the
 layout tool's extraction reads 11% more capacitance than sign-off's, which

@@ -59,6 +59,9 @@ r29    3f470be     xtc_top_r2 sign-off         -             -0.144     -0.144  
 r29    c37fa85     xtc_top_r2 sign-off         28,985        +0.038     0          +0.090    0         0      251,285
 r30    a923499     xtc_quad_r2, release 2.0    12,029        +0.734     0          +0.115    0         0      147,316
 r30    a923499     xtc_top_r2, release 2.0     28,985        +0.038     0          +0.090    0         0      251,285
+r31    none        xtc_top T14, routed         28,100        +0.321     0          +0.175    0         0      246,086
+r31    none        xtc_top T15, routed         27,253        +0.340     0          +0.093    0         0      245,269
+r31    fd0bd16     xtc_top_r2 T16 sign-off     27,288        +0.343     0          +0.092    0         0      245,447
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -109,6 +112,9 @@ The records of the runs are listed below.
   targets left open.
 * ``r30_release_2_0.rst``: release 2.0 from a clean checkout, six SIGNOFF
   PASS, the checksums of release 1.1 and the flow against sign-off.
+* ``r31_r2_targets.rst``: the plain channel and the top's skew met in three
+  layouts of the top, and the repairs after the ECO that the third needed
+  for its sign-off.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same
@@ -137,6 +143,10 @@ The release 2.0 rows of r28 give the flow's own routed timing, with the
 kit's via resistances in its extraction, and the hold column the worst over
 both corners in the func mode. Sign-off figures of release 2.0 are not
 recorded here.
+
+Run r31's T14 and T15 rows give the flow's own routed timing on its
+OpenROAD extraction, with the hold column the worst over both modes and
+corners; T14 and T15 were not committed. The T16 row is its sign-off run.
 
 ``signoff.csv`` holds the figures that the sign-off command records.
 

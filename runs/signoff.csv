@@ -91,16 +91,16 @@ xtc_top_r2,bench_edges_per_cycle,16
 xtc_top_r2,bench_latency_cycles,9
 xtc_top_r2,bench_workload_end_ns,216881
 xtc_top_r2,bench_workload_start_ns,211881
-xtc_top_r2,cell_area_um2,251285
+xtc_top_r2,cell_area_um2,245447
 xtc_top_r2,core_area_um2,3.94098e+06
 xtc_top_r2,die_area_um2,3.9847e+06
 xtc_top_r2,excepted_endpoints,130
 xtc_top_r2,exceptions,7
-xtc_top_r2,hold_slack_ns,0.090274
+xtc_top_r2,hold_slack_ns,0.092489
 xtc_top_r2,max_delays_ns,12.5
 xtc_top_r2,period_ns,12.5
-xtc_top_r2,power_mw,91.9351
-xtc_top_r2,setup_slack_ns,0.037774
+xtc_top_r2,power_mw,91.4685
+xtc_top_r2,setup_slack_ns,0.342539
 xtc_top_r2,synth_cells,15975
 xtc_top_r2,timed_endpoints,16675
-xtc_top_r2,wire_length_um,3.60188e+06
+xtc_top_r2,wire_length_um,3.51634e+06

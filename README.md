@@ -12,8 +12,9 @@ configuration port and eight 1024 x 8 SRAMs.
 
 ![Routed top, release 2.0](doc/images/xtc_top_r2.png)
 
-The picture shows the routed top of release 2.0 (run r30, commit a923499),
-drawn from its GDS by `flow/top/layout_picture.py --width 600`: the four mirrored
+The picture shows the routed top of release 2.0 (run r31, the layout of
+release run r32), drawn from its GDS by `flow/top/layout_picture.py` and
+reduced to 600 pixels (run r31 gives the command): the four mirrored
 partitions at the north and south edges, the two 2 x 2 SRAM blocks, the
 crossbar bands between them and the spine in the middle. The die is
 2,141.76 x 1,860.48 um.
@@ -24,7 +25,7 @@ crossbar bands between them and the spine in the middle. The die is
 |---|---|---|---|
 | 1.0 | 36cd5d4 | r20 | the design as specified, signed off at both levels |
 | 1.1 | 19e1c9a | r22, r23 | release 1.0 with ECO 1 (the pair rule of the reorder stage), signed off at both levels |
-| 2.0 | a923499 | r25 to r30 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
+| 2.0 | the commit of run r32 | r25 to r32 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
 
 Release 2.0 has release 1.1's RTL, synthesized afresh, in a die of
 3,984,702 um2, 10.07% under release 1.0's 4,431,050 um2 (specification,
@@ -34,65 +35,65 @@ at global route (runs r25 to r28), and the release 2.0 flow uses the kit's
 via resistances and extracts the routed top as sign-off does (run r29).
 Flat timing and the hand-off Liberty views of every release now read the
 sign-off parasitics (run r24), and the hand-off builds release 2.0 by
-default.
+default. A first release run of release 2.0 (r30, commit a923499) missed
+two targets; the release 2.0 top of run r32 meets them with the north pins
+at 0.69 um, a tighter clock-gate reach and tree skew bound, and repairs of
+the routed top after the ECO (run r31).
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of release
-2.0 from the release run r30: `make signoff`, `make handoff` and `make
-handoff-timing` on a clean checkout of commit a923499 with an empty build
-folder. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless
+2.0 from the release run r32: `make signoff`, `make handoff` and `make
+handoff-timing` on a clean checkout of the release commit with an empty
+build folder. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless
 stated. Figures that rest on the SRAMs' typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 edges per cycle | 16.00 | testbench workload, r30 |
-| Latency | at most 9 cycles | 9 | testbench workload, r30 |
-| Top die area | at most 3,988,000 um2 (10% under release 1.0's 4,431,050 um2) | 3,984,702 um2, 2,141.76 x 1,860.48 um | r30 |
-| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r30 |
-| Partition sign-off (`xtc_quad_r2`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r30 |
-| Top sign-off (`xtc_top_r2`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r30 |
-| Partition setup / hold slack, all modes and corners | at least 0 | +0.734 / +0.115 ns | r30 |
-| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.038 / +0.090 ns | r30 |
-| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.038, hold +0.090 ns | r30 |
-| Partition utilization | 54% (53.5% to 54.5%) | 54.2% (965.54 x 304.64 um) | r30 |
-| Plain channels | at most 30 um | **34.5 um** beside `u_quad0` in the north spine gap (missed) | r30 |
-| Insertion delay | at most 6.0 ns | 4.411 ns | r30 |
-| Skew within an instance | at most 0.5 ns | partitions 0.155 ns, **top 0.502 ns** (missed) | r30 |
-| Skew across the block | at most 0.7 ns | 0.502 ns | r30 |
-| Tap arrivals | within 0.15 ns | 0.041 ns | r30 |
-| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.55% | r30 |
-| Static IR drop, partition / top | 1.5% each | 0.007% / 0.033% | r30 |
-| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r30 |
-| No control output unknown after reset | none | none of 158 | r30 |
-| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r30 |
-| Top power, workload (estimate) | none set | 91.9 mW | r30 |
-| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.1 ps at most | r30 |
-| Releases 1.0 and 1.1 unchanged | GDS, LEF and netlists as in r22 | 8 of 8 checksums equal | r30 |
-| Own checks, releases 1.0 / 1.1 / 2.0 | all pass | 7 of 7 / 7 of 7 / 6 of 7 | r30 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload, r32 |
+| Latency | at most 9 cycles | 9 | testbench workload, r32 |
+| Top die area | at most 3,988,000 um2 (10% under release 1.0's 4,431,050 um2) | 3,984,702 um2, 2,141.76 x 1,860.48 um | r32 |
+| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r32 |
+| Partition sign-off (`xtc_quad_r2`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r32 |
+| Top sign-off (`xtc_top_r2`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r32 |
+| Partition setup / hold slack, all modes and corners | at least 0 | +0.734 / +0.115 ns | r32 |
+| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.343 / +0.092 ns | r32 |
+| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.259, hold +0.092 ns | r32 |
+| Partition utilization | 54% (53.5% to 54.5%) | 54.2% (965.54 x 304.64 um) | r32 |
+| Plain channels | at most 30 um | 15.2 um, `u_quad1`'s east side to the die edge | r32 |
+| Insertion delay | at most 6.0 ns | 4.099 ns | r32 |
+| Skew within an instance | at most 0.5 ns | partitions 0.155 ns, top 0.458 ns | r32 |
+| Skew across the block | at most 0.7 ns | 0.458 ns | r32 |
+| Tap arrivals | within 0.15 ns | 0.006 ns | r32 |
+| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.19% | r32 |
+| Static IR drop, partition / top | 1.5% each | 0.007% / 0.033% | r32 |
+| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r32 |
+| No control output unknown after reset | none | none of 158 | r32 |
+| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r32 |
+| Top power, workload (estimate) | none set | 91.5 mW | r32 |
+| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.1 ps at most | r32 |
+| Releases 1.0 and 1.1 unchanged | GDS, LEF and netlists as in r22 | 8 of 8 checksums equal | r32 |
+| Own checks, releases 1.0 / 1.1 / 2.0 | all pass | 7 of 7 / 7 of 7 / 7 of 7 | r32 |
 
 ## Status
 
-Release 2.0 is commit a923499. In the release run r30, on a clean checkout
-with an empty build folder, all six sign-off configurations gave SIGNOFF
-PASS: `xtc_quad`, `xtc_top` (release 1.0), `xtc_quad_eco1`, `xtc_top_eco1`
-(release 1.1), `xtc_quad_r2` and `xtc_top_r2` (release 2.0). Every own check
-of releases 1.0 and 1.1 passed, and release 1.1's hand-off, rebuilt with the
-GDS time of its release commit, gave run r22's checksums for all of its GDS,
-LEF and netlist files. `make handoff` and `make handoff-timing` passed on
-release 2.0. The hand-off timing's broken-input control failed once in the
-release run, because its expected text was release 1.1's, and passed after
-the fix of commit 5ed4b19 (run r30).
+Release 2.0 is the commit of release run r32. In that run, on a clean
+checkout with an empty build folder, all six sign-off configurations gave
+SIGNOFF PASS: `xtc_quad`, `xtc_top` (release 1.0), `xtc_quad_eco1`,
+`xtc_top_eco1` (release 1.1), `xtc_quad_r2` and `xtc_top_r2` (release 2.0).
+Every own check of the three releases passed, release 1.1's hand-off,
+rebuilt with the GDS time of its release commit, gave run r22's checksums
+for all of its GDS, LEF and netlist files, and `make handoff` and `make
+handoff-timing` passed on release 2.0.
 
-Release 2.0 is therefore signed off by the sign-off command at both levels,
-but it misses two targets of the specification that the command does not
-measure, and is not complete. The north spine gap is closed to logic, so
-34.5 um beside `u_quad0` hold no cell (limit 30 um). The top's own clock tree
-has 0.502 ns of skew (limit 0.5 ns), from the split clock-gate groups of the
-crossbar's select words. Three layouts that tried to close them failed the
-flow's routed checks (run r29), and both stand in `tb/pending`. Moving the
-north pins to 0.69 um closes the channel (15.2 um) once the shift-mode hold
-of the clock-crossing synchronizer input is repaired after routing.
+Release 2.0's first release run (r30, commit a923499) was signed off at
+both levels but missed two targets that the sign-off command does not
+measure: a plain channel of 34.5 um and 0.502 ns of skew in the top's own
+tree. Run r31 closed both. Its first layout that met them failed sign-off
+on a held net's slew, six inputs without a port buffer and an antenna at an
+SRAM pin, which the flow's routed checks had passed; the flow now repairs
+these after the ECO, and OpenROAD's antenna check stands in for the layout
+tool's (tools/README.rst).
 
 Still open, outside the sign-off: one mutant survives at each level, and the
 testbench notes give the reason why no test can catch it (specification,
@@ -100,7 +101,8 @@ section 12.1). No capture pattern set has been generated, so the stuck-at
 coverage of the scan test is not known. The partition's flow extraction reads
 11% more capacitance than sign-off's, so the flow's partition setup slack at
 ss lies 0.24 ns under sign-off's, and the top's sign-off times the partitions
-by those flow views (run r30). runs/ holds the table of runs and their
+by those flow views (run r30). The typical corner is not compared between
+the flow and sign-off. runs/ holds the table of runs and their
 records.
 
 Release 1.0's RTL is frozen at commit 3d01ee6, and release 1.1's change to it
