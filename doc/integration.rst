@@ -15,7 +15,8 @@ one hard block. The partition is already placed inside it and is never placed
 by the chip. Function, pipeline and register map are given in the
 Manizales-XTC Specification and the Manizales-XTC Interface.
 
-The hand-off folder holds release 2.0 by default (release run r32).
+The hand-off folder holds release 2.0 by default (commit d309ff7, release
+run r32).
 Release 2.0 has the function of release 1.1 in a die of
 2,141.76 x 1,860.48 um (3,984,702 um2), with the partition at
 965.54 x 304.64 um. Its pins keep their edges, order and layers, but not the

@@ -62,6 +62,8 @@ r30    a923499     xtc_top_r2, release 2.0     28,985        +0.038     0       
 r31    none        xtc_top T14, routed         28,100        +0.321     0          +0.175    0         0      246,086
 r31    none        xtc_top T15, routed         27,253        +0.340     0          +0.093    0         0      245,269
 r31    fd0bd16     xtc_top_r2 T16 sign-off     27,288        +0.343     0          +0.092    0         0      245,447
+r32    d309ff7     xtc_quad_r2, release 2.0    12,029        +0.734     0          +0.115    0         0      147,316
+r32    d309ff7     xtc_top_r2, release 2.0     27,288        +0.343     0          +0.092    0         0      245,447
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -115,6 +117,9 @@ The records of the runs are listed below.
 * ``r31_r2_targets.rst``: the plain channel and the top's skew met in three
   layouts of the top, and the repairs after the ECO that the third needed
   for its sign-off.
+* ``r32_release_2_0.rst``: release 2.0 from a clean checkout, six SIGNOFF
+  PASS, every own check and target met, release 1.1's checksums, the
+  hand-off timing and the flow against sign-off.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same

@@ -25,7 +25,7 @@ crossbar bands between them and the spine in the middle. The die is
 |---|---|---|---|
 | 1.0 | 36cd5d4 | r20 | the design as specified, signed off at both levels |
 | 1.1 | 19e1c9a | r22, r23 | release 1.0 with ECO 1 (the pair rule of the reorder stage), signed off at both levels |
-| 2.0 | the commit of run r32 | r25 to r32 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
+| 2.0 | d309ff7 | r25 to r32 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
 
 Release 2.0 has release 1.1's RTL, synthesized afresh, in a die of
 3,984,702 um2, 10.07% under release 1.0's 4,431,050 um2 (specification,
@@ -77,7 +77,7 @@ stated. Figures that rest on the SRAMs' typical-only view are estimates.
 
 ## Status
 
-Release 2.0 is the commit of release run r32. In that run, on a clean
+Release 2.0 is commit d309ff7, of release run r32. In that run, on a clean
 checkout with an empty build folder, all six sign-off configurations gave
 SIGNOFF PASS: `xtc_quad`, `xtc_top` (release 1.0), `xtc_quad_eco1`,
 `xtc_top_eco1` (release 1.1), `xtc_quad_r2` and `xtc_top_r2` (release 2.0).
@@ -117,8 +117,9 @@ command's lock, design, bench, coverage and mutant checks of releases 1.0
 and 1.1, the lock and design checks of release 2.0, the partition's flow
 through placement with its equivalence proof, floorplan and scan check and
 early sign-off for releases 1.0 and 2.0, the early sign-off of both tops,
-and ECO 1's patched sources, partition layout and equivalence proof. It took
-13 minutes on this machine (23 steps).
+and ECO 1's patched sources, partition layout and equivalence proof. `.ci/run`
+installs what it needs (pytest from Debian's `python3-pytest`) and calls it;
+in run r32 it passed 23 of 23 steps in 17 minutes on four cores.
 
 Each release is built from this checkout:
 
