@@ -14,9 +14,16 @@ read_liberty $::env(SRAM_VIEW)
 read_liberty $::env(PARTITION_VIEW)
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# The parasitics come first, as in sign-off, because each port budget counts
+# from the register nearest the mean clock arrival, which the constraints
+# pick on the wires read so far. Port loads set by the constraints count
+# only from the next parasitics read, so the file is read again.
+set spef $::env(RESULTS_DIR)/6_final_$corner.spef
+read_spef $spef
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+read_spef $spef
 
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
