@@ -33,6 +33,50 @@ ci:
 include scripts/own.mk
 
 # ---------------------------------------------------------------
+# Routed timing at the typical corner
+# ---------------------------------------------------------------
+# The level make files time the routed layouts at ss and ff. Every layout
+# stage lists its level's make file as an input, so the typical stages are
+# declared here, where adding them redoes no layout. A release laid out in
+# a second make, such as release 2.0, gets them through quad-final and
+# top-final there.
+TOP_CELL_LIB_typical       := $(TYPICAL_LIB)
+TOP_PARTITION_LIB_typical  := $(PARTITION_VIEWS)/xtc_quad_tt.lib
+ECO1_PARTITION_LIB_typical := $(ECO1_QUAD)/xtc_quad_tt.lib
+
+$(eval $(call quad_report,func,$(QUAD_SDC),typical))
+$(eval $(call quad_report,shift,$(QUAD_SHIFT_SDC),typical))
+$(eval $(call top_report,func,$(TOP_SDC),typical))
+$(eval $(call top_report,shift,$(TOP_SHIFT_SDC),typical))
+$(eval $(call eco1_report,func,$(QUAD_SDC),typical))
+$(eval $(call eco1_report,shift,$(QUAD_SHIFT_SDC),typical))
+$(eval $(call eco1_top_report,func,$(TOP_SDC),typical))
+$(eval $(call eco1_top_report,shift,$(TOP_SHIFT_SDC),typical))
+
+typical_timing = $(foreach mode,func shift,$1/6_timing_$(mode)_typical.rpt)
+
+quad-final: $(call typical_timing,$(QUAD_REPORTS))
+top-final: $(call typical_timing,$(TOP_REPORTS))
+eco1-quad-final: $(call typical_timing,$(ECO1_REPORTS))
+eco1-top-final: $(call typical_timing,$(ECO1_TOP_REPORTS))
+
+# ---------------------------------------------------------------
+# Flow against sign-off
+# ---------------------------------------------------------------
+# The flow's worst slacks after routing beside those of each level's
+# sign-off run, at ss, tt and ff. It reads the reports as the last
+# make signoff left them.
+correlation_release = python3 scripts/correlation.py --title "Release $1" \
+    --level partition $2/reports $(BUILD_DIR)/signoff/$4/report.json \
+    --level top $3/reports $(BUILD_DIR)/signoff/$5/report.json
+
+.PHONY: correlation
+correlation:
+	@$(call correlation_release,1.0,$(QUAD_DIR),$(TOP_DIR),xtc_quad,xtc_top)
+	@$(call correlation_release,1.1,$(ECO1_QUAD),$(ECO1_TOP),xtc_quad_eco1,xtc_top_eco1)
+	@$(call correlation_release,2.0,$(R2_QUAD),$(R2_TOP),xtc_quad_r2,xtc_top_r2)
+
+# ---------------------------------------------------------------
 # Sign-off of every level and release
 # ---------------------------------------------------------------
 # Every level of the three releases is rebuilt to GDS first. The releases
