@@ -15,12 +15,22 @@ if {[info exists env(ESTIMATE_RULES)]} {
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it,
 # and OpenROAD's takes no such bound. The level's bound is added to every
-# call of the stage.
-if {[info exists env(CLOCK_MAX_SKEW)]} {
-    rename clock_tree_synthesis laypnr_clock_tree_synthesis
-    proc clock_tree_synthesis {args} {
-        laypnr_clock_tree_synthesis -max_skew $::env(CLOCK_MAX_SKEW) {*}$args
+# call of the stage. It is clock_max_skew where the stage's settings give
+# one, else CLOCK_MAX_SKEW from the level's make file, and a stage given
+# both stops, so that the bound stands in one place.
+rename clock_tree_synthesis laypnr_clock_tree_synthesis
+proc clock_tree_synthesis {args} {
+    set bound [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : ""}]
+    if {[info exists ::clock_max_skew]} {
+        if {$bound ne ""} {
+            error "skew bound given twice: clock_max_skew $::clock_max_skew in the settings and CLOCK_MAX_SKEW $bound"
+        }
+        set bound $::clock_max_skew
     }
+    if {$bound eq ""} {
+        return [laypnr_clock_tree_synthesis {*}$args]
+    }
+    laypnr_clock_tree_synthesis -max_skew $bound {*}$args
 }
 
 source $env(STAGE_SCRIPT)
