@@ -83,22 +83,29 @@ correlation:
 # are signed off side by side, each partition ahead of its top, whose
 # levels check reads the partition's report. The own checks run even when
 # a sign-off run fails, and the target fails if any step did.
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS   ?= 5
+SIGNOFF_FAILED := $(BUILD_DIR)/signoff/failed.txt
 
 signoff_release = { signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$1; partition=$$?; \
     signoff run signoff/$2.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$2; top=$$?; \
     [ $$partition -eq 0 ] && [ $$top -eq 0 ]; } > $(BUILD_DIR)/signoff/$2.release.log 2>&1
 
+# make -n still runs every recipe line that holds $(MAKE), so that the
+# sub-make can print its own lines. The sign-off runs therefore share no
+# line with a sub-make, and each step names itself in $(SIGNOFF_FAILED)
+# when it fails, which the last line reads.
 .PHONY: signoff
 signoff: quad-final top-final eco1-final eco1-picture r2-final
-	@mkdir -p $(BUILD_DIR)/signoff; status=0; \
+	@mkdir -p $(BUILD_DIR)/signoff && rm -f $(SIGNOFF_FAILED)
+	@status=0; \
 	$(call signoff_release,xtc_quad,xtc_top) & first=$$!; \
 	$(call signoff_release,xtc_quad_eco1,xtc_top_eco1) & second=$$!; \
 	$(call signoff_release,xtc_quad_r2,xtc_top_r2) & third=$$!; \
 	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
 	grep -h '^SIGNOFF' $(BUILD_DIR)/signoff/xtc_top.release.log $(BUILD_DIR)/signoff/xtc_top_eco1.release.log \
 	    $(BUILD_DIR)/signoff/xtc_top_r2.release.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(MAKE) --no-print-directory r2-checks || status=1; \
-	exit $$status
+	[ $$status -eq 0 ] || echo "sign-off runs" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory eco1-checks || echo eco1-checks >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory r2-checks || echo r2-checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi

@@ -162,6 +162,11 @@ OWN_BAD_BASE_DEF := $(firstword $(wildcard $(OWN_TOP_DEF) $(OWN_TOP)/5_place.def
 OWN_BAD_CASES    := wide_channel tall_die low_utilization tap_spread cut_chain short_chain thin_parasitics \
                     missing_parasitics early_reset
 
+# The missing_parasitics case names its sub-make through own_flat_make.
+# make -n runs every line that holds $(MAKE) itself, and a dry run of this
+# one would write an ACCEPTED line into the summary.
+own_flat_make = $(MAKE) --no-print-directory flat-timing
+
 # Each check is run on inputs broken on purpose, and must refuse each
 # for the fault that was put in.
 own-checks-bad:
@@ -189,7 +194,7 @@ own-checks-bad:
 	    && $(call own_flat,func,ss,$(OWN_BAD)/thin.spef,$(OWN_BAD)/thin_parasitics))
 	@$(call own_refuse,missing_parasitics,missing $(OWN_BAD)/no_signoff/$(OWN_QUAD_CONFIG)/parasitics/$(OWN_EXTRACT_ss).spef, \
 	    mkdir -p $(OWN_BAD)/no_signoff \
-	    && $(MAKE) --no-print-directory flat-timing OWN_DIR=$(OWN_BAD)/missing_parasitics OWN_SIGNOFF_DIR=$(OWN_BAD)/no_signoff)
+	    && $(own_flat_make) OWN_DIR=$(OWN_BAD)/missing_parasitics OWN_SIGNOFF_DIR=$(OWN_BAD)/no_signoff)
 	@$(call own_refuse,early_reset,first unknown, \
 	    $(call own_reset,$(OWN_BAD)/early_reset,--plusargs '+unknown_cycles=0 +vec_reset_cycles=0 +fab_reset_cycles=0'))
 	@cat $(OWN_BAD)/summary.txt; \

@@ -16,11 +16,10 @@ R2_TOP_RTL  := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
 R2_QUAD_SETTINGS ?= flow/r2/quad_settings.tcl
 R2_TOP_SETTINGS  ?= flow/r2/top_settings.tcl
 
-# The top tree's skew bound is a setting of release 2.0's top, so that the
-# stages that read the settings are redone when it changes.
-R2_TOP_CLOCK_MAX_SKEW = $(or $(shell sed -n 's/^set clock_max_skew  *\([0-9.]*\).*/\1/p' $(R2_TOP_SETTINGS)),\
-    $(error $(R2_TOP_SETTINGS) sets no clock_max_skew))
-
+# The top tree's skew bound is clock_max_skew in the top's settings, which
+# every stage of the top lists, and the stage hook hands it to the tree
+# builder. The hook stops a stage that is given a second bound, so
+# TOP_CLOCK_MAX_SKEW is passed empty.
 R2_COMMON_VARS := RC_SETUP=flow/r2/rc.tcl
 R2_QUAD_VARS   := $(R2_COMMON_VARS) QUAD_DIR=$(R2_QUAD) QUAD_RTL="$(R2_QUAD_RTL)" \
                   QUAD_SETTINGS=$(R2_QUAD_SETTINGS)
@@ -29,7 +28,7 @@ R2_TOP_VARS    := $(R2_COMMON_VARS) TOP_DIR=$(R2_TOP) TOP_RTL="$(R2_TOP_RTL)" \
                   TOP_EXTRACT_RUNNER=r2_extract TOP_EXTRACT_TCL=flow/r2/extract.tcl \
                   TOP_EXTRACT_INPUTS="flow/r2/extract.tcl flow/r2/write_def.tcl" \
                   TOP_SETTINGS=$(R2_TOP_SETTINGS) PARTITION_VIEWS=$(R2_QUAD) \
-                  TOP_FILL_INPUT=$(R2_TOP)/6_7_repair.odb TOP_CLOCK_MAX_SKEW=$(R2_TOP_CLOCK_MAX_SKEW)
+                  TOP_FILL_INPUT=$(R2_TOP)/6_7_repair.odb TOP_CLOCK_MAX_SKEW=
 
 # The top's routed layouts are extracted by OpenROAD, as sign-off extracts
 # them. The layout tool's own extraction timed the routed top of this
