@@ -14,6 +14,11 @@ QUAD_SETTINGS  := flow/quad/settings.tcl
 # Script that a later release may replace
 QUAD_FLOORPLAN_TCL := flow/quad/floorplan.tcl
 
+# Extraction: a layout stage, by default
+QUAD_EXTRACT_RUNNER := pnr_stage
+QUAD_EXTRACT_TCL    := flow/quad/extract.tcl
+QUAD_EXTRACT_INPUTS := $(QUAD_EXTRACT_TCL)
+
 QUAD_ENV := DESIGN_NAME=xtc_quad \
             RESULTS_DIR=$(QUAD_DIR) REPORTS_DIR=$(QUAD_REPORTS) \
             FLOW_SETTINGS=$(QUAD_SETTINGS) FLOW_COMMON=flow/common \
@@ -202,12 +207,12 @@ $(QUAD_DIR)/6_3_route.odb:
 # The routed layout is extracted at both corners, and the ECO repairs what
 # the extracted timing still misses.
 define quad_route_extract
-$(eval $(call stage,$(QUAD_DIR)/6_3_route_$1.spef,$(FLOW_INPUTS) flow/quad/quad.mk $(QUAD_RULES_$1) $(QUAD_DIR)/6_3_route.odb flow/quad/extract.tcl))
+$(eval $(call stage,$(QUAD_DIR)/6_3_route_$1.spef,$(FLOW_INPUTS) flow/quad/quad.mk $(QUAD_RULES_$1) $(QUAD_DIR)/6_3_route.odb $(QUAD_EXTRACT_INPUTS)))
 $(QUAD_DIR)/6_3_route_$1.spef:
 	@printf '%-14s xtc_quad\n' "rc route $1"
 	@$(QUAD_ENV) EXTRACT_CORNER=$1 EXTRACT_RULES=$(QUAD_RULES_$1) \
 	    EXTRACT_DB=$(QUAD_DIR)/6_3_route.odb EXTRACT_SPEF=$$@ \
-	    $$(call pnr_stage,flow/quad/extract.tcl,$(QUAD_LOGS)/6_3_extract_$1.log,)
+	    $$(call $(QUAD_EXTRACT_RUNNER),$(QUAD_EXTRACT_TCL),$(QUAD_LOGS)/6_3_extract_$1.log,)
 endef
 
 $(foreach corner,slow fast,$(eval $(call quad_route_extract,$(corner))))
@@ -235,11 +240,11 @@ QUAD_VIEW_ENV := $(QUAD_ENV) FAST_LIB=$(FAST_LIB) TYPICAL_LIB=$(TYPICAL_LIB)
 # $(call quad_extract,CORNER) extracts the final layout with the rules of
 # CORNER (slow, typical or fast).
 define quad_extract
-$(eval $(call stage,$(QUAD_DIR)/6_final_$1.spef,$(FLOW_INPUTS) flow/quad/quad.mk $(QUAD_RULES_$1) $(QUAD_DIR)/6_final.odb flow/quad/extract.tcl))
+$(eval $(call stage,$(QUAD_DIR)/6_final_$1.spef,$(FLOW_INPUTS) flow/quad/quad.mk $(QUAD_RULES_$1) $(QUAD_DIR)/6_final.odb $(QUAD_EXTRACT_INPUTS)))
 $(QUAD_DIR)/6_final_$1.spef:
 	@printf '%-14s xtc_quad\n' "rc $1"
 	@$(QUAD_VIEW_ENV) EXTRACT_CORNER=$1 EXTRACT_RULES=$(QUAD_RULES_$1) \
-	    $$(call pnr_stage,flow/quad/extract.tcl,$(QUAD_LOGS)/6_extract_$1.log,)
+	    $$(call $(QUAD_EXTRACT_RUNNER),$(QUAD_EXTRACT_TCL),$(QUAD_LOGS)/6_extract_$1.log,)
 endef
 
 # $(call quad_report,MODE,SDC,CORNER) times the final layout in one mode at
