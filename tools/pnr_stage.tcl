@@ -33,4 +33,16 @@ proc clock_tree_synthesis {args} {
     laypnr_clock_tree_synthesis -max_skew $bound {*}$args
 }
 
+# laypnr's setup repair before detailed routing sizes every cell of the
+# design together, and keeps the slack it gains. Where the settings give
+# setup_slack_for_area, the slack beyond the repair's target is given back
+# for area (-spend_slack, which the database keeps for later stages).
+rename repair_timing laypnr_repair_timing
+proc repair_timing {args} {
+    if {[info exists ::setup_slack_for_area] && $::setup_slack_for_area} {
+        set_opt_config -spend_slack 1
+    }
+    laypnr_repair_timing {*}$args
+}
+
 source $env(STAGE_SCRIPT)

@@ -20,6 +20,11 @@ TOOL_VERSION_COMMANDS := $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; \
 synthesize = $(SYNTH_TOOL) --run-record $1.json --no-guess tools/synth.tcl > $1 2>&1 \
              || { tail -40 $1; exit 1; }
 
+# $(call synthesize_pool,LOG) is the same run on the spare pool's cell
+# types only, which POOL_CELLS names (tools/synth_pool.tcl).
+synthesize_pool = $(SYNTH_TOOL) --run-record $1.json --no-guess tools/synth_pool.tcl > $1 2>&1 \
+                  || { tail -40 $1; exit 1; }
+
 # ===============================================================
 # Layout
 # ===============================================================
