@@ -16,6 +16,7 @@ include flow/quad/quad.mk
 include flow/handoff.mk
 include flow/eco1/eco1.mk
 include flow/r2/r2.mk
+include flow/r21/r21.mk
 
 .PHONY: all clean
 
@@ -79,33 +80,38 @@ correlation:
 # ---------------------------------------------------------------
 # Sign-off of every level and release
 # ---------------------------------------------------------------
-# Every level of the three releases is rebuilt to GDS first. The releases
-# are signed off side by side, each partition ahead of its top, whose
-# levels check reads the partition's report. The own checks run even when
-# a sign-off run fails, and the target fails if any step did.
-SIGNOFF_JOBS   ?= 5
-SIGNOFF_FAILED := $(BUILD_DIR)/signoff/failed.txt
+# Every level of every release is rebuilt to GDS first. The releases are
+# signed off three at a time, each partition ahead of its top, whose levels
+# check reads the partition's report. The own checks run even when a
+# sign-off run fails, and the target fails if any step did.
+SIGNOFF_JOBS     ?= 5
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_FAILED   := $(BUILD_DIR)/signoff/failed.txt
 
-signoff_release = { signoff run signoff/$1.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$1; partition=$$?; \
-    signoff run signoff/$2.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$2; top=$$?; \
-    [ $$partition -eq 0 ] && [ $$top -eq 0 ]; } > $(BUILD_DIR)/signoff/$2.release.log 2>&1
+# Partition and top of each release, and the make target of its layouts
+# and of its own checks
+SIGNOFF_RELEASES := xtc_quad:xtc_top xtc_quad_eco1:xtc_top_eco1 xtc_quad_r2:xtc_top_r2 \
+                    xtc_quad_r21:xtc_top_r21
+SIGNOFF_LAYOUTS  := quad-final top-final eco1-final eco1-picture r2-final r21-final
+SIGNOFF_CHECKS   := own-checks eco1-checks r2-checks r21-checks
+
+# One release's pair of runs, for sh -c with the pair as its argument
+signoff_pair = partition=$${1%%:*}; top=$${1\#\#*:}; \
+    { signoff run signoff/$$partition.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$$partition; first=$$?; \
+      signoff run signoff/$$top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$$top; second=$$?; \
+      [ $$first -eq 0 ] && [ $$second -eq 0 ]; } > $(BUILD_DIR)/signoff/$$top.release.log 2>&1
 
 # make -n still runs every recipe line that holds $(MAKE), so that the
 # sub-make can print its own lines. The sign-off runs therefore share no
 # line with a sub-make, and each step names itself in $(SIGNOFF_FAILED)
 # when it fails, which the last line reads.
 .PHONY: signoff
-signoff: quad-final top-final eco1-final eco1-picture r2-final
+signoff: $(SIGNOFF_LAYOUTS)
 	@mkdir -p $(BUILD_DIR)/signoff && rm -f $(SIGNOFF_FAILED)
-	@status=0; \
-	$(call signoff_release,xtc_quad,xtc_top) & first=$$!; \
-	$(call signoff_release,xtc_quad_eco1,xtc_top_eco1) & second=$$!; \
-	$(call signoff_release,xtc_quad_r2,xtc_top_r2) & third=$$!; \
-	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
-	grep -h '^SIGNOFF' $(BUILD_DIR)/signoff/xtc_top.release.log $(BUILD_DIR)/signoff/xtc_top_eco1.release.log \
-	    $(BUILD_DIR)/signoff/xtc_top_r2.release.log; \
-	[ $$status -eq 0 ] || echo "sign-off runs" >> $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory eco1-checks || echo eco1-checks >> $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory r2-checks || echo r2-checks >> $(SIGNOFF_FAILED)
+	@printf '%s\n' $(SIGNOFF_RELEASES) | xargs -P $(SIGNOFF_PARALLEL) -n 1 sh -c '$(signoff_pair)' sh \
+	    || echo "sign-off runs" >> $(SIGNOFF_FAILED); \
+	for pair in $(SIGNOFF_RELEASES); do grep -h '^SIGNOFF' $(BUILD_DIR)/signoff/$${pair##*:}.release.log; done
+	@for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(paste -sd, $(SIGNOFF_FAILED))"; exit 1; fi

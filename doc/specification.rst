@@ -884,6 +884,72 @@ row channels      950.72 x 26.00             far-port wiring and read-data buffe
                                              of each block, H-tree legs and branch buffers
 ================  =========================  ============================================================
 
+8.4 Release 2.1 spare cells
+==========================
+
+Release 2.1 is release 2.0 with groups of spare cells at both levels, so
+that a later change of function can be made in metal alone. Function,
+outlines, pins, macro places, H-tree taps and power grid are release 2.0's.
+
+The pool holds the cell types that an ECO of this design takes: inverters,
+NAND2 and NOR2, AOI21 and OAI21, MUX2, XOR2 and XNOR2, a buffer, and scan
+flip-flops with an asynchronous reset. The counts come from two changes.
+ECO 1 added 206 cells and removed 148 in the partition, mapped to the whole
+library (56 inverters, 56 OAI22, 16 NAND2, 13 OAI21, 12 XOR2 and 53 others).
+ECO 2 (release 2.2, a pair gap of 12 steps in section 2.7) mapped to the
+pool's types alone needs 272 gates, listed below, because it rebuilds the
+compare and the time of slot 2v+1 in every channel.
+
+===========  ==================  ==============  ==================
+Type         ECO 2 needs         Per group       Partition (8 groups)
+===========  ==================  ==============  ==================
+NAND2        93                  12              96
+OAI21        67                  9               72
+NOR2         41                  6               48
+AOI21        36                  5               40
+inverter     31                  4               32
+XOR2         4                   1               8
+XNOR2        0                   1               8
+MUX2         0                   1               8
+buffer       0                   1               8
+flip-flop    0                   1               8
+tie cell     0                   1               8
+===========  ==================  ==============  ==================
+
+A group takes 221 um2, and the partition's pool 1,772 um2, 0.63% of its
+core. The utilization band of 53.5% to 54.5% left 752 um2 above release
+2.0's 54.23%, so the rest is taken from the partition's own cells. Release
+2.0's repairs sized every cell of the partition together at placement and
+again after the clock tree, which cost 1.0% and 0.7% of the area for a
+setup slack at sign-off of +0.734 ns. Release 2.1 gives the slack beyond the
+setup margin back for area at placement, and after the tree it sizes only
+the cells of failing paths. The partition then routes at 54.34%.
+
+The groups are placed by ``flow/r21/spares.tcl`` right after global
+placement. A group stands in three rows of at most 30 um around a centre.
+Each region that may hold logic is cut into the fewest equal boxes whose
+half diagonal, plus the group's own, is within the reach of 160 um, and a
+group stands at the centre of each box. Every register of the region then
+lies within 160 um of every type of the pool. The partition's region is its
+core, which gives 4 x 2 groups. At the top the regions are the four halves
+of the bands east and west of the spine, which give four groups each, since
+the spine, strips and channels stay closed to logic.
+
+Each group's combinational inputs and its flip-flop's data input are tied to
+the low output of the group's own tie cell, the flip-flop's reset to its
+high output, and every output is open. The gates and tie cells are kept
+from repair. The flip-flops are left free, because the tree builder stops
+on a flip-flop that it may not touch. Each one is clocked from the level's
+``clk_vec`` port net before the tree is built, so that the tree reaches it
+like any register and a metal change can use it without a new branch. Its
+scan enable is ``scan_en`` and the stitch stage puts it on a chain, so that
+a used spare flip-flop is scanned without a new chain.
+
+``flow/r21/spare_report.py`` lists every spare of a routed level by name,
+type, group and place (``reports/7_spares.txt``), and fails if an input has
+left its tie, an output drives a net, or a register lies farther than the
+reach from the nearest cell of any type.
+
 ----------------------
 9 Clock tree and power
 ----------------------

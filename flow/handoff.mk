@@ -8,11 +8,11 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 # Release
 # ===============================================================
 
-# The release handed off, by default 2.0. It sets the level folders,
+# The release handed off, by default 2.1. It sets the level folders,
 # the sign-off runs whose parasitics are shipped, and the stages that the
 # manifest names for each level's GDS, abstract and netlist. Each of them
 # can also be named on the command line.
-HANDOFF_RELEASE ?= 2.0
+HANDOFF_RELEASE ?= 2.1
 
 HANDOFF_QUAD_1.0        := $(QUAD_DIR)
 HANDOFF_TOP_1.0         := $(TOP_DIR)
@@ -51,6 +51,19 @@ HANDOFF_STAGES_2.0      := \
     --stage 'xtc_quad.v=fill, flow/quad/final.tcl in the release 2.0 flow' \
     --stage 'xtc_top.gds=stream gds, flow/top/stream_gds.py on the release 2.0 layout' \
     --stage 'xtc_top.v=fill, flow/top/final.tcl in the release 2.0 flow'
+
+# Release 2.1 adds spare cells to release 2.0, laid out afresh by release
+# 1.0's stages with release 2.1's placement scripts in its own folders.
+HANDOFF_QUAD_2.1        := $(BUILD_DIR)/r21/xtc_quad
+HANDOFF_TOP_2.1         := $(BUILD_DIR)/r21/xtc_top
+HANDOFF_QUAD_CONFIG_2.1 := xtc_quad_r21
+HANDOFF_TOP_CONFIG_2.1  := xtc_top_r21
+HANDOFF_STAGES_2.1      := \
+    --stage 'xtc_quad.gds=stream gds, flow/quad/stream_gds.py on the release 2.1 layout' \
+    --stage 'xtc_quad.lef=abstract, flow/quad/abstract.tcl on the release 2.1 layout' \
+    --stage 'xtc_quad.v=fill, flow/quad/final.tcl in the release 2.1 flow' \
+    --stage 'xtc_top.gds=stream gds, flow/top/stream_gds.py on the release 2.1 layout' \
+    --stage 'xtc_top.v=fill, flow/top/final.tcl in the release 2.1 flow'
 
 ifeq ($(HANDOFF_STAGES_$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not a release of handoff.mk)
@@ -342,29 +355,42 @@ handoff-timing-bad: $(HANDOFF_TIMING_REPORT)
 	@cat $(HANDOFF_TIMING_BAD)/summary.txt; [ $$(grep -c '^refused' $(HANDOFF_TIMING_BAD)/summary.txt) -eq 5 ]
 
 # ===============================================================
-# Release 1.1 unchanged
+# Earlier releases unchanged
 # ===============================================================
 
-# Release 1.1's hand-off is built again with the GDS time of its release
-# commit, and its GDS, LEF and netlist files must give the checksums that
-# run r22 recorded. A recorded list with one checksum changed must be
-# refused.
+# An earlier release's hand-off is built again with the GDS time of its
+# release commit, and its GDS, LEF and netlist files must give the
+# checksums that were recorded once in runs/. A recorded list with one
+# checksum changed must be refused.
 RELEASE_1.1_COMMIT   := 19e1c9a
-RELEASE_1.1_HANDOFF  := $(BUILD_DIR)/handoff_1.1
 RELEASE_1.1_RECORDED := runs/r22_handoff_checksums.txt
+RELEASE_2.0_COMMIT   := d309ff7
+RELEASE_2.0_RECORDED := runs/r32_handoff_checksums.txt
 
-.PHONY: release-1.1-checksums
-release-1.1-checksums:
-	@epoch=$$(git log -1 --format=%ct $(RELEASE_1.1_COMMIT)) \
-	    && [ -n "$$epoch" ] || { echo "FAIL checksums - commit $(RELEASE_1.1_COMMIT) not found"; exit 1; }; \
-	    $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1 HANDOFF_DIR=$(RELEASE_1.1_HANDOFF) GDS_EPOCH=$$epoch
-	@python3 scripts/compare_checksums.py --manifest $(RELEASE_1.1_HANDOFF)/MANIFEST.txt \
-	    --recorded $(RELEASE_1.1_RECORDED) > $(RELEASE_1.1_HANDOFF)/checksums.txt; \
-	    status=$$?; cat $(RELEASE_1.1_HANDOFF)/checksums.txt; exit $$status
-	@sed 's/^\(xtc_top\/xtc_top.gds \).*/\1$(shell printf '0%.0s' $$(seq 64))/' $(RELEASE_1.1_RECORDED) \
-	    > $(RELEASE_1.1_HANDOFF)/bad_recorded.txt
-	@if python3 scripts/compare_checksums.py --manifest $(RELEASE_1.1_HANDOFF)/MANIFEST.txt \
-	        --recorded $(RELEASE_1.1_HANDOFF)/bad_recorded.txt > $(RELEASE_1.1_HANDOFF)/bad_recorded.log; then \
+# $(call release_handoff,RELEASE) builds the hand-off of RELEASE into
+# $(BUILD_DIR)/handoff_RELEASE.
+release_handoff = epoch=$$(git log -1 --format=%ct $(RELEASE_$1_COMMIT)) \
+    && [ -n "$$epoch" ] || { echo "FAIL checksums - commit $(RELEASE_$1_COMMIT) not found"; exit 1; }; \
+    $(MAKE) --no-print-directory handoff HANDOFF_RELEASE=$1 HANDOFF_DIR=$(BUILD_DIR)/handoff_$1 GDS_EPOCH=$$epoch
+
+# $(call release_checksums,RELEASE) is the rule release-RELEASE-checksums:
+# the hand-off of RELEASE against its record, then a record with one
+# checksum changed, which must be refused.
+define release_checksums
+.PHONY: release-$1-checksums
+release-$1-checksums:
+	@$$(call release_handoff,$1)
+	@python3 scripts/compare_checksums.py --manifest $(BUILD_DIR)/handoff_$1/MANIFEST.txt \
+	    --recorded $(RELEASE_$1_RECORDED) > $(BUILD_DIR)/handoff_$1/checksums.txt; \
+	    status=$$$$?; cat $(BUILD_DIR)/handoff_$1/checksums.txt; exit $$$$status
+	@sed 's/^\(xtc_top\/xtc_top.gds \).*/\1$(shell printf '0%.0s' $$(seq 64))/' $(RELEASE_$1_RECORDED) \
+	    > $(BUILD_DIR)/handoff_$1/bad_recorded.txt
+	@if python3 scripts/compare_checksums.py --manifest $(BUILD_DIR)/handoff_$1/MANIFEST.txt \
+	        --recorded $(BUILD_DIR)/handoff_$1/bad_recorded.txt > $(BUILD_DIR)/handoff_$1/bad_recorded.log; then \
 	    echo "compare_checksums.py passed a changed checksum"; exit 1; \
 	fi; \
-	echo "refused a changed checksum: $$(tail -1 $(RELEASE_1.1_HANDOFF)/bad_recorded.log)"
+	echo "refused a changed checksum: $$$$(tail -1 $(BUILD_DIR)/handoff_$1/bad_recorded.log)"
+endef
+
+$(eval $(call release_checksums,1.1))
+$(eval $(call release_checksums,2.0))

@@ -64,6 +64,15 @@ r31    none        xtc_top T15, routed         27,253        +0.340     0       
 r31    fd0bd16     xtc_top_r2 T16 sign-off     27,288        +0.343     0          +0.092    0         0      245,447
 r32    d309ff7     xtc_quad_r2, release 2.0    12,029        +0.734     0          +0.115    0         0      147,316
 r32    d309ff7     xtc_top_r2, release 2.0     27,288        +0.343     0          +0.092    0         0      245,447
+r33    none        xtc_quad_r21 T1, routed     11,988        +0.569     0          +0.146    0         0      149,008
+r33    none        xtc_quad_r21 T2, routed     12,543        +0.493     0          +0.139    0         0      151,079
+r33    none        xtc_quad_r21 T3, routed     11,974        +0.455     0          +0.132    0         0      148,246
+r33    none        xtc_quad_r21 T4, routed     12,164        +0.659     0          +0.144    0         0      148,685
+r33    none        xtc_quad_r21 T5, routed     12,132        +0.649     0          +0.144    0         0      148,912
+r33    none        xtc_quad_r21 T6, routed     12,123        +0.563     0          +0.142    0         0      148,100
+r33    none        xtc_quad_r21 T7, routed     -             +0.627     0          +0.150    0         0      147,619
+r34    none        xtc_quad_r21 sign-off       11,998        +0.455     0          +0.100    0         0      147,672
+r34    none        xtc_top_r21 sign-off        29,305        +0.308     0          +0.075    0         0      252,236
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -120,6 +129,12 @@ The records of the runs are listed below.
 * ``r32_release_2_0.rst``: release 2.0 from a clean checkout, six SIGNOFF
   PASS, every own check and target met, release 1.1's checksums, the
   hand-off timing and the flow against sign-off.
+* ``r32_handoff_checksums.txt``: release 2.0's hand-off checksums of GDS,
+  LEF and netlists, which later release runs compare with.
+* ``r33_r21_spare_pool.rst``: release 2.1's partition with eight pools and
+  repair settings, fitted into the utilization band.
+* ``r34_r21_signoff.rst``: release 2.1's top, its clock gate split over both
+  bands, and the sign-off of both levels.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same

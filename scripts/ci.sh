@@ -61,5 +61,11 @@ step r2-quad-floorplan make r2-quad-floorplan-check
 step r2-quad-early    make r2-quad-early
 step r2-top-early     make r2-top-early
 
+# Release 2.1: configurations, and the partition's spare cells through placement
+step signoff-top-r21  signoff run signoff/xtc_top_r21.toml  --only lock,design -j 8 --out build/signoff/ci_top_r21
+step signoff-quad-r21 signoff run signoff/xtc_quad_r21.toml --only lock,design -j 8 --out build/signoff/ci_quad_r21
+step r21-quad-place   make r21-quad-place
+step r21-quad-floorplan make r21-quad-floorplan-check
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

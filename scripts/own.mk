@@ -178,7 +178,7 @@ own-checks-bad:
 	@$(call own_refuse,tall_die,die aspect ratio: 1.250, \
 	    python3 scripts/bad_inputs.py tall_die $(OWN_BAD_BASE_DEF) $(OWN_BAD)/tall_die.def \
 	    && $(call own_targets,$(OWN_BAD)/tall_die.def,$(OWN_DIR)/flat_timing_func_ss.arrivals,$(OWN_BAD)/tall_die.rpt))
-	@$(call own_refuse,low_utilization,partition utilization: 52, \
+	@$(call own_refuse,low_utilization,partition utilization: 5[0-3]\., \
 	    python3 scripts/bad_inputs.py low_utilization $(OWN_PARTITION)/6_final.def $(OWN_BAD)/low_utilization.def \
 	    && $(call own_targets,$(OWN_TOP_DEF),$(OWN_DIR)/flat_timing_func_ss.arrivals,$(OWN_BAD)/low_utilization.rpt,$(OWN_BAD)/low_utilization.def))
 	@$(call own_refuse,tap_spread,tap arrivals: 0.300 ns apart, \

@@ -36,7 +36,7 @@ endef
 # Every stage also lists these, so a new tool release or a changed tool
 # command redoes the flow.
 TOOL_VERSIONS := $(BUILD_DIR)/tool_versions.txt
-FLOW_INPUTS   := $(TOOL_VERSIONS) tools/tools.mk flow/common/platform.mk $(RC_SETUP)
+FLOW_INPUTS   := $(TOOL_VERSIONS) tools/tools.mk tools/pnr_stage.tcl flow/common/platform.mk $(RC_SETUP)
 
 $(TOOL_VERSIONS): FORCE
 	@mkdir -p $(dir $@)

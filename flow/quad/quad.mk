@@ -11,8 +11,12 @@ QUAD_SDC       := constraints/xtc_quad_func.sdc
 QUAD_SHIFT_SDC := constraints/xtc_quad_shift.sdc
 QUAD_SETTINGS  := flow/quad/settings.tcl
 
-# Script that a later release may replace
+# Scripts that a later release may replace
 QUAD_FLOORPLAN_TCL := flow/quad/floorplan.tcl
+QUAD_GLOBAL_TCL    := flow/quad/place_global.tcl
+QUAD_GLOBAL_INPUTS := $(QUAD_GLOBAL_TCL)
+QUAD_DETAIL_TCL    := flow/quad/place_detail.tcl
+QUAD_CTS_TCL       := flow/quad/cts.tcl
 
 # Extraction: a layout stage, by default
 QUAD_EXTRACT_RUNNER := pnr_stage
@@ -71,20 +75,20 @@ $(QUAD_DIR)/4_pdn.odb:
 # 5 Placement
 # ===============================================================
 
-$(eval $(call stage,$(QUAD_DIR)/5_1_global.odb,$(QUAD_COMMON) $(QUAD_DIR)/4_pdn.odb flow/quad/place_global.tcl))
+$(eval $(call stage,$(QUAD_DIR)/5_1_global.odb,$(QUAD_COMMON) $(QUAD_DIR)/4_pdn.odb $(QUAD_GLOBAL_INPUTS)))
 $(QUAD_DIR)/5_1_global.odb:
 	@echo "global place   xtc_quad"
-	@$(QUAD_ENV) $(call pnr_stage,flow/quad/place_global.tcl,$(QUAD_LOGS)/5_1_global.log,)
+	@$(QUAD_ENV) $(call pnr_stage,$(QUAD_GLOBAL_TCL),$(QUAD_LOGS)/5_1_global.log,)
 
 $(eval $(call stage,$(QUAD_DIR)/5_2_stitch.odb,$(QUAD_COMMON) $(QUAD_DIR)/5_1_global.odb flow/quad/scan_stitch.tcl))
 $(QUAD_DIR)/5_2_stitch.odb:
 	@echo "scan stitch    xtc_quad"
 	@$(QUAD_ENV) $(call pnr_stage,flow/quad/scan_stitch.tcl,$(QUAD_LOGS)/5_2_stitch.log,)
 
-$(eval $(call stage,$(QUAD_DIR)/5_place.odb,$(QUAD_COMMON) $(QUAD_DIR)/5_2_stitch.odb flow/quad/place_detail.tcl))
+$(eval $(call stage,$(QUAD_DIR)/5_place.odb,$(QUAD_COMMON) $(QUAD_DIR)/5_2_stitch.odb $(QUAD_DETAIL_TCL)))
 $(QUAD_DIR)/5_place.odb:
 	@echo "detail place   xtc_quad"
-	@$(QUAD_ENV) $(call pnr_stage,flow/quad/place_detail.tcl,$(QUAD_LOGS)/5_place.log,placement)
+	@$(QUAD_ENV) $(call pnr_stage,$(QUAD_DETAIL_TCL),$(QUAD_LOGS)/5_place.log,placement)
 
 # Constraints of both modes against the placed partition
 QUAD_CHECKS := placement power_grid clocked timed
@@ -189,10 +193,10 @@ QUAD_CORNERS_ENV    := $(QUAD_ENV) FAST_LIB=$(FAST_LIB) SHIFT_SDC_FILE=$(QUAD_SH
                        ESTIMATE_RULES=$(QUAD_RULES_slow) CLOCK_MAX_SKEW=$(QUAD_CLOCK_MAX_SKEW)
 QUAD_CORNERS_COMMON := $(QUAD_COMMON) $(QUAD_SHIFT_SDC) flow/quad/open_corners.tcl
 
-$(eval $(call stage,$(QUAD_DIR)/6_1_cts.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/5_place.odb flow/quad/cts.tcl))
+$(eval $(call stage,$(QUAD_DIR)/6_1_cts.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/5_place.odb $(QUAD_CTS_TCL)))
 $(QUAD_DIR)/6_1_cts.odb:
 	@echo "clock tree     xtc_quad"
-	@$(QUAD_CORNERS_ENV) $(call pnr_stage,flow/quad/cts.tcl,$(QUAD_LOGS)/6_1_cts.log,placement)
+	@$(QUAD_CORNERS_ENV) $(call pnr_stage,$(QUAD_CTS_TCL),$(QUAD_LOGS)/6_1_cts.log,placement)
 
 $(eval $(call stage,$(QUAD_DIR)/6_2_groute.odb,$(QUAD_CORNERS_COMMON) $(QUAD_DIR)/6_1_cts.odb flow/quad/route_global.tcl))
 $(QUAD_DIR)/6_2_groute.odb:

@@ -28,8 +28,8 @@ proc timing_pin {iterm} {
 # the same two stages. Two groups, near and away, were not enough: one
 # away group spanned 550 um and left 0.57 ns edges at its registers. This
 # comes before the trees are built, which then count them.
-proc near {a_x a_y b_x b_y} {
-    expr {abs($a_x - $b_x) + abs($a_y - $b_y) <= $::reach}
+proc near {a_x a_y b_x b_y {reaches 1}} {
+    expr {abs($a_x - $b_x) + abs($a_y - $b_y) <= $reaches * $::reach}
 }
 
 set dbu   [$block getDbUnitsPerMicron]
@@ -43,7 +43,19 @@ foreach gate [$block getInsts] {
     set rest  {}
     foreach iterm [[$output getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
+        set sink [$iterm getInst]
+        lassign [$sink getLocation] x y
+
+        # A register more than five reaches from its gate, which placement
+        # left in the other band in release 2.1, is moved beside the gate
+        # and legalized with the tree. Driven from there, 1.4 mm of reach
+        # wire gave 1.2 ns edges, and a relay halfway made the register
+        # 0.58 ns later than the mean of the port registers.
+        if {![near $x $y $gate_x $gate_y 5]} {
+            puts "moved [$sink getName] to its clock gate [$gate getName]"
+            $sink setLocation $gate_x $gate_y
+            lassign [list $gate_x $gate_y] x y
+        }
         if {[near $x $y $gate_x $gate_y]} {
             lappend close [list $iterm $x $y]
         } else {

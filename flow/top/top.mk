@@ -16,6 +16,8 @@ TOP_SETTINGS  := flow/top/settings.tcl
 # Scripts that a later release may replace
 TOP_FLOORPLAN_TCL := flow/top/floorplan.tcl
 TOP_PINS_TCL      := flow/top/pins.tcl
+TOP_GLOBAL_TCL    := flow/top/place_global.tcl
+TOP_GLOBAL_INPUTS := $(TOP_GLOBAL_TCL)
 
 # Extraction: the partition's script in a layout stage, by default
 TOP_EXTRACT_RUNNER := pnr_stage
@@ -129,10 +131,10 @@ $(TOP_DIR)/4_2_pins.odb:
 # 5 Placement
 # ===============================================================
 
-$(eval $(call stage,$(TOP_DIR)/5_1_global.odb,$(TOP_COMMON) $(TOP_DIR)/4_2_pins.odb flow/top/place_global.tcl))
+$(eval $(call stage,$(TOP_DIR)/5_1_global.odb,$(TOP_COMMON) $(TOP_DIR)/4_2_pins.odb $(TOP_GLOBAL_INPUTS)))
 $(TOP_DIR)/5_1_global.odb:
 	@echo "global place   xtc_top"
-	@$(TOP_ENV) $(call pnr_stage,flow/top/place_global.tcl,$(TOP_LOGS)/5_1_global.log,)
+	@$(TOP_ENV) $(call pnr_stage,$(TOP_GLOBAL_TCL),$(TOP_LOGS)/5_1_global.log,)
 
 $(eval $(call stage,$(TOP_DIR)/5_2_stitch.odb,$(TOP_COMMON) $(TOP_DIR)/5_1_global.odb flow/top/scan_stitch.tcl))
 $(TOP_DIR)/5_2_stitch.odb:

@@ -1,0 +1,135 @@
+# ---------------------------------------------------------------
+# quad_settings.tcl   Release 2.1 partition settings
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Floorplan
+# ===============================================================
+
+# The core is sized for the specification's 54% of the rows once routed,
+# cells and taps counted. The growth factor comes from the routed partition
+# of run r06: scan twins 1.127, port, fanout and scan-enable buffers 1.058,
+# clock tree and hold buffers 1.034, so 1.233 over the synthesized area,
+# and taps, which take 1.68% of the rows at a 14 um pitch, bring it to
+# 1.272 at 54%.
+set target_utilization      0.54
+set area_growth             1.258
+set utilization_ceiling     0.545
+
+# The long edge runs from the top's spine towards the die edge, 980.88 um
+# away in release 2.0. At 950.88 um or more the plain channel left at the
+# die edge is 30 um at most; at 975.36 um the partition would reach the
+# top's core margin. The floorplan takes the tallest outline of whole row
+# pairs whose core, at the target utilization, is at least the shorter
+# length.
+set outline_width_min     950.88
+set outline_width_max     975.36
+set core_margin_x           5.52
+set core_margin_y           5.44
+
+# ===============================================================
+# Pins
+# ===============================================================
+
+# Every port lies on the south edge, which faces the die centre in R0.
+set pin_edge              south
+set pin_layers            {met2 met3}
+set pin_layer             met2
+set pin_pitch               1.84
+set channel_slices          4
+set channel_groups        {vic agg tab out}
+set middle_west           {cfg_req cfg_write cfg_addr cfg_wdata cfg_rdata cfg_bypass rst_vec_n}
+set middle_east           {test_mode scan_en scan_in scan_out}
+set clock_port            clk_vec
+
+# ===============================================================
+# Taps and rows
+# ===============================================================
+
+set tap_distance           14.0
+
+# ===============================================================
+# Power grid
+# ===============================================================
+
+set power_net             VPWR
+set ground_net            VGND
+set rail_layer            met1
+set rail_width              0.48
+set strap_layer           met4
+set strap_width             1.60
+set strap_pitch            55.20
+set strap_offset           27.60
+set supply_pin_layer      met4
+
+
+# ===============================================================
+# Scan
+# ===============================================================
+
+set scan_chains             3
+set scan_enable           scan_en
+set scan_in_port          scan_in
+set scan_out_port         scan_out
+set scan_strip_rows         2
+set scan_out_buffer       sky130_fd_sc_hd__buf_2
+set sync_first_stage      {*_sync.first*}
+
+# ===============================================================
+# Placement
+# ===============================================================
+
+set place_density           0.60
+
+# ===============================================================
+# Spare cells
+# ===============================================================
+
+set spare_library         sky130_fd_sc_hd__
+set spare_cells           {nand2_1 12 o21ai_1 9 nor2_1 6 a21oi_1 5 inv_1 4 xor2_1 1 xnor2_1 1 mux2_1 1 buf_2 1}
+set spare_tie             conb_1
+set spare_flop            sdfrtp_1
+set spare_reach           160.0
+set spare_row_width        30.0
+set spare_clock_port      clk_vec
+set spare_scan_enable     scan_en
+
+# ===============================================================
+# Clock tree
+# ===============================================================
+
+# The tree may take any buffer or inverter of the library. Held to the
+# clock buffers, it reached the registers 0.18 ns later at the same skew.
+set clock_root_buffer     sky130_fd_sc_hd__clkbuf_16
+
+# ===============================================================
+# Timing repair
+# ===============================================================
+
+set setup_margin            0.30
+set hold_margin             0.12
+
+# Setup repair gives the slack beyond its target back for area, which the
+# spare cells need.
+set setup_slack_for_area       1
+set hold_area_ceiling       8.0
+
+# The ECO after routing estimates the nets that it changes, and these came
+# out up to 2% over a slew or load limit once extracted, so the ECO keeps
+# 10% of each limit in hand.
+set eco_limit_margin       10
+
+# ===============================================================
+# Routing
+# ===============================================================
+
+set min_routing_layer     met1
+set max_routing_layer     met4
+set antenna_diode         sky130_fd_sc_hd__diode_2
+set antenna_margin         30.0
+
+# ===============================================================
+# Views
+# ===============================================================
+
+set abstract_gate_area      0.06

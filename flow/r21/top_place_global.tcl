@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------
+# top_place_global.tcl   Global placement with spare groups in the bands
+# ---------------------------------------------------------------
+
+source $::env(FLOW_SETTINGS)
+
+set input $::env(RESULTS_DIR)/4_2_pins.odb
+source $::env(FLOW_COMMON)/open.tcl
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+report_worst_slack -max > $::env(REPORTS_DIR)/5_1_global.rpt
+
+# ===============================================================
+# Bands
+# ===============================================================
+
+# The bands lie between the SRAM blocks and the partitions, east and west
+# of the spine. The spine, the strips and the channels between the SRAMs
+# stay closed to the spare groups, as they are to logic.
+set dbu [$block getDbUnitsPerMicron]
+set table_boxes     {}
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box    [$inst getBBox]
+    set corners [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    if {$master eq $table_master && [regexp $table_pattern [$inst getName]]} {
+        lappend table_boxes $corners
+    } elseif {$master eq $partition_master && [regexp $partition_pattern [$inst getName]]} {
+        lappend partition_boxes $corners
+    }
+}
+
+set table_west   [tcl::mathfunc::min {*}[lmap box $table_boxes { lindex $box 0 }]]
+set table_east   [tcl::mathfunc::max {*}[lmap box $table_boxes { lindex $box 2 }]]
+set table_bottom [tcl::mathfunc::min {*}[lmap box $table_boxes { lindex $box 1 }]]
+set table_top    [tcl::mathfunc::max {*}[lmap box $table_boxes { lindex $box 3 }]]
+set middle_x     [expr {($table_west + $table_east) / 2}]
+set spine_west   [tcl::mathfunc::max {*}[lmap box $table_boxes { expr {[lindex $box 2] < $middle_x ? [lindex $box 2] : $table_west} }]]
+set spine_east   [tcl::mathfunc::min {*}[lmap box $table_boxes { expr {[lindex $box 0] > $middle_x ? [lindex $box 0] : $table_east} }]]
+set north_bottom [tcl::mathfunc::min {*}[lmap box $partition_boxes { expr {[lindex $box 1] > $table_top ? [lindex $box 1] : 1e9} }]]
+set south_top    [tcl::mathfunc::max {*}[lmap box $partition_boxes { expr {[lindex $box 3] < $table_bottom ? [lindex $box 3] : -1e9} }]]
+
+set spare_regions {}
+foreach {low high} [list [expr {$table_top + $macro_halo}] [expr {$north_bottom - $macro_halo}] \
+                         [expr {$south_top + $macro_halo}] [expr {$table_bottom - $macro_halo}]] {
+    lappend spare_regions [list $table_west $low $spine_west $high] [list $spine_east $low $table_east $high]
+}
+puts "spare regions: $spare_regions"
+
+# ===============================================================
+# Spare cells
+# ===============================================================
+
+# The timer of this session does not see the new cells, so the slack is
+# reported before they are made.
+source flow/r21/spares.tcl
+
+write_db $::env(RESULTS_DIR)/5_1_global.odb

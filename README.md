@@ -27,6 +27,13 @@ crossbar bands between them and the spine in the middle. The die is
 | 1.1 | 19e1c9a | r22, r23 | release 1.0 with ECO 1 (the pair rule of the reorder stage), signed off at both levels |
 | 2.0 | d309ff7 | r25 to r32 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
 
+Release 2.1 is release 2.0 with eight groups of spare cells in the partition
+and sixteen in the top's crossbar bands, so that a later change of function
+can be made in metal alone (specification, section 8.4). Its ports, pin
+shapes and outlines are release 2.0's, its partition is extracted by OpenROAD
+as sign-off extracts it, and the partition holds the spares at 54.36%
+utilization (runs r33 and r34).
+
 Release 2.0 has release 1.1's RTL, synthesized afresh, in a die of
 3,984,702 um2, 10.07% under release 1.0's 4,431,050 um2 (specification,
 section 8.3). The strips, spine, macro channels and crossbar bands were
@@ -127,7 +134,8 @@ Each release is built from this checkout:
 |---|---|---|---|
 | 1.0 | `make quad-final top-final` | `make own-checks` | `make handoff HANDOFF_RELEASE=1.0` |
 | 1.1 | `make eco1-final` (ECO 1 on release 1.0's routed databases, `flow/eco1/`) | `make eco1-checks` | `make handoff HANDOFF_RELEASE=1.1` |
-| 2.0 | `make r2-final` (release 1.0's stages in the outline of `flow/r2/`) | `make r2-checks` | `make handoff` |
+| 2.0 | `make r2-final` (release 1.0's stages in the outline of `flow/r2/`) | `make r2-checks` | `make handoff HANDOFF_RELEASE=2.0` |
+| 2.1 | `make r21-final` (release 2.0 with the spare cells of `flow/r21/`) | `make r21-checks` | `make handoff` |
 
 `make signoff` rebuilds all three releases to GDS, runs the sign-off command
 on their six configurations, three releases side by side, and then the own
