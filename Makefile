@@ -17,6 +17,7 @@ include flow/handoff.mk
 include flow/eco1/eco1.mk
 include flow/r2/r2.mk
 include flow/r21/r21.mk
+include flow/eco2/eco2.mk
 
 .PHONY: all clean
 

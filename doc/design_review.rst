@@ -18,8 +18,10 @@ in the checks and hand-off of release 1.1, and are fixed in the scripts with no
 change of layout. Rows 18 to 20 are the risks of release 2.0's smaller outline,
 each shown by a trial layout that failed (runs r25 to r28) rather than by a
 review before the layout. Rows 21 and 22 were found in the closure and
-release run of release 2.0 (runs r29 and r30), and row 22 is still open.
-Every fix listed has been taken into the specification.
+release run of release 2.0 (runs r29 and r30). Rows 24 to 27 were found in
+the review of release 2.0's flow and are fixed for releases 2.1 and 2.2.
+Rows 28 to 31 are the risks of release 2.1's spare cells. Every fix listed
+has been taken into the specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -176,4 +178,47 @@ No.  Failing case                                        Severity  Fix or reason
      ``u_table0.u_sram/web0``.                                     OpenROAD's antenna check names; the final
                                                                    layout's extraction stops the flow at any
                                                                    antenna violation.
+24   The release 2.0 partition is extracted by the       medium    Releases 2.1 and 2.2 extract the routed          Flow against sign-off of release 2.1: every row of
+     layout tool, which read 11% more capacitance than             partition with OpenROAD and sign-off's via       both levels within 2 ps at ss, tt and ff (run
+     sign-off (138.95 against 125.31 pF). The flow's               resistances, as release 2.0's top is extracted,  r34), and the release run.
+     func ss setup was 0.496 ns against sign-off's                 and write the partition's views from that
+     0.734 ns, and the top's sign-off timed the                    extraction.
+     partitions' ``scan_en`` 166 ps off the hand-off
+     views.
+25   The flow's report scripts read the constraints      low       The report scripts read the parasitics, then     The release 2.0 top's shift rows within 1 ps after
+     before the parasitics, so the port budgets counted            the constraints, then the parasitics again, as   the change, and release 2.1's rows within 2 ps
+     from other reference registers than sign-off's:               sign-off does.                                   (run r34).
+     +78 and -14 ps in the release 2.0 top's shift
+     setup, and -213 ps in the release 1.0 top's func
+     ss setup on sign-off's parasitics.
+26   The typical corner was never compared between the   low       Every release's routed levels are also timed at  Release 2.1's tt rows within 1 ps (run r34), and
+     flow and sign-off.                                            tt, and ``scripts/correlation.py`` (``make       the release run.
+                                                                   correlation``) prints the flow against sign-off
+                                                                   at ss, tt and ff, and fails on a missing
+                                                                   report, figure or line.
+27   ``make -n signoff`` ran the sign-off runs, because  low       The sign-off runs stand on a line without a      A dry run of the recipe on a copy of the checkout
+     the recipe line held ``$(MAKE)``, and                         sub-make, and each step writes its name to a     with stub tools started nothing; release 2.0's
+     ``flow/r2/r2.mk`` read the top's skew bound from              file of failures. The stage hook reads           layouts came out byte for byte (runs r33 and r34).
+     ``top_settings.tcl`` with sed at every parse.                 ``clock_max_skew`` from the settings, and a
+                                                                   bound given twice stops the stage.
+28   Release 2.0 has no spare cells, so a change of      medium    Release 2.1 adds groups of inverters, NAND2,     Frozen ports, pins, pin order and outline against
+     function after its base layers are made needs a               NOR2, AOI21, OAI21, MUX2, XOR2, XNOR2, a         release 2.0 at both levels (run r34); ECO 2 made
+     new mask set.                                                 buffer, a scan flip-flop and a tie cell, 8 in    in metal alone on the pool (release 2.2).
+                                                                   the partition and 16 in the top's bands
+                                                                   (specification, section 8.4).
+29   A pool spread evenly leaves each change with only   medium    The counts follow ECO 2's mapping with 3% to     Spare report of both levels and its refusal of a
+     the spares near it. ECO 2 needs 272 gates, 93 of              17% more of each type it uses, and every         100 um reach (release run); ECO 2's mapping,
+     them NAND2, within reach of the reorder stages of             register lies within 160 um of every type        farthest spare 211 um from its pins (run r33).
+     four channels.                                                (``flow/r21/spare_report.py``, which fails
+                                                                   otherwise).
+30   The pool costs area in a partition held to 53.5%    high      Setup repair gives slack beyond its target back  Trials T1 to T8 (run r33): 54.36%, and setup
+     to 54.5%. Release 2.0 routes at 54.23%, which                 for area, and the tree stage runs no setup       +0.455 ns at sign-off (run r34).
+     leaves 752 um2, and the pool takes 1,772 um2.                 repair, so the partition's own cells fall by
+     Pools of 2,119 to 3,343 um2 with release 2.0's                1,416 um2 (specification, section 8.4).
+     repairs routed at 54.6% to 55.6%.
+31   A spare flip-flop that may not be touched stops     medium    The flip-flops stay free, clocked from the       Scan chains of 816 to 817 cells with the spares,
+     the tree builder, and one left off the tree would             ``clk_vec`` port net before the tree is built    scan shift of every chain (release run); frozen
+     need a new branch in a metal change. Spare gates              and stitched into the scan chains; the gates     clock tree in ECO 2 (release 2.2).
+     with their ties free would be merged or buffered              and tie cells are kept from repair, their tie
+     by repair.                                                    nets free for the router.
 ===  ==================================================  ========  ===============================================  ==================================================

@@ -49,7 +49,8 @@ The south edge ports are listed below. Slots 2c and 2c+1 belong to channel c,
 and their use is given in the specification, section 2.7. From release 1.1,
 when both slots of a channel are valid, slot 2c+1 comes at least 8 fine steps
 (97.7 ps) after slot 2c, as the pin timing verniers need; release 1.0 let it
-come 0 to 7 steps after.
+come 0 to 7 steps after. Release 2.2 (ECO 2) raises this gap to 12 fine steps
+(146.5 ps) for verniers that need the wider spacing.
 
 ==============  ===  =====  ========  ================================  ================================  ==========
 Port            Dir  Bits   Clock     Meaning                           Reset                             Budget (ns)
@@ -425,8 +426,12 @@ written value, unless a vector reset lies between them.
 When both are present, the carried edge takes slot 2c and the period's own edge
 slot 2c+1. From release 1.1 the own edge leaves at its own time or 8 fine steps
 after the carried edge, whichever is later, so the pin timing verniers take
-both. Release 1.0 raised an own edge that would come earlier to the carried
-edge's time, and emitted two edges at the same time, the carried one first.
+both. Release 2.2 applies the same rule with 12 fine steps in place of 8. A
+carried edge at 127 and an own edge at 135 then leave at 127 and 139, and an own
+edge at 139 or later keeps its time. Because a carried edge is at most 765, a
+moved edge is at most 777 and stays in its period. Release 1.0 raised an own
+edge that would come earlier to the carried edge's time, and emitted two edges
+at the same time, the carried one first.
 
 7.7 Scan output in the RTL
 ==========================

@@ -150,6 +150,21 @@ and 127, and the verniers lost the fall. Release 1.1 (ECO 1) makes the rule
 above; valid, polarity, slot order, the latency of 8 or 9 cycles, BYPASS and
 DESKEW are as in release 1.0.
 
+The verniers of the next card revision need at least 12 fine steps (146.5 ps)
+between the two edges of one period. Release 2.2 (ECO 2) therefore gives slot
+2v+1 the time max(t_E, t_C + 12), with every other rule of release 1.1
+unchanged. Because t_C is at most 765, t_C + 12 is at most 777 and the edge
+stays in its period. In the example above the pair leaves at 127 and 139, and
+an own edge at 139 or later keeps its time. The gap of each release is listed
+below.
+
+=========================  ============  ==================
+Release                    Gap (steps)   Gap (ps)
+=========================  ============  ==================
+1.1, 2.0 and 2.1           8             97.7
+2.2                        12            146.5
+=========================  ============  ==================
+
 2.8 Limit of the function
 =========================
 

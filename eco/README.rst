@@ -1,5 +1,5 @@
 ==================
-ECO 1 source patch
+ECO source patches
 ==================
 
 1 Contents
@@ -40,3 +40,47 @@ regenerated vectors. The layout of the ECO is made by ``flow/eco1``.
 
 To change the patch, apply it to a checkout of release 1.0, edit the files
 there, and write it again with ``git diff`` against release 1.0.
+
+3 ECO 2
+=======
+
+``eco2.patch`` holds the change of release 2.2 to the sources of releases 1.1
+to 2.1, as one patch for ``patch -p1`` on a copy with ``eco1.patch`` applied.
+The pin timing verniers of release 2.2 need 12 fine steps (146.5 ps) between
+the two edges of one channel in one output period, so slot 2v+1 leaves at
+max(t_E, t_C + 12) in place of max(t_E, t_C + 8). The moved edge is at most
+777 and stays in its period.
+
+The patch touches the following files.
+
+==============================  ==========================================
+File                            Change
+==============================  ==========================================
+``rtl/xtc_quad_reorder.sv``     ``PAIR_GAP`` 12
+``model/xtc_model.py``          the pair gap as a model parameter, 8 by
+                                default and 12 for release 2.2
+``model/gen_cases.py``          ``--pair-gap``, pairs one step either side
+                                of the gap, pairs at t_C = 765
+``tests/test_model.py``         unit tests of the rule at both gaps and of
+                                the directed pairs
+``tests/bench_faults.py``       the gap of the vector files, gaps of 8,
+                                11 and 13 planted in a copy of the RTL
+``tb/xtc_tb.sv``                the gap by ``+pair_gap``, 8 unless given
+==============================  ==========================================
+
+``make eco2-src`` copies the sources to ``build/eco2/src``, applies
+``eco1.patch`` and then ``eco2.patch``, and writes the vector files with
+``--pair-gap 12``, which their first line names. Without ``--pair-gap`` the
+generator writes release 1.1's files unchanged, so the pairs against a carried
+edge at 765 at every offset are written only for another gap.
+
+``designs/xtc_quad_eco2.json`` and ``designs/xtc_top_eco2.json`` name the copy,
+and their bench runs pass ``+cases=build/eco2/src/tests/cases/`` and
+``+pair_gap=12``. A run without ``+pair_gap=12`` checks the gap of 8, and its
+directed run fails on the copy's vectors. ``tests/bench_faults.py`` reads the
+gap from the first line of the vector files. ``tb/run_bench.sh`` passes no gap,
+so on the copy its runs check the gap of 8 and fail.
+
+To change the patch, apply ``eco1.patch`` and ``eco2.patch`` to a checkout of
+release 1.0, edit the files there, and write it again with ``git diff`` against
+the tree with ``eco1.patch`` alone applied.

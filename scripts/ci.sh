@@ -67,5 +67,11 @@ step signoff-quad-r21 signoff run signoff/xtc_quad_r21.toml --only lock,design -
 step r21-quad-place   make r21-quad-place
 step r21-quad-floorplan make r21-quad-floorplan-check
 
+# ECO 2: patched sources and their function at both levels with the gap of 12
+step eco2-src         make eco2-src
+step eco2-model       python3 -m pytest -q -p no:cacheprovider build/eco2/src/tests
+step signoff-top-eco2 signoff run signoff/xtc_top_eco2.toml  --only lock,design,bench -j 8 --out build/signoff/ci_top_eco2
+step signoff-quad-eco2 signoff run signoff/xtc_quad_eco2.toml --only lock,design,bench -j 8 --out build/signoff/ci_quad_eco2
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,88 @@
+{
+  "top": "xtc_quad",
+  "files": [
+    "build/eco2/src/rtl/xtc_pkg.sv",
+    "build/eco2/src/rtl/xtc_clock_gate.sv",
+    "build/eco2/src/rtl/xtc_quad.sv",
+    "build/eco2/src/rtl/xtc_quad_address.sv",
+    "build/eco2/src/rtl/xtc_quad_channel.sv",
+    "build/eco2/src/rtl/xtc_quad_config.sv",
+    "build/eco2/src/rtl/xtc_quad_correct.sv",
+    "build/eco2/src/rtl/xtc_quad_csa.sv",
+    "build/eco2/src/rtl/xtc_quad_reorder.sv",
+    "build/eco2/src/rtl/xtc_quad_sum_tree.sv",
+    "build/eco2/src/rtl/xtc_quad_term.sv",
+    "build/eco2/src/rtl/xtc_quad_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_vec",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
+  ],
+  "reset": {
+    "port": "rst_vec_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "xtc_tb",
+    "files": [
+      "build/eco2/src/rtl/xtc_ahb_slave.sv",
+      "build/eco2/src/rtl/xtc_config_engine.sv",
+      "build/eco2/src/rtl/xtc_crossbar.sv",
+      "build/eco2/src/rtl/xtc_crossbar_select.sv",
+      "build/eco2/src/rtl/xtc_input_reg.sv",
+      "build/eco2/src/rtl/xtc_output_reg.sv",
+      "build/eco2/src/rtl/xtc_sync.sv",
+      "build/eco2/src/rtl/xtc_table_port.sv",
+      "build/eco2/src/rtl/xtc_table_ram.sv",
+      "build/eco2/src/rtl/xtc_top.sv",
+      "build/eco2/src/tb/xtc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco2/src/tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=directed +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=random +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=ahb +seed=1 +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=reset_vec +seed=2 +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=reset_fab +seed=3 +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=reset_both +seed=4 +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=reset_table +seed=5 +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=test_mode +seed=6 +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=reset_vec +seed=7 +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=reset_both +seed=8 +cases=build/eco2/src/tests/cases/ +pair_gap=12",
+      "+test=ahb +seed=9 +cases=build/eco2/src/tests/cases/ +pair_gap=12"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_quad0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco2/src/model/xtc_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/xtc_quad_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_edges_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Digital Controller Chip Set for Isolated DC Power Supplies"
+    ]
+  }
+}
