@@ -46,6 +46,13 @@ pnr_stage = STAGE_SCRIPT=$1 STAGE_CHECKS="$3" \
             $(PNR_TOOL) $(PNR_FLAGS) --run-record $2.json tools/pnr_stage.tcl > $2 2>&1 \
             || { tail -40 $2; exit 1; }
 
+# $(call pnr_trial,SCRIPT,LOG) runs a layout script that catches the
+# router's errors on purpose, as a trial route does. It runs without the
+# run record and --no-guess of a stage, which count a caught error as a
+# failure. The script itself stops with an error where the trial cannot
+# go on.
+pnr_trial = $(PNR_TOOL) -exit -no_init -threads $(THREADS) $1 > $2 2>&1 || { tail -40 $2; exit 1; }
+
 # ===============================================================
 # Simulation
 # ===============================================================
