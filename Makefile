@@ -18,6 +18,7 @@ include flow/eco1/eco1.mk
 include flow/r2/r2.mk
 include flow/r21/r21.mk
 include flow/eco2/eco2.mk
+include flow/eco2/top.mk
 
 .PHONY: all clean
 

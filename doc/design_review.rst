@@ -20,8 +20,9 @@ each shown by a trial layout that failed (runs r25 to r28) rather than by a
 review before the layout. Rows 21 and 22 were found in the closure and
 release run of release 2.0 (runs r29 and r30). Rows 24 to 27 were found in
 the review of release 2.0's flow and are fixed for releases 2.1 and 2.2.
-Rows 28 to 31 are the risks of release 2.1's spare cells. Every fix listed
-has been taken into the specification.
+Rows 28 to 31 are the risks of release 2.1's spare cells, and rows 32 and 33
+those of ECO 2 in metal alone, which are still open. Every fix listed has
+been taken into the specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -221,4 +222,16 @@ No.  Failing case                                        Severity  Fix or reason
      need a new branch in a metal change. Spare gates              and stitched into the scan chains; the gates     clock tree in ECO 2 (release 2.2).
      with their ties free would be merged or buffered              and tie cells are kept from repair, their tie
      by repair.                                                    nets free for the router.
+32   ECO 2 needs about 68 spare gates near each          high      None yet, so release 2.2 is not made. A pool     Run r35 (open, listed in signoff/pending).
+     channel's reorder stage, where two groups hold 36             for this change needs more capacity near each
+     of its types each. The mapping took the rest from             reorder stage and stronger gates or more
+     groups 150 um and more away, and a layout that                buffers for the long hops, within the
+     routed gave -7.024 ns of setup at ss through 16               utilization band; a mapping that takes more of
+     size-1 spares, with 292 slew misses.                          the old logic would need fewer spares.
+33   Release 2.1 routed over its spare groups while      high      None yet. The partition of a release that is to  Run r35 (open, listed in signoff/pending).
+     their outputs were open. With every other wire                take a metal change needs tracks kept free over
+     held, routes of ECO 2 on met1 to met3 left 6,342,             its spare groups when it is routed.
+     2,824 and 163 violations inside the groups, and
+     the only clean route changed met4 (690 shapes) and
+     via3 (678) and moved 1,187 other nets.
 ===  ==================================================  ========  ===============================================  ==================================================

@@ -65,6 +65,20 @@ HANDOFF_STAGES_2.1      := \
     --stage 'xtc_top.gds=stream gds, flow/top/stream_gds.py on the release 2.1 layout' \
     --stage 'xtc_top.v=fill, flow/top/final.tcl in the release 2.1 flow'
 
+# ECO 2 is to change the routed release 2.1 partition in metal alone (not
+# yet made, run r35). The top keeps release 2.1's layout, which the ECO's
+# own stage times and writes again.
+HANDOFF_QUAD_2.2        := $(BUILD_DIR)/eco2/xtc_quad
+HANDOFF_TOP_2.2         := $(BUILD_DIR)/eco2/xtc_top
+HANDOFF_QUAD_CONFIG_2.2 := xtc_quad_eco2
+HANDOFF_TOP_CONFIG_2.2  := xtc_top_eco2
+HANDOFF_STAGES_2.2      := \
+    --stage 'xtc_quad.gds=stream gds eco2, flow/quad/stream_gds.py on the patched layout' \
+    --stage 'xtc_quad.lef=abstract eco2, flow/quad/abstract.tcl on the patched layout' \
+    --stage 'xtc_quad.v=patch eco2, the metal change of flow/eco2 on release 2.1' \
+    --stage 'xtc_top.gds=stream gds eco2, flow/top/stream_gds.py with the patched partition' \
+    --stage 'xtc_top.v=eco xtc_top eco2, flow/eco1/top_eco.tcl on release 2.1'
+
 ifeq ($(HANDOFF_STAGES_$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not a release of handoff.mk)
 endif

@@ -73,6 +73,7 @@ r33    none        xtc_quad_r21 T6, routed     12,123        +0.563     0       
 r33    none        xtc_quad_r21 T7, routed     -             +0.627     0          +0.150    0         0      147,619
 r34    none        xtc_quad_r21 sign-off       11,998        +0.455     0          +0.100    0         0      147,672
 r34    none        xtc_top_r21 sign-off        29,305        +0.308     0          +0.075    0         0      252,236
+r35    none        xtc_quad ECO 2, try 6       -             -7.024     -201.2     +0.096    0         0      -
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -135,6 +136,8 @@ The records of the runs are listed below.
   repair settings, fitted into the utilization band.
 * ``r34_r21_signoff.rst``: release 2.1's top, its clock gate split over both
   bands, and the sign-off of both levels.
+* ``r35_eco2_metal.rst``: ECO 2 mapped onto release 2.1's spares and six
+  routes of it, none of which holds met4 and via3 and meets timing.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same
