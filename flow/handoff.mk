@@ -323,13 +323,22 @@ handoff_timing = python3 scripts/handoff_timing.py --folder $1 --report $2 --wor
 handoff-timing: $(HANDOFF_TIMING_REPORT)
 	@$(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_TIMING_REPORT),$(HANDOFF_TIMING))
 
+# Releases 1.0 to 2.0 extract the partition with the layout tool, whose
+# views put the top's setup up to 0.18 ns off the hand-off views, so the
+# top's own sign-off report is a broken input there. From release 2.1 on
+# the partition is extracted as sign-off extracts it, and that report lies
+# within 5 ps of the hand-off timing (run r36).
+HANDOFF_FLOW_VIEWS_APART_1.0 := yes
+HANDOFF_FLOW_VIEWS_APART_1.1 := yes
+HANDOFF_FLOW_VIEWS_APART_2.0 := yes
+
 # The comparison must refuse each broken input for the fault put in: a
 # clock period changed in the SDC, a sign-off figure taken out of the
 # report, an SDC line that the timer cannot read and the ss SDCs read at ff.
 # The last is a plain SDC of the right level and mode, which only the
-# comparison can tell from the ff one. The report of the top's own sign-off
-# run, made with the partition views of the flow's extraction, must be
-# refused too.
+# comparison can tell from the ff one. For releases 1.0 to 2.0 the report
+# of the top's own sign-off run, made with the partition views of the
+# flow's extraction, must be refused too.
 HANDOFF_TIMING_BAD := $(BUILD_DIR)/handoff_bad/timing
 
 # $(call handoff_refuse,CASE,EXPECTED,FOLDER,REPORT) passes when the
@@ -365,8 +374,9 @@ handoff-timing-bad: $(HANDOFF_TIMING_REPORT)
 	@$(call handoff_refuse,figure,hold_slack_shift_ff_n40C_1v95_ns,$(HANDOFF_DIR),$(HANDOFF_TIMING_BAD)/report.json)
 	@$(call handoff_refuse,unread,gave no figures,$(HANDOFF_TIMING_BAD)/unread,$(HANDOFF_TIMING_REPORT))
 	@$(call handoff_refuse,corner,ff setup,$(HANDOFF_TIMING_BAD)/corner,$(HANDOFF_TIMING_REPORT))
-	@$(call handoff_refuse,flow_views,off sign-off by more than 5 ps,$(HANDOFF_DIR),$(HANDOFF_RUN_xtc_top)/report.json)
-	@cat $(HANDOFF_TIMING_BAD)/summary.txt; [ $$(grep -c '^refused' $(HANDOFF_TIMING_BAD)/summary.txt) -eq 5 ]
+	@$(if $(HANDOFF_FLOW_VIEWS_APART_$(HANDOFF_RELEASE)),$(call handoff_refuse,flow_views,off sign-off by more than 5 ps,$(HANDOFF_DIR),$(HANDOFF_RUN_xtc_top)/report.json))
+	@cat $(HANDOFF_TIMING_BAD)/summary.txt; \
+	    [ $$(grep -c '^refused' $(HANDOFF_TIMING_BAD)/summary.txt) -eq $(if $(HANDOFF_FLOW_VIEWS_APART_$(HANDOFF_RELEASE)),5,4) ]
 
 # ===============================================================
 # Earlier releases unchanged
