@@ -15,28 +15,35 @@ one hard block. The partition is already placed inside it and is never placed
 by the chip. Function, pipeline and register map are given in the
 Manizales-XTC Specification and the Manizales-XTC Interface.
 
-The hand-off folder holds release 2.0 by default (commit d309ff7, release
-run r32).
-Release 2.0 has the function of release 1.1 in a die of
-2,141.76 x 1,860.48 um (3,984,702 um2), with the partition at
-965.54 x 304.64 um. Its pins keep their edges, order and layers, but not the
-coordinates of release 1.1, so the chip floorplan must take the new LEF.
-The ``seq_*`` pins of the north edge stand at 0.69 um in release 2.0. The
-main figures of release 2.0 are listed below.
+The hand-off folder holds release 2.1 by default (commit 0b40fb8, release
+run r36). Release 2.1 is release 2.0 with groups of spare cells at both
+levels, for changes of function in metal alone, and has the function of
+release 1.1 in a die of 2,141.76 x 1,860.48 um (3,984,702 um2), with the
+partition at 965.54 x 304.64 um. Its ports, pin shapes, pin order and
+outlines are those of release 2.0, so a chip floorplan made for release 2.0
+takes release 2.1's LEF unchanged. Release 2.0's pins kept their edges,
+order and layers, but not the coordinates of release 1.1. The main figures
+of releases 2.0 and 2.1 are listed below.
 
-==============================  ==================================================
-Figure                          Release 2.0 (run r32)
-==============================  ==================================================
-die                             2,141.76 x 1,860.48 um
-cells, top / each partition     27,288 / 12,029
-sign-off                        SIGNOFF PASS at the partition and the top
-setup / hold, top               +0.343 / +0.092 ns over all modes and corners
-                                (estimate)
-flat timing, both levels        setup +0.259 ns, hold +0.092 ns (estimate)
-power, workload at tt           91.5 mW (estimate)
-clock, top                      insertion 4.099 ns, skew 0.458 ns, taps 0.006 ns
-                                apart
-==============================  ==================================================
+==============================  ==============================  ==============================
+Figure                          Release 2.0 (run r32)           Release 2.1 (run r36)
+==============================  ==============================  ==============================
+die                             2,141.76 x 1,860.48 um          2,141.76 x 1,860.48 um
+cells, top / each partition     27,288 / 12,029                 29,305 / 11,998
+spare cells, top / partition    none                            672 / 336
+sign-off                        SIGNOFF PASS at both levels     SIGNOFF PASS at both levels
+setup / hold, top (estimate)    +0.343 / +0.092 ns              +0.308 / +0.075 ns
+flat timing (estimate)          setup +0.259, hold +0.092 ns    setup +0.309, hold +0.103 ns
+power, workload at tt           91.5 mW (estimate)              91.2 mW (estimate)
+clock, top                      insertion 4.099 ns, skew        insertion 4.107 ns, skew
+                                0.458 ns, taps 0.006 ns apart   0.352 ns, taps 0.006 ns apart
+==============================  ==============================  ==============================
+
+Each spare group has a tie cell whose outputs hold the inputs of its gates,
+with the gates' outputs open. The spare flip-flops are clocked and on the
+scan chains, so the chains of release 2.1 hold a few more cells than
+release 2.0's (816 to 817 in each partition). A metal change on release 2.1 (release
+2.2, ECO 2) has not been made (run r35).
 
 The first release run of release 2.0 (r30, commit a923499) gave a layout
 with 0.502 ns of skew in the top's own tree and a 34.5 um plain channel;
@@ -65,7 +72,7 @@ merges the patched partition.
 ``make handoff`` copies the views of both levels into ``build/handoff/``. The
 SPEF files come from the sign-off run of each level, so both runs must be
 made first, and ``make handoff`` stops and names the run when one of their
-SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1 or 2.0, by default 2.0)
+SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1, 2.0 or 2.1, by default 2.1)
 selects the level folders, the sign-off runs and the stages that the manifest
 names for each level's GDS, abstract and netlist. ``MANIFEST.txt`` lists every
 file with the stage or sign-off run that wrote it, the release and commit it

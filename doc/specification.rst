@@ -1585,7 +1585,49 @@ report reads the constraints before the parasitics. At the partition, the
 layout tool's extraction reads 11% more capacitance than sign-off's, which
 puts the flow's setup slack at ss 0.24 ns under sign-off's (run r30).
 
-12.6 Checks not yet run
+12.6 Release 2.1
+================
+
+Release 2.1 is release 2.0 with the spare cells of section 8.4. Its layouts
+were made in runs r33 and r34 and rebuilt from a clean checkout of its
+release commit in the release run r36. Its results are listed below. Paths
+through the SRAMs are estimates.
+
+==================================  ====================================================
+Figure                              Result
+==================================  ====================================================
+spare cells, partition / top        336 in 8 groups, 1,772 um2 / 672 in 16 groups,
+                                    3,547 um2, every register within 160 um of each type
+partition utilization               54.36%
+partition setup / hold              +0.455 / +0.100 ns (worst of modes and corners)
+top setup / hold                    +0.308 / +0.075 ns (worst of modes and corners)
+flat timing of both levels          setup +0.309 ns, hold +0.103 ns
+clock, top                          insertion 4.107 ns, skew 0.352 ns within the top's
+                                    own tree and across the block, taps 0.006 ns apart
+hold buffers, partition / top       0.01% / 2.02% of cell area
+power, workload                     91.2 mW (estimate)
+flow against sign-off               within 2 ps at both levels, ss, tt and ff
+==================================  ====================================================
+
+Ports, pin shapes, pin order and outline of both levels are release 2.0's,
+as sign-off's frozen check shows. The flow now extracts the partition with
+OpenROAD and reads the parasitics before the constraints, so the gaps of
+section 12.5 between the flow and sign-off are closed.
+
+12.7 ECO 2
+==========
+
+ECO 2 (section 2.7) maps onto 272 of release 2.1's partition spares, and the
+netlist with its edits is proved equal to the patched RTL. No route of it was
+found that keeps met4, via3 and the other nets' wires of release 2.1 and
+meets timing (run r35): with the other wires held, the routes left 163 to
+6,342 violations inside the spare groups, and the one clean route changed
+met4 and via3 and missed setup by 7.0 ns at ss through long hops between
+groups. Release 2.2 is therefore not made. A pool for such a change needs
+more spares near each reorder stage, free tracks over its groups and
+stronger gates or more buffers, within the utilization band.
+
+12.8 Checks not yet run
 =======================
 
 The scan shift simulation runs on the netlists in the shift mode, but no

@@ -74,6 +74,8 @@ r33    none        xtc_quad_r21 T7, routed     -             +0.627     0       
 r34    none        xtc_quad_r21 sign-off       11,998        +0.455     0          +0.100    0         0      147,672
 r34    none        xtc_top_r21 sign-off        29,305        +0.308     0          +0.075    0         0      252,236
 r35    none        xtc_quad ECO 2, try 6       -             -7.024     -201.2     +0.096    0         0      -
+r36    0b40fb8     xtc_quad_r21, release 2.1   11,998        +0.455     0          +0.100    0         0      147,672
+r36    0b40fb8     xtc_top_r21, release 2.1    29,305        +0.308     0          +0.075    0         0      252,236
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -138,6 +140,9 @@ The records of the runs are listed below.
   bands, and the sign-off of both levels.
 * ``r35_eco2_metal.rst``: ECO 2 mapped onto release 2.1's spares and six
   routes of it, none of which holds met4 and via3 and meets timing.
+* ``r36_release_2_1.rst``: release 2.1 from a clean checkout, eight SIGNOFF
+  PASS, every own check and target met, releases 1.1 and 2.0 unchanged and
+  the hand-off timing.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same

@@ -10,14 +10,13 @@ in two levels: the hardened partition `xtc_quad`, which serves four channels
 and is placed four times, and the top `xtc_top` with the crossbar, the AHB-Lite
 configuration port and eight 1024 x 8 SRAMs.
 
-![Routed top, release 2.0](doc/images/xtc_top_r2.png)
+![Routed top, release 2.1](doc/images/xtc_top_r21.png)
 
-The picture shows the routed top of release 2.0 (run r31, the layout of
-release run r32), drawn from its GDS by `flow/top/layout_picture.py` and
-reduced to 600 pixels (run r31 gives the command): the four mirrored
-partitions at the north and south edges, the two 2 x 2 SRAM blocks, the
-crossbar bands between them and the spine in the middle. The die is
-2,141.76 x 1,860.48 um.
+The picture shows the routed top of release 2.1 (release run r36), drawn
+from its GDS by `flow/top/layout_picture.py` and reduced to 600 pixels (run
+r31 gives the command): the four mirrored partitions at the north and south
+edges, the two 2 x 2 SRAM blocks, the crossbar bands between them and the
+spine in the middle. The die is 2,141.76 x 1,860.48 um.
 
 ## Releases
 
@@ -26,107 +25,108 @@ crossbar bands between them and the spine in the middle. The die is
 | 1.0 | 36cd5d4 | r20 | the design as specified, signed off at both levels |
 | 1.1 | 19e1c9a | r22, r23 | release 1.0 with ECO 1 (the pair rule of the reorder stage), signed off at both levels |
 | 2.0 | d309ff7 | r25 to r32 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
+| 2.1 | 0b40fb8 | r33, r34, r36 | release 2.0 with spare cells at both levels, signed off at both levels |
+| 2.2 | not made | r35 | ECO 2 (a pair gap of 12 steps) in metal alone on release 2.1, open |
 
 Release 2.1 is release 2.0 with eight groups of spare cells in the partition
 and sixteen in the top's crossbar bands, so that a later change of function
 can be made in metal alone (specification, section 8.4). Its ports, pin
-shapes and outlines are release 2.0's, its partition is extracted by OpenROAD
-as sign-off extracts it, and the partition holds the spares at 54.36%
-utilization (runs r33 and r34).
+shapes and outlines are release 2.0's, and the partition holds the spares at
+54.36% utilization. Release 2.2 was to make ECO 2, the pair gap of 12 fine
+steps, in metal alone on release 2.1's partition; its sources and tests are
+in eco/, but no route of it on release 2.1's spares both held met4 and via3
+and met timing (run r35), so it is not made.
 
 Release 2.0 has release 1.1's RTL, synthesized afresh, in a die of
 3,984,702 um2, 10.07% under release 1.0's 4,431,050 um2 (specification,
-section 8.3). The strips, spine, macro channels and crossbar bands were
-narrowed from a derivation of what each carries, judged on eight layouts
-at global route (runs r25 to r28), and the release 2.0 flow uses the kit's
-via resistances and extracts the routed top as sign-off does (run r29).
-Flat timing and the hand-off Liberty views of every release now read the
-sign-off parasitics (run r24), and the hand-off builds release 2.0 by
-default. A first release run of release 2.0 (r30, commit a923499) missed
-two targets; the release 2.0 top of run r32 meets them with the north pins
-at 0.69 um, a tighter clock-gate reach and tree skew bound, and repairs of
-the routed top after the ECO (run r31).
+section 8.3). From release 2.1 on, the flow extracts the partition as
+sign-off does and reads the parasitics before the constraints, and its
+routed slacks lie within 2 ps of sign-off's at ss, tt and ff (run r34).
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of release
-2.0 from the release run r32: `make signoff`, `make handoff` and `make
+2.1 from the release run r36: `make signoff`, `make handoff` and `make
 handoff-timing` on a clean checkout of the release commit with an empty
-build folder. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless
-stated. Figures that rest on the SRAMs' typical-only view are estimates.
+build folder. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV
+unless stated. Figures that rest on the SRAMs' typical-only view are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 edges per cycle | 16.00 | testbench workload, r32 |
-| Latency | at most 9 cycles | 9 | testbench workload, r32 |
-| Top die area | at most 3,988,000 um2 (10% under release 1.0's 4,431,050 um2) | 3,984,702 um2, 2,141.76 x 1,860.48 um | r32 |
-| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r32 |
-| Partition sign-off (`xtc_quad_r2`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r32 |
-| Top sign-off (`xtc_top_r2`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r32 |
-| Partition setup / hold slack, all modes and corners | at least 0 | +0.734 / +0.115 ns | r32 |
-| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.343 / +0.092 ns | r32 |
-| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.259, hold +0.092 ns | r32 |
-| Partition utilization | 54% (53.5% to 54.5%) | 54.2% (965.54 x 304.64 um) | r32 |
-| Plain channels | at most 30 um | 15.2 um, `u_quad1`'s east side to the die edge | r32 |
-| Insertion delay | at most 6.0 ns | 4.099 ns | r32 |
-| Skew within an instance | at most 0.5 ns | partitions 0.155 ns, top 0.458 ns | r32 |
-| Skew across the block | at most 0.7 ns | 0.458 ns | r32 |
-| Tap arrivals | within 0.15 ns | 0.006 ns | r32 |
-| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.19% | r32 |
-| Static IR drop, partition / top | 1.5% each | 0.007% / 0.033% | r32 |
-| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r32 |
-| No control output unknown after reset | none | none of 158 | r32 |
-| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r32 |
-| Top power, workload (estimate) | none set | 91.5 mW | r32 |
-| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.1 ps at most | r32 |
-| Releases 1.0 and 1.1 unchanged | GDS, LEF and netlists as in r22 | 8 of 8 checksums equal | r32 |
-| Own checks, releases 1.0 / 1.1 / 2.0 | all pass | 7 of 7 / 7 of 7 / 7 of 7 | r32 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload, r36 |
+| Latency | at most 9 cycles | 9 | testbench workload, r36 |
+| Top die area | at most 3,988,000 um2 (10% under release 1.0's 4,431,050 um2) | 3,984,702 um2, 2,141.76 x 1,860.48 um | r36 |
+| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r36 |
+| Ports, pins and outline of release 2.0 | unchanged at both levels | frozen check passed at both levels | r36 |
+| Partition sign-off (`xtc_quad_r21`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r36 |
+| Top sign-off (`xtc_top_r21`) | SIGNOFF PASS | SIGNOFF PASS, 32 checks | r36 |
+| Partition setup / hold slack, all modes and corners | at least 0 | +0.455 / +0.100 ns | r36 |
+| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.308 / +0.075 ns | r36 |
+| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.309, hold +0.103 ns | r36 |
+| Partition utilization, spare cells included | 54% (53.5% to 54.5%) | 54.36% (965.54 x 304.64 um) | r36 |
+| Spare cells within reach | every register within 160 um of each type | 336 in the partition, 672 in the top, all within | r36 |
+| Plain channels | at most 30 um | 15.2 um, `u_quad1`'s east side to the die edge | r36 |
+| Insertion delay | at most 6.0 ns | 4.107 ns | r36 |
+| Skew within an instance | at most 0.5 ns | partitions 0.118 ns, top 0.352 ns | r36 |
+| Skew across the block | at most 0.7 ns | 0.352 ns | r36 |
+| Tap arrivals | within 0.15 ns | 0.006 ns | r36 |
+| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.02% | r36 |
+| Static IR drop, partition / top | 1.5% each | 0.012% / 0.033% | r36 |
+| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r36 |
+| No control output unknown after reset | none | none of 158 | r36 |
+| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r36 |
+| Top power, workload (estimate) | none set | 91.2 mW | r36 |
+| Flow against sign-off | within 10 ps | within 2 ps at both levels, ss, tt and ff | r34 |
+| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.5 ps at most | r36 |
+| Releases 1.1 and 2.0 unchanged | GDS, LEF and netlists as in r22 and r32 | 8 of 8 and 8 of 8 checksums equal | r36 |
+| Own checks, releases 1.0 / 1.1 / 2.0 / 2.1 | all pass | 7 of 7 each | r36 |
+| ECO 2 in metal alone (release 2.2) | met4 and via3 held, timing met | not met: routes with the wires held left 163 to 6,342 violations; the clean one changed met4 and missed setup by 7.0 ns | r35 |
 
 ## Status
 
-Release 2.0 is commit d309ff7, of release run r32. In that run, on a clean
-checkout with an empty build folder, all six sign-off configurations gave
-SIGNOFF PASS: `xtc_quad`, `xtc_top` (release 1.0), `xtc_quad_eco1`,
-`xtc_top_eco1` (release 1.1), `xtc_quad_r2` and `xtc_top_r2` (release 2.0).
-Every own check of the three releases passed, release 1.1's hand-off,
-rebuilt with the GDS time of its release commit, gave run r22's checksums
-for all of its GDS, LEF and netlist files, and `make handoff` and `make
-handoff-timing` passed on release 2.0.
+Release 2.1 is commit 0b40fb8, of release run r36. In that run, on a clean
+checkout with an empty build folder, all eight sign-off configurations of
+releases 1.0, 1.1, 2.0 and 2.1 gave SIGNOFF PASS, every own check passed,
+the hand-off of release 2.1 was built and timed within 0.5 ps of sign-off,
+and the hand-offs of releases 1.1 and 2.0 gave their recorded checksums.
+One broken input of `make handoff-timing-bad` was accepted, because
+release 2.1's flow views now agree with sign-off; commit ea9d0ef keeps
+that case for the earlier releases (run r36).
 
-Release 2.0's first release run (r30, commit a923499) was signed off at
-both levels but missed two targets that the sign-off command does not
-measure: a plain channel of 34.5 um and 0.502 ns of skew in the top's own
-tree. Run r31 closed both. Its first layout that met them failed sign-off
-on a held net's slew, six inputs without a port buffer and an antenna at an
-SRAM pin, which the flow's routed checks had passed; the flow now repairs
-these after the ECO, and OpenROAD's antenna check stands in for the layout
-tool's (tools/README.rst).
+Release 2.2 is not made. ECO 2 maps onto 272 of release 2.1's spares and
+its netlist is proved equal to the patched RTL, but no route of it on
+release 2.1's partition both holds met4 and via3 and meets timing (run r35,
+specification section 12.7). `signoff/pending` lists the open items of
+`xtc_quad_eco2` and `xtc_top_eco2`. A pool for such a change needs more
+spares near each reorder stage, tracks kept free over the groups and
+stronger gates or more buffers, within the partition's utilization band.
 
 Still open, outside the sign-off: one mutant survives at each level, and the
 testbench notes give the reason why no test can catch it (specification,
 section 12.1). No capture pattern set has been generated, so the stuck-at
-coverage of the scan test is not known. The partition's flow extraction reads
-11% more capacitance than sign-off's, so the flow's partition setup slack at
-ss lies 0.24 ns under sign-off's, and the top's sign-off times the partitions
-by those flow views (run r30). The typical corner is not compared between
-the flow and sign-off. runs/ holds the table of runs and their
-records.
+coverage of the scan test is not known. runs/ holds the table of runs and
+their records.
 
-Release 1.0's RTL is frozen at commit 3d01ee6, and release 1.1's change to it
-is the patch in eco/, which releases 1.1 and 2.0 share. The testbench covers
-100% of the lines and branches, and CI holds coverage and mutants.
+Release 1.0's RTL is frozen at commit 3d01ee6. The changes of releases 1.1
+and 2.2 to it are the patches in eco/, applied in that order to a copy. The
+testbench covers 100% of the lines and branches, and CI holds coverage and
+mutants.
 
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the sign-off
 command's lock, design, bench, coverage and mutant checks of releases 1.0
-and 1.1, the lock and design checks of release 2.0, the partition's flow
-through placement with its equivalence proof, floorplan and scan check and
-early sign-off for releases 1.0 and 2.0, the early sign-off of both tops,
-and ECO 1's patched sources, partition layout and equivalence proof. `.ci/run`
-installs what it needs (pytest from Debian's `python3-pytest`) and calls it;
-in run r32 it passed 23 of 23 steps in 17 minutes on four cores.
+and 1.1, the lock and design checks of releases 2.0 and 2.1, the benches of
+ECO 2 at both levels with the gap of 12, the partition's flow through
+placement with its equivalence proof, floorplan and scan check and early
+sign-off for releases 1.0 and 2.0, the early sign-off of the tops, release
+2.1's partition placement and floorplan check, and ECO 1's patched sources,
+partition layout and equivalence proof. `.ci/run` installs what it needs
+(pytest from Debian's `python3-pytest`) and calls it; at commit cfe6fed it
+passed 31 of 31 steps in 20 minutes on four cores (run r36). ECO 2's
+equivalence proof is not in CI, since its layout is not made.
 
 Each release is built from this checkout:
 
@@ -136,17 +136,19 @@ Each release is built from this checkout:
 | 1.1 | `make eco1-final` (ECO 1 on release 1.0's routed databases, `flow/eco1/`) | `make eco1-checks` | `make handoff HANDOFF_RELEASE=1.1` |
 | 2.0 | `make r2-final` (release 1.0's stages in the outline of `flow/r2/`) | `make r2-checks` | `make handoff HANDOFF_RELEASE=2.0` |
 | 2.1 | `make r21-final` (release 2.0 with the spare cells of `flow/r21/`) | `make r21-checks` | `make handoff` |
+| 2.2 | `make eco2-final` (ECO 2 on release 2.1, `flow/eco2/`; stops at the patch stage, run r35) | `make eco2-checks` | not built |
 
-`make signoff` rebuilds all three releases to GDS, runs the sign-off command
-on their six configurations, three releases side by side, and then the own
-checks of each. `make handoff` collects release 2.0's views for chip
-integration into `build/handoff/`, with a manifest (doc/integration.rst
+`make signoff` rebuilds releases 1.0 to 2.1 to GDS, runs the sign-off
+command on their eight configurations, three releases at a time, and then
+the own checks of each. `make handoff` collects release 2.1's views for
+chip integration into `build/handoff/`, with a manifest (doc/integration.rst
 describes them), and `make handoff-timing` times the top from that folder
 alone against the sign-off command's timing of the same layout with the
 hand-off views (`make handoff-timing-bad` for its broken inputs). `make
-release-1.1-checksums` builds release 1.1's hand-off again with the GDS time
-of its release commit and compares its GDS, LEF and netlists with the
-checksums of run r22.
+release-1.1-checksums` and `make release-2.0-checksums` build those
+releases' hand-offs again with the GDS time of their release commits and
+compare their GDS, LEF and netlists with the checksums of runs r22 and r32.
+`make correlation` prints the flow's routed slacks against sign-off's.
 
 The project needs these tools on the path:
 
@@ -162,12 +164,12 @@ The project needs these tools on the path:
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.0, one module per file |
-| eco/ | source patch of ECO 1 (releases 1.1 and 2.0) |
-| tb/, model/, tests/ | testbench, list of open sign-off items, bit-exact reference model, model tests and vector files |
+| eco/ | source patches of ECO 1 (releases 1.1 to 2.1) and ECO 2 (release 2.2) |
+| tb/, model/, tests/ | testbench, bit-exact reference model, model tests and vector files |
 | constraints/ | SDC of each level and mode |
 | flow/ | layout scripts, one per stage, and their make includes |
 | tools/ | everything that names the team's tools |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of the three releases and locked limits |
+| signoff/ | sign-off configurations of the releases, locked limits and the list of open items (`pending`) |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and their records |
