@@ -36,11 +36,17 @@ proc clock_tree_synthesis {args} {
 # laypnr's setup repair before detailed routing sizes every cell of the
 # design together, and keeps the slack it gains. Where the settings give
 # setup_slack_for_area, the slack beyond the repair's target is given back
-# for area (-spend_slack, which the database keeps for later stages).
+# for area (-spend_slack, which the database keeps for later stages). Where
+# they give setup_repair_failing_only, a setup repair changes only the
+# cells of failing paths (-few_cells).
 rename repair_timing laypnr_repair_timing
 proc repair_timing {args} {
     if {[info exists ::setup_slack_for_area] && $::setup_slack_for_area} {
         set_opt_config -spend_slack 1
+    }
+    if {[info exists ::setup_repair_failing_only] && $::setup_repair_failing_only
+            && "-hold" ni $args && "-few_cells" ni $args} {
+        lappend args -few_cells
     }
     laypnr_repair_timing {*}$args
 }
