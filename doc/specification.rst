@@ -910,60 +910,85 @@ The pool holds the cell types that an ECO of this design takes: inverters,
 NAND2 and NOR2, AOI21 and OAI21, MUX2, XOR2 and XNOR2, a buffer, and scan
 flip-flops with an asynchronous reset. The counts come from two changes.
 ECO 1 added 206 cells and removed 148 in the partition, mapped to the whole
-library (56 inverters, 56 OAI22, 16 NAND2, 13 OAI21, 12 XOR2 and 53 others).
-ECO 2 (release 2.2, a pair gap of 12 steps in section 2.7) mapped to the
-pool's types alone needs 272 gates, listed below, because it rebuilds the
-compare and the time of slot 2v+1 in every channel.
+library (56 inverters, 56 OAI22, 16 NAND2, 13 OAI21, 12 XOR2 and 53 others),
+nearly all in the four channels' reorder stages. ECO 2 (release 2.2, a pair
+gap of 12 steps in section 2.7) mapped to the pool's types alone needs 273
+gates, 68 to 73 in each channel, because it rebuilds the compare and the
+time of slot 2v+1 of each channel's reorder stage. Both changes touched the
+pair rule of the output stage, the part of the design that the pin's timing
+verniers bind, so the pool is weighted to it.
 
-===========  ==================  ==============  ==================
-Type         ECO 2 needs         Per group       Partition (8 groups)
-===========  ==================  ==============  ==================
-NAND2        93                  12              96
-OAI21        67                  9               72
-NOR2         41                  6               48
-AOI21        36                  5               40
-inverter     31                  4               32
-XOR2         4                   1               8
-XNOR2        0                   1               8
-MUX2         0                   1               8
-buffer       0                   1               8
-flip-flop    0                   1               8
-tie cell     0                   1               8
-===========  ==================  ==============  ==================
+The partition therefore has two kinds of group. A stage group stands at the
+centre of each channel's reorder stage, which the placement script finds by
+query (the registers of ``u_reorder``), and holds one channel's change of
+ECO 2's size and types with about 15% to spare. A grid group covers the rest
+of the core with a few cells of every type. Every group holds a flip-flop
+and each cell type, so every register lies within the reach of a group that
+holds each type.
 
-A group takes 221 um2, and the partition's pool 1,772 um2, 0.63% of its
-core. The utilization band of 53.5% to 54.5% left 752 um2 above release
-2.0's 54.23%, so the rest is taken from the partition's own cells. Release
-2.0's repairs sized every cell of the partition together at placement and
-again after the clock tree, which cost 1.0% and 0.7% of the area for a
-setup slack at sign-off of +0.734 ns. Release 2.1 gives the slack beyond the
-setup margin back for area at placement, and after the tree it sizes only
-the cells of failing paths. The partition then routes at 54.34%.
+===========  ===========  ===============  ==============  ====================
+Type         ECO 2 needs  Stage group (4)  Grid group (4)  Partition (8 groups)
+===========  ===========  ===============  ==============  ====================
+NAND2        93           25               2               108
+OAI21        67           18               1               76
+NOR2         41           13               1               56
+AOI21        36           11               1               48
+inverter     32           12               1               52
+XOR2         4            1                1               8
+XNOR2        0            1                1               8
+MUX2         0            1                1               8
+buffer       0            2                1               12
+flip-flop    0            1                1               8
+tie cell     0            9                1               40
+===========  ===========  ===============  ==============  ====================
+
+The partition's pool is 424 cells and 2,122 um2, 0.76% of its core. The
+utilization band of 53.5% to 54.5% left 752 um2 above release 2.0's 54.23%,
+so the rest is taken from the partition's own cells. Release 2.0's repairs
+sized every cell of the partition together at placement and again after the
+clock tree, which cost 1.0% and 0.7% of the area for a setup slack at
+sign-off of +0.734 ns. Release 2.1 gives the slack beyond the setup margin
+of 0.30 ns back for area, runs no setup repair after the tree, and every
+setup repair sizes only the cells of failing paths. The partition then
+routes at 54.24% (run r37). A margin of 0.10 ns saved another 0.1 point,
+but the aggressor inputs' setup in the partition's timing view then grew by
+0.1 ns and the top missed setup by 0.358 ns on them.
 
 The groups are placed by ``flow/r21/spares.tcl`` right after global
-placement. A group stands in three rows of at most 30 um around a centre.
-Each region that may hold logic is cut into the fewest equal boxes whose
-half diagonal, plus the group's own, is within the reach of 160 um, and a
-group stands at the centre of each box. Every register of the region then
-lies within 160 um of every type of the pool. The partition's region is its
-core, which gives 4 x 2 groups. At the top the regions are the four halves
-of the bands east and west of the spine, which give four groups each, since
-the spine, strips and channels stay closed to logic.
+placement. A stage group stands in rows of at most 48 um around the centre
+of its stage's registers, with a tie cell at the start of each row and after
+every twelve cells, so that each tie net stays short: a change in metal lays
+anew the tie nets of the spares that it uses. The stage groups serve the
+band of 100 um along the pin edge, where the reorder stages lie. A grid
+group stands in rows of at most 30 um. The region above the band is cut into
+the fewest equal boxes whose half diagonal, plus the group's own, is within
+the reach of 180 um, and a grid group stands at the centre of each box,
+which gives four in a row. Every register of the partition lies within
+180 um of every type, the farthest 176.1 um from an XNOR2 (run r37). At the
+top the regions are the four halves of the bands east and west of the spine,
+which give four grid groups each at a reach of 160 um, since the spine,
+strips and channels stay closed to logic; the top has no stage group.
 
-Each group's combinational inputs and its flip-flop's data input are tied to
-the low output of the group's own tie cell, the flip-flop's reset to its
-high output, and every output is open. The gates and tie cells are kept
-from repair. The flip-flops are left free, because the tree builder stops
-on a flip-flop that it may not touch. Each one is clocked from the level's
-``clk_vec`` port net before the tree is built, so that the tree reaches it
-like any register and a metal change can use it without a new branch. Its
-scan enable is ``scan_en`` and the stitch stage puts it on a chain, so that
-a used spare flip-flop is scanned without a new chain.
+Each tie cell's low output ties the combinational inputs and the flip-flop's
+data input of its cells, its high output the flip-flop's reset, and every
+output is open. The gates and tie cells are kept from repair. The
+flip-flops are left free, because the tree builder stops on a flip-flop that
+it may not touch. Each one is clocked from the level's ``clk_vec`` port net
+before the tree is built, so that the tree reaches it like any register and
+a metal change can use it without a new branch. Its scan enable is
+``scan_en`` and the stitch stage puts it on a chain, so that a used spare
+flip-flop is scanned without a new chain.
 
 ``flow/r21/spare_report.py`` lists every spare of a routed level by name,
 type, group and place (``reports/7_spares.txt``), and fails if an input has
 left its tie, an output drives a net, or a register lies farther than the
 reach from the nearest cell of any type.
+
+Release 2.1's first pool (run r33, released at commit 0b40fb8) had eight
+groups of 42 cells on a grid of 160 um reach and no stage group. ECO 2 could
+not be made on it in metal alone (run r35): each reorder stage drew on
+groups 100 um and more away, and the route with the other wires held left
+violations in the packed groups. The revised pool replaced it.
 
 ----------------------
 9 Clock tree and power
@@ -1588,31 +1613,29 @@ puts the flow's setup slack at ss 0.24 ns under sign-off's (run r30).
 12.6 Release 2.1
 ================
 
-Release 2.1 is release 2.0 with the spare cells of section 8.4. Its layouts
-were made in runs r33 and r34 and rebuilt from a clean checkout of its
-release commit in the release run r36. Its results are listed below. Paths
+Release 2.1 is release 2.0 with the spare cells of section 8.4. Its first
+pool (runs r33 and r34, released at commit 0b40fb8 in run r36) could not
+carry ECO 2 in metal alone (run r35), and the revised pool of run r37
+replaced it. The figures below are the revised release's sign-off runs (run
+r37), which the release run r39 repeats from the release commit. Paths
 through the SRAMs are estimates.
 
 ==================================  ====================================================
 Figure                              Result
 ==================================  ====================================================
-spare cells, partition / top        336 in 8 groups, 1,772 um2 / 672 in 16 groups,
-                                    3,547 um2, every register within 160 um of each type
-partition utilization               54.36%
-partition setup / hold              +0.455 / +0.100 ns (worst of modes and corners)
-top setup / hold                    +0.308 / +0.075 ns (worst of modes and corners)
-flat timing of both levels          setup +0.309 ns, hold +0.103 ns
-clock, top                          insertion 4.107 ns, skew 0.352 ns within the top's
-                                    own tree and across the block, taps 0.006 ns apart
-hold buffers, partition / top       0.01% / 2.02% of cell area
-power, workload                     91.2 mW (estimate)
-flow against sign-off               within 2 ps at both levels, ss, tt and ff
+spare cells, partition / top        424 in 4 stage and 4 grid groups, 2,122 um2, every
+                                    register within 180 um of each type / 672 in 16
+                                    groups, 3,547 um2, every register within 160 um
+partition utilization               54.24%
+partition setup / hold              +0.418 / +0.136 ns (worst of modes and corners)
+top setup / hold                    +0.297 / +0.089 ns (worst of modes and corners)
+power, workload                     91.1 mW (estimate)
 ==================================  ====================================================
 
 Ports, pin shapes, pin order and outline of both levels are release 2.0's,
-as sign-off's frozen check shows. The flow now extracts the partition with
+as sign-off's frozen check shows. The flow extracts the partition with
 OpenROAD and reads the parasitics before the constraints, so the gaps of
-section 12.5 between the flow and sign-off are closed.
+section 12.5 between the flow and sign-off are closed (run r34).
 
 12.7 ECO 2
 ==========

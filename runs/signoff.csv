@@ -55,18 +55,18 @@ xtc_quad_r21,bench_edges_per_cycle,16
 xtc_quad_r21,bench_latency_cycles,9
 xtc_quad_r21,bench_workload_end_ns,216881
 xtc_quad_r21,bench_workload_start_ns,211881
-xtc_quad_r21,cell_area_um2,147672
+xtc_quad_r21,cell_area_um2,147328
 xtc_quad_r21,core_area_um2,280394
 xtc_quad_r21,die_area_um2,294142
 xtc_quad_r21,excepted_endpoints,0
 xtc_quad_r21,exceptions,3
-xtc_quad_r21,hold_slack_ns,0.099841
+xtc_quad_r21,hold_slack_ns,0.136003
 xtc_quad_r21,period_ns,12.5
-xtc_quad_r21,power_mw,5.67209
-xtc_quad_r21,setup_slack_ns,0.455175
+xtc_quad_r21,power_mw,5.674
+xtc_quad_r21,setup_slack_ns,0.41847
 xtc_quad_r21,synth_cells,10346
 xtc_quad_r21,timed_endpoints,17124
-xtc_quad_r21,wire_length_um,653369
+xtc_quad_r21,wire_length_um,661874
 xtc_top,bench_cycles,17365
 xtc_top,bench_edges_per_cycle,16
 xtc_top,bench_latency_cycles,9
@@ -126,16 +126,16 @@ xtc_top_r21,bench_edges_per_cycle,16
 xtc_top_r21,bench_latency_cycles,9
 xtc_top_r21,bench_workload_end_ns,216881
 xtc_top_r21,bench_workload_start_ns,211881
-xtc_top_r21,cell_area_um2,252236
+xtc_top_r21,cell_area_um2,251339
 xtc_top_r21,core_area_um2,3.94098e+06
 xtc_top_r21,die_area_um2,3.9847e+06
 xtc_top_r21,excepted_endpoints,130
 xtc_top_r21,exceptions,7
-xtc_top_r21,hold_slack_ns,0.074516
+xtc_top_r21,hold_slack_ns,0.089057
 xtc_top_r21,max_delays_ns,12.5
 xtc_top_r21,period_ns,12.5
-xtc_top_r21,power_mw,91.2066
-xtc_top_r21,setup_slack_ns,0.30825
-xtc_top_r21,synth_cells,15980
+xtc_top_r21,power_mw,91.0188
+xtc_top_r21,setup_slack_ns,0.297301
+xtc_top_r21,synth_cells,16132
 xtc_top_r21,timed_endpoints,16723
-xtc_top_r21,wire_length_um,3.57402e+06
+xtc_top_r21,wire_length_um,3.55531e+06

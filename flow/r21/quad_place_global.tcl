@@ -16,13 +16,14 @@ report_worst_slack -max > $::env(REPORTS_DIR)/5_1_global.rpt
 # Spare cells
 # ===============================================================
 
-# The groups cover the whole core, which holds the partition's logic. The
-# timer of this session does not see the new cells, so the slack is
-# reported before they are made.
+# The grid groups cover the core above the band along the pin edge that
+# the stage groups serve, and the spare report checks that every register
+# of the partition lies within the reach. The timer of this session does
+# not see the new cells, so the slack is reported before they are made.
 set core [$block getCoreArea]
 set dbu  [$block getDbUnitsPerMicron]
 set spare_regions [list [list \
-    [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+    [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu + $spare_stage_band}] \
     [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]]
 source flow/r21/spares.tcl
 

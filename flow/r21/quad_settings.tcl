@@ -85,14 +85,29 @@ set place_density           0.60
 # Spare cells
 # ===============================================================
 
+# Grid groups: every register within spare_reach of each type. They cover
+# the core above the band of spare_stage_band um along the pin edge, where
+# the stage groups stand; the spare report checks the reach of every
+# register of the partition.
 set spare_library         sky130_fd_sc_hd__
-set spare_cells           {nand2_1 12 o21ai_1 9 nor2_1 6 a21oi_1 5 inv_1 4 xor2_1 1 xnor2_1 1 mux2_1 1 buf_2 1}
+set spare_cells           {nand2_1 2 o21ai_1 1 nor2_1 1 a21oi_1 1 inv_1 1 xor2_1 1 xnor2_1 1 mux2_1 1 buf_2 1}
 set spare_tie             conb_1
 set spare_flop            sdfrtp_1
-set spare_reach           160.0
+set spare_reach           180.0
 set spare_row_width        30.0
 set spare_clock_port      clk_vec
 set spare_scan_enable     scan_en
+
+# Stage groups: one at the centre of each channel's output stage, whose
+# pair rule both ECOs changed, sized for ECO 2's logic of one channel
+# (specification, section 8.4). A tie cell starts each row and follows
+# every twelve cells, so that each tie net stays short: a change in metal
+# lays anew the tie nets of the spares that it uses.
+set spare_stage_pattern   {^g_channel\\?\[(\d+)\\?\]\.u_channel\.u_reorder\.}
+set spare_stage_cells     {nand2_1 25 o21ai_1 18 nor2_1 13 a21oi_1 11 inv_1 12 xor2_1 1 xnor2_1 1 mux2_1 1 buf_2 2}
+set spare_stage_row_width  48.0
+set spare_stage_tie_every  12
+set spare_stage_band      100.0
 
 # ===============================================================
 # Clock tree
@@ -110,8 +125,10 @@ set setup_margin            0.30
 set hold_margin             0.12
 
 # Setup repair gives the slack beyond its target back for area, which the
-# spare cells need.
+# spare cells need, and changes only the cells of failing paths: sizing
+# every cell together took 1.3% of the area in this layout (run r37).
 set setup_slack_for_area       1
+set setup_repair_failing_only  1
 set hold_area_ceiling       8.0
 
 # The ECO after routing estimates the nets that it changes, and these came

@@ -7,7 +7,7 @@ import math
 import re
 import sys
 
-SPARE = re.compile(r"^spare_(\d+)_(?:tie|(\w+)_\d+)$")
+SPARE = re.compile(r"^spare_(\d+)_(?:tie(?:_\d+)?|(\w+)_\d+)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
@@ -168,7 +168,7 @@ def main():
             elif pin in ("CLK", "SCE", "SCD"):
                 if not net:
                     problems.append(f"{name}/{pin} is open")
-            elif net not in (f"spare_{group:02d}_lo", f"spare_{group:02d}_hi"):
+            elif not re.fullmatch(rf"spare_{group:02d}_(lo|hi)(_\d+)?", net or ""):
                 problems.append(f"{name}/{pin} is on {net}, not on its group's tie")
 
     # Reach of each type

@@ -3,12 +3,19 @@
 # ---------------------------------------------------------------
 
 # Sourced by a level's global placement stage once the placer has run,
-# with $spare_regions set to the rectangles (um) that may hold groups.
-# Each group stands in a few rows of at most spare_row_width. Each region
-# is cut into the fewest equal boxes whose half diagonal, plus the group's
-# own half diagonal, is within spare_reach, so that every register of the
-# region lies within spare_reach of every cell type of the group at the
-# centre of its box.
+# with $spare_regions set to the rectangles (um) that may hold grid
+# groups. Each grid group stands in a few rows of at most spare_row_width.
+# Each region is cut into the fewest equal boxes whose half diagonal, plus
+# the group's own half diagonal, is within spare_reach, so that every
+# register of the region lies within spare_reach of every cell type of the
+# group at the centre of its box.
+#
+# Where the settings name spare_stage_pattern, each stage whose cells'
+# names match it (the pattern's first capture tells the stages apart)
+# also gets a stage group of spare_stage_cells at the centre of its cells,
+# in rows of at most spare_stage_row_width, with a tie cell in each row.
+# The stage groups are made after the grid groups and take the next
+# numbers.
 
 set db         [ord::get_db]
 set dbu        [$block getDbUnitsPerMicron]
@@ -82,35 +89,78 @@ set enable_net [[[$block findBTerm $spare_scan_enable] getNet] getName]
 # Groups
 # ===============================================================
 
-# A group is one tie cell and its spares in rows around the centre. Combinational inputs and the flop's data input hang on the tie
-# cell's low output, and the flop's reset on its high one. The
-# flop's clock is the level's clock port net, so that the tree builder
-# reaches it, and its scan enable is the scan enable net. Its scan input
-# stays open for the stitch stage, which puts it on a chain. Outputs stay
-# open.
-set group    0
-set spares   {}
+# A group is a tie cell and its spares in rows around the centre, or with
+# tie_every set a tie cell at the start of every row and after every
+# tie_every cells, so that each tie net stays short and in its row. Combinational inputs and the flop's data
+# input hang on the tie cell's low output, and the flop's reset on its
+# high one. The flop's clock is the level's clock port net, so that the
+# tree builder reaches it, and its scan enable is the scan enable net.
+# Its scan input stays open for the stitch stage, which puts it on a
+# chain. Outputs stay open. Rows are kept inside the core.
+proc spare_group {prefix x y cells row_width tie_every} {
+    global block db dbu row_height spare_library spare_tie spare_flop clock_net enable_net spares
 
-foreach centre $centres {
-    lassign $centre x y
-    set prefix [format "spare_%02d" $group]
-    set low    [odb::dbNet_create $block ${prefix}_lo]
-    set high   [odb::dbNet_create $block ${prefix}_hi]
+    set members [concat [list $spare_tie 1] $cells [list $spare_flop 1]]
+    set limit   [expr {round($row_width * $dbu)}]
+    set tie     [$db findMaster $spare_library$spare_tie]
 
-    set left0  [expr {round($x * $dbu - $group_width / 2.0)}]
-    set bottom [expr {(round($y * $dbu) - $group_rows * $row_height / 2) / $row_height * $row_height}]
-    set left   $left0
+    # Rows of the group, as lists of {cell index}. With tie_every set, each
+    # row starts with a tie cell, and another follows every tie_every
+    # cells, each tie with nets of its own.
+    set rows  {}
+    set row   {}
+    set used  0
+    set width 0
+    set ties  1
+    set since 0
     foreach {cell count} $members {
         set master [$db findMaster $spare_library$cell]
+        if {$master eq "NULL"} {
+            error "spare cell $spare_library$cell is not in the library"
+        }
+        if {$cell eq $spare_tie} {
+            set since 0
+        }
         for {set index 0} {$index < $count} {incr index} {
+            set wrap [expr {$used + [$master getWidth] > $limit}]
+            if {$wrap} {
+                lappend rows $row
+                set row  {}
+                set used 0
+            }
+            if {$tie_every && $cell ne $spare_tie && ($wrap || $since == $tie_every)} {
+                lappend row [list $spare_tie $ties]
+                incr ties
+                incr used [$tie getWidth]
+                set since 0
+            }
+            lappend row [list $cell $index]
+            incr used [$master getWidth]
+            incr since
+            set width [expr {max($width, $used)}]
+        }
+    }
+    lappend rows $row
+
+    set core   [$block getCoreArea]
+    set left0  [expr {round($x * $dbu - $width / 2.0)}]
+    set left0  [expr {max([$core xMin], min($left0, [$core xMax] - $width))}]
+    set bottom [expr {(round($y * $dbu) - [llength $rows] * $row_height / 2) / $row_height * $row_height}]
+    set bottom [expr {max($bottom, [$core yMin])}]
+    set bottom [expr {min($bottom, [$core yMax] - [llength $rows] * $row_height)}]
+
+    foreach row $rows {
+        set left $left0
+        foreach member $row {
+            lassign $member cell index
+            set master [$db findMaster $spare_library$cell]
             if {$cell eq $spare_tie} {
-                set name ${prefix}_tie
+                set suffix [expr {$index ? "_$index" : ""}]
+                set name   ${prefix}_tie$suffix
+                set low    [odb::dbNet_create $block ${prefix}_lo$suffix]
+                set high   [odb::dbNet_create $block ${prefix}_hi$suffix]
             } else {
                 set name ${prefix}_${cell}_$index
-            }
-            if {$left + [$master getWidth] > $left0 + $row_limit} {
-                set left   $left0
-                set bottom [expr {$bottom + $row_height}]
             }
             set inst [odb::dbInst_create $block $master $name]
             $inst setLocation $left $bottom
@@ -142,8 +192,44 @@ foreach centre $centres {
                 lappend spares $name
             }
         }
+        set bottom [expr {$bottom + $row_height}]
     }
+}
+
+set group    0
+set spares   {}
+
+foreach centre $centres {
+    lassign $centre x y
+    spare_group [format "spare_%02d" $group] $x $y $spare_cells $spare_row_width 0
     incr group
+}
+
+# ===============================================================
+# Stage groups
+# ===============================================================
+
+set stages {}
+if {[info exists spare_stage_pattern]} {
+    set sums [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp $spare_stage_pattern [$inst getName] -> stage]} continue
+        set box [$inst getBBox]
+        dict lappend sums $stage [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                       [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    if {![dict size $sums]} {
+        error "no cell matches spare_stage_pattern $spare_stage_pattern"
+    }
+    foreach stage [lsort -dictionary [dict keys $sums]] {
+        set points [dict get $sums $stage]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points] / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] / $dbu}]
+        lappend centres [list $x $y]
+        lappend stages [format "stage %02d %s %d" $group $stage [llength $points]]
+        spare_group [format "spare_%02d" $group] $x $y $spare_stage_cells $spare_stage_row_width $spare_stage_tie_every
+        incr group
+    }
 }
 
 # The gates and tie cells are kept from repair. The flops stay free, since
@@ -162,6 +248,9 @@ foreach centre $centres {
     puts $plan [format "group %02d %.2f %.2f" $index {*}$centre]
     incr index
 }
+foreach stage $stages {
+    puts $plan $stage
+}
 close $plan
 
-puts "spare groups: $group of [expr {[llength $members] / 2}] kinds, reach $spare_reach um"
+puts "spare groups: $group, [llength $stages] of them at stages, of [expr {[llength $members] / 2}] kinds, reach $spare_reach um"
