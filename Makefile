@@ -93,9 +93,9 @@ SIGNOFF_FAILED   := $(BUILD_DIR)/signoff/failed.txt
 # Partition and top of each release, and the make target of its layouts
 # and of its own checks
 SIGNOFF_RELEASES := xtc_quad:xtc_top xtc_quad_eco1:xtc_top_eco1 xtc_quad_r2:xtc_top_r2 \
-                    xtc_quad_r21:xtc_top_r21
-SIGNOFF_LAYOUTS  := quad-final top-final eco1-final eco1-picture r2-final r21-final
-SIGNOFF_CHECKS   := own-checks eco1-checks r2-checks r21-checks
+                    xtc_quad_r21:xtc_top_r21 xtc_quad_eco2:xtc_top_eco2
+SIGNOFF_LAYOUTS  := quad-final top-final eco1-final eco1-picture r2-final r21-final eco2-final
+SIGNOFF_CHECKS   := own-checks eco1-checks r2-checks r21-checks eco2-checks
 
 # One release's pair of runs, for sh -c with the pair as its argument
 signoff_pair = partition=$${1%%:*}; top=$${1\#\#*:}; \

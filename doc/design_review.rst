@@ -20,9 +20,11 @@ each shown by a trial layout that failed (runs r25 to r28) rather than by a
 review before the layout. Rows 21 and 22 were found in the closure and
 release run of release 2.0 (runs r29 and r30). Rows 24 to 27 were found in
 the review of release 2.0's flow and are fixed for releases 2.1 and 2.2.
-Rows 28 to 31 are the risks of release 2.1's spare cells, and rows 32 and 33
-those of ECO 2 in metal alone, which are still open. Every fix listed has
-been taken into the specification.
+Rows 28 to 31 are the risks of release 2.1's spare cells, and rows 32 to 36
+those of ECO 2 in metal alone; rows 32 and 33 were found on release 2.1's
+first pool (run r35) and are fixed by its revised pool (run r37), and rows
+34 to 36 were found in the route of ECO 2 on it (run r38). Every fix listed
+has been taken into the specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -207,31 +209,49 @@ No.  Failing case                                        Severity  Fix or reason
      new mask set.                                                 buffer, a scan flip-flop and a tie cell, 8 in    in metal alone on the pool (release 2.2).
                                                                    the partition and 16 in the top's bands
                                                                    (specification, section 8.4).
-29   A pool spread evenly leaves each change with only   medium    The counts follow ECO 2's mapping with 3% to     Spare report of both levels and its refusal of a
-     the spares near it. ECO 2 needs 272 gates, 93 of              17% more of each type it uses, and every         100 um reach (release run); ECO 2's mapping,
-     them NAND2, within reach of the reorder stages of             register lies within 160 um of every type        farthest spare 211 um from its pins (run r33).
-     four channels.                                                (``flow/r21/spare_report.py``, which fails
+29   A pool spread evenly leaves each change with only   medium    Release 2.1's revised pool puts a stage group,   Spare report of both levels and its refusal of a
+     the spares near it. ECO 2 needs 273 gates, 68 to              sized for one channel of ECO 2, at the centre    100 um reach (release run r39); ECO 2's mapping,
+     73 in each channel's reorder stage, and release               of each channel's reorder stage, found by        farthest spare 49.4 um from its pins (run r38).
+     2.1's first pool, a grid of eight groups, held                query, and four grid groups above; every
+     about 36 of its types near each stage.                        register lies within 180 um of every type
+                                                                   (``flow/r21/spare_report.py``, which fails
                                                                    otherwise).
-30   The pool costs area in a partition held to 53.5%    high      Setup repair gives slack beyond its target back  Trials T1 to T8 (run r33): 54.36%, and setup
-     to 54.5%. Release 2.0 routes at 54.23%, which                 for area, and the tree stage runs no setup       +0.455 ns at sign-off (run r34).
-     leaves 752 um2, and the pool takes 1,772 um2.                 repair, so the partition's own cells fall by
-     Pools of 2,119 to 3,343 um2 with release 2.0's                1,416 um2 (specification, section 8.4).
-     repairs routed at 54.6% to 55.6%.
+30   The pool costs area in a partition held to 53.5%    high      Setup repair gives slack beyond its target back  Trials S1 to S9 (run r37): 54.24%; a margin of
+     to 54.5%. Release 2.0 routes at 54.23%, which                 for area, the tree stage runs no setup repair,   0.10 ns saved 0.1 point but failed the top by
+     leaves 752 um2, and the revised pool takes 2,122              and every setup repair sizes only the cells of   0.358 ns (S8).
+     um2. With repairs that size every cell together it            failing paths, at release 2.0's margin of 0.30
+     routed at 54.54% (run r37).                                   ns (specification, section 8.4).
 31   A spare flip-flop that may not be touched stops     medium    The flip-flops stay free, clocked from the       Scan chains of 816 to 817 cells with the spares,
      the tree builder, and one left off the tree would             ``clk_vec`` port net before the tree is built    scan shift of every chain (release run); frozen
      need a new branch in a metal change. Spare gates              and stitched into the scan chains; the gates     clock tree in ECO 2 (release 2.2).
      with their ties free would be merged or buffered              and tie cells are kept from repair, their tie
      by repair.                                                    nets free for the router.
-32   ECO 2 needs about 68 spare gates near each          high      None yet, so release 2.2 is not made. A pool     Run r35 (open, listed in signoff/pending).
-     channel's reorder stage, where two groups hold 36             for this change needs more capacity near each
-     of its types each. The mapping took the rest from             reorder stage and stronger gates or more
-     groups 150 um and more away, and a layout that                buffers for the long hops, within the
-     routed gave -7.024 ns of setup at ss through 16               utilization band; a mapping that takes more of
-     size-1 spares, with 292 slew misses.                          the old logic would need fewer spares.
-33   Release 2.1 routed over its spare groups while      high      None yet. The partition of a release that is to  Run r35 (open, listed in signoff/pending).
-     their outputs were open. With every other wire                take a metal change needs tracks kept free over
-     held, routes of ECO 2 on met1 to met3 left 6,342,             its spare groups when it is routed.
-     2,824 and 163 violations inside the groups, and
-     the only clean route changed met4 (690 shapes) and
-     via3 (678) and moved 1,187 other nets.
+32   ECO 2 needs about 68 spare gates near each          high      The revised pool's stage groups hold each        ECO 2 on the revised pool: setup +0.416 ns and
+     channel's reorder stage. On the first pool the                channel's change within 49.4 um of the pins      hold +0.135 ns in the flow, no slew or load miss
+     mapping took the rest from groups 150 um and more             that it joins.                                   (run r38), and sign-off (release run r39).
+     away, and a layout that routed gave -7.024 ns of
+     setup at ss through 16 size-1 spares, with 292
+     slew misses (run r35).
+33   Release 2.1 routed over its spare groups while      high      Stage groups at the reorder stages leave each    ECO 2 routed with every other net held, no
+     their outputs were open. On the first pool, routes            change short routes, and the used spares' tie    violation and no other net moved; met4 and via3
+     of ECO 2 on met1 to met3 with every other wire                nets are laid anew. Routing blockages over the   unchanged by the layer comparison and sign-off's
+     held left 6,342, 2,824 and 163 violations inside              groups were tried and dropped: they drove the    frozen check (runs r38 and r39).
+     the groups, and the only clean route changed met4             tie nets onto met4 (run r37).
+     (690 shapes) and via3 (678) and moved 1,187 other
+     nets (run r35).
+34   A net that a metal change must lay anew loses its   high      ``flow/eco2/trim.py`` cuts an old data net back  The splice refuses any change on met4 or via3
+     wire on every layer. 22 of the 40 old data nets of            from the register's pin on li1 to met2 only, a   (``flow/eco2/splice.py``), and the layer
+     ECO 2's registers had wire on met4 or via3 in one             removed via2 leaving its met3 landing; the       comparison and sign-off's frozen check hold both
+     layout, and a tie net and a reused register output            mapping reuses no old gate output with wire on   (runs r38 and r39).
+     lost theirs when laid anew.                                   met4 or via3, and a reused register output that
+                                                                   has some is routed first and alone; a spare
+                                                                   whose tie net has such wire is left unused.
+35   The router holds a net to its layers only where it  medium    The patch blocks the free tracks of met4 around  Run r38: no new net on met4; held wires nearer
+     finds another way, so new nets of ECO 2 took met4             each changed net, 0.6 um clear of every wire     than 0.4 um to a blockage were reported as
+     in three places.                                              there, and lifts the blockages before the        violations, hence the 0.6 um.
+                                                                   layout is written.
+36   With every other wire held, both inputs of one      low       That spare is listed in ``ECO2_AVOID`` of        Run r38: no violation with the spare avoided; the
+     spare NAND2 beside a register of channel 0 stayed             ``flow/eco2/eco2.mk`` with its reason, and the   same route fails with it used.
+     shorted to each other's net through eight passes              mapping takes another.
+     of the router.
 ===  ==================================================  ========  ===============================================  ==================================================

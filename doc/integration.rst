@@ -15,35 +15,40 @@ one hard block. The partition is already placed inside it and is never placed
 by the chip. Function, pipeline and register map are given in the
 Manizales-XTC Specification and the Manizales-XTC Interface.
 
-The hand-off folder holds release 2.1 by default (commit 0b40fb8, release
-run r36). Release 2.1 is release 2.0 with groups of spare cells at both
-levels, for changes of function in metal alone, and has the function of
-release 1.1 in a die of 2,141.76 x 1,860.48 um (3,984,702 um2), with the
-partition at 965.54 x 304.64 um. Its ports, pin shapes, pin order and
-outlines are those of release 2.0, so a chip floorplan made for release 2.0
-takes release 2.1's LEF unchanged. Release 2.0's pins kept their edges,
-order and layers, but not the coordinates of release 1.1. The main figures
-of releases 2.0 and 2.1 are listed below.
+The hand-off folder holds release 2.2 by default (the commit after
+4cb8124, runs r38 and r39). Release 2.1 (commit 4cb8124) is release 2.0
+with groups of spare cells at both levels, for changes of function in metal
+alone, and release 2.2 is release 2.1 with ECO 2, the pair gap of 12 fine
+steps (Manizales-XTC Specification, section 2.7), made in metal alone: only
+mcon, met1, via, met2, via2 and met3 of the partition differ from release
+2.1, and the top's layout is release 2.1's. Both have the die of release
+2.0, 2,141.76 x 1,860.48 um (3,984,702 um2), with the partition at 965.54 x
+304.64 um. Their ports, pin shapes, pin order and outlines are those of
+release 2.0, so a chip floorplan made for release 2.0 takes their LEF
+unchanged. Release 2.0's pins kept their edges, order and layers, but not
+the coordinates of release 1.1. The main figures of releases 2.0 and 2.2
+are listed below.
 
 ==============================  ==============================  ==============================
-Figure                          Release 2.0 (run r32)           Release 2.1 (run r36)
+Figure                          Release 2.0 (run r32)           Release 2.2 (run r38)
 ==============================  ==============================  ==============================
 die                             2,141.76 x 1,860.48 um          2,141.76 x 1,860.48 um
-cells, top / each partition     27,288 / 12,029                 29,305 / 11,998
-spare cells, top / partition    none                            672 / 336
+spare cells, top / partition    none                            672 / 424, of which ECO 2 uses
+                                                                273 in each partition
 sign-off                        SIGNOFF PASS at both levels     SIGNOFF PASS at both levels
-setup / hold, top (estimate)    +0.343 / +0.092 ns              +0.308 / +0.075 ns
-flat timing (estimate)          setup +0.259, hold +0.092 ns    setup +0.309, hold +0.103 ns
-power, workload at tt           91.5 mW (estimate)              91.2 mW (estimate)
-clock, top                      insertion 4.099 ns, skew        insertion 4.107 ns, skew
-                                0.458 ns, taps 0.006 ns apart   0.352 ns, taps 0.006 ns apart
+setup / hold, top (estimate)    +0.343 / +0.092 ns              +0.297 / +0.089 ns
+flat timing (estimate)          setup +0.259, hold +0.092 ns    setup +0.297, hold +0.089 ns
+power, workload at tt           91.5 mW (estimate)              91.1 mW (estimate)
+clock, top                      insertion 4.099 ns, skew        insertion 4.138 ns, skew
+                                0.458 ns, taps 0.006 ns apart   0.416 ns, taps 0.036 ns apart
 ==============================  ==============================  ==============================
 
-Each spare group has a tie cell whose outputs hold the inputs of its gates,
+Each spare group has tie cells whose outputs hold the inputs of its gates,
 with the gates' outputs open. The spare flip-flops are clocked and on the
-scan chains, so the chains of release 2.1 hold a few more cells than
-release 2.0's (816 to 817 in each partition). A metal change on release 2.1 (release
-2.2, ECO 2) has not been made (run r35).
+scan chains, so the chains of releases 2.1 and 2.2 hold a few more cells
+than release 2.0's (816 to 817 in each partition). ECO 2 uses 273 spare
+gates of the partition's four stage groups; the other spares of both
+levels stay free for a later change.
 
 The first release run of release 2.0 (r30, commit a923499) gave a layout
 with 0.502 ns of skew in the top's own tree and a 34.5 um plain channel;
@@ -72,7 +77,7 @@ merges the patched partition.
 ``make handoff`` copies the views of both levels into ``build/handoff/``. The
 SPEF files come from the sign-off run of each level, so both runs must be
 made first, and ``make handoff`` stops and names the run when one of their
-SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1, 2.0 or 2.1, by default 2.1)
+SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1, 2.0, 2.1 or 2.2, by default 2.2)
 selects the level folders, the sign-off runs and the stages that the manifest
 names for each level's GDS, abstract and netlist. ``MANIFEST.txt`` lists every
 file with the stage or sign-off run that wrote it, the release and commit it

@@ -900,7 +900,7 @@ row channels      950.72 x 26.00             far-port wiring and read-data buffe
 ================  =========================  ============================================================
 
 8.4 Release 2.1 spare cells
-==========================
+===========================
 
 Release 2.1 is release 2.0 with groups of spare cells at both levels, so
 that a later change of function can be made in metal alone. Function,
@@ -1637,18 +1637,32 @@ as sign-off's frozen check shows. The flow extracts the partition with
 OpenROAD and reads the parasitics before the constraints, so the gaps of
 section 12.5 between the flow and sign-off are closed (run r34).
 
-12.7 ECO 2
-==========
+12.7 Release 2.2, ECO 2
+=======================
 
-ECO 2 (section 2.7) maps onto 272 of release 2.1's partition spares, and the
-netlist with its edits is proved equal to the patched RTL. No route of it was
-found that keeps met4, via3 and the other nets' wires of release 2.1 and
-meets timing (run r35): with the other wires held, the routes left 163 to
-6,342 violations inside the spare groups, and the one clean route changed
-met4 and via3 and missed setup by 7.0 ns at ss through long hops between
-groups. Release 2.2 is therefore not made. A pool for such a change needs
-more spares near each reorder stage, free tracks over its groups and
-stronger gates or more buffers, within the utilization band.
+ECO 2 (section 2.7) is made in metal alone on release 2.1's routed
+partition (run r38). It maps onto 273 spares of the four stage groups, the
+farthest 49.4 um from the pins that it joins, on top of 101 old nets, and
+the netlist with its edits is proved equal to the patched RTL. The changed
+nets are routed with every other net's wire held: one old data net with
+wire on met4 is cut back from its register's pin instead of laid anew, the
+free tracks of met4 near the changed nets are blocked for the route, and
+one spare whose inputs the held wires shut in is avoided. The layer
+comparison with release 2.1's GDS finds mcon, met1, via, met2, via2 and
+met3 changed, and li1, met4, via3 and every base layer unchanged. No cell
+is added, removed, moved or resized, and the top's layout is release
+2.1's, byte for byte, timed with the patched partition's views. The figures
+are those of the sign-off runs of run r38, which the release run r39
+repeats from the release commit.
+
+==================================  ====================================================
+Figure                              Result
+==================================  ====================================================
+partition setup / hold              +0.417 / +0.135 ns (worst of modes and corners)
+top setup / hold                    +0.297 / +0.089 ns (worst of modes and corners)
+masks changed                       mcon, met1, via, met2, via2, met3
+power, workload                     91.1 mW (estimate)
+==================================  ====================================================
 
 12.8 Checks not yet run
 =======================

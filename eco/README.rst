@@ -84,3 +84,6 @@ so on the copy its runs check the gap of 8 and fail.
 To change the patch, apply ``eco1.patch`` and ``eco2.patch`` to a checkout of
 release 1.0, edit the files there, and write it again with ``git diff`` against
 the tree with ``eco1.patch`` alone applied.
+
+The layout of ECO 2 is made by ``flow/eco2`` in metal alone on release 2.1's
+routed partition, with its spare cells (run r38).

@@ -8,11 +8,11 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 # Release
 # ===============================================================
 
-# The release handed off, by default 2.1. It sets the level folders,
+# The release handed off, by default 2.2. It sets the level folders,
 # the sign-off runs whose parasitics are shipped, and the stages that the
 # manifest names for each level's GDS, abstract and netlist. Each of them
 # can also be named on the command line.
-HANDOFF_RELEASE ?= 2.1
+HANDOFF_RELEASE ?= 2.2
 
 HANDOFF_QUAD_1.0        := $(QUAD_DIR)
 HANDOFF_TOP_1.0         := $(TOP_DIR)
@@ -65,9 +65,9 @@ HANDOFF_STAGES_2.1      := \
     --stage 'xtc_top.gds=stream gds, flow/top/stream_gds.py on the release 2.1 layout' \
     --stage 'xtc_top.v=fill, flow/top/final.tcl in the release 2.1 flow'
 
-# ECO 2 is to change the routed release 2.1 partition in metal alone (not
-# yet made, run r35). The top keeps release 2.1's layout, which the ECO's
-# own stage times and writes again.
+# ECO 2 changed the routed release 2.1 partition in metal alone (run r38).
+# The top keeps release 2.1's layout, which the ECO's own stage times and
+# writes again.
 HANDOFF_QUAD_2.2        := $(BUILD_DIR)/eco2/xtc_quad
 HANDOFF_TOP_2.2         := $(BUILD_DIR)/eco2/xtc_top
 HANDOFF_QUAD_CONFIG_2.2 := xtc_quad_eco2

@@ -33,6 +33,23 @@ xtc_quad_eco1,setup_slack_ns,0.708365
 xtc_quad_eco1,synth_cells,10346
 xtc_quad_eco1,timed_endpoints,17100
 xtc_quad_eco1,wire_length_um,660060
+xtc_quad_eco2,bench_cycles,17365
+xtc_quad_eco2,bench_edges_per_cycle,16
+xtc_quad_eco2,bench_latency_cycles,9
+xtc_quad_eco2,bench_workload_end_ns,216881
+xtc_quad_eco2,bench_workload_start_ns,211881
+xtc_quad_eco2,cell_area_um2,147328
+xtc_quad_eco2,core_area_um2,280394
+xtc_quad_eco2,die_area_um2,294142
+xtc_quad_eco2,excepted_endpoints,0
+xtc_quad_eco2,exceptions,3
+xtc_quad_eco2,hold_slack_ns,0.134693
+xtc_quad_eco2,period_ns,12.5
+xtc_quad_eco2,power_mw,5.68996
+xtc_quad_eco2,setup_slack_ns,0.416827
+xtc_quad_eco2,synth_cells,19048
+xtc_quad_eco2,timed_endpoints,17124
+xtc_quad_eco2,wire_length_um,674110
 xtc_quad_r2,bench_cycles,17365
 xtc_quad_r2,bench_edges_per_cycle,16
 xtc_quad_r2,bench_latency_cycles,9
@@ -103,6 +120,24 @@ xtc_top_eco1,setup_slack_ns,0.381561
 xtc_top_eco1,synth_cells,16374
 xtc_top_eco1,timed_endpoints,16675
 xtc_top_eco1,wire_length_um,3.22646e+06
+xtc_top_eco2,bench_cycles,17365
+xtc_top_eco2,bench_edges_per_cycle,16
+xtc_top_eco2,bench_latency_cycles,9
+xtc_top_eco2,bench_workload_end_ns,216881
+xtc_top_eco2,bench_workload_start_ns,211881
+xtc_top_eco2,cell_area_um2,251339
+xtc_top_eco2,core_area_um2,3.94098e+06
+xtc_top_eco2,die_area_um2,3.9847e+06
+xtc_top_eco2,excepted_endpoints,130
+xtc_top_eco2,exceptions,7
+xtc_top_eco2,hold_slack_ns,0.089057
+xtc_top_eco2,max_delays_ns,12.5
+xtc_top_eco2,period_ns,12.5
+xtc_top_eco2,power_mw,91.0827
+xtc_top_eco2,setup_slack_ns,0.297301
+xtc_top_eco2,synth_cells,16132
+xtc_top_eco2,timed_endpoints,16723
+xtc_top_eco2,wire_length_um,3.55531e+06
 xtc_top_r2,bench_cycles,17365
 xtc_top_r2,bench_edges_per_cycle,16
 xtc_top_r2,bench_latency_cycles,9

@@ -44,10 +44,12 @@ step quad-early       make quad-early
 step quad-final       make quad-final
 step top-early        make top-early
 
-# ECO 1: patched sources, their function, and the partition's patched layout
+# ECO 1: patched sources, their function, and the partition's patched layout.
+# The coverage and mutants of release 1.1's top run in the release run's
+# sign-off, to leave CI's time to ECO 2's layout and proof.
 step eco1-src         make eco1-src
 step eco1-model       python3 -m pytest -q -p no:cacheprovider build/eco1/src/tests
-step signoff-top-eco1 signoff run signoff/xtc_top_eco1.toml  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_eco1
+step signoff-top-eco1 signoff run signoff/xtc_top_eco1.toml  --only lock,design,bench -j 8 --out build/signoff/ci_top_eco1
 step signoff-quad-eco1 signoff run signoff/xtc_quad_eco1.toml --only lock,design,bench -j 8 --out build/signoff/ci_quad_eco1
 step eco1-quad-final  make eco1-quad-final
 step eco1-equivalence make eco1-equivalence
@@ -67,11 +69,15 @@ step signoff-quad-r21 signoff run signoff/xtc_quad_r21.toml --only lock,design -
 step r21-quad-place   make r21-quad-place
 step r21-quad-floorplan make r21-quad-floorplan-check
 
-# ECO 2: patched sources and their function at both levels with the gap of 12
+# ECO 2: patched sources and their function at both levels with the gap of
+# 12, and the metal change of release 2.1's routed partition with its proof
 step eco2-src         make eco2-src
 step eco2-model       python3 -m pytest -q -p no:cacheprovider build/eco2/src/tests
 step signoff-top-eco2 signoff run signoff/xtc_top_eco2.toml  --only lock,design,bench -j 8 --out build/signoff/ci_top_eco2
 step signoff-quad-eco2 signoff run signoff/xtc_quad_eco2.toml --only lock,design,bench -j 8 --out build/signoff/ci_quad_eco2
+step r21-quad-final   make r21-quad-final
+step eco2-patch       make eco2-patch
+step eco2-equivalence make eco2-equivalence
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,6 +3,11 @@
 # ---------------------------------------------------------------
 
 ECO2_DIR   := $(BUILD_DIR)/eco2
+
+# ECO 2's stages run from the top-level make and, for the top, from release
+# 2.1's sub-make, which sets another RC_SETUP. Their inputs name release
+# 2.0's RC setup in both, so that neither redoes the other's stages.
+ECO2_FLOW_INPUTS = $(TOOL_VERSIONS) tools/tools.mk tools/pnr_stage.tcl flow/common/platform.mk flow/r2/rc.tcl
 ECO2_SRC   := $(ECO2_DIR)/src
 ECO2_PATCH := eco/eco2.patch
 
@@ -55,7 +60,7 @@ ECO2_QUAD_ENV := $(QUAD_ENV) RESULTS_DIR=$(ECO2_QUAD) REPORTS_DIR=$(ECO2_REPORTS
                  FLOW_SETTINGS=$(R21_QUAD_SETTINGS) RTL_FILES="$(ECO2_QUAD_RTL)" \
                  RC_SETUP=flow/r2/rc.tcl
 
-$(eval $(call stage,$(ECO2_QUAD)/1_synth.v,$(FLOW_INPUTS) flow/eco2/eco2.mk $(ECO2_QUAD_RTL) $(QUAD_SDC) $(R21_QUAD_SETTINGS) tools/synth.tcl tools/synth_pool.tcl))
+$(eval $(call stage,$(ECO2_QUAD)/1_synth.v,$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk $(ECO2_QUAD_RTL) $(QUAD_SDC) $(R21_QUAD_SETTINGS) tools/synth.tcl tools/synth_pool.tcl))
 $(ECO2_QUAD)/1_synth.v:
 	@mkdir -p $(ECO2_REPORTS) $(ECO2_LOGS)
 	@echo "synthesis      xtc_quad eco2, spare types"
@@ -73,7 +78,7 @@ ECO2_NET_TOP    := met3
 ECO2_LAYOUT_ENV := $(ECO2_QUAD_ENV) ECO_START_DEF=$(ECO2_START)/6_final.def ECO_TOP_LAYER=$(ECO2_NET_TOP)
 ECO2_SPARES     := $(ECO2_QUAD)/7_spares_open.txt
 
-$(eval $(call stage,$(ECO2_SPARES),$(FLOW_INPUTS) flow/eco2/eco2.mk $(R21_QUAD_SETTINGS) $(ECO2_START)/6_final.def $(ECO2_START)/reports/7_spares.txt flow/eco2/spare_access.tcl))
+$(eval $(call stage,$(ECO2_SPARES),$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk $(R21_QUAD_SETTINGS) $(ECO2_START)/6_final.def $(ECO2_START)/reports/7_spares.txt flow/eco2/spare_access.tcl))
 $(ECO2_SPARES):
 	@mkdir -p $(ECO2_REPORTS) $(ECO2_LOGS)
 	@echo "spare access   xtc_quad eco2"
@@ -87,57 +92,120 @@ $(ECO2_SPARES):
 # The new functions of the changed registers are built from release 2.1's
 # spare gates on top of old nets, with scan_en held at 0 as in functional
 # mode.
+# Spares whose pins the route of the changed nets cannot reach with every
+# other wire held: both inputs of spare_04_nand2_1_14, beside a register
+# of channel 0's reorder stage, stayed shorted to each other's net through
+# eight passes (run r38).
+ECO2_AVOID := spare_04_nand2_1_14
+
 ECO2_EDITS := $(ECO2_QUAD)/7_edits.tcl
 ECO2_NETS  := $(ECO2_QUAD)/7_nets.txt
+ECO2_TRIMS := $(ECO2_QUAD)/7_trims.txt
+ECO2_FIRST := $(ECO2_QUAD)/7_first.txt
 
-$(eval $(call stage,$(ECO2_EDITS),flow/eco2/eco2.mk flow/eco2/map.py $(ECO2_QUAD)/1_synth.v $(ECO2_START)/6_final.v $(ECO2_START)/6_final.def $(ECO2_SPARES)))
+$(eval $(call stage,$(ECO2_EDITS),flow/eco2/eco2.mk flow/eco2/map.py $(TECH_LEF) $(ECO2_QUAD)/1_synth.v $(ECO2_START)/6_final.v $(ECO2_START)/6_final.def $(ECO2_SPARES)))
 $(ECO2_EDITS):
 	@echo "map spares     xtc_quad eco2"
 	@python3 flow/eco2/map.py --netlist $(ECO2_START)/6_final.v --def $(ECO2_START)/6_final.def \
 	    --spares $(ECO2_SPARES) --new-netlist $(ECO2_QUAD)/1_synth.v --liberty $(SLOW_LIB) --lef $(SC_LEF) \
+	    --tech-lef $(TECH_LEF) --keep-layers $(ECO2_FIXED_LAYERS) --trims $(ECO2_TRIMS) --first $(ECO2_FIRST) \
+	    --avoid $(ECO2_AVOID) \
 	    --hold scan_en=0 --tcl $@.new --nets $(ECO2_NETS) --report $(ECO2_REPORTS)/7_map.rpt \
 	    --counts $(ECO2_REPORTS)/7_counts.txt > $(ECO2_LOGS)/7_map.log 2>&1 \
 	    || { cat $(ECO2_LOGS)/7_map.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-$(ECO2_NETS): $(ECO2_EDITS) ;
+$(ECO2_NETS) $(ECO2_TRIMS) $(ECO2_FIRST): $(ECO2_EDITS) ;
+
+# A register's old data net with wire on met4 or via3 is cut back from the
+# register's pin, and keeps the rest of its wire, instead of being laid
+# anew.
+ECO2_TRIMMED_DEF := $(ECO2_QUAD)/7_start.def
+
+$(eval $(call stage,$(ECO2_TRIMMED_DEF),flow/eco2/eco2.mk flow/eco2/trim.py flow/eco2/map.py $(TECH_LEF) $(ECO2_START)/6_final.def $(ECO2_EDITS)))
+$(ECO2_TRIMMED_DEF):
+	@echo "trim wires     xtc_quad eco2"
+	@python3 flow/eco2/trim.py --def $(ECO2_START)/6_final.def --trims $(ECO2_TRIMS) --tech-lef $(TECH_LEF) \
+	    --lef $(SC_LEF) --keep-layers $(ECO2_FIXED_LAYERS) --out $@.new --report $(ECO2_REPORTS)/7_trims.rpt \
+	    > $(ECO2_LOGS)/7_trim.log 2>&1 || { cat $(ECO2_LOGS)/7_trim.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
 
 # ===============================================================
 # Metal-only patch of the routed partition
 # ===============================================================
 
-# The edits are made on release 2.1's routed DEF, and the changed nets
-# are routed on met1 to met3 in a session where every other wire is
-# fixed. Nets with wire within ECO2_GIVE_WAY um of a used spare may give
-# way to them, apart from clock nets and nets with wire on the fixed
-# layers. The routed nets' wires are then spliced into the edited DEF,
-# and the splice refuses any change on the fixed layers.
-ECO2_GIVE_WAY      := 20
+# The edits are made on release 2.1's routed DEF, cut back where a net
+# loses a pin under a wire on met4 or via3, and the changed nets are
+# routed on met1 to met3 in a session where every other wire is fixed and
+# the free tracks of met4 and via3 near them are blocked. Nets with wire
+# within ECO2_GIVE_WAY um of a used spare may give way to them, apart from
+# clock nets and nets with wire on the fixed layers; at 0 none does. The
+# routed nets' wires are then spliced into the edited DEF, and the splice
+# refuses any change on the fixed layers. Reused nets with wire on the
+# fixed layers, which gain branches, are routed first and alone, with
+# every other wire held, and the other changed nets in a second session
+# on the first one's result.
+ECO2_GIVE_WAY      := 0
 ECO2_ROUTE_PASSES  := 4
 ECO2_FIXED_LAYERS  := met4 via3
+ECO2_BLOCK_MARGIN  := 5.0
+ECO2_BLOCK_SPACING := 0.6
 ECO2_ROUTE_OPTIONS :=
 
-$(eval $(call stage,$(ECO2_QUAD)/7_patch_routed.def,$(FLOW_INPUTS) flow/eco2/eco2.mk $(R21_QUAD_SETTINGS) $(QUAD_SDC) $(ECO2_START)/6_final.def $(ECO2_EDITS) flow/common/eco_changes.tcl flow/eco2/patch.tcl))
+ECO2_PATCH_ENV = $(ECO2_LAYOUT_ENV) ECO_GIVE_WAY=$(ECO2_GIVE_WAY) \
+    ECO_FIXED_LAYERS="$(ECO2_FIXED_LAYERS)" ECO_BLOCK_MARGIN=$(ECO2_BLOCK_MARGIN) \
+    ECO_BLOCK_SPACING=$(ECO2_BLOCK_SPACING) \
+    ECO_ROUTE_PASSES=$(ECO2_ROUTE_PASSES) ECO_ROUTE_OPTIONS="$(ECO2_ROUTE_OPTIONS)"
+
+# The nets of the first session: the reused nets with wire on the fixed
+# layers; the others are held there and routed in the second.
+ECO2_REST := $(ECO2_QUAD)/7_rest.txt
+
+$(ECO2_REST): $(ECO2_NETS) $(ECO2_FIRST) $(ECO2_TRIMS)
+	@grep -v '^#' $(ECO2_FIRST) $(ECO2_TRIMS) | cut -d' ' -f1 | cut -d: -f2- > $@.held
+	@grep -v -x -F -f $@.held $(ECO2_NETS) > $@.new || true
+	@rm -f $@.held && mv $@.new $@
+
+$(eval $(call stage,$(ECO2_QUAD)/7_patch_routed.def,$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk $(R21_QUAD_SETTINGS) $(QUAD_SDC) $(ECO2_TRIMMED_DEF) $(ECO2_EDITS) $(ECO2_REST) flow/common/eco_changes.tcl flow/eco2/patch.tcl))
 $(ECO2_QUAD)/7_patch_routed.def:
 	@echo "patch layout   xtc_quad eco2"
-	@$(ECO2_LAYOUT_ENV) ECO_EDITS=$(ECO2_EDITS) ECO_NETS=$(ECO2_NETS) ECO_GIVE_WAY=$(ECO2_GIVE_WAY) \
-	    ECO_FIXED_LAYERS="$(ECO2_FIXED_LAYERS)" \
-	    ECO_ROUTE_PASSES=$(ECO2_ROUTE_PASSES) ECO_ROUTE_OPTIONS="$(ECO2_ROUTE_OPTIONS)" \
+	@$(ECO2_PATCH_ENV) ECO_START_DEF=$(ECO2_TRIMMED_DEF) ECO_TRIMS=$(ECO2_TRIMS) ECO_DEFER=$(ECO2_REST) \
+	    ECO_EDITS=$(ECO2_EDITS) ECO_NETS=$(ECO2_NETS) ECO_STEM=7_patch \
 	    $(call pnr_stage,flow/eco2/patch.tcl,$(ECO2_LOGS)/7_patch.log,)
 
-$(ECO2_QUAD)/7_patch.def $(ECO2_QUAD)/7_rerouted.txt: $(ECO2_QUAD)/7_patch_routed.def ;
+$(ECO2_QUAD)/7_patch.def $(ECO2_QUAD)/7_patch_rerouted.txt: $(ECO2_QUAD)/7_patch_routed.def ;
 
-$(eval $(call stage,$(ECO2_QUAD)/7_spliced.def,flow/eco2/eco2.mk flow/eco2/splice.py $(TECH_LEF) $(ECO2_START)/6_final.def $(ECO2_QUAD)/7_patch_routed.def))
-$(ECO2_QUAD)/7_spliced.def:
-	@echo "splice         xtc_quad eco2"
+$(eval $(call stage,$(ECO2_QUAD)/7_spliced_first.def,flow/eco2/eco2.mk flow/eco2/splice.py $(TECH_LEF) $(ECO2_START)/6_final.def $(ECO2_QUAD)/7_patch.def $(ECO2_QUAD)/7_patch_routed.def $(ECO2_QUAD)/7_patch_rerouted.txt $(ECO2_TRIMS) $(ECO2_REST)))
+$(ECO2_QUAD)/7_spliced_first.def:
+	@echo "splice         xtc_quad eco2, first session"
 	@python3 flow/eco2/splice.py --start $(ECO2_START)/6_final.def --base $(ECO2_QUAD)/7_patch.def \
-	    --routes $(ECO2_QUAD)/7_patch_routed.def --nets $(ECO2_QUAD)/7_rerouted.txt --lef $(TECH_LEF) \
+	    --routes $(ECO2_QUAD)/7_patch_routed.def --nets $(ECO2_QUAD)/7_patch_rerouted.txt \
+	    --base-nets $(ECO2_TRIMS) $(ECO2_REST) --lef $(TECH_LEF) \
+	    --fixed $(ECO2_FIXED_LAYERS) --out $@ > $(ECO2_LOGS)/7_splice_first.log 2>&1 \
+	    || { cat $(ECO2_LOGS)/7_splice_first.log; rm -f $@; exit 1; }
+
+# The other changed nets, routed on the first session's result
+$(eval $(call stage,$(ECO2_QUAD)/7_rest_routed.def,$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk $(R21_QUAD_SETTINGS) $(QUAD_SDC) $(ECO2_QUAD)/7_spliced_first.def $(ECO2_REST) flow/common/eco_changes.tcl flow/eco2/patch.tcl))
+$(ECO2_QUAD)/7_rest_routed.def:
+	@echo "patch layout   xtc_quad eco2, second session"
+	@$(ECO2_PATCH_ENV) ECO_START_DEF=$(ECO2_QUAD)/7_spliced_first.def ECO_TRIMS= ECO_DEFER= ECO_EDITS= \
+	    ECO_NETS=$(ECO2_REST) ECO_STEM=7_rest \
+	    $(call pnr_stage,flow/eco2/patch.tcl,$(ECO2_LOGS)/7_rest.log,)
+
+$(ECO2_QUAD)/7_rest_rerouted.txt: $(ECO2_QUAD)/7_rest_routed.def ;
+
+$(eval $(call stage,$(ECO2_QUAD)/7_spliced.def,flow/eco2/eco2.mk flow/eco2/splice.py $(TECH_LEF) $(ECO2_START)/6_final.def $(ECO2_QUAD)/7_spliced_first.def $(ECO2_QUAD)/7_rest_routed.def $(ECO2_QUAD)/7_rest_rerouted.txt $(ECO2_QUAD)/7_patch_rerouted.txt $(ECO2_TRIMS) $(ECO2_FIRST)))
+$(ECO2_QUAD)/7_spliced.def:
+	@echo "splice         xtc_quad eco2, second session"
+	@python3 flow/eco2/splice.py --start $(ECO2_START)/6_final.def --base $(ECO2_QUAD)/7_spliced_first.def \
+	    --routes $(ECO2_QUAD)/7_rest_routed.def --nets $(ECO2_QUAD)/7_rest_rerouted.txt \
+	    --base-nets $(ECO2_TRIMS) $(ECO2_QUAD)/7_patch_rerouted.txt --lef $(TECH_LEF) \
 	    --fixed $(ECO2_FIXED_LAYERS) --out $@ > $(ECO2_LOGS)/7_splice.log 2>&1 \
 	    || { cat $(ECO2_LOGS)/7_splice.log; rm -f $@; exit 1; }
 
 # The spliced layout takes the name of the final stage, so that release
 # 1.0's extraction, timing, view and stream scripts run on it unchanged.
-$(eval $(call stage,$(ECO2_QUAD)/6_final.odb,$(FLOW_INPUTS) flow/eco2/eco2.mk $(R21_QUAD_SETTINGS) $(QUAD_SDC) $(ECO2_QUAD)/7_spliced.def flow/eco2/final.tcl))
+$(eval $(call stage,$(ECO2_QUAD)/6_final.odb,$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk $(R21_QUAD_SETTINGS) $(QUAD_SDC) $(ECO2_QUAD)/7_spliced.def flow/eco2/final.tcl))
 $(ECO2_QUAD)/6_final.odb:
 	@echo "final          xtc_quad eco2"
 	@$(ECO2_QUAD_ENV) ECO_SPLICED_DEF=$(ECO2_QUAD)/7_spliced.def \
@@ -157,7 +225,7 @@ eco2-patch: $(ECO2_QUAD)/6_final.odb
 ECO2_VIEW_ENV := $(ECO2_QUAD_ENV) FAST_LIB=$(FAST_LIB) TYPICAL_LIB=$(TYPICAL_LIB)
 
 define eco2_extract
-$(eval $(call stage,$(ECO2_QUAD)/6_final_$1.spef,$(FLOW_INPUTS) flow/eco2/eco2.mk flow/r2/rc.tcl $(QUAD_RULES_$1) $(ECO2_QUAD)/6_final.odb flow/r2/extract.tcl flow/r2/write_def.tcl))
+$(eval $(call stage,$(ECO2_QUAD)/6_final_$1.spef,$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk flow/r2/rc.tcl $(QUAD_RULES_$1) $(ECO2_QUAD)/6_final.odb flow/r2/extract.tcl flow/r2/write_def.tcl))
 $(ECO2_QUAD)/6_final_$1.spef:
 	@printf '%-14s xtc_quad eco2\n' "rc $1"
 	@$(ECO2_VIEW_ENV) EXTRACT_CORNER=$1 EXTRACT_RULES=$(QUAD_RULES_$1) \
@@ -165,7 +233,7 @@ $(ECO2_QUAD)/6_final_$1.spef:
 endef
 
 define eco2_report
-$(eval $(call stage,$(ECO2_REPORTS)/6_timing_$1_$3.rpt,$(FLOW_INPUTS) flow/eco2/eco2.mk $2 $(ECO2_QUAD)/6_final.odb $(ECO2_QUAD)/6_final_$3.spef flow/quad/report_routed.tcl))
+$(eval $(call stage,$(ECO2_REPORTS)/6_timing_$1_$3.rpt,$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk $2 $(ECO2_QUAD)/6_final.odb $(ECO2_QUAD)/6_final_$3.spef flow/quad/report_routed.tcl))
 $(ECO2_REPORTS)/6_timing_$1_$3.rpt:
 	@printf '%-14s xtc_quad eco2\n' "sta $1 $3"
 	@$(ECO2_VIEW_ENV) FLOW_MODE=$1 REPORT_CORNER=$3 SDC_FILE=$2 \
@@ -184,7 +252,7 @@ ECO2_TIMING := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(EC
 
 # The stream carries a fixed time, the commit's, so that two builds of one
 # commit give equal files.
-$(eval $(call stage,$(ECO2_QUAD)/6_final.gds,$(FLOW_INPUTS) flow/eco2/eco2.mk $(ECO2_QUAD)/6_final.odb flow/quad/stream_gds.py flow/common/gds_time.py))
+$(eval $(call stage,$(ECO2_QUAD)/6_final.gds,$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk $(ECO2_QUAD)/6_final.odb flow/quad/stream_gds.py flow/common/gds_time.py))
 $(ECO2_QUAD)/6_final.gds:
 	@echo "stream gds     xtc_quad eco2"
 	@$(KLAYOUT_PYTHON) flow/quad/stream_gds.py --def $(ECO2_QUAD)/6_final.def \
@@ -197,13 +265,13 @@ $(ECO2_QUAD)/6_final.gds:
 # Views for the top
 # ===============================================================
 
-$(eval $(call stage,$(ECO2_QUAD)/xtc_quad.lef,$(FLOW_INPUTS) flow/eco2/eco2.mk $(R21_QUAD_SETTINGS) $(ECO2_QUAD)/6_final.odb flow/quad/abstract.tcl))
+$(eval $(call stage,$(ECO2_QUAD)/xtc_quad.lef,$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk $(R21_QUAD_SETTINGS) $(ECO2_QUAD)/6_final.odb flow/quad/abstract.tcl))
 $(ECO2_QUAD)/xtc_quad.lef:
 	@echo "abstract       xtc_quad eco2"
 	@$(ECO2_VIEW_ENV) $(call pnr_stage,flow/quad/abstract.tcl,$(ECO2_LOGS)/7_abstract.log,)
 
 define eco2_view
-$(eval $(call stage,$(ECO2_QUAD)/xtc_quad_$1.lib,$(FLOW_INPUTS) flow/eco2/eco2.mk $(QUAD_VIEW_SDC) $(ECO2_QUAD)/6_final.odb $(ECO2_QUAD)/6_final_$2.spef flow/quad/timing_view.tcl))
+$(eval $(call stage,$(ECO2_QUAD)/xtc_quad_$1.lib,$(ECO2_FLOW_INPUTS) flow/eco2/eco2.mk $(QUAD_VIEW_SDC) $(ECO2_QUAD)/6_final.odb $(ECO2_QUAD)/6_final_$2.spef flow/quad/timing_view.tcl))
 $(ECO2_QUAD)/xtc_quad_$1.lib:
 	@printf '%-14s xtc_quad eco2\n' "view $1"
 	@$(ECO2_VIEW_ENV) VIEW_CORNER=$2 VIEW_SDC=$(QUAD_VIEW_SDC) VIEW_FILE=$$@ \
@@ -231,7 +299,7 @@ eco2-quad-final: r21-quad-final
 
 # The routed ECO netlist is proved equal to the patched RTL, with the
 # stages of the synthesis on the pool's types as hints.
-$(eval $(call stage,$(ECO2_REPORTS)/7_equivalence.rpt,$(FLOW_INPUTS) $(ECO2_QUAD_RTL) $(ECO2_QUAD)/6_final.odb tools/equivalence_quad.yaml tools/strip_ports.py))
+$(eval $(call stage,$(ECO2_REPORTS)/7_equivalence.rpt,$(ECO2_FLOW_INPUTS) $(ECO2_QUAD_RTL) $(ECO2_QUAD)/6_final.odb tools/equivalence_quad.yaml tools/strip_ports.py))
 $(ECO2_REPORTS)/7_equivalence.rpt:
 	@echo "equivalence    xtc_quad eco2"
 	@$(call equivalence,$(ECO2_QUAD)/equivalence,xtc_quad,tools/equivalence_quad.yaml,$(ECO2_QUAD)/6_final.v,$(ECO2_QUAD)/1_synth.stages,scan_out,$(ECO2_QUAD_RTL))

@@ -439,6 +439,7 @@ class Layout:
         self.ports = {}
         self.pin_nets = {}
         self.port_nets = {}
+        self.net_layers = {}
 
 
 DEF_COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
@@ -456,7 +457,7 @@ def def_sections(path, text):
         if not words or words[0] == "#":
             continue
         if section is None:
-            if words[0] in ("COMPONENTS", "PINS", "NETS") and words[-1] == ";":
+            if words[0] in ("COMPONENTS", "PINS", "NETS", "VIAS") and words[-1] == ";":
                 section = words[0]
             elif words[0] == "UNITS":
                 sections["UNITS"].append(line)
@@ -469,11 +470,10 @@ def def_sections(path, text):
         if not statement and words[0] != "-":
             fail(f"{path}:{number}: unparsed line in {section}: {line.strip()[:120]}")
         if section == "NETS" and statement and words[0] in ("+", "NEW"):
+            statement.append(line.strip())
             if line.rstrip().endswith(";"):
                 sections[section].append(" ".join(statement))
                 statement = []
-            else:
-                statement.append("+")
             continue
         statement.append(line.strip())
         if line.rstrip().endswith(";"):
@@ -484,7 +484,32 @@ def def_sections(path, text):
     return sections
 
 
-def read_def(path):
+def read_tech_lef(path):
+    """Routing layers and the layers of every via of the technology LEF."""
+    layers = set()
+    vias = {}
+    via = None
+    for line in read_text(path).splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2 and via is None:
+            layer = words[1]
+        elif words[0] == "TYPE" and words[1:2] == ["ROUTING"]:
+            layers.add(layer)
+        elif words[0] == "VIA" and len(words) >= 2:
+            via = words[1]
+            vias[via] = set()
+        elif words[0] == "LAYER" and via is not None:
+            vias[via].add(words[1])
+        elif words[0] == "END" and len(words) > 1 and words[1] == via:
+            via = None
+    if not layers or not vias:
+        fail(f"{path}: no routing layers or vias")
+    return layers, vias
+
+
+def read_def(path, routing_layers, tech_vias):
     layout = Layout()
     sections = def_sections(path, read_text(path))
     for line in sections["UNITS"]:
@@ -511,6 +536,12 @@ def read_def(path):
             place = (int(x) / layout.units, int(y) / layout.units)
         layout.ports[plain(words[1])] = (words[1], place)
         layout.port_nets[plain(words[1])] = net
+    via_layers = dict(tech_vias)
+    for statement in sections["VIAS"]:
+        words = statement.split()
+        if "LAYERS" in words:
+            at = words.index("LAYERS")
+            via_layers[words[1]] = set(words[at + 1:at + 4])
     for statement in sections["NETS"]:
         words = statement.split()
         name = words[1]
@@ -520,6 +551,13 @@ def read_def(path):
                 layout.port_nets[plain(pin)] = name
             else:
                 layout.pin_nets[(plain(instance), pin)] = name
+        layers = set()
+        for word in words:
+            if word in routing_layers:
+                layers.add(word)
+            elif word in via_layers:
+                layers |= via_layers[word]
+        layout.net_layers[plain(name)] = layers
     if not layout.components:
         fail(f"{path}: no components")
     return layout
@@ -848,11 +886,12 @@ class Mapping:
     """The new functions of the changed registers, built as spare gates on
     top of old nets that already carry a needed function."""
 
-    def __init__(self, old, new, classes, pool, reusable):
+    def __init__(self, old, new, classes, pool, reusable, avoided=()):
         self.old = old
         self.new = new
         self.classes = classes
         self.pool = pool
+        self.avoided = set(avoided)
         self.gates = []
         self.decided = {}
         self.old_nets = defaultdict(list)
@@ -875,6 +914,13 @@ class Mapping:
         candidates = self.old_nets.get(digest, [])
         equal = sorted(name for name, other in candidates if other == phase)
         complement = sorted(name for name, other in candidates if other != phase)
+        # A net to avoid, such as a register output with wire on a kept
+        # layer, serves only where no other net or complement does.
+        if any(name not in self.avoided for name in equal):
+            equal = [name for name in equal if name not in self.avoided]
+        elif any(name not in self.avoided for name in complement) and self.inverter:
+            equal = []
+            complement = [name for name in complement if name not in self.avoided]
         if equal:
             decision = ("old", equal)
         elif complement and self.inverter:
@@ -1245,6 +1291,9 @@ def main():
     parser.add_argument("--new-netlist", required=True, help="synthesis of the patched RTL on the pool's types")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--keep-layers", nargs="*", default=[],
+                        help="layers whose wires stay: an old net with wire there is reused only if it must be")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=0|1",
                         help="input held constant, such as scan_en=0")
     parser.add_argument("--patterns", type=int, default=65536)
@@ -1253,6 +1302,9 @@ def main():
     parser.add_argument("--tcl", required=True, help="edit script to write")
     parser.add_argument("--nets", required=True, help="list of changed nets to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--trims", required=True, help="old data nets to cut back from their register, to write")
+    parser.add_argument("--first", required=True, help="reused nets to route first, to write")
+    parser.add_argument("--avoid", nargs="*", default=[], help="spares not to use")
     parser.add_argument("--counts", help="spare counts by type to write")
     arguments = parser.parse_args()
     if arguments.patterns < arguments.width or arguments.patterns % arguments.width:
@@ -1269,7 +1321,11 @@ def main():
     spares = read_spares(arguments.spares)
     old_netlist = read_verilog(arguments.netlist)
     new_netlist = read_verilog(arguments.new_netlist)
-    layout = read_def(arguments.def_file)
+    routing_layers, tech_vias = read_tech_lef(arguments.tech_lef)
+    layout = read_def(arguments.def_file, routing_layers, tech_vias)
+    unknown = sorted(set(arguments.keep_layers) - routing_layers - set().union(*tech_vias.values()))
+    if unknown:
+        fail(f"kept layer {unknown[0]} is not in {arguments.tech_lef}")
     for port in held:
         if port not in old_netlist.inputs or port not in new_netlist.inputs:
             fail(f"held input {port} is not an input of both netlists")
@@ -1314,6 +1370,21 @@ def main():
                     tree[0] == "const" for tree in old.instances[driver[1]][0].outputs.values()):
                 fail(f"spare input {spare.name}/{pin} is not tied")
 
+    # A used spare's tie net loses the spare's pins and is laid anew, so a
+    # spare whose tie net has wire on a kept layer is left unused.
+    kept_layers = set(arguments.keep_layers)
+    tied_on_kept = sorted(spare.name for spare in logic_spares
+                          if any(layout.net_layers.get(net, set()) & kept_layers
+                                 for pin, net in old_netlist.instances[spare.name][1].items()
+                                 if pin in pool[spare.master].inputs))
+    logic_spares = [spare for spare in logic_spares if spare.name not in tied_on_kept]
+
+    # Spares that the route of an earlier mapping could not reach
+    unknown = sorted(set(arguments.avoid) - {spare.name for spare in spares})
+    if unknown:
+        fail(f"avoided spare {unknown[0]} is not in {arguments.spares}")
+    logic_spares = [spare for spare in logic_spares if spare.name not in arguments.avoid]
+
     macros = read_lef(arguments.lef, {master for _, master, _ in layout.components.values()
                                       if master in cells})
 
@@ -1323,10 +1394,19 @@ def main():
     if not changed:
         fail("no register changes its function")
 
+    # A reused net keeps its wire and gains branches, which the router may
+    # lay anew. An old net with wire on a kept layer is therefore reused
+    # only where no other can be: a register's output or a port.
     excluded = old.held_fanout(set(held))
+    on_kept = set()
+    for net, driver in old.driver.items():
+        if driver[0] == "cell" and not old.instances[driver[1]][0].sequential \
+                and layout.net_layers.get(net, set()) & kept_layers:
+            on_kept.add(net)
     reusable = [net for net, driver in old.driver.items()
-                if net not in excluded and driver[0] in ("cell", "port")]
-    mapping = Mapping(old, new, classes, pool, reusable)
+                if net not in excluded and net not in on_kept and driver[0] in ("cell", "port")]
+    avoided = {net for net in reusable if layout.net_layers.get(net, set()) & kept_layers}
+    mapping = Mapping(old, new, classes, pool, reusable, avoided)
     data_pins = {}
     targets = []
     sources = {}
@@ -1349,6 +1429,33 @@ def main():
     nets = changed_nets(mapping, targets, layout, old, reused, data_pins)
     with open(arguments.nets, "w") as out:
         out.write("\n".join(nets) + "\n")
+
+    # A register's old data net with wire on a kept layer is cut back from
+    # the register's pin rather than laid anew (flow/eco2/trim.py).
+    trims = []
+    for register, old_net, _ in targets:
+        name = layout.pin_nets.get((register, data_pins[register]))
+        if layout.net_layers.get(plain(name), set()) & kept_layers:
+            trims.append(f"{name} {layout.components[register][0]} {data_pins[register]}")
+    with open(arguments.trims, "w") as out:
+        out.write("# Generated by flow/eco2/map.py: net, register and pin that the net loses\n")
+        out.write("\n".join(trims) + ("\n" if trims else ""))
+
+    # A reused net with wire on a kept layer gains branches, and the router
+    # would lay its wire anew among the other changed nets. It is routed
+    # first and alone, with every other wire held.
+    deferred = []
+    for net in reused:
+        if net not in avoided:
+            continue
+        driver = old.driver[net]
+        if driver[0] == "cell":
+            deferred.append(layout.pin_nets[(driver[1], driver[2])])
+        else:
+            deferred.append(layout.port_nets[driver[1]])
+    with open(arguments.first, "w") as out:
+        out.write("# Generated by flow/eco2/map.py: reused nets with wire on a kept layer, routed first\n")
+        out.write("\n".join(sorted(deferred)) + ("\n" if deferred else ""))
     counts = write_report(arguments.report, arguments, changed, mapping, targets, chosen, sources,
                           reused, nets, logic_spares, data_pins)
     if arguments.counts:
@@ -1359,7 +1466,11 @@ def main():
 
     longest = max((gate.distance for gate in mapping.gates), default=0.0)
     print(f"changed registers {len(changed)}, spare gates {len(mapping.gates)}, reused nets {len(reused)},"
-          f" changed nets {len(nets)}, longest distance {longest:.1f} um")
+          f" changed nets {len(nets)}, longest distance {longest:.1f} um,"
+          f" {len(on_kept)} old gate outputs on {' and '.join(sorted(kept_layers)) or 'no kept layer'} left out,"
+          f" {len(deferred)} reused there and routed first,"
+          f" {len(trims)} data nets to cut back, {len(tied_on_kept)} spares left out for their tie net,"
+          f" {len(arguments.avoid)} avoided")
 
 
 if __name__ == "__main__":

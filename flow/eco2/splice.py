@@ -106,6 +106,9 @@ def main():
     parser.add_argument("--base", required=True, help="DEF that takes the wires")
     parser.add_argument("--routes", required=True, help="DEF that holds the routed changed nets")
     parser.add_argument("--nets", required=True, help="names of the rerouted nets, one a line")
+    parser.add_argument("--base-nets", nargs="*", default=[],
+                        help="lists of nets, first word of each line, whose changed wires the base holds,"
+                             " such as those cut back from a lost pin")
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, for the layers of each via")
     parser.add_argument("--fixed", nargs="*", default=[], help="layers whose wires and vias must not change")
@@ -114,9 +117,8 @@ def main():
 
     base = read_lines(arguments.base)
     routes = read_lines(arguments.routes)
+    # An empty list stands for a session that routed nothing.
     changed = [line.strip() for line in read_lines(arguments.nets) if line.strip()]
-    if not changed:
-        fail(f"{arguments.nets} names no net")
 
     # The router uses only the technology's own vias, so the via lists
     # must be the same; a new via would need its definition carried over.
@@ -138,10 +140,17 @@ def main():
     if absent:
         fail(f"{len(absent)} rerouted nets are not in {arguments.base}, such as {absent[0]}")
 
-    # Nets that are not rerouted must come through the edit as they were.
+    # Nets that are not rerouted must come through the edit as they were,
+    # apart from those whose changed wires the base holds.
     wanted = set(changed)
+    trimmed = sorted({line.split()[0] for path in arguments.base_nets for line in read_lines(path)
+                      if line.strip() and not line.startswith("#")})
+    both = wanted & set(trimmed)
+    if both:
+        fail(f"net {sorted(both)[0]} is both rerouted and taken from the base")
     before = dict(statements(read_lines(arguments.start), arguments.start))
-    altered = [name for name, text in nets if name not in wanted and before.get(name) != text]
+    altered = [name for name, text in nets if name not in wanted and name not in trimmed
+               and before.get(name) != text]
     if altered:
         fail(f"{len(altered)} nets outside the rerouted list differ from {arguments.start}, such as {altered[0]}")
 
@@ -149,9 +158,10 @@ def main():
     # layers, and a new net has none there.
     fixed = set(arguments.fixed)
     vias = via_layers(arguments.lef)
-    for name in changed:
+    base_text = dict(nets)
+    for name in changed + trimmed:
         old = fixed_shapes(before.get(name, ""), fixed, vias)
-        new = fixed_shapes(routed[name], fixed, vias)
+        new = fixed_shapes(routed[name] if name in wanted else base_text.get(name, ""), fixed, vias)
         if old != new:
             added = sum((new - old).values())
             removed = sum((old - new).values())
@@ -164,7 +174,7 @@ def main():
         out.writelines(body)
         out.writelines(base[end:])
     print(f"{arguments.out}: wires of {len(changed)} rerouted nets from {arguments.routes},"
-          f" no change on {', '.join(sorted(fixed)) or 'any fixed layer'}")
+          f" {len(trimmed)} changed in the base, no change on {', '.join(sorted(fixed)) or 'any fixed layer'}")
 
 
 if __name__ == "__main__":

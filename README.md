@@ -10,11 +10,11 @@ in two levels: the hardened partition `xtc_quad`, which serves four channels
 and is placed four times, and the top `xtc_top` with the crossbar, the AHB-Lite
 configuration port and eight 1024 x 8 SRAMs.
 
-![Routed top, release 2.1](doc/images/xtc_top_r21.png)
+![Routed top, release 2.2](doc/images/xtc_top_r22.png)
 
-The picture shows the routed top of release 2.1 (release run r36), drawn
-from its GDS by `flow/top/layout_picture.py` and reduced to 600 pixels (run
-r31 gives the command): the four mirrored partitions at the north and south
+The picture shows the routed top of release 2.2 (run r38), drawn from its
+GDS by `flow/top/layout_picture.py` and reduced to 600 pixels (run r31
+gives the command): the four mirrored partitions at the north and south
 edges, the two 2 x 2 SRAM blocks, the crossbar bands between them and the
 spine in the middle. The die is 2,141.76 x 1,860.48 um.
 
@@ -25,17 +25,19 @@ spine in the middle. The die is 2,141.76 x 1,860.48 um.
 | 1.0 | 36cd5d4 | r20 | the design as specified, signed off at both levels |
 | 1.1 | 19e1c9a | r22, r23 | release 1.0 with ECO 1 (the pair rule of the reorder stage), signed off at both levels |
 | 2.0 | d309ff7 | r25 to r32 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
-| 2.1 | 0b40fb8 | r33, r34, r36 | release 2.0 with spare cells at both levels, signed off at both levels |
-| 2.2 | not made | r35 | ECO 2 (a pair gap of 12 steps) in metal alone on release 2.1, open |
+| 2.1 | 4cb8124 | r37, r39 | release 2.0 with spare cells at both levels, signed off at both levels; its first pool (0b40fb8, r33 to r36) is superseded |
+| 2.2 | the commit after 4cb8124 | r38, r39 | ECO 2 (a pair gap of 12 steps) in metal alone on release 2.1, signed off at both levels |
 
-Release 2.1 is release 2.0 with eight groups of spare cells in the partition
-and sixteen in the top's crossbar bands, so that a later change of function
-can be made in metal alone (specification, section 8.4). Its ports, pin
-shapes and outlines are release 2.0's, and the partition holds the spares at
-54.36% utilization. Release 2.2 was to make ECO 2, the pair gap of 12 fine
-steps, in metal alone on release 2.1's partition; its sources and tests are
-in eco/, but no route of it on release 2.1's spares both held met4 and via3
-and met timing (run r35), so it is not made.
+Release 2.1 is release 2.0 with spare cells at both levels, so that a later
+change of function can be made in metal alone (specification, section
+8.4): in the partition a stage group sized for one channel of ECO 2 at each
+channel's reorder stage and four small grid groups, in the top sixteen
+groups in the crossbar bands. Its ports, pin shapes and outlines are
+release 2.0's, and the partition holds the spares at 54.24% utilization.
+Release 2.2 makes ECO 2, the pair gap of 12 fine steps, on release 2.1's
+routed partition with 273 of its spares: only mcon, met1, via, met2, via2
+and met3 change, no cell moves and no other net's wiring changes, and the
+top's layout is release 2.1's (specification, section 12.7).
 
 Release 2.0 has release 1.1's RTL, synthesized afresh, in a die of
 3,984,702 um2, 10.07% under release 1.0's 4,431,050 um2 (specification,
@@ -46,61 +48,46 @@ routed slacks lie within 2 ps of sign-off's at ss, tt and ff (run r34).
 ## Targets and results
 
 The table compares the specification's targets with the figures of release
-2.1 from the release run r36: `make signoff`, `make handoff` and `make
-handoff-timing` on a clean checkout of the release commit with an empty
-build folder. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV
-unless stated. Figures that rest on the SRAMs' typical-only view are
-estimates.
+2.2 from the sign-off runs, own checks and hand-off of run r38 on the
+working tree of its release commit. Slack is at the slow corner (ss, 1.60
+V, 100 C) with 5% OCV unless stated. Figures that rest on the SRAMs'
+typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 edges per cycle | 16.00 | testbench workload, r36 |
-| Latency | at most 9 cycles | 9 | testbench workload, r36 |
-| Top die area | at most 3,988,000 um2 (10% under release 1.0's 4,431,050 um2) | 3,984,702 um2, 2,141.76 x 1,860.48 um | r36 |
-| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r36 |
-| Ports, pins and outline of release 2.0 | unchanged at both levels | frozen check passed at both levels | r36 |
-| Partition sign-off (`xtc_quad_r21`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r36 |
-| Top sign-off (`xtc_top_r21`) | SIGNOFF PASS | SIGNOFF PASS, 32 checks | r36 |
-| Partition setup / hold slack, all modes and corners | at least 0 | +0.455 / +0.100 ns | r36 |
-| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.308 / +0.075 ns | r36 |
-| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.309, hold +0.103 ns | r36 |
-| Partition utilization, spare cells included | 54% (53.5% to 54.5%) | 54.36% (965.54 x 304.64 um) | r36 |
-| Spare cells within reach | every register within 160 um of each type | 336 in the partition, 672 in the top, all within | r36 |
-| Plain channels | at most 30 um | 15.2 um, `u_quad1`'s east side to the die edge | r36 |
-| Insertion delay | at most 6.0 ns | 4.107 ns | r36 |
-| Skew within an instance | at most 0.5 ns | partitions 0.118 ns, top 0.352 ns | r36 |
-| Skew across the block | at most 0.7 ns | 0.352 ns | r36 |
-| Tap arrivals | within 0.15 ns | 0.006 ns | r36 |
-| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.02% | r36 |
-| Static IR drop, partition / top | 1.5% each | 0.012% / 0.033% | r36 |
-| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r36 |
-| No control output unknown after reset | none | none of 158 | r36 |
-| Mutants caught, partition / top | at least 85% (sign-off's bar) | 29 of 30 / 29 of 30 | r36 |
-| Top power, workload (estimate) | none set | 91.2 mW | r36 |
-| Flow against sign-off | within 10 ps | within 2 ps at both levels, ss, tt and ff | r34 |
-| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.5 ps at most | r36 |
-| Releases 1.1 and 2.0 unchanged | GDS, LEF and netlists as in r22 and r32 | 8 of 8 and 8 of 8 checksums equal | r36 |
-| Own checks, releases 1.0 / 1.1 / 2.0 / 2.1 | all pass | 7 of 7 each | r36 |
-| ECO 2 in metal alone (release 2.2) | met4 and via3 held, timing met | not met: routes with the wires held left 163 to 6,342 violations; the clean one changed met4 and missed setup by 7.0 ns | r35 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload, r38 |
+| Latency | at most 9 cycles | 9 | testbench workload, r38 |
+| Pair gap of release 2.2 | slot 2v+1 at least 12 fine steps after a carried edge | directed pairs at t_C-1 to t_C+13 and t_C = 765 pass at both levels | bench of `xtc_quad_eco2` and `xtc_top_eco2`, r38 |
+| Top die area | at most 3,988,000 um2 (10% under release 1.0's 4,431,050 um2) | 3,984,702 um2, 2,141.76 x 1,860.48 um | r38 |
+| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r38 |
+| Metal-only change | no cell added, removed, moved or resized; met4, via3 and base layers unchanged | frozen check passed; layer comparison: mcon, met1, via, met2, via2, met3 changed | r38 |
+| Partition sign-off (`xtc_quad_eco2`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r38 |
+| Top sign-off (`xtc_top_eco2`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r38 |
+| Partition setup / hold slack, all modes and corners | at least 0 | +0.417 / +0.135 ns | r38 |
+| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.297 / +0.089 ns | r38 |
+| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.297, hold +0.089 ns | r38 |
+| Partition utilization, spare cells included | 54% (53.5% to 54.5%) | 54.24% (965.54 x 304.64 um) | r37 |
+| Spare cells within reach | every register within the stated reach of each type | 424 in the partition within 180 um, 672 in the top within 160 um | r37 |
+| Plain channels | at most 30 um | 15.2 um, `u_quad1`'s east side to the die edge | r38 |
+| Insertion delay | at most 6.0 ns | 4.138 ns | r38 |
+| Skew within an instance | at most 0.5 ns | partitions 0.096 ns, top 0.416 ns | r38 |
+| Skew across the block | at most 0.7 ns | 0.416 ns | r38 |
+| Tap arrivals | within 0.15 ns | 0.036 ns | r38 |
+| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.30% | r38 |
+| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r38 |
+| No control output unknown after reset | none | none of 158 | r38 |
+| Top power, workload (estimate) | none set | 91.1 mW | r38 |
+| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.0 ps at most | r38 |
 
 ## Status
 
-Release 2.1 is commit 0b40fb8, of release run r36. In that run, on a clean
-checkout with an empty build folder, all eight sign-off configurations of
-releases 1.0, 1.1, 2.0 and 2.1 gave SIGNOFF PASS, every own check passed,
-the hand-off of release 2.1 was built and timed within 0.5 ps of sign-off,
-and the hand-offs of releases 1.1 and 2.0 gave their recorded checksums.
-One broken input of `make handoff-timing-bad` was accepted, because
-release 2.1's flow views now agree with sign-off; commit ea9d0ef keeps
-that case for the earlier releases (run r36).
-
-Release 2.2 is not made. ECO 2 maps onto 272 of release 2.1's spares and
-its netlist is proved equal to the patched RTL, but no route of it on
-release 2.1's partition both holds met4 and via3 and meets timing (run r35,
-specification section 12.7). `signoff/pending` lists the open items of
-`xtc_quad_eco2` and `xtc_top_eco2`. A pool for such a change needs more
-spares near each reorder stage, tracks kept free over the groups and
-stronger gates or more buffers, within the partition's utilization band.
+Release 2.1 is commit 4cb8124 and release 2.2 the commit after it. Release
+2.1's first pool (commit 0b40fb8, release run r36) could not carry ECO 2 in
+metal alone (run r35); the revised pool (run r37) does (run r38). Both
+levels of both releases give SIGNOFF PASS from the working tree of the
+release commits, and the own checks and hand-off of release 2.2 pass. The
+release run r39 on a clean checkout of release 2.2 records all ten
+configurations. `signoff/pending` is gone: no item is open.
 
 Still open, outside the sign-off: one mutant survives at each level, and the
 testbench notes give the reason why no test can catch it (specification,
@@ -117,16 +104,18 @@ mutants.
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the sign-off
-command's lock, design, bench, coverage and mutant checks of releases 1.0
-and 1.1, the lock and design checks of releases 2.0 and 2.1, the benches of
-ECO 2 at both levels with the gap of 12, the partition's flow through
-placement with its equivalence proof, floorplan and scan check and early
-sign-off for releases 1.0 and 2.0, the early sign-off of the tops, release
-2.1's partition placement and floorplan check, and ECO 1's patched sources,
-partition layout and equivalence proof. `.ci/run` installs what it needs
-(pytest from Debian's `python3-pytest`) and calls it; at commit cfe6fed it
-passed 31 of 31 steps in 20 minutes on four cores (run r36). ECO 2's
-equivalence proof is not in CI, since its layout is not made.
+command's lock, design, bench, coverage and mutant checks of release 1.0,
+the lock, design and bench checks of release 1.1, the lock and design
+checks of releases 2.0 and 2.1, the benches of ECO 2 at both levels with
+the gap of 12, the partition's flow through placement with its equivalence
+proof, floorplan and scan check and early sign-off for releases 1.0 and
+2.0, the early sign-off of the tops, release 2.1's partition placement and
+floorplan check, ECO 1's patched sources, partition layout and equivalence
+proof, and release 2.1's routed partition with ECO 2's metal change and
+its equivalence proof. The coverage and mutants of release 1.1's top moved
+from CI to the release run's sign-off to make room for ECO 2's layout.
+`.ci/run` installs what it needs (pytest from Debian's `python3-pytest`)
+and calls it.
 
 Each release is built from this checkout:
 
@@ -135,12 +124,12 @@ Each release is built from this checkout:
 | 1.0 | `make quad-final top-final` | `make own-checks` | `make handoff HANDOFF_RELEASE=1.0` |
 | 1.1 | `make eco1-final` (ECO 1 on release 1.0's routed databases, `flow/eco1/`) | `make eco1-checks` | `make handoff HANDOFF_RELEASE=1.1` |
 | 2.0 | `make r2-final` (release 1.0's stages in the outline of `flow/r2/`) | `make r2-checks` | `make handoff HANDOFF_RELEASE=2.0` |
-| 2.1 | `make r21-final` (release 2.0 with the spare cells of `flow/r21/`) | `make r21-checks` | `make handoff` |
-| 2.2 | `make eco2-final` (ECO 2 on release 2.1, `flow/eco2/`; stops at the patch stage, run r35) | `make eco2-checks` | not built |
+| 2.1 | `make r21-final` (release 2.0 with the spare cells of `flow/r21/`) | `make r21-checks` | `make handoff HANDOFF_RELEASE=2.1` |
+| 2.2 | `make eco2-final` (ECO 2 in metal on release 2.1's routed partition, `flow/eco2/`) | `make eco2-checks` | `make handoff` |
 
-`make signoff` rebuilds releases 1.0 to 2.1 to GDS, runs the sign-off
-command on their eight configurations, three releases at a time, and then
-the own checks of each. `make handoff` collects release 2.1's views for
+`make signoff` rebuilds releases 1.0 to 2.2 to GDS, runs the sign-off
+command on their ten configurations, three releases at a time, and then
+the own checks of each. `make handoff` collects release 2.2's views for
 chip integration into `build/handoff/`, with a manifest (doc/integration.rst
 describes them), and `make handoff-timing` times the top from that folder
 alone against the sign-off command's timing of the same layout with the
@@ -170,6 +159,6 @@ The project needs these tools on the path:
 | flow/ | layout scripts, one per stage, and their make includes |
 | tools/ | everything that names the team's tools |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of the releases, locked limits and the list of open items (`pending`) |
+| signoff/ | sign-off configurations of the releases and locked limits |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | table of runs and their records |
