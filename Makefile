@@ -78,6 +78,8 @@ correlation:
 	@$(call correlation_release,1.0,$(QUAD_DIR),$(TOP_DIR),xtc_quad,xtc_top)
 	@$(call correlation_release,1.1,$(ECO1_QUAD),$(ECO1_TOP),xtc_quad_eco1,xtc_top_eco1)
 	@$(call correlation_release,2.0,$(R2_QUAD),$(R2_TOP),xtc_quad_r2,xtc_top_r2)
+	@$(call correlation_release,2.1,$(R21_QUAD),$(R21_TOP),xtc_quad_r21,xtc_top_r21)
+	@$(call correlation_release,2.2,$(ECO2_QUAD),$(ECO2_TOP),xtc_quad_eco2,xtc_top_eco2)
 
 # ---------------------------------------------------------------
 # Sign-off of every level and release

@@ -15,8 +15,8 @@ one hard block. The partition is already placed inside it and is never placed
 by the chip. Function, pipeline and register map are given in the
 Manizales-XTC Specification and the Manizales-XTC Interface.
 
-The hand-off folder holds release 2.2 by default (the commit after
-4cb8124, runs r38 and r39). Release 2.1 (commit 4cb8124) is release 2.0
+The hand-off folder holds release 2.2 by default (commit 2f23588, runs r38
+and r39). Release 2.1 (commit 4cb8124) is release 2.0
 with groups of spare cells at both levels, for changes of function in metal
 alone, and release 2.2 is release 2.1 with ECO 2, the pair gap of 12 fine
 steps (Manizales-XTC Specification, section 2.7), made in metal alone: only
@@ -30,7 +30,7 @@ the coordinates of release 1.1. The main figures of releases 2.0 and 2.2
 are listed below.
 
 ==============================  ==============================  ==============================
-Figure                          Release 2.0 (run r32)           Release 2.2 (run r38)
+Figure                          Release 2.0 (run r32)           Release 2.2 (run r39)
 ==============================  ==============================  ==============================
 die                             2,141.76 x 1,860.48 um          2,141.76 x 1,860.48 um
 spare cells, top / partition    none                            672 / 424, of which ECO 2 uses

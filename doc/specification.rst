@@ -1616,9 +1616,10 @@ puts the flow's setup slack at ss 0.24 ns under sign-off's (run r30).
 Release 2.1 is release 2.0 with the spare cells of section 8.4. Its first
 pool (runs r33 and r34, released at commit 0b40fb8 in run r36) could not
 carry ECO 2 in metal alone (run r35), and the revised pool of run r37
-replaced it. The figures below are the revised release's sign-off runs (run
-r37), which the release run r39 repeats from the release commit. Paths
-through the SRAMs are estimates.
+replaced it. The figures below are those of the revised release's sign-off
+runs (run r37), which the release run r39 repeated from the release commit
+of release 2.2 with the same layouts, byte for byte. Paths through the SRAMs
+are estimates.
 
 ==================================  ====================================================
 Figure                              Result
@@ -1653,7 +1654,9 @@ met3 changed, and li1, met4, via3 and every base layer unchanged. No cell
 is added, removed, moved or resized, and the top's layout is release
 2.1's, byte for byte, timed with the patched partition's views. The figures
 are those of the sign-off runs of run r38, which the release run r39
-repeats from the release commit.
+repeated from the release commit (2f23588) with the same layouts, byte for
+byte. The flow's routed slacks of releases 2.1 and 2.2 lie within 1 ps of
+sign-off's at ss, tt and ff at both levels (run r39).
 
 ==================================  ====================================================
 Figure                              Result

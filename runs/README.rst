@@ -76,6 +76,14 @@ r34    none        xtc_top_r21 sign-off        29,305        +0.308     0       
 r35    none        xtc_quad ECO 2, try 6       -             -7.024     -201.2     +0.096    0         0      -
 r36    0b40fb8     xtc_quad_r21, release 2.1   11,998        +0.455     0          +0.100    0         0      147,672
 r36    0b40fb8     xtc_top_r21, release 2.1    29,305        +0.308     0          +0.075    0         0      252,236
+r37    none        xtc_quad_r21 S9 sign-off    12,034        +0.418     0          +0.136    0         0      147,328
+r37    none        xtc_top_r21 sign-off        29,326        +0.297     0          +0.089    0         0      251,339
+r38    none        xtc_quad_eco2 sign-off      12,034        +0.417     0          +0.135    0         0      147,328
+r38    none        xtc_top_eco2 sign-off       29,326        +0.297     0          +0.089    0         0      251,339
+r39    2f23588     xtc_quad_r21, release 2.1   12,034        +0.418     0          +0.136    0         0      147,328
+r39    2f23588     xtc_top_r21, release 2.1    29,326        +0.297     0          +0.089    0         0      251,339
+r39    2f23588     xtc_quad_eco2, release 2.2  12,034        +0.417     0          +0.135    0         0      147,328
+r39    2f23588     xtc_top_eco2, release 2.2   29,326        +0.297     0          +0.089    0         0      251,339
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -143,6 +151,16 @@ The records of the runs are listed below.
 * ``r36_release_2_1.rst``: release 2.1 from a clean checkout, eight SIGNOFF
   PASS, every own check and target met, releases 1.1 and 2.0 unchanged and
   the hand-off timing.
+* ``r37_r21_stage_groups.rst``: release 2.1's revised pool, a stage group
+  at each channel's reorder stage, in nine trials, and its sign-off at both
+  levels.
+* ``r38_eco2_metal.rst``: ECO 2 in metal alone on the revised pool, what
+  broke met4, via3 or the other nets' wiring and how each was mended, and
+  the sign-off of release 2.2 at both levels.
+* ``r39_release_2_2.rst``: release 2.2 from a clean checkout, ten SIGNOFF
+  PASS, every own check of the five releases, releases 1.1 and 2.0
+  unchanged, the masks of ECO 2, the flow against sign-off and the hand-off
+  timing.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same

@@ -12,7 +12,7 @@ configuration port and eight 1024 x 8 SRAMs.
 
 ![Routed top, release 2.2](doc/images/xtc_top_r22.png)
 
-The picture shows the routed top of release 2.2 (run r38), drawn from its
+The picture shows the routed top of release 2.2 (runs r38 and r39), drawn from its
 GDS by `flow/top/layout_picture.py` and reduced to 600 pixels (run r31
 gives the command): the four mirrored partitions at the north and south
 edges, the two 2 x 2 SRAM blocks, the crossbar bands between them and the
@@ -26,7 +26,7 @@ spine in the middle. The die is 2,141.76 x 1,860.48 um.
 | 1.1 | 19e1c9a | r22, r23 | release 1.0 with ECO 1 (the pair rule of the reorder stage), signed off at both levels |
 | 2.0 | d309ff7 | r25 to r32 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
 | 2.1 | 4cb8124 | r37, r39 | release 2.0 with spare cells at both levels, signed off at both levels; its first pool (0b40fb8, r33 to r36) is superseded |
-| 2.2 | the commit after 4cb8124 | r38, r39 | ECO 2 (a pair gap of 12 steps) in metal alone on release 2.1, signed off at both levels |
+| 2.2 | 2f23588 | r38, r39 | ECO 2 (a pair gap of 12 steps) in metal alone on release 2.1, signed off at both levels |
 
 Release 2.1 is release 2.0 with spare cells at both levels, so that a later
 change of function can be made in metal alone (specification, section
@@ -48,46 +48,55 @@ routed slacks lie within 2 ps of sign-off's at ss, tt and ff (run r34).
 ## Targets and results
 
 The table compares the specification's targets with the figures of release
-2.2 from the sign-off runs, own checks and hand-off of run r38 on the
-working tree of its release commit. Slack is at the slow corner (ss, 1.60
+2.2 from the release run r39: `make signoff`, `make handoff` and `make
+handoff-timing` on a clean checkout of the release commit with an empty
+build folder. Slack is at the slow corner (ss, 1.60
 V, 100 C) with 5% OCV unless stated. Figures that rest on the SRAMs'
 typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 edges per cycle | 16.00 | testbench workload, r38 |
-| Latency | at most 9 cycles | 9 | testbench workload, r38 |
-| Pair gap of release 2.2 | slot 2v+1 at least 12 fine steps after a carried edge | directed pairs at t_C-1 to t_C+13 and t_C = 765 pass at both levels | bench of `xtc_quad_eco2` and `xtc_top_eco2`, r38 |
-| Top die area | at most 3,988,000 um2 (10% under release 1.0's 4,431,050 um2) | 3,984,702 um2, 2,141.76 x 1,860.48 um | r38 |
-| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r38 |
-| Metal-only change | no cell added, removed, moved or resized; met4, via3 and base layers unchanged | frozen check passed; layer comparison: mcon, met1, via, met2, via2, met3 changed | r38 |
-| Partition sign-off (`xtc_quad_eco2`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r38 |
-| Top sign-off (`xtc_top_eco2`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r38 |
-| Partition setup / hold slack, all modes and corners | at least 0 | +0.417 / +0.135 ns | r38 |
-| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.297 / +0.089 ns | r38 |
-| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.297, hold +0.089 ns | r38 |
-| Partition utilization, spare cells included | 54% (53.5% to 54.5%) | 54.24% (965.54 x 304.64 um) | r37 |
-| Spare cells within reach | every register within the stated reach of each type | 424 in the partition within 180 um, 672 in the top within 160 um | r37 |
-| Plain channels | at most 30 um | 15.2 um, `u_quad1`'s east side to the die edge | r38 |
-| Insertion delay | at most 6.0 ns | 4.138 ns | r38 |
-| Skew within an instance | at most 0.5 ns | partitions 0.096 ns, top 0.416 ns | r38 |
-| Skew across the block | at most 0.7 ns | 0.416 ns | r38 |
-| Tap arrivals | within 0.15 ns | 0.036 ns | r38 |
-| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.30% | r38 |
-| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r38 |
-| No control output unknown after reset | none | none of 158 | r38 |
-| Top power, workload (estimate) | none set | 91.1 mW | r38 |
-| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.0 ps at most | r38 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload, r39 |
+| Latency | at most 9 cycles | 9 | testbench workload, r39 |
+| Pair gap of release 2.2 | slot 2v+1 at least 12 fine steps after a carried edge | directed pairs at t_C-1 to t_C+13 and t_C = 765 pass at both levels | bench of `xtc_quad_eco2` and `xtc_top_eco2`, r39 |
+| Top die area | at most 3,988,000 um2 (10% under release 1.0's 4,431,050 um2) | 3,984,702 um2, 2,141.76 x 1,860.48 um | r39 |
+| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r39 |
+| Metal-only change | no cell added, removed, moved or resized; met4, via3 and base layers unchanged | frozen check passed; layer comparison: mcon, met1, via, met2, via2, met3 changed | r39 |
+| Partition sign-off (`xtc_quad_eco2`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r39 |
+| Top sign-off (`xtc_top_eco2`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r39 |
+| Partition setup / hold slack, all modes and corners | at least 0 | +0.417 / +0.135 ns | r39 |
+| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.297 / +0.089 ns | r39 |
+| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.297, hold +0.089 ns | r39 |
+| Partition utilization, spare cells included | 54% (53.5% to 54.5%) | 54.24% (965.54 x 304.64 um) | r39 |
+| Spare cells within reach | every register within the stated reach of each type | 424 in the partition within 180 um, 672 in the top within 160 um | r39 |
+| Plain channels | at most 30 um | 15.2 um, `u_quad1`'s east side to the die edge | r39 |
+| Insertion delay | at most 6.0 ns | 4.138 ns | r39 |
+| Skew within an instance | at most 0.5 ns | partitions 0.096 ns, top 0.416 ns | r39 |
+| Skew across the block | at most 0.7 ns | 0.416 ns | r39 |
+| Tap arrivals | within 0.15 ns | 0.036 ns | r39 |
+| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.30% | r39 |
+| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r39 |
+| No control output unknown after reset | none | none of 158 | r39 |
+| Top power, workload (estimate) | none set | 91.1 mW | r39 |
+| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.0 ps at most | r39 |
+| Flow against sign-off, releases 2.1 and 2.2 | within 10 ps | within 1 ps at both levels, ss, tt and ff | r39 |
+| All ten sign-off configurations | SIGNOFF PASS | 10 of 10 | r39 |
+| Releases 1.1 and 2.0 unchanged | GDS, LEF and netlists as in r22 and r32 | 8 of 8 and 8 of 8 checksums equal | r39 |
+| Own checks, releases 1.0 / 1.1 / 2.0 / 2.1 / 2.2 | all pass | 7 of 7 each | r39 |
+| Mutants caught, patched partition / top of release 2.2 | at least 85% (sign-off's bar) | passed; the survivors lie outside the reorder stage, in `xtc_quad_correct` and `xtc_config_engine` | r39 |
 
 ## Status
 
-Release 2.1 is commit 4cb8124 and release 2.2 the commit after it. Release
-2.1's first pool (commit 0b40fb8, release run r36) could not carry ECO 2 in
-metal alone (run r35); the revised pool (run r37) does (run r38). Both
-levels of both releases give SIGNOFF PASS from the working tree of the
-release commits, and the own checks and hand-off of release 2.2 pass. The
-release run r39 on a clean checkout of release 2.2 records all ten
-configurations. `signoff/pending` is gone: no item is open.
+Release 2.1 is commit 4cb8124 and release 2.2 commit 2f23588, of release
+run r39. In that run, on a clean checkout of release 2.2 with an empty build
+folder, all ten sign-off configurations of releases 1.0 to 2.2 gave SIGNOFF
+PASS, every own check of the five releases passed, the hand-off of release
+2.2 was built and timed within 0.0 ps of sign-off, and the hand-offs of
+releases 1.1 and 2.0 gave their recorded checksums. Release 2.1's first
+pool (commit 0b40fb8, release run r36) could not carry ECO 2 in metal alone
+(run r35); the revised pool (run r37) does (run r38). No item of the
+sign-off is open, so the repository has no `signoff/pending`. CI passed 34
+of 34 steps in 17 minutes on four cores at commit 2f23588 (run r39).
 
 Still open, outside the sign-off: one mutant survives at each level, and the
 testbench notes give the reason why no test can catch it (specification,
