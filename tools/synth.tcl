@@ -45,6 +45,15 @@ read_rtl -top $top {*}$env(RTL_FILES)
 
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC_FILE)
 
+# A level may add constraints that hold during synthesis only, such as a
+# false path over a scan feed-through that the layout replaces by chains.
+# Without it, a path that misses the clock by far relaxes the whole clock.
+if {[info exists env(SYNTH_SDC_EXTRA)]} {
+    foreach extra $env(SYNTH_SDC_EXTRA) {
+        read_sdc $extra
+    }
+}
+
 synthesize -stages $results/1_synth.stages
 
 # ===============================================================
