@@ -39,8 +39,25 @@ proc clock_tree_synthesis {args} {
 # for area (-spend_slack, which the database keeps for later stages). Where
 # they give setup_repair_failing_only, a setup repair changes only the
 # cells of failing paths (-few_cells).
+# Spare flip-flops stay free until the clock tree is built, since the
+# tree builder stops on a flop that it may not touch. Where the settings
+# give spare_flops, every repair once the tree is built keeps them as
+# placed (set_dont_touch, which the database keeps for later stages).
+proc keep_spare_flops {} {
+    if {[info exists ::spare_flops] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_dont_touch [get_cells $::spare_flops]
+    }
+}
+
+rename repair_design laypnr_repair_design
+proc repair_design {args} {
+    keep_spare_flops
+    laypnr_repair_design {*}$args
+}
+
 rename repair_timing laypnr_repair_timing
 proc repair_timing {args} {
+    keep_spare_flops
     if {[info exists ::setup_slack_for_area] && $::setup_slack_for_area} {
         set_opt_config -spend_slack 1
     }
