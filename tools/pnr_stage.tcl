@@ -68,4 +68,16 @@ proc repair_timing {args} {
     laypnr_repair_timing {*}$args
 }
 
+# Where the settings give spare_tie_layers, the spare groups' tie nets
+# (spare_tie_nets) keep to those layers from the first global route of a
+# session on (set_net_routing, which the database keeps for later stages).
+rename global_route laypnr_global_route
+proc global_route {args} {
+    if {[info exists ::spare_tie_layers] && ![info exists ::spare_ties_held]} {
+        set_net_routing -layers $::spare_tie_layers [get_nets $::spare_tie_nets]
+        set ::spare_ties_held 1
+    }
+    laypnr_global_route {*}$args
+}
+
 source $env(STAGE_SCRIPT)
