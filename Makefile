@@ -19,6 +19,8 @@ include flow/r2/r2.mk
 include flow/r21/r21.mk
 include flow/eco2/eco2.mk
 include flow/eco2/top.mk
+include flow/r3/r3.mk
+include flow/r3/pictures.mk
 
 .PHONY: all clean
 
@@ -80,6 +82,7 @@ correlation:
 	@$(call correlation_release,2.0,$(R2_QUAD),$(R2_TOP),xtc_quad_r2,xtc_top_r2)
 	@$(call correlation_release,2.1,$(R21_QUAD),$(R21_TOP),xtc_quad_r21,xtc_top_r21)
 	@$(call correlation_release,2.2,$(ECO2_QUAD),$(ECO2_TOP),xtc_quad_eco2,xtc_top_eco2)
+	@$(call correlation_release,3.0,$(R3_QUAD),$(R3_TOP),xtc_quad_r3,xtc_top_r3)
 
 # ---------------------------------------------------------------
 # Sign-off of every level and release
@@ -95,9 +98,9 @@ SIGNOFF_FAILED   := $(BUILD_DIR)/signoff/failed.txt
 # Partition and top of each release, and the make target of its layouts
 # and of its own checks
 SIGNOFF_RELEASES := xtc_quad:xtc_top xtc_quad_eco1:xtc_top_eco1 xtc_quad_r2:xtc_top_r2 \
-                    xtc_quad_r21:xtc_top_r21 xtc_quad_eco2:xtc_top_eco2
-SIGNOFF_LAYOUTS  := quad-final top-final eco1-final eco1-picture r2-final r21-final eco2-final
-SIGNOFF_CHECKS   := own-checks eco1-checks r2-checks r21-checks eco2-checks
+                    xtc_quad_r21:xtc_top_r21 xtc_quad_eco2:xtc_top_eco2 xtc_quad_r3:xtc_top_r3
+SIGNOFF_LAYOUTS  := quad-final top-final eco1-final eco1-picture r2-final r21-final eco2-final r3-final
+SIGNOFF_CHECKS   := own-checks eco1-checks r2-checks r21-checks eco2-checks r3-checks
 
 # One release's pair of runs, for sh -c with the pair as its argument
 signoff_pair = partition=$${1%%:*}; top=$${1\#\#*:}; \

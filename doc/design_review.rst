@@ -23,8 +23,10 @@ the review of release 2.0's flow and are fixed for releases 2.1 and 2.2.
 Rows 28 to 31 are the risks of release 2.1's spare cells, and rows 32 to 36
 those of ECO 2 in metal alone; rows 32 and 33 were found on release 2.1's
 first pool (run r35) and are fixed by its revised pool (run r37), and rows
-34 to 36 were found in the route of ECO 2 on it (run r38). Every fix listed
-has been taken into the specification.
+34 to 36 were found in the route of ECO 2 on it (run r38). Rows 37 to 41
+are the findings of the review of releases 2.1 and 2.2, fixed in release
+3.0, and rows 42 to 46 were found in release 3.0's trials and layouts (runs
+r40 to r44). Every fix listed has been taken into the specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -254,4 +256,46 @@ No.  Failing case                                        Severity  Fix or reason
      spare NAND2 beside a register of channel 0 stayed             ``flow/eco2/eco2.mk`` with its reason, and the   same route fails with it used.
      shorted to each other's net through eight passes              mapping takes another.
      of the router.
+37   Each trial of run r37 overwrote the last, so        medium    ``make r3-pictures`` draws both levels of        Runs r40 to r44 keep 17 pictures in
+     trials S1 to S8 kept no layout picture.                       release 3.0, placed and routed, and every        ``runs/images``. Three layouts of runs r43
+                                                                   layout tried keeps its picture in ``runs/``      and r44 were overwritten before their
+                                                                   (specification, section 13).                     pictures were taken, and their records
+                                                                                                                    say so.
+38   The eco1 stages might stamp the RC setup of the     low       The stages were checked: none is reached from    Release 1.1's files gave 8 of 8 checksums
+     make that calls them, as the eco2 stages did.                 another make with other inputs. The list of      of run r22 before and after the change;
+                                                                   release 1.1's partition sources is taken from    release 3.0's make no longer reaches
+                                                                   the committed files, so that a release's make    ECO 1's patch.
+                                                                   that sets its own sources no longer reaches
+                                                                   ECO 1's patch.
+39   Repair resized three spare flip-flops of release    low       From release 3.0 the stage hook keeps the spare  Release 3.0's top: three flops resized at
+     2.1's top to ``sdfrtp_2``.                                    flops from every repair once the clock tree is   placement, before the tree, and none after;
+                                                                   built; before the tree they must stay free for   the spare report names the three (run r44).
+                                                                   the tree builder, and the report names any
+                                                                   cell that placement repair resized.
+40   One spare NAND2 of release 2.1 had its inputs       medium    Spare inputs are tied alternately to the low     No two inputs of one spare on one net; ECO
+     joined by one met1 strap of their common tie                  and high outputs along each row after the        2's access trial reaches every one of 420
+     net, and held wires shut in input A, so ECO 2                 tree's legalization, never two inputs of one     spares of release 3.0 and refuses release
+     avoided it (``ECO2_AVOID``).                                  spare on one net, and tie nets keep to met1 to   2.1's partition (run r44).
+                                                                   met3 (specification, section 13.7).
+41   Release 2.1's stage groups were sized from ECO 2,   medium    Release 3.0's pool is sized from rates that      Pool-type syntheses of releases 1.0, 1.1,
+     which was known beforehand.                                   ECO 1 and ECO 2 measured per changed register,   2.2 and 3.0 (run r43); 420 spares, every
+                                                                   scaled by ECO 2's reuse of old nets              register within 180 um of each type (run
+                                                                   (specification, section 13.7).                   r44).
+42   The RTL's scan feed-through misses 10 ns by 3.86    high      ``flow/r3/synth.sdc`` cuts the feed-through at   Run r40: the estimate missed by 0.24 ns
+     ns at synthesis, and synthesis then relaxes the               synthesis alone; the layout replaces it by the   instead of 3.86 ns at the partition, and
+     whole clock, so the window compare came out as a              chains, and sign-off never reads the file.       by 2.03 ns less at the top (run r41).
+     ripple chain.
+43   With four adder levels ahead of the n+3 register,   high      Three levels run ahead of the register and the   Run r40: -0.67 to -0.94 ns with four
+     the aggressor path misses 10 ns by 0.67 to 0.94               fourth beside the add (specification, section    levels, met with three; routed partition
+     ns at placement.                                              13.5).                                           +0.207 ns (run r44).
+44   At 10 ns the placer pulled crossbar registers and   high      Release 3.0's global placement moves each        Run r44: 26 input registers moved, top
+     input registers of the south partitions 1.1 mm                crossbar register into the band that faces its   setup +0.132 ns at ss.
+     and more from the pins that their budgets bind                partitions and every input register into the
+     (run r43).                                                    north band.
+45   The engine took the SRAMs' read data half a         medium    A register beside each SRAM takes the read       Run r44, and the AHB tests of the bench at
+     cycle after the falling edge, across the die.                 data, and the held response loads a cycle        10 ns.
+                                                                   later, at S+5 (specification, section 13.4).
+46   A diode at an SRAM chip select left OpenROAD's      medium    Release 3.0's repair of the routed top puts a    Run r43: the final layout's check passed.
+     met3 side-area check failing on a 400 um net                  ``buf_8`` beside each macro pin that the check
+     (run r42).                                                    names, which leaves the pin a short wire.
 ===  ==================================================  ========  ===============================================  ==================================================

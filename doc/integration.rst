@@ -6,28 +6,44 @@ Manizales-XTC Integration Notes
 1 Block
 -------
 
-Manizales-XTC (``xtc_top``) is the edge crosstalk compensator of the 16-channel
-tester pin ASIC. It is built in sky130A with the sky130hd cells and runs on an
-80 MHz vector clock. It contains four instances of the hardened partition
-``xtc_quad`` (``u_quad0`` to ``u_quad3``) and eight
-``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros. The chip places ``xtc_top`` as
-one hard block. The partition is already placed inside it and is never placed
-by the chip. Function, pipeline and register map are given in the
-Manizales-XTC Specification and the Manizales-XTC Interface.
+Manizales-XTC (``xtc_top``) is the edge crosstalk compensator of the
+16-channel tester pin ASIC. It is built in sky130A with the sky130hd cells and
+runs on a 100 MHz vector clock in release 3.0 and an 80 MHz one in release
+2.2. It contains four instances of the hardened partition ``xtc_quad``
+(``u_quad0`` to ``u_quad3``) and eight ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+macros. The chip places ``xtc_top`` as one hard block. The partition is
+already placed inside it and is never placed by the chip. Function, pipeline
+and register map are given in the Manizales-XTC Specification and the
+Manizales-XTC Interface.
 
-The hand-off folder holds release 2.2 by default (commit 2f23588, runs r38
-and r39). Release 2.1 (commit 4cb8124) is release 2.0
-with groups of spare cells at both levels, for changes of function in metal
-alone, and release 2.2 is release 2.1 with ECO 2, the pair gap of 12 fine
-steps (Manizales-XTC Specification, section 2.7), made in metal alone: only
-mcon, met1, via, met2, via2 and met3 of the partition differ from release
-2.1, and the top's layout is release 2.1's. Both have the die of release
-2.0, 2,141.76 x 1,860.48 um (3,984,702 um2), with the partition at 965.54 x
-304.64 um. Their ports, pin shapes, pin order and outlines are those of
-release 2.0, so a chip floorplan made for release 2.0 takes their LEF
-unchanged. Release 2.0's pins kept their edges, order and layers, but not
-the coordinates of release 1.1. The main figures of releases 2.0 and 2.2
-are listed below.
+The hand-off folder holds release 3.0 by default (runs r40 to r44), the 100
+MHz grade. It is release 2.2's function with the pair gap of 15 fine steps,
+146.5 ps at the 10.0 ns vector period, laid out afresh at both levels
+(Manizales-XTC Specification, section 13). Its top keeps release 2.0's die,
+ports, pin shapes, pin order and outline, as its sign-off's frozen check
+shows, so a chip floorplan made for release 2.0 takes its LEF unchanged. The
+chip must drive ``clk_vec`` at 10.0 ns and keep the block's port budgets of
+section 6.1, which are the same in nanoseconds as in release 2.2. An AHB-Lite
+transfer to the vector domain takes one vector cycle more than in release 2.2.
+Its main figures are those of its sign-off runs (run r44): SIGNOFF PASS at
+both levels, top setup +0.281 ns and hold +0.111 ns (estimate), flat timing
+setup +0.282 ns and hold +0.111 ns, insertion delay 4.056 ns with 0.432 ns of
+skew, and 107.1 mW at the workload (estimate). The partition is 975.20 x
+304.64 um with 420 spare cells. The sections below give release 2.2's figures
+of run r39 where they name no release.
+
+Release 2.2 (commit 2f23588, runs r38 and r39) is the 80 MHz grade. Release
+2.1 (commit 4cb8124) is release 2.0 with groups of spare cells at both levels,
+for changes of function in metal alone, and release 2.2 is release 2.1 with
+ECO 2, the pair gap of 12 fine steps (Manizales-XTC Specification, section
+2.7), made in metal alone: only mcon, met1, via, met2, via2 and met3 of the
+partition differ from release 2.1, and the top's layout is release 2.1's. Both
+have the die of release 2.0, 2,141.76 x 1,860.48 um (3,984,702 um2), with the
+partition at 965.54 x 304.64 um. Their ports, pin shapes, pin order and
+outlines are those of release 2.0, so a chip floorplan made for release 2.0
+takes their LEF unchanged. Release 2.0's pins kept their edges, order and
+layers, but not the coordinates of release 1.1. The main figures of releases
+2.0 and 2.2 are listed below.
 
 ==============================  ==============================  ==============================
 Figure                          Release 2.0 (run r32)           Release 2.2 (run r39)
@@ -77,7 +93,7 @@ merges the patched partition.
 ``make handoff`` copies the views of both levels into ``build/handoff/``. The
 SPEF files come from the sign-off run of each level, so both runs must be
 made first, and ``make handoff`` stops and names the run when one of their
-SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1, 2.0, 2.1 or 2.2, by default 2.2)
+SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1, 2.0, 2.1, 2.2 or 3.0, by default 3.0)
 selects the level folders, the sign-off runs and the stages that the manifest
 names for each level's GDS, abstract and netlist. ``MANIFEST.txt`` lists every
 file with the stage or sign-off run that wrote it, the release and commit it

@@ -1674,3 +1674,339 @@ The scan shift simulation runs on the netlists in the shift mode, but no
 capture pattern set has been generated, so the stuck-at coverage of the scan
 test is not known. The testbench runs on the netlists only inside the sign-off
 command's gate simulation.
+
+--------------
+13 Release 3.0
+--------------
+
+Release 3.0 is the 100 MHz grade of release 2.2's function. The tester
+card of the next generation runs its vector clock at 10.0 ns, and both
+levels are synthesized and laid out afresh for it. Releases 1.0 to 2.2
+stay as they are, and release 2.2 remains the 80 MHz grade.
+
+13.1 Function
+=============
+
+One fine step is 1/1024 of the vector period, 9.77 ps at 10.0 ns. The
+verniers still need 146.5 ps between the two edges of one channel in one
+output period, which is 15 steps. Slot 2v+1 therefore leaves at
+max(t_E, t_C + 15). t_C is at most 765, so the moved edge is at most 780
+and stays in its period. Every other rule of section 2 is release 2.2's,
+and the gap of each release is listed below.
+
+=========================  ============  ==================  ==============
+Release                    Gap (steps)   Gap (ps)            Period (ns)
+=========================  ============  ==================  ==============
+1.1, 2.0 and 2.1           8             97.7                12.5
+2.2                        12            146.5               12.5
+3.0                        15            146.5               10.0
+=========================  ============  ==================  ==============
+
+No stage is added, because the per-pin deskew calibrates a constant offset
+in cycles, so the latency stays 8 or 9 cycles (section 3). The testbench,
+model and vectors are release 2.2's. The bench runs with ``+pair_gap=15``
+on vectors written for that gap, at the 10.0 ns period.
+
+13.2 Paths at 10.0 ns
+=====================
+
+Release 2.2's sign-off at ss shows which paths lose the 2.5 ns first. The
+slacks at 12.5 ns of the worst path of each kind are listed below, with
+what release 3.0 does about each.
+
+====================================  ===========  ==========================================
+Path (release 2.2)                    At 12.5 ns   Release 3.0
+====================================  ===========  ==========================================
+partition, ``agg_coarse`` into the    +0.478       one adder level moves after the n+3
+table-address register (n+3)                       register (section 13.5)
+top, crossbar register through the    +0.316       the same path, seen from the top
+partition into n+3
+partition, ``cfg_addr`` into          +0.417       address registered in the partition and
+``cfg_rdata``                                      the read words merged by an AND-OR tree
+top, ``op_channel`` into the held     +0.458       one-hot read selects and a registered
+read data                                          crossbar read-back
+top, ``rst_vec_n`` recovery into the  +1.98        no delay cell on the reset, which the
+crossbar's select registers                        flow's tree builds from buffers
+partition, ``vic_coarse`` into the    +0.660       edges sorted ahead of the add
+window sums (n+2)
+====================================  ===========  ==========================================
+
+The partition's path into n+3 is listed below at ss, as release 2.2's
+sign-off timed it and as planned at 10.0 ns. The compare ran as a ripple
+chain and the sum took four full-adder levels.
+
+=======================================  ============  ================
+Step                                     Release 2.2   Plan at 10.0 ns
+                                         (ns)          (ns)
+=======================================  ============  ================
+``agg_coarse`` budget and input buffer   1.54          1.65
+window compare                           2.20          1.2
+one-hot weight select                    2.12          1.4
+negation and offset                      0.77          0.4
+carry-save adder levels                  4.45 (four)   3.3 (three)
+setup                                    0.41          0.4
+total from the clock edge                11.49         8.35
+=======================================  ============  ================
+
+Against 9.65 ns after the setup uncertainty, less about 0.45 ns of OCV,
+the plan leaves 0.85 ns with three adder levels ahead of the register and
+misses by 0.25 ns with four. Synthesized for 10.0 ns and placed, the
+partition with four levels missed by 0.67 to 0.94 ns and with three met
+(run r40). The path from the n+3 register through the last adder level,
+the add and the saturation to ``tab_addr`` then takes about 4.6 ns, inside
+the partition's 5.65 ns of section 13.3.
+
+Synthesis builds for the clock that its worst path allows. The RTL passes
+``scan_in`` straight to ``scan_out``, and that feed-through, with its 6.0 ns
+in and 7.25 ns out, missed 10.0 ns by 3.86 ns, so the whole clock was
+relaxed and the compare came out as a ripple chain. The layout replaces the
+feed-through by the chains, so ``flow/r3/synth.sdc`` cuts it at synthesis
+alone, and sign-off never reads it.
+
+13.3 Port budgets at 10.0 ns
+============================
+
+The top's port budgets of section 10.1 are kept in nanoseconds, as the
+limits give them: 5.0 ns in on ``seq_*``, 6.25 ns out on ``vnr_*`` and
+9.0 ns on AHB-Lite. Every partition boundary path has 10.0 - 0.35 =
+9.65 ns, and the budgets below are the top's share of it, from the top's
+measured use in release 2.2 at ss and, for ``agg_*`` and the scan outputs,
+in release 3.0's first tops.
+
+============================  ==============  ==========  ==============================================
+Ports                         Budget (ns)     Part. (ns)  Top's use in release 2.2
+============================  ==============  ==========  ==============================================
+``vic_*``                     in 3.0, min     6.65        2.92 from the input register to the slice pins
+                              0.2
+``agg_*``                     in 1.35, min    8.3         0.83 clock-to-output and 0.55 of wire in the
+                              0.2                         band, leaves of the band's clock up to 0.34 ns
+                                                          late (runs r43 and r44)
+``tab_ren``, ``tab_addr``     out 4.0, min    5.65        2.96 from the pin to the SRAM's address pin,
+                              0.0                         with the SRAM's clock 0.5 ns ahead of the mean
+``tab_rdata`` (func)          in 7.25, min    2.4         falling edge at 5.0 ns, read and return wire
+                              5.0                         of section 11.3 (estimate)
+``tab_rdata`` (shift)         in 25.0, min    24.65       as in release 2.2
+                              0.2
+``cfg_*`` inputs              in 4.0, min     5.65        as in release 2.2
+                              0.2
+``cfg_rdata``                 out 7.5, min    2.15        the wire back and the engine's AND-OR tree
+                              0.0
+``out_*``                     out 6.0, min    3.65        3.2 of wire to the output register
+                              0.0
+``rst_vec_n``                 in 6.0, min     3.65        2.5 outside the top and 3.5 over the die
+                              0.2
+``scan_*`` (func)             in 6.0 and out  3.65, 1.9   1.8 ns of wire from the east partitions to the
+                              7.75, min 0.2               west strip, 0.45 ns of clock after the top's
+                                                          mean (run r43)
+============================  ==============  ==========  ==============================================
+
+The crossing bound of section 5.2 becomes 10.0 ns. The held read data are
+the only vector-domain source of ``ahb_hrdata``, whose 9.0 ns port budget
+would leave 1.0 ns of that bound inside the die. Those paths keep release
+2.2's 12.5 ns, which holds the wire from the register to the port to
+3.5 ns. The bound is the longest that the limits allow.
+
+13.4 Resets, crossing and SRAM read
+===================================
+
+The vector side of section 5.1 takes one more cycle in release 3.0, as
+listed below. The SRAM delivers its read data after the falling edge of the
+access cycle, and a register beside each SRAM takes them at S+4, so that
+the wire across the die to the held response has a whole cycle.
+
+==========  ====================================================================
+Edge        Vector side (release 3.0)
+==========  ====================================================================
+S+1         held fields taken into the engine's operation register
+S+2         as in release 2.2, and the one-hot read selects loaded
+S+3         partition register written or read, SRAM write stored or SRAM
+            read launched
+S+4         each SRAM's port-0 read data taken into its register
+S+5         held read data loaded and ``ack`` raised
+==========  ====================================================================
+
+The reset lengths of section 6.3 follow from the 10.0 ns crossing bound and
+these edges. For ``rst_vec_n`` the request is low at the vector
+synchronizer 40.0 ns after the assertion, so L + 10.0 must be at least
+50.0 ns, and 4 ``clk_vec`` periods (40 ns) suffice. For ``rst_fab_n``,
+``ack`` rises at S+5, 70.0 ns after the assertion in the worst case, and is
+low at the fabric synchronizer after 90.0 ns, so L + 20.0 must be at least
+100.0 ns, and 4 ``clk_fab`` periods (80 ns) suffice. The testbench applies
+4 ``clk_vec`` and 5 ``clk_fab`` periods, which meet both.
+
+The read data come after the falling edge at 5.0 ns. With the
+``tab_rdata`` budget of 7.25 ns the partition keeps 2.4 ns for its input
+wire, the zeroing multiplexer and the setup, and the top keeps 2.25 ns after
+the edge for the read and the return wire, as in release 2.2. The figures
+rest on the macros' typical view under its 10% derate and are estimates.
+
+13.5 Pipeline and changed modules
+=================================
+
+The registers of section 3 stay at their edges. Only the split of the
+aggressor sum between n+2 to n+3 and n+3 to n+4 moves, as shown below.
+
+=====  ==========  ================================================================
+Edge   Level       Register and the work of the cycle before it (release 3.0)
+=====  ==========  ================================================================
+n+2    partition   victim fields and the seven window sums, from the edges sorted
+                   first and the victim's coarse time added last
+n+3    partition   table-address register: three rows of the sum (7, 8 and 7
+                   bits) and three +1 bits after three of the four adder levels,
+                   and the victim fields
+n+4    top         SRAM input latch. The fourth adder level, the add and the
+                   saturation run in the cycle before.
+=====  ==========  ================================================================
+
+The modules that change, and why, are listed below. Every change is in
+``eco/r3.patch``, applied after ``eco/eco2.patch``.
+
+================================  ==================================================
+Module                            Change
+================================  ==================================================
+``xtc_pkg``                       shape of the adder tree and its split,
+                                  ``SUM_SPLIT`` = 3
+``xtc_quad_sum_tree``             levels from ``FIRST`` to ``LAST``, so one tree
+                                  serves either side of the register
+``xtc_quad_channel``              three levels before n+3
+``xtc_quad_address``              the rows and +1 bits at n+3, the fourth level
+                                  beside the add
+``xtc_quad_window``               edges sorted before the victim's time is added,
+                                  which leaves one add on the path from
+                                  ``vic_coarse``
+``xtc_quad_config``               read words merged by an AND-OR tree on a decoded
+                                  item, in place of a chain of compares
+``xtc_quad``                      ``cfg_addr`` taken into a register, which the item
+                                  decode reads
+``xtc_quad_reorder``              ``PAIR_GAP`` 15
+``xtc_config_engine``             read source decoded into one-hot selects a cycle
+                                  after the operation register loads, a settle
+                                  cycle, and each SRAM's read data registered
+``xtc_crossbar_select``           read-back of a select word through registered
+                                  channel and slot into a read-data register
+================================  ==================================================
+
+The engine drives ``cfg_addr``, the crossbar's channel and slot and the
+SRAM address from the operation register, which loads at S+1 and holds to
+the acknowledge. The partition's request comes at S+2, so the partition's
+address register holds the address from S+2 on, for the read or write at
+S+3. The crossbar's read-back passes two registers, and the held response
+takes it at S+5 with the SRAMs' registered read data (section 13.4).
+
+13.6 Partition outline
+======================
+
+The growth factor of section 11.2, measured on release 3.0's routed
+partition with its spare pool (run r43), is 1.270: all cells 1.230 times
+the synthesized area, and taps 1.69% of the rows. The synthesized area is
+122,835 um2 (run r44), so the core needs 288,882 um2. At 54 row pairs, as
+release 2.0, its length would be 983.4 um, past the 964.32 um that the
+top's core margin allows, and 55 row pairs with the core margin of 5.44 um
+would make the die 310.08 um high and the top's die 10.88 um higher,
+4,008,000 um2, over the goal of 3,988,000 um2. The core therefore takes 55
+row pairs (299.20 um) with a margin of one row (2.72 um) above and below,
+so the die keeps release 2.0's height of 304.64 um, and the longest length,
+964.16 um on the site grid, 1.4 um short of what the factor asks. The die
+is 975.20 x 304.64 um, and the plain channel at the die edge is 5.7 um.
+The top keeps release 2.0's die of 2,141.76 x 1,860.48 um.
+
+13.7 Spare cells
+================
+
+Release 3.0 keeps the groups, placement and reach rule of section 8.4 at
+both levels, and the top's pool is release 2.1's. The partition's
+counts are set from the rates that ECO 1 and ECO 2 measured, and not from
+the cell list of a known change. Both ECOs rewrote only the next-state
+function of the 10 slot 2v+1 time registers of each channel's reorder stage.
+Every cell of both changes lies in the fan-in cones of those registers (206
+cells in run r21 and 273 spares in run r38). The rates and cones were
+counted on syntheses of releases 1.0, 1.1, 2.2 and 3.0 onto the pool's cell
+types (run r43). Rebuilt whole on the pool's
+cell types, ECO 1's change is 7.50 gates per changed register. ECO 2, mapped
+onto spares in run r38, took 6.83 gates per register, which is 0.886 of its
+cone on the pool's types, because 101 old nets were reused. Release 3.0's
+cone of the same registers on the pool's types holds 79 to 83 gates per
+channel. ECO 2's reuse rate for each type then gives 71 to 73 spares for a
+change of the same class. Each stage group holds the need of the worst
+channel for each type, plus one NAND2 and one OAI21, because these two types
+make up 57% to 59% of both changes, and NAND2 ran short first in run r35.
+Neither ECO used a grid spare, so a grid group holds one cell of each type
+for the reach of 180 um, which gives four groups above the band of 100 um.
+With the second tie cell of each grid group, which the rule below needs,
+the pool is 420 cells and 2,132 um2.
+
+The counts are derived in the table below, with the cone gates and expected
+spares of the channel that needs the most of each type.
+
+===========  =====  ==================  ===========  ===========  ==============
+Type         Reuse  Largest need        Stage group  Grid group   Partition
+                    (cone / spares)     (4)          (4)          (8 groups)
+===========  =====  ==================  ===========  ===========  ==============
+NAND2        0.921  27 / 24.9           26           1            108
+OAI21        1.000  21 / 21.0           22           1            92
+NOR2         0.837  13 / 10.9           11           1            48
+AOI21        0.900  10 / 9.0            9            1            40
+inverter     0.681  16 / 10.9           11           1            48
+XOR2         1.000  2 / 2.0             2            1            12
+XNOR2        1.000  1 / 1.0             1            1            8
+MUX2         n/a    0                   1            1            8
+buffer       n/a    0                   1            1            8
+flip-flop    n/a    0                   1            1            8
+tie cell     n/a    n/a                 8            2            40
+===========  =====  ==================  ===========  ===========  ==============
+
+Release 2.1 tied every input of a spare to one tie net, and its router
+joined the two inputs of a NAND2 or NOR2, which lie on one met1 track, with
+a single strap while it laid other nets on the tracks around them. A change
+in metal gives such inputs different nets, and each then needs a way out of
+its own. In ECO 2 (run r38) input A of ``spare_04_nand2_1_14`` had none:
+held wires took its met2 track, the middle met2 track of the cell and the
+met1 tracks above and below it, and the only way left along its own track
+crossed the access point of input B. That spare was left out of the
+mapping. Release 3.0 therefore ties the inputs along each row of spares
+alternately to the low and high outputs of the tie cells, in order of
+position, after the clock tree's legalization, and never ties two inputs of
+one spare to one net. The third input of an AOI21, OAI21 or MUX2 takes the
+next tie cell of its group, so each grid group holds a second tie cell
+after its fifth gate. Tie nets keep to met1 to met3, because a tie net on
+met4 cannot be laid anew in metal below it and takes its spares out of the
+pool. With the rule the partition holds 420 spares in 8 groups (2,132 um2),
+no two inputs of one spare share a net, and ECO 2's access trial, run on
+release 3.0's routed partition with every other wire held, reaches the
+pins of every spare (run r44). On release 2.1's partition the same trial
+shuts in three.
+
+13.8 Results
+============
+
+Both levels of release 3.0 gave SIGNOFF PASS in run r44. The figures
+below are those of its sign-off runs and of the project's own checks on
+the same layouts. Paths through the SRAMs and the power rest on the
+macros' typical view and are estimates.
+
+==================================  ====================================================
+Figure                              Result
+==================================  ====================================================
+``clk_vec``                         10.0 ns (100 MHz), ``clk_fab`` 20 ns
+throughput, latency                 16 edges a cycle, 9 cycles at most
+partition setup / hold              +0.298 / +0.133 ns (worst of modes and corners)
+top setup / hold (estimate)         +0.281 / +0.111 ns (worst of modes and corners)
+flat timing, ss and ff (estimate)   setup +0.282 ns, hold +0.111 ns
+partition utilization               54.4%, 975.20 x 304.64 um
+top die                             2,141.76 x 1,860.48 um (3,984,702 um2), ratio 1.151
+spare cells, partition / top        420 in 8 groups, every register within 180 um of
+                                    each type / 672 in 16 groups, within 160 um
+insertion delay, skew               4.056 ns, 0.432 ns in the top and across the block
+tap arrivals                        within 0.059 ns
+hold buffers, partition / top       0.01% / 2.00% of cell area
+power, workload (estimate)          107.1 mW (release 2.2 at 80 MHz: 91.1 mW)
+==================================  ====================================================
+
+The flow's routed slacks lie within 2 ps of sign-off's for hold in every
+mode and corner and for setup in the shift mode. In the func mode they read
+up to 91 ps worse at the partition and 149 ps worse at the top, because
+the flow also times the partition's scan outputs, which sign-off leaves to
+the scan check, and because the flow's reference for the top's port budgets
+is a spare flip-flop, which sign-off leaves out of the mean clock arrival.
+The worst path that both time, the aggressor path, lies within 2 ps.
+

@@ -87,3 +87,43 @@ the tree with ``eco1.patch`` alone applied.
 
 The layout of ECO 2 is made by ``flow/eco2`` in metal alone on release 2.1's
 routed partition, with its spare cells (run r38).
+
+4 Release 3.0
+=============
+
+``r3.patch`` holds the change of release 3.0 to the sources of release 2.2,
+as one patch for ``patch -p1`` on a copy with ``eco1.patch`` and
+``eco2.patch`` applied. It is not an ECO: release 3.0 is laid out afresh for
+a 10.0 ns vector clock, and the patch changes only ``rtl/``. The gap between
+the two edges of a channel becomes 15 fine steps, the same 146.5 ps at the
+shorter period, and the rest retimes the design for 10.0 ns without a new
+pipeline stage (specification, section 13).
+
+The patch touches the following files.
+
+================================  ==================================================
+File                              Change
+================================  ==================================================
+``rtl/xtc_pkg.sv``                shape of the adder tree and its split
+``rtl/xtc_quad_sum_tree.sv``      adder levels from ``FIRST`` to ``LAST``
+``rtl/xtc_quad_channel.sv``       three levels ahead of the n+3 register
+``rtl/xtc_quad_address.sv``       the fourth level beside the add
+``rtl/xtc_quad_window.sv``        edges sorted ahead of the add
+``rtl/xtc_quad_config.sv``        read words merged by an AND-OR tree
+``rtl/xtc_quad.sv``               configuration address registered
+``rtl/xtc_quad_reorder.sv``       ``PAIR_GAP`` 15
+``rtl/xtc_config_engine.sv``      one-hot read selects, a settle cycle, registered
+                                  SRAM read data
+``rtl/xtc_crossbar_select.sv``    registered read-back of a select word
+================================  ==================================================
+
+``make r3-src`` copies the sources to ``build/r3/src``, applies the three
+patches and writes the vector files with ``--pair-gap 15``. The testbench,
+the model and the vectors' generator are release 2.2's.
+``designs/xtc_quad_r3.json`` and ``designs/xtc_top_r3.json`` name the copy,
+give ``clk_vec`` a period of 10.0 ns, and pass ``+pair_gap=15`` to every bench
+run.
+
+To change the patch, apply ``eco1.patch`` and ``eco2.patch`` to a checkout of
+release 1.0, then ``r3.patch``, edit the files there, and write it again with
+``git diff`` against the tree without ``r3.patch``.

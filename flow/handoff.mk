@@ -8,11 +8,11 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 # Release
 # ===============================================================
 
-# The release handed off, by default 2.2. It sets the level folders,
+# The release handed off, by default 3.0. It sets the level folders,
 # the sign-off runs whose parasitics are shipped, and the stages that the
 # manifest names for each level's GDS, abstract and netlist. Each of them
 # can also be named on the command line.
-HANDOFF_RELEASE ?= 2.2
+HANDOFF_RELEASE ?= 3.0
 
 HANDOFF_QUAD_1.0        := $(QUAD_DIR)
 HANDOFF_TOP_1.0         := $(TOP_DIR)
@@ -79,6 +79,25 @@ HANDOFF_STAGES_2.2      := \
     --stage 'xtc_top.gds=stream gds eco2, flow/top/stream_gds.py with the patched partition' \
     --stage 'xtc_top.v=eco xtc_top eco2, flow/eco1/top_eco.tcl on release 2.1'
 
+# Release 3.0 is release 2.2's function laid out afresh for 10 ns by
+# release 2.1's stages with release 3.0's scripts in its own folders. Its
+# constraints are its own, and the views of its partition are written from
+# the constraints of its own flow.
+HANDOFF_QUAD_3.0        := $(BUILD_DIR)/r3/xtc_quad
+HANDOFF_TOP_3.0         := $(BUILD_DIR)/r3/xtc_top
+HANDOFF_QUAD_CONFIG_3.0 := xtc_quad_r3
+HANDOFF_TOP_CONFIG_3.0  := xtc_top_r3
+HANDOFF_STAGES_3.0      := \
+    --stage 'xtc_quad.gds=stream gds, flow/quad/stream_gds.py on the release 3.0 layout' \
+    --stage 'xtc_quad.lef=abstract, flow/quad/abstract.tcl on the release 3.0 layout' \
+    --stage 'xtc_quad.v=fill, flow/quad/final.tcl in the release 3.0 flow' \
+    --stage 'xtc_top.gds=stream gds, flow/top/stream_gds.py on the release 3.0 layout' \
+    --stage 'xtc_top.v=fill, flow/top/final.tcl in the release 3.0 flow'
+HANDOFF_QUAD_SDC_3.0       := constraints/xtc_quad_r3_func.sdc
+HANDOFF_QUAD_SHIFT_SDC_3.0 := constraints/xtc_quad_r3_shift.sdc
+HANDOFF_TOP_SDC_3.0        := constraints/xtc_top_r3_func.sdc
+HANDOFF_QUAD_VIEW_SDC_3.0  := $(BUILD_DIR)/r3/xtc_quad/xtc_quad_views.sdc
+
 ifeq ($(HANDOFF_STAGES_$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not a release of handoff.mk)
 endif
@@ -89,6 +108,12 @@ HANDOFF_QUAD        ?= $(HANDOFF_QUAD_$(HANDOFF_RELEASE))
 HANDOFF_TOP         ?= $(HANDOFF_TOP_$(HANDOFF_RELEASE))
 HANDOFF_QUAD_CONFIG ?= $(HANDOFF_QUAD_CONFIG_$(HANDOFF_RELEASE))
 HANDOFF_TOP_CONFIG  ?= $(HANDOFF_TOP_CONFIG_$(HANDOFF_RELEASE))
+
+# The constraints of the release, release 1.0's where it names none
+HANDOFF_QUAD_SDC       := $(or $(HANDOFF_QUAD_SDC_$(HANDOFF_RELEASE)),$(QUAD_SDC))
+HANDOFF_QUAD_SHIFT_SDC := $(or $(HANDOFF_QUAD_SHIFT_SDC_$(HANDOFF_RELEASE)),$(QUAD_SHIFT_SDC))
+HANDOFF_TOP_SDC        := $(or $(HANDOFF_TOP_SDC_$(HANDOFF_RELEASE)),$(TOP_SDC))
+HANDOFF_QUAD_VIEW_SDC  := $(or $(HANDOFF_QUAD_VIEW_SDC_$(HANDOFF_RELEASE)),$(QUAD_VIEW_SDC))
 
 HANDOFF_QUAD_LOGS := $(HANDOFF_QUAD)/logs
 HANDOFF_TOP_LOGS  := $(HANDOFF_TOP)/logs
@@ -170,11 +195,11 @@ HANDOFF_CELLS_ff := $(FAST_LIB)
 
 # $(call quad_handoff_view,CORNER) writes the partition's view at CORNER.
 define quad_handoff_view
-$(eval $(call stage,$(HANDOFF_QUAD_VIEWS)/xtc_quad_$1.lib,$(FLOW_INPUTS) flow/handoff.mk $(QUAD_VIEW_SDC) $(HANDOFF_CELLS_$1) $(HANDOFF_QUAD)/6_final.odb $(call handoff_spef,xtc_quad,$1) flow/common/handoff_view.tcl))
+$(eval $(call stage,$(HANDOFF_QUAD_VIEWS)/xtc_quad_$1.lib,$(FLOW_INPUTS) flow/handoff.mk $(HANDOFF_QUAD_VIEW_SDC) $(HANDOFF_CELLS_$1) $(HANDOFF_QUAD)/6_final.odb $(call handoff_spef,xtc_quad,$1) flow/common/handoff_view.tcl))
 $(HANDOFF_QUAD_VIEWS)/xtc_quad_$1.lib:
 	@printf '%-14s xtc_quad hand-off\n' "view $1"
 	@mkdir -p $(HANDOFF_QUAD_VIEWS) $(HANDOFF_QUAD_LOGS)
-	@$(QUAD_ENV) RESULTS_DIR=$(HANDOFF_QUAD) VIEW_LIBS="$(HANDOFF_CELLS_$1)" VIEW_SDC=$(QUAD_VIEW_SDC) \
+	@$(QUAD_ENV) RESULTS_DIR=$(HANDOFF_QUAD) VIEW_LIBS="$(HANDOFF_CELLS_$1)" VIEW_SDC=$(HANDOFF_QUAD_VIEW_SDC) \
 	    VIEW_SPEF=$(call handoff_spef,xtc_quad,$1) VIEW_FILE=$$@ \
 	    $$(call pnr_stage,flow/common/handoff_view.tcl,$(HANDOFF_QUAD_LOGS)/6_handoff_view_$1.log,)
 endef
@@ -184,9 +209,9 @@ endef
 # functional ones.
 TOP_VIEW_SDC := $(HANDOFF_TOP)/xtc_top_views.sdc
 
-$(eval $(call stage,$(TOP_VIEW_SDC),flow/handoff.mk $(TOP_SDC)))
+$(eval $(call stage,$(TOP_VIEW_SDC),flow/handoff.mk $(HANDOFF_TOP_SDC)))
 $(TOP_VIEW_SDC):
-	@sed -e '/set_driving_cell/d' -e '/set_case_analysis 0 \[get_ports scan_en\]/d' $(TOP_SDC) > $@
+	@sed -e '/set_driving_cell/d' -e '/set_case_analysis 0 \[get_ports scan_en\]/d' $(HANDOFF_TOP_SDC) > $@
 
 HANDOFF_TOP_LIBS_ss := $(HANDOFF_CELLS_ss) $(TOP_SRAM_LIB) $(HANDOFF_QUAD_VIEWS)/xtc_quad_ss.lib
 HANDOFF_TOP_LIBS_tt := $(HANDOFF_CELLS_tt) $(TOP_SRAM_LIB) $(HANDOFF_QUAD_VIEWS)/xtc_quad_tt.lib
@@ -237,9 +262,9 @@ $2/6_final_$3_$5.sdc:
 	    $$(call pnr_stage,flow/common/handoff_sdc.tcl,$2/logs/6_sdc_$3_$5.log,)
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),func,$(QUAD_SDC),$(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),shift,$(QUAD_SHIFT_SDC),$(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,$(TOP_SDC),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),func,$(HANDOFF_QUAD_SDC),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_quad,$(HANDOFF_QUAD),shift,$(HANDOFF_QUAD_SHIFT_SDC),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),func,$(HANDOFF_TOP_SDC),$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,xtc_top,$(HANDOFF_TOP),shift,$(TOP_SHIFT_SDC),$(corner))))
 
 # ===============================================================
@@ -390,6 +415,8 @@ RELEASE_1.1_COMMIT   := 19e1c9a
 RELEASE_1.1_RECORDED := runs/r22_handoff_checksums.txt
 RELEASE_2.0_COMMIT   := d309ff7
 RELEASE_2.0_RECORDED := runs/r32_handoff_checksums.txt
+RELEASE_2.2_COMMIT   := 2f23588
+RELEASE_2.2_RECORDED := runs/r39_handoff_checksums.txt
 
 # $(call release_handoff,RELEASE) builds the hand-off of RELEASE into
 # $(BUILD_DIR)/handoff_RELEASE.
@@ -418,3 +445,4 @@ endef
 
 $(eval $(call release_checksums,1.1))
 $(eval $(call release_checksums,2.0))
+$(eval $(call release_checksums,2.2))

@@ -84,6 +84,21 @@ r39    2f23588     xtc_quad_r21, release 2.1   12,034        +0.418     0       
 r39    2f23588     xtc_top_r21, release 2.1    29,326        +0.297     0          +0.089    0         0      251,339
 r39    2f23588     xtc_quad_eco2, release 2.2  12,034        +0.417     0          +0.135    0         0      147,328
 r39    2f23588     xtc_top_eco2, release 2.2   29,326        +0.297     0          +0.089    0         0      251,339
+r40    none        xtc_quad T1, placed         12,844        +0.039     -          n/a       n/a       n/a    148,009
+r40    none        xtc_quad T2, placed         12,796        +0.044     -          n/a       n/a       n/a    147,643
+r40    none        xtc_quad T3, placed         12,610        -0.940     -30.103    n/a       n/a       n/a    145,615
+r40    none        xtc_quad T4, placed         13,079        -0.936     -          n/a       n/a       n/a    147,526
+r40    none        xtc_quad T5, placed         13,052        -0.732     -          n/a       n/a       n/a    148,778
+r40    none        xtc_quad T6, placed         12,700        -0.665     -          n/a       n/a       n/a    146,338
+r40    none        xtc_quad T7 and T8, placed  12,612        +0.044     0          n/a       n/a       n/a    146,233
+r41    none        xtc_top, placed on r21      -             -1.366     -683.55    +0.533    n/a       n/a    -
+r42    none        xtc_quad_r3 sign-off        12,796        +0.255     0          +0.127    0         0      150,524
+r42    none        xtc_top_r3, routed          -             -1.348     -          -         0         0      240,167
+r43    none        xtc_quad_r3, routed         12,803        +0.284     0          +0.136    0         0      150,569
+r43    none        xtc_top_r3 A, routed        -             -0.166     -          -         0         0      244,318
+r43    none        xtc_top_r3 B, routed        -             -0.332     -          -         0         0      -
+r44    none        xtc_quad_r3 sign-off        12,887        +0.298     0          +0.133    0         0      152,200
+r44    none        xtc_top_r3 sign-off         27,557        +0.281     0          +0.111    0         0      242,070
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -193,6 +208,13 @@ recorded here.
 Run r31's T14 and T15 rows give the flow's own routed timing on its
 OpenROAD extraction, with the hold column the worst over both modes and
 corners; T14 and T15 were not committed. The T16 row is its sign-off run.
+
+Runs r40 to r44 are release 3.0's trials and layouts at 10.0 ns. The r40
+rows are placed figures with ideal clocks at the worst path of any kind,
+without taps; a dash marks a figure that was not taken. The routed rows of
+r42 and r43 give the flow's own routed timing at ss, and their sign-off
+rows the sign-off runs. The commit is "none" because each ran from the
+working tree of release 3.0's commit.
 
 ``signoff.csv`` holds the figures that the sign-off command records.
 

@@ -84,6 +84,23 @@ xtc_quad_r21,setup_slack_ns,0.41847
 xtc_quad_r21,synth_cells,10346
 xtc_quad_r21,timed_endpoints,17124
 xtc_quad_r21,wire_length_um,661874
+xtc_quad_r3,bench_cycles,21599
+xtc_quad_r3,bench_edges_per_cycle,16
+xtc_quad_r3,bench_latency_cycles,9
+xtc_quad_r3,bench_workload_end_ns,215845
+xtc_quad_r3,bench_workload_start_ns,211845
+xtc_quad_r3,cell_area_um2,152200
+xtc_quad_r3,core_area_um2,288477
+xtc_quad_r3,die_area_um2,297085
+xtc_quad_r3,excepted_endpoints,0
+xtc_quad_r3,exceptions,3
+xtc_quad_r3,hold_slack_ns,0.132823
+xtc_quad_r3,period_ns,10
+xtc_quad_r3,power_mw,7.36222
+xtc_quad_r3,setup_slack_ns,0.297658
+xtc_quad_r3,synth_cells,11091
+xtc_quad_r3,timed_endpoints,17309
+xtc_quad_r3,wire_length_um,685811
 xtc_top,bench_cycles,17365
 xtc_top,bench_edges_per_cycle,16
 xtc_top,bench_latency_cycles,9
@@ -174,3 +191,21 @@ xtc_top_r21,setup_slack_ns,0.297301
 xtc_top_r21,synth_cells,16132
 xtc_top_r21,timed_endpoints,16723
 xtc_top_r21,wire_length_um,3.55531e+06
+xtc_top_r3,bench_cycles,21599
+xtc_top_r3,bench_edges_per_cycle,16
+xtc_top_r3,bench_latency_cycles,9
+xtc_top_r3,bench_workload_end_ns,215845
+xtc_top_r3,bench_workload_start_ns,211845
+xtc_top_r3,cell_area_um2,242070
+xtc_top_r3,core_area_um2,3.94098e+06
+xtc_top_r3,die_area_um2,3.9847e+06
+xtc_top_r3,excepted_endpoints,162
+xtc_top_r3,exceptions,8
+xtc_top_r3,hold_slack_ns,0.110699
+xtc_top_r3,max_delays_ns,22.5
+xtc_top_r3,period_ns,10
+xtc_top_r3,power_mw,107.086
+xtc_top_r3,setup_slack_ns,0.280694
+xtc_top_r3,synth_cells,16213
+xtc_top_r3,timed_endpoints,17180
+xtc_top_r3,wire_length_um,3.06566e+06

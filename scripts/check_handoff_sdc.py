@@ -10,8 +10,10 @@ LEVELS = ("xtc_quad", "xtc_top")
 MODES = ("func", "shift")
 CORNERS = ("ss", "tt", "ff")
 
-# The commands of SDC 2.1, its object queries included
+# The commands of SDC 2.1, its object queries included, and Tcl's list,
+# which SDC allows for a list of objects
 SDC_COMMANDS = {
+    "list",
     "all_clocks", "all_inputs", "all_outputs", "all_registers", "create_clock",
     "create_generated_clock", "create_voltage_area", "current_design", "current_instance",
     "get_cells", "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs", "get_nets",

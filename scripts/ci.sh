@@ -79,5 +79,15 @@ step r21-quad-final   make r21-quad-final
 step eco2-patch       make eco2-patch
 step eco2-equivalence make eco2-equivalence
 
+# Release 3.0: patched sources and their function at both levels with the
+# gap of 15 at 10 ns, and the partition through placement with its proof
+step r3-src           make r3-src
+step signoff-top-r3   signoff run signoff/xtc_top_r3.toml  --only lock,design,bench -j 8 --out build/signoff/ci_top_r3
+step signoff-quad-r3  signoff run signoff/xtc_quad_r3.toml --only lock,design,bench -j 8 --out build/signoff/ci_quad_r3
+step r3-quad-place    make r3-quad-place
+step r3-quad-equivalence make r3-quad-equivalence
+step r3-quad-floorplan make r3-quad-floorplan-check
+step r3-quad-early    make r3-quad-early
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

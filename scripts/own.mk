@@ -69,8 +69,11 @@ own_spef = $(OWN_SIGNOFF_DIR)/$1/parasitics/$(OWN_EXTRACT_$2).spef
 # $(call own_flat,MODE,CORNER,PARTITION_SPEF,OUTPUT) times the top with its
 # four partitions in one session, each level with its own parasitics.
 # The SRAMs keep their typical view at both corners.
+OWN_SDC_func  ?= constraints/xtc_top_func.sdc
+OWN_SDC_shift ?= constraints/xtc_top_shift.sdc
+
 own_flat = rm -f $4.rpt $4.arrivals; \
-    FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_SDC=constraints/xtc_top_$1.sdc \
+    FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_SDC=$(OWN_SDC_$1) \
     FLAT_CELL_LIB=$(OWN_LIB_$2) FLAT_SRAM_LIB=$(SRAM_LIB) \
     FLAT_PARTITION_NETLIST=$(OWN_PARTITION)/6_final.v FLAT_PARTITION_SPEF=$3 \
     FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(call own_spef,$(OWN_TOP_CONFIG),$2) \

@@ -33,7 +33,10 @@ $(ECO1_STAMP):
 	@cd $(ECO1_SRC) && python3 model/gen_cases.py $(ECO1_CASE_OPTIONS) --output tests/cases > /dev/null
 	@touch $@
 
-ECO1_QUAD_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(QUAD_RTL))
+# The list is taken from the committed sources, not from QUAD_RTL. A
+# release's partition make sets QUAD_RTL to its own copy, and the rule
+# below would then make that copy wait for ECO 1's patch.
+ECO1_QUAD_RTL := $(addprefix $(ECO1_SRC)/,rtl/xtc_pkg.sv $(sort $(wildcard rtl/xtc_quad*.sv)) rtl/xtc_clock_gate.sv)
 
 $(ECO1_QUAD_RTL): $(ECO1_STAMP) ;
 
