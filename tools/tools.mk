@@ -82,6 +82,21 @@ equivalence = rm -rf $1 && mkdir -p $1/in $1/out \
     && grep Verdict: $1/out/eqcheck.log > $1/verdict.txt \
     || { tail -20 $1/out/*.log; exit 1; }
 
+# $(call equivalence_boxes,DIR,TOP,JOB,NETLIST,STAGES,REMOVED_PORTS,RTL,LIBS)
+# is equivalence for a level that holds hard blocks: the Liberty views LIBS
+# (the SRAM's and the partition's) turn them into boxes, compared at their
+# pins, in the reference and in the job (@LIBS@).
+equivalence_boxes = rm -rf $1 && mkdir -p $1/in $1/out \
+    && $(SYNTH_TOOL) ref --top $2 --lib $(SLOW_LIB) $(foreach lib,$8,--lib $(lib)) \
+           $(foreach port,$6,--remove-port $(port)) -o $1/in/ref.v $7 > $1/out/ref.log 2>&1 \
+    && python3 tools/strip_ports.py $4 $1/in/net.v $6 \
+    && cp -r $5 $1/in/stages \
+    && sed -e 's|@SLOW_LIB@|$(SLOW_LIB)|' \
+           -e "s|@LIBS@|$(foreach lib,$8,, '$(abspath $(lib))')|" $3 > $1/job.yaml \
+    && (cd $$(realpath $1) && $(EQUIV_TOOL) --config job.yaml > out/eqcheck.log 2>&1) \
+    && grep Verdict: $1/out/eqcheck.log > $1/verdict.txt \
+    || { tail -20 $1/out/*.log; exit 1; }
+
 # $(call equivalence_refused,...) takes the arguments of equivalence and
 # passes only when eqcheck finds the netlist different from the RTL (exit 1
 # with a NOT-EQUIVALENT verdict). A proof, no answer or a crash fails.
