@@ -16,11 +16,11 @@ already placed inside it and is never placed by the chip. Function, pipeline
 and register map are given in the Manizales-XTC Specification and the
 Manizales-XTC Interface.
 
-The hand-off folder holds release 3.0 by default (runs r40 to r44), the 100
-MHz grade. It is release 2.2's function with the pair gap of 15 fine steps,
-146.5 ps at the 10.0 ns vector period, laid out afresh at both levels
-(Manizales-XTC Specification, section 13). Its top keeps release 2.0's die,
-ports, pin shapes, pin order and outline, as its sign-off's frozen check
+The hand-off folder holds release 3.0 by default (commit b149515, runs r40 to
+r45), the 100 MHz grade. It is release 2.2's function with the pair gap of 15
+fine steps, 146.5 ps at the 10.0 ns vector period, laid out afresh at both
+levels (Manizales-XTC Specification, section 13). Its top keeps release 2.0's
+die, ports, pin shapes, pin order and outline, as its sign-off's frozen check
 shows, so a chip floorplan made for release 2.0 takes its LEF unchanged. The
 chip must drive ``clk_vec`` at 10.0 ns and keep the block's port budgets of
 section 6.1, which are the same in nanoseconds as in release 2.2. An AHB-Lite

@@ -1979,9 +1979,10 @@ shuts in three.
 13.8 Results
 ============
 
-Both levels of release 3.0 gave SIGNOFF PASS in run r44. The figures
-below are those of its sign-off runs and of the project's own checks on
-the same layouts. Paths through the SRAMs and the power rest on the
+Both levels of release 3.0 gave SIGNOFF PASS in run r44, and again in the
+release run r45 from a clean checkout of commit b149515, whose layouts came
+out byte for byte the same. The figures below are those of the sign-off
+runs and of the project's own checks. Paths through the SRAMs and the power rest on the
 macros' typical view and are estimates.
 
 ==================================  ====================================================
@@ -2008,5 +2009,8 @@ up to 91 ps worse at the partition and 149 ps worse at the top, because
 the flow also times the partition's scan outputs, which sign-off leaves to
 the scan check, and because the flow's reference for the top's port budgets
 is a spare flip-flop, which sign-off leaves out of the mean clock arrival.
-The worst path that both time, the aggressor path, lies within 2 ps.
+The worst path that both time, the aggressor path, lies within 2 ps. The
+routed top is proved equal to the RTL by the equivalence checker with the
+SRAMs and partitions compared at their pins, and the partition's placed
+netlist with its scan chains, as in every release.
 

@@ -99,6 +99,8 @@ r43    none        xtc_top_r3 A, routed        -             -0.166     -       
 r43    none        xtc_top_r3 B, routed        -             -0.332     -          -         0         0      -
 r44    none        xtc_quad_r3 sign-off        12,887        +0.298     0          +0.133    0         0      152,200
 r44    none        xtc_top_r3 sign-off         27,557        +0.281     0          +0.111    0         0      242,070
+r45    b149515     xtc_quad_r3, release 3.0    12,887        +0.298     0          +0.133    0         0      152,200
+r45    b149515     xtc_top_r3, release 3.0     27,557        +0.281     0          +0.111    0         0      242,070
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.

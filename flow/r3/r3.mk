@@ -250,6 +250,35 @@ r3-checks: r3-final
 	$(MAKE) --no-print-directory r3-spares-bad || status=1; \
 	$(MAKE) --no-print-directory r3-spare-access || status=1; \
 	$(MAKE) --no-print-directory r3-spare-access-bad || status=1; \
+	$(MAKE) --no-print-directory r3-top-equivalence || status=1; \
+	$(MAKE) --no-print-directory r3-top-equivalence-bad || status=1; \
 	$(MAKE) --no-print-directory r3-own-checks || status=1; \
 	$(MAKE) --no-print-directory r3-own-checks-bad || status=1; \
 	exit $$status
+
+# ===============================================================
+# Equivalence of the routed top
+# ===============================================================
+
+# The routed top against release 3.0's RTL, with the SRAMs and the
+# partitions as boxes compared at their pins. Release 2.1's routed top, whose
+# engine answers a cycle earlier, must be refused.
+R3_TOP_LIBS := $(R3_TOP)/macros/$(SRAM_NAME).lib $(R3_QUAD)/xtc_quad_ss.lib
+R3_TOP_ONLY := $(filter-out $(R3_SRC)/rtl/xtc_quad%,$(R3_TOP_RTL))
+
+.PHONY: r3-top-equivalence r3-top-equivalence-bad
+r3-top-equivalence: r3-final
+	@echo "equivalence    xtc_top r3"
+	@$(call equivalence_boxes,$(R3_TOP)/equivalence,xtc_top,tools/equivalence_top.yaml,$(R3_TOP)/6_final.v,$(R3_TOP)/1_synth.stages,scan_out,$(R3_TOP_ONLY),$(R3_TOP_LIBS))
+	@cat $(R3_TOP)/equivalence/verdict.txt | cut -c1-160
+
+r3-top-equivalence-bad: r3-final
+	@status=0; \
+	( $(call equivalence_boxes,$(R3_DIR)/bad/top_equivalence,xtc_top,tools/equivalence_top.yaml,$(R21_TOP)/6_final.v,$(R3_TOP)/1_synth.stages,scan_out,$(R3_TOP_ONLY),$(R3_TOP_LIBS)) ) \
+	    > /dev/null 2>&1 || status=$$?; \
+	verdict=$$(grep -h -o 'Verdict: [A-Z-]*' $(R3_DIR)/bad/top_equivalence/out/eqcheck.log 2>/dev/null | tail -1); \
+	if [ $$status -ne 0 ] && [ "$$verdict" = "Verdict: NOT-EQUIVALENT" ]; then \
+	    echo "refused release 2.1's routed top: $$verdict"; \
+	else \
+	    echo "FAIL release 2.1's routed top was not refused (exit $$status, $${verdict:-no verdict})"; exit 1; \
+	fi

@@ -13,7 +13,7 @@ eight 1024 x 8 SRAMs.
 
 ![Routed top, release 3.0](doc/images/xtc_top_r3.png)
 
-The picture shows the routed top of release 3.0 (run r44), drawn from its
+The picture shows the routed top of release 3.0 (runs r44 and r45), drawn from its
 GDS by `flow/top/layout_picture.py` and reduced to 600 pixels (run r31
 gives the command): the four mirrored partitions at the north and south
 edges, the two 2 x 2 SRAM blocks, the crossbar bands between them and the
@@ -28,7 +28,7 @@ spine in the middle. The die is 2,141.76 x 1,860.48 um.
 | 2.0 | d309ff7 | r25 to r32 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
 | 2.1 | 4cb8124 | r37, r39 | release 2.0 with spare cells at both levels, signed off at both levels; its first pool (0b40fb8, r33 to r36) is superseded |
 | 2.2 | 2f23588 | r38, r39 | ECO 2 (a pair gap of 12 steps) in metal alone on release 2.1, signed off at both levels; the 80 MHz grade |
-| 3.0 | this commit | r40 to r44 | release 2.2's function at 100 MHz (a pair gap of 15 steps), laid out afresh at both levels with spare cells, signed off at both levels |
+| 3.0 | b149515 | r40 to r45 | release 2.2's function at 100 MHz (a pair gap of 15 steps), laid out afresh at both levels with spare cells, signed off at both levels |
 
 Release 3.0 is the 100 MHz grade: release 2.2's function with the pair gap
 of 15 fine steps, which is release 2.2's 146.5 ps at the 10.0 ns vector
@@ -50,54 +50,65 @@ um2 (specification, section 8.3).
 ## Targets and results
 
 The table compares the specification's targets with the figures of
-release 3.0 from its sign-off runs and own checks (run r44), on the layouts
-that `make r3-final` builds from this commit. Slack is at the slow corner
-(ss, 1.60 V, 100 C) with 5% OCV unless stated. Figures that rest on the
-SRAMs' typical-only view are estimates. Release 2.2's figures are those of
-its release run r39.
+release 3.0 from the release run r45: `make signoff`, `make handoff` and
+`make handoff-timing` on a clean checkout of the release commit with an
+empty build folder, whose layouts came out byte for byte as in run r44.
+Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless stated.
+Figures that rest on the SRAMs' typical-only view are estimates. Release
+2.2's figures are those of its release run r39.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Vector clock, release 3.0 / release 2.2 | 10.0 ns (100 MHz) / 12.5 ns (80 MHz) | met at both levels / met at both levels | r44 / r39 |
-| Throughput | 16 edges per cycle | 16.00 | testbench workload at 10.0 ns, r44 |
-| Latency | at most 9 cycles | 9 | testbench workload at 10.0 ns, r44 |
-| Pair gap of release 3.0 | slot 2v+1 at least 15 fine steps (146.5 ps) after a carried edge | directed pairs at the gap and t_C = 765 pass at both levels | bench of `xtc_quad_r3` and `xtc_top_r3`, r44 |
-| Top die area | at most 3,988,000 um2 | 3,984,702 um2, 2,141.76 x 1,860.48 um, release 2.0's pins and outline (frozen check) | r44 |
-| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r44 |
-| Partition sign-off (`xtc_quad_r3`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r44 |
-| Top sign-off (`xtc_top_r3`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r44 |
-| Partition setup / hold slack, all modes and corners | at least 0 | +0.298 / +0.133 ns | r44 |
-| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.281 / +0.111 ns | r44 |
-| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.282, hold +0.111 ns | r44 |
-| Partition utilization, spare cells included | 54% (53.5% to 54.5%) | 54.4% (975.20 x 304.64 um) | r44 |
-| Spare cells within reach | every register within the stated reach of each type | 420 in the partition within 180 um, 672 in the top within 160 um | r44 |
-| Spare access | every spare's pins reachable with every other wire held | 420 of 420 | ECO 2's access trial, r44 |
-| Plain channels | at most 30 um | 10.1 um | r44 |
-| Insertion delay | at most 6.0 ns | 4.056 ns | r44 |
-| Skew within an instance | at most 0.5 ns | top 0.432 ns | r44 |
-| Skew across the block | at most 0.7 ns | 0.432 ns | r44 |
-| Tap arrivals | within 0.15 ns | 0.059 ns | r44 |
-| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.00% | r44 |
-| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r44 |
-| No control output unknown after reset | none | none of 158 | r44 |
-| Top power, workload, release 3.0 / release 2.2 (estimate) | none set | 107.1 mW at 100 MHz / 91.1 mW at 80 MHz | r44 / r39 |
-| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.0 ps at most | r44 |
-| Flow against sign-off, release 3.0 | within 10 ps, or the cause named | hold within 2 ps; func setup up to 149 ps pessimistic in the flow, whose port reference is a spare flop and which also times the scan outputs | r44 |
+| Vector clock, release 3.0 / release 2.2 | 10.0 ns (100 MHz) / 12.5 ns (80 MHz) | met at both levels / met at both levels | r45 / r39 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload at 10.0 ns, r45 |
+| Latency | at most 9 cycles | 9 | testbench workload at 10.0 ns, r45 |
+| Pair gap of release 3.0 | slot 2v+1 at least 15 fine steps (146.5 ps) after a carried edge | directed pairs at the gap and t_C = 765 pass at both levels | bench of `xtc_quad_r3` and `xtc_top_r3`, r45 |
+| Top die area | at most 3,988,000 um2 | 3,984,702 um2, 2,141.76 x 1,860.48 um, release 2.0's pins and outline (frozen check) | r45 |
+| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r45 |
+| Partition sign-off (`xtc_quad_r3`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r45 |
+| Top sign-off (`xtc_top_r3`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r45 |
+| Partition setup / hold slack, all modes and corners | at least 0 | +0.298 / +0.133 ns | r45 |
+| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.281 / +0.111 ns | r45 |
+| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.282, hold +0.111 ns | r45 |
+| Partition utilization, spare cells included | 54% (53.5% to 54.5%) | 54.4% (975.20 x 304.64 um) | r45 |
+| Spare cells within reach | every register within the stated reach of each type | 420 in the partition within 180 um, 672 in the top within 160 um | r45 |
+| Spare access | every spare's pins reachable with every other wire held | 420 of 420 | ECO 2's access trial, r45 |
+| Plain channels | at most 30 um | 10.1 um | r45 |
+| Insertion delay | at most 6.0 ns | 4.056 ns | r45 |
+| Skew within an instance | at most 0.5 ns | top 0.432 ns | r45 |
+| Skew across the block | at most 0.7 ns | 0.432 ns | r45 |
+| Tap arrivals | within 0.15 ns | 0.059 ns | r45 |
+| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.00% | r45 |
+| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r45 |
+| No control output unknown after reset | none | none of 158 | r45 |
+| Top power, workload, release 3.0 / release 2.2 (estimate) | none set | 107.1 mW at 100 MHz / 91.1 mW at 80 MHz | r45 / r39 |
+| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.0 ps at most | r45 |
+| Flow against sign-off, release 3.0 | within 10 ps, or the cause named | hold within 1 ps; func setup up to 149 ps pessimistic in the flow, whose port reference is a spare flop and which also times the scan outputs | r45 |
+| All twelve sign-off configurations | SIGNOFF PASS | 12 of 12 | r45 |
+| Releases 1.1, 2.0 and 2.2 unchanged | GDS, LEF and netlists as in r22, r32 and r39 | 8 of 8 checksums equal each | r45 |
+| Own checks, releases 1.0 to 3.0 | all pass | 7 of 7 each | r45 |
+| Routed top against the RTL | equivalent | EQUIVALENT, SRAMs and partitions compared at their pins | working tree of r45's netlist |
 
 ## Status
 
-Release 3.0 signs off at both levels at 10.0 ns (run r44), and the hand-off
-defaults to it. Its release run, `make signoff` on all twelve sign-off
-configurations from a clean checkout of this commit with the checksum
-comparisons of releases 1.1, 2.0 and 2.2, is run r45. Release 2.2 (commit
-2f23588, release run r39) remains the 80 MHz grade. No item of the sign-off
-is open, so the repository has no `signoff/pending`.
+Release 3.0 is commit b149515, of release run r45. In that run, on a clean
+checkout with an empty build folder, all twelve sign-off configurations of
+releases 1.0 to 3.0 gave SIGNOFF PASS, every own check of the six releases
+passed, the hand-off of release 3.0 was built and timed within 0.0 ps of
+sign-off, and the hand-offs of releases 1.1, 2.0 and 2.2 gave their recorded
+checksums. Release 2.2 (commit 2f23588, release run r39) remains the 80 MHz
+grade. No item of the sign-off is open, so the repository has no
+`signoff/pending`. CI passed 41 of 41 steps in 17 minutes on four cores at
+commit b149515 (run r45).
 
 Still open, outside the sign-off: in releases 1.0 to 2.2 one mutant
 survives at each level (specification, section 12.1), and no capture
-pattern set has been generated, so the stuck-at coverage of the scan test is not known. Three of
-the top's spare flops were resized by placement repair before the clock
-tree, which the spare report names. runs/ holds the table of runs and their
+pattern set has been generated, so the stuck-at coverage of the scan test
+is not known. Three of the top's spare flops were resized by placement
+repair before the clock tree, which the spare report names. The proof of
+release 3.0's routed top by the equivalence checker joined `make r3-checks`
+after the release commit, so run r45's `make signoff` did not run it; it
+passed on the same netlist. runs/ holds the table of runs and their
 records.
 
 Release 1.0's RTL is frozen at commit 3d01ee6. The changes of releases 1.1,
