@@ -97,6 +97,17 @@ equivalence_boxes = rm -rf $1 && mkdir -p $1/in $1/out \
     && grep Verdict: $1/out/eqcheck.log > $1/verdict.txt \
     || { tail -20 $1/out/*.log; exit 1; }
 
+# $(call equivalence_boxes_refused,...) takes the arguments of
+# equivalence_boxes and passes only on a NOT-EQUIVALENT verdict.
+equivalence_boxes_refused = status=0; \
+    ( $(call equivalence_boxes,$1,$2,$3,$4,$5,$6,$7,$8) ) > /dev/null 2>&1 || status=$$?; \
+    verdict=$$(grep -h -o 'Verdict: [A-Z-]*' $1/out/eqcheck.log 2>/dev/null | tail -1); \
+    if [ $$status -ne 0 ] && [ "$$verdict" = "Verdict: NOT-EQUIVALENT" ]; then \
+        echo "refused $4: $$verdict"; \
+    else \
+        echo "FAIL $4 was not refused (exit $$status, $${verdict:-no verdict})"; exit 1; \
+    fi
+
 # $(call equivalence_refused,...) takes the arguments of equivalence and
 # passes only when eqcheck finds the netlist different from the RTL (exit 1
 # with a NOT-EQUIVALENT verdict). A proof, no answer or a crash fails.
