@@ -273,12 +273,4 @@ r3-top-equivalence: r3-final
 	@cat $(R3_TOP)/equivalence/verdict.txt | cut -c1-160
 
 r3-top-equivalence-bad: r3-final
-	@status=0; \
-	( $(call equivalence_boxes,$(R3_DIR)/bad/top_equivalence,xtc_top,tools/equivalence_top.yaml,$(R21_TOP)/6_final.v,$(R3_TOP)/1_synth.stages,scan_out,$(R3_TOP_ONLY),$(R3_TOP_LIBS)) ) \
-	    > /dev/null 2>&1 || status=$$?; \
-	verdict=$$(grep -h -o 'Verdict: [A-Z-]*' $(R3_DIR)/bad/top_equivalence/out/eqcheck.log 2>/dev/null | tail -1); \
-	if [ $$status -ne 0 ] && [ "$$verdict" = "Verdict: NOT-EQUIVALENT" ]; then \
-	    echo "refused release 2.1's routed top: $$verdict"; \
-	else \
-	    echo "FAIL release 2.1's routed top was not refused (exit $$status, $${verdict:-no verdict})"; exit 1; \
-	fi
+	@$(call equivalence_boxes_refused,$(R3_DIR)/bad/top_equivalence,xtc_top,tools/equivalence_top.yaml,$(R21_TOP)/6_final.v,$(R3_TOP)/1_synth.stages,scan_out,$(R3_TOP_ONLY),$(R3_TOP_LIBS))
