@@ -10,6 +10,8 @@ THREADS   ?= 8
 
 include flow/common/platform.mk
 include flow/common/stages.mk
+include flow/common/sram.mk
+include sram/sram.mk
 include tools/tools.mk
 include flow/quad/quad.mk
 -include flow/top/top.mk
@@ -21,6 +23,7 @@ include flow/eco2/eco2.mk
 include flow/eco2/top.mk
 include flow/r3/r3.mk
 include flow/r3/pictures.mk
+include flow/r31/r31.mk
 
 .PHONY: all clean
 
@@ -95,18 +98,22 @@ SIGNOFF_JOBS     ?= 5
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_FAILED   := $(BUILD_DIR)/signoff/failed.txt
 
-# Partition and top of each release, and the make target of its layouts
-# and of its own checks
-SIGNOFF_RELEASES := xtc_quad:xtc_top xtc_quad_eco1:xtc_top_eco1 xtc_quad_r2:xtc_top_r2 \
-                    xtc_quad_r21:xtc_top_r21 xtc_quad_eco2:xtc_top_eco2 xtc_quad_r3:xtc_top_r3
-SIGNOFF_LAYOUTS  := quad-final top-final eco1-final eco1-picture r2-final r21-final eco2-final r3-final
-SIGNOFF_CHECKS   := own-checks eco1-checks r2-checks r21-checks eco2-checks r3-checks
+# Partition and tops of each release, the longest chains first, and the
+# make targets of its layouts and of its own checks. Release 3.1 keeps
+# release 3.0's partition.
+SIGNOFF_RELEASES := xtc_quad_r3:xtc_top_r3:xtc_top_r31 xtc_quad_eco2:xtc_top_eco2 \
+                    xtc_quad:xtc_top xtc_quad_eco1:xtc_top_eco1 xtc_quad_r2:xtc_top_r2 xtc_quad_r21:xtc_top_r21
+SIGNOFF_LAYOUTS  := sram-views quad-final top-final eco1-final eco1-picture r2-final r21-final eco2-final r3-final r31-final
+SIGNOFF_CHECKS   := own-checks eco1-checks r2-checks r21-checks eco2-checks r3-checks r31-checks
 
-# One release's pair of runs, for sh -c with the pair as its argument
-signoff_pair = partition=$${1%%:*}; top=$${1\#\#*:}; \
-    { signoff run signoff/$$partition.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$$partition; first=$$?; \
-      signoff run signoff/$$top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$$top; second=$$?; \
-      [ $$first -eq 0 ] && [ $$second -eq 0 ]; } > $(BUILD_DIR)/signoff/$$top.release.log 2>&1
+# One partition's runs and its tops', for sh -c with the list as its
+# argument. The log is named after the last top.
+signoff_pair = partition=$${1%%:*}; tops=$$(echo $${1\#*:} | tr : " "); last=$${1\#\#*:}; \
+    { signoff run signoff/$$partition.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$$partition; status=$$?; \
+      for top in $$tops; do \
+          signoff run signoff/$$top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$$top || status=1; \
+      done; \
+      [ $$status -eq 0 ]; } > $(BUILD_DIR)/signoff/$$last.release.log 2>&1
 
 # make -n still runs every recipe line that holds $(MAKE), so that the
 # sub-make can print its own lines. The sign-off runs therefore share no

@@ -26,7 +26,10 @@ first pool (run r35) and are fixed by its revised pool (run r37), and rows
 34 to 36 were found in the route of ECO 2 on it (run r38). Rows 37 to 41
 are the findings of the review of releases 2.1 and 2.2, fixed in release
 3.0, and rows 42 to 46 were found in release 3.0's trials and layouts (runs
-r40 to r44). Every fix listed has been taken into the specification.
+r40 to r44). Rows 47 to 52 are the findings of the review of release 3.0:
+row 47, the SRAM's timing at the sign-off corners, is fixed by release 3.1,
+and rows 48 to 50 stay open until a level is laid out anew. Every
+fix listed has been taken into the specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -298,4 +301,37 @@ No.  Failing case                                        Severity  Fix or reason
 46   A diode at an SRAM chip select left OpenROAD's      medium    Release 3.0's repair of the routed top puts a    Run r43: the final layout's check passed.
      met3 side-area check failing on a 400 um net                  ``buf_8`` beside each macro pin that the check
      (run r42).                                                    names, which leaves the pin a short wire.
+47   The SRAM's only timing view is typical, and         high      Sign-off, flat timing and the hand-off time the  Input decks at four corners (make
+     sign-off timed it at ss and ff under a derate of              SRAMs with views bounded by the cell ratios and  sram-input-flops); sign-off of every top with the
+     10%, while the kit's cells move 1.60 to 2.16 times            by transistor-level measurements of the macro's  bounded views and release 3.1's sign-off (run
+     at ss and 0.62 to 0.83 times at ff, the view's                input side (specification, section 14). Release  r46).
+     hold of -0.056 ns cannot be scaled, and the view              3.0 misses hold by 0.051 ns under the bound and
+     does not model the old read word lost after the               release 2.0 setup by 0.095 ns, both listed in
+     next rising edge.                                             signoff/pending. Release 3.1 clocks the SRAMs
+                                                                   earlier by an ECO of release 3.0's routed top.
+                                                                   The access at ss rests on the cell ratio, since
+                                                                   the whole-macro read decks did not finish.
+48   The flow takes a spare flip-flop                    low       Open. No level was laid out anew for release     Not run.
+     (spare_12_sdfrtp_1_0) as the reference of the                 3.1, whose top is an ECO of a routed layout, so
+     top's port budgets and times the partition's scan             no flow stage took the fix. The next flow that
+     outputs in func mode, so its func setup reads 149             lays out a level takes sign-off's reference and
+     ps (top) and 91 ps (partition) worse than sign-off            times what sign-off times.
+     (run r45).
+49   flow/r3/top_place_global.tcl moves crossbar and     low       Open for the same reason. The next top layout    Not run.
+     input registers after global placement, which the             keeps them in their bands by a region that the
+     timing-driven placer never sees.                              placer honours, or shows that the move costs
+                                                                   nothing.
+50   Placement repair resized three of release 3.0's     low       Open for the same reason. Release 3.1's ECO      Run r46: the ECO report lists the cells added.
+     top spare flip-flops before the clock tree.                   repairs no timing by resizing, and adds only
+                                                                   clock buffers, delay cells and antenna diodes,
+                                                                   so it touches no spare.
+51   Three layouts of runs r43 and r44 lost their        medium    Release 3.1's layout target (make r31-final)     Run r46: the picture written by the layout target.
+     pictures.                                                     writes the routed top's picture as one of its
+                                                                   outputs.
+52   Trial rebuilds in different build folders differed  low       None needed. The trials ran with different       Release 3.0 rebuilt in two folders of different
+     by up to 0.67 ns.                                             inputs: one changed its constraints between      path length, at 4 and 8 threads: databases,
+                                                                   routing and timing (0.52 ns), and the others     netlists, DEFs and timing reports byte-identical
+                                                                   differed in settings, layout scripts and a       to run r45, apart from SPEF dates and the
+                                                                   wrapped layout command (0.13 to 0.19 ns). Only   partition GDS time stamps.
+                                                                   trial settings depended on it.
 ===  ==================================================  ========  ===============================================  ==================================================

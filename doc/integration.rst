@@ -93,7 +93,7 @@ merges the patched partition.
 ``make handoff`` copies the views of both levels into ``build/handoff/``. The
 SPEF files come from the sign-off run of each level, so both runs must be
 made first, and ``make handoff`` stops and names the run when one of their
-SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1, 2.0, 2.1, 2.2 or 3.0, by default 3.0)
+SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1, 2.0, 2.1, 2.2, 3.0 or 3.1, by default 3.1)
 selects the level folders, the sign-off runs and the stages that the manifest
 names for each level's GDS, abstract and netlist. ``MANIFEST.txt`` lists every
 file with the stage or sign-off run that wrote it, the release and commit it
@@ -105,14 +105,14 @@ File                                Content
 ==================================  ===================================================
 ``MANIFEST.txt``                    file, stage, commit and SHA-256 of every view, the
                                     time stamp of the GDS files, and the top's Liberty
-                                    pins marked as estimates
+                                    pins whose arcs pass through an SRAM
 ``xtc_top/xtc_top.gds``             assembled block, with the partitions and SRAMs
                                     merged
 ``xtc_top/xtc_top.lef``             abstract for the chip floorplan
 ``xtc_top/xtc_top_ss.lib``,         timing views of the block's ports at ss 100C 1.60V,
 ``_tt.lib``, ``_ff.lib``            tt 25C 1.80V and ff -40C 1.95V, on the top's SPEF of
-                                    the corner. Arcs that rest on the SRAMs'
-                                    typical-only view are marked as estimates.
+                                    the corner, with the SRAMs' bounded views at ss
+                                    and ff (section 10.1)
 ``xtc_top/xtc_top.v``,              netlist without and with supply pins, with the
 ``xtc_top_pg.v``                    partitions and SRAMs as instances
 ``xtc_top/xtc_top_ss.spef``,        sign-off's extraction of the top at ss, tt and ff,
@@ -124,6 +124,9 @@ File                                Content
 ``xtc_quad/xtc_quad_ss.lib``, ...   the partition's Liberty views, netlists, SPEF and
 ``xtc_quad_shift_ff.sdc``           SDCs, named as for the top
 ``xtc_quad/xtc_quad_budgets.txt``   the port budgets the partition was closed against
+``sram/..._ss_100C_1v60.lib``,      bounded timing views of the SRAM at ss and ff,
+``..._ff_n40C_1v95.lib``            which the chip's timer must read in place of the
+                                    kit's view at those corners
 ==================================  ===================================================
 
 The Liberty views, SPEF and SDCs of one corner go together. Each level's
@@ -150,11 +153,14 @@ simulation            ``xtc_top.v`` and ``xtc_quad.v`` with the sky130hd and SRA
 ====================  ===================================================================
 
 ``xtc_top.gds`` already holds the partitions and the SRAMs, so the chip merges
-only that file. The SRAM's LEF, Liberty and models come from the PDK. The
-block was timed with a copy of the SRAM's Liberty view that limits the
-transition at ``addr0``, ``addr1`` and ``wmask0`` to 0.5 ns instead of
-0.04 ns, which no cell meets at ss (Manizales-XTC Specification, section 4),
-and a flat chip analysis must make the same change.
+only that file. The SRAM's LEF and models come from the PDK. Its timing at
+tt is the PDK's view, and at ss and ff the folder's bounded views in
+``sram/`` (Manizales-XTC Specification, section 14), which also model the
+old read data letting go after the next rising edge. The block was laid out
+with a copy of the SRAM's Liberty view that limits the transition at
+``addr0``, ``addr1`` and ``wmask0`` to 0.5 ns instead of 0.04 ns, which no
+cell meets at ss (Manizales-XTC Specification, section 4), and sign-off
+holds those pins to the SDC's limit, as a flat chip analysis must.
 
 Every GDS stream records the time at which it was written. The hand-off
 gives every BGNLIB and BGNSTR record of its GDS copies one fixed time, the
@@ -192,12 +198,13 @@ folder's SDC can name another one than sign-off did. At ss the top's
 ``u_crossbar.u_select.g_victim[14].g_slot[6].word[1]`` in the folder and from
 ``u_crossbar.agg_valid[72]`` in sign-off. Their mean arrivals in the folder's
 timing at ss are 3.80137 and 3.80109 ns, which gives the 0.3 ps of setup
-below. The SRAM derate names the library of the PDK's Liberty view
-(``sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib``), which the chip's
-timer must read under that name.
+below. The SRAM derate names the library of the SRAM view of the file's
+corner, the PDK's ``sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib`` at tt
+and the folder's ``..._ss_100C_1v60_bound`` and ``..._ff_n40C_1v95_bound``
+at ss and ff, which the chip's timer must read under those names.
 
 ``make handoff-timing`` times the top from the folder alone in OpenSTA, with
-the PDK's sky130hd and SRAM Liberty views, in both modes at ss and ff, and
+the PDK's sky130hd views and the folder's SRAM views, in both modes at ss and ff, and
 each session reads the SDC and SPEF of its corner. It compares the setup WNS
 and the worst hold slack of each session with sign-off's figures for the same
 views, and passes when each lies within 5 ps. Those figures come from a

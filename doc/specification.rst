@@ -268,11 +268,13 @@ at {1, index}. Port 0 is also used by the configuration engine, which reaches
 both tables of the macro at {c[0], index}. A write at edge E stores at E. A read
 at edge E gives data after the falling edge and is captured at E+1.
 
-The macros have a typical Liberty view only. It stands in at every corner with
-twice the derate of the cells (10% instead of 5%), and every SRAM timing figure
-in this document is an estimate. The view also limits the transition at
-``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, which no cell meets at the slow
-corner. The flow reads a copy of the view that limits these pins to 0.5 ns, the
+The macros have a typical Liberty view only. Until release 3.0 it stood in
+at every corner with twice the derate of the cells (10% instead of 5%), and
+every SRAM timing figure of sections 11 to 13 is an estimate. Sign-off of
+every release now times the SRAMs at ss and ff with views bounded by
+transistor-level measurements of the macro (section 14). The view also
+limits the transition at ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns,
+which no cell meets at the slow corner. The flow reads a copy of the view that limits these pins to 0.5 ns, the
 view's default for its other pins, and the sign-off configuration of the top
 lists them with that reason.
 
@@ -1290,7 +1292,8 @@ register at n+5 has half a period. With the ``tab_rdata`` budget of 8.5 ns the
 partition keeps 3.65 ns for its input wire, the multiplexer that zeroes an
 unread correction and the setup. The top keeps 2.25 ns after the falling edge
 for the read (about 0.6 ns) and the return wire (up to 1.65 ns). The figures rest
-on the macros' typical view and are estimates.
+on the macros' typical view and are estimates. Section 14 times the read again
+with the measured bound.
 
 11.4 Aggressor slots
 ====================
@@ -1839,6 +1842,7 @@ The read data come after the falling edge at 5.0 ns. With the
 wire, the zeroing multiplexer and the setup, and the top keeps 2.25 ns after
 the edge for the read and the return wire, as in release 2.2. The figures
 rest on the macros' typical view under its 10% derate and are estimates.
+Section 14 times the read again with the measured bound.
 
 13.5 Pipeline and changed modules
 =================================
@@ -2014,3 +2018,210 @@ routed top is proved equal to the RTL by the equivalence checker with the
 SRAMs and partitions compared at their pins, and the partition's placed
 netlist with its scan chains, as in every release.
 
+--------------------------------------
+14 SRAM timing at the sign-off corners
+--------------------------------------
+
+The kit characterises ``sky130_sram_1kbyte_1rw1r_8x1024_8`` at tt, 1.80 V,
+25 C only. Up to release 3.0 that view stood in at ss (1.60 V, 100 C) and
+ff (1.95 V, -40 C) under a derate of 1.10 late and 0.90 early (section 4).
+This section measures the macro at its transistors, bounds its timing at
+both sign-off corners, times every release again with the bound, and fixes
+the release that fails.
+
+14.1 Finding
+============
+
+A derate of 10% does not cover the corners. The kit's own cells move far
+more, as the ratios of their ``cell_rise`` tables to the typical ones show
+(``buf_2``, ``nand2_1`` and ``dfxtp_1``, smallest input slew, first four
+load points, compared at equal table position and at equal load). The
+kit's sibling macro ``sram_1rw1r_32_256_8_sky130`` is characterised at
+several conditions, and its figures are listed beside them.
+
+======================================================  ==============================
+Figure                                                  Value
+======================================================  ==============================
+cell ratio, ss_100C_1v60 to tt                          1.60 to 2.155
+cell ratio, ff_n40C_1v95 to tt                          0.615 to 0.83
+sibling clock-to-``dout``, tt 1.80 V 25 C               0.449 ns
+sibling clock-to-``dout``, ss 1.80 V 25 C               0.494 ns
+sibling clock-to-``dout``, tt 1.70 V 25 C               0.476 ns
+sibling clock-to-``dout``, tt 1.80 V 100 C              5.919 ns
+8 x 1024 view, clock-to-``dout`` after the falling      0.363 to 0.508 ns
+edge
+8 x 1024 view, setup and hold of every input            0.103 ns, -0.056 ns
+8 x 1024 gate-level model, read data after the falling  3 ns
+edge
+======================================================  ==============================
+
+A hold of -0.056 ns cannot be scaled into a bound, since the macro clocks
+each input flip-flop through a clock driver of its own.
+
+14.2 Measurement
+================
+
+The macro was simulated in ngspice from the kit's SPICE netlist and device
+models at tt 1.80 V 25 C, tt 1.80 V 100 C, ss 1.60 V 100 C and ff 1.95 V
+-40 C. The decks, the scripts that write and read them, and the wire loads
+taken from the drawn layout are in ``sram/``, and ``sram/README.rst``
+describes them.
+
+The whole-macro decks write a word and read it back on both ports, with
+and without the wire loads. They gave no result. Reading the netlist alone
+takes about 55 minutes a deck, once the bitcells share one model card for
+each latch device, and the last set ended before its first time step when
+the runs were stopped. The access time, the hold of the old data
+and the setup of the whole macro are therefore not measured, and these
+decks are listed as not run in ``sram/measurements.csv``.
+
+The input deck holds the port-0 input side alone: the control logic that
+drives ``clk_buf0``, every flip-flop array on that net and the net's drawn
+wire load of 63.9 fF. An address bit toggles once a cycle, each time at
+another offset from the rising edge at the pin, in steps of 25 ps. Each
+corner ran in under three minutes (``make sram-input-flops``). Its results
+are listed below.
+
+=============  ============  ============  ============  ============
+Corner         Clock rise    Clock fall    Setup at the  Hold at the
+               to clk_buf0   to clk_buf0   pin           pin
+=============  ============  ============  ============  ============
+tt 1.80 V 25   0.310 ns      0.247 ns      -0.200 ns     0.275 ns
+tt 1.80 V 100  0.319 ns      0.247 ns      -0.250 ns     0.275 ns
+ss 1.60 V 100  0.582 ns      0.438 ns      -0.450 ns     0.525 ns
+ff 1.95 V -40  0.195 ns      0.159 ns      -0.150 ns     0.175 ns
+=============  ============  ============  ============  ============
+
+The input flip-flops take their clock through the macro's clock driver, so
+the window in which an input must be stable lies after the pin's edge. The
+view's hold of -0.056 ns is short of the measured hold by 0.23 ns at ff and
+by 0.58 ns at ss.
+
+Every event of a port follows ``clk_buf``. The sense amplifiers drive
+``dout`` without an output latch. Their enable is an AND of the inverted
+``clk_buf`` and the replica delay, so it falls after the next rising edge,
+and the bit lines, being precharged, then reach ``dout``. The old word is
+therefore held only until shortly after the next rising edge, which the
+view does not model, and ``dout`` cannot change before ``clk_buf`` has
+followed either clock edge.
+
+14.3 Bound
+==========
+
+The bound takes, for each quantity, the more pessimistic of what was
+measured and the view under the kit's cell ratio. t_view is the view's
+clock-to-``dout`` at 6.89 fF, 0.392 ns, r_ss the largest cell ratio at ss
+and r_ff the smallest at ff. The hold margin m_h is 0.05 ns. The quantities
+are listed below.
+
+=========================  ============================================  ============  ============
+Quantity                   Bound                                         ss_100C_1v60  ff_n40C_1v95
+=========================  ============================================  ============  ============
+``dout`` after the         late: the view times r_ss; early: the view     x 2.155       x 0.406
+falling edge               times the smaller of r_ff and the clock
+                           fall to ``clk_buf`` over t_view
+``dout`` after the next    the clock rise to ``clk_buf``, a new arc      0.581 ns      0.195 ns
+rising edge (old word
+lost)
+setup of every input       the larger of 0.103 r_ss and the measured     0.222 ns      0.103 ns
+                           setup at the pin; at ff the view's
+hold of every input        max(-0.056, 0) + the clock rise to            0.632 ns      0.245 ns
+                           ``clk_buf`` + m_h, and at least the
+                           measured hold at the pin + m_h
+pulse width and period     the view's, times r_ss at ss                  x 2.155       x 1
+=========================  ============================================  ============  ============
+
+With a measured access, the late delays would take the larger of r_ss and
+the measured access with its wire loads, plus a wire margin of 20%, over
+t_view, as ``sram/bound.toml`` provides (``read.source = "measured"``).
+Until then the access at ss rests on the cell ratio alone, which is the
+one figure of the bound that no measurement supports. The ss view is used
+for late delays and the ff view for early ones, since one Liberty table
+serves both. Sign-off keeps the constraints' derate of 1.10 late and 0.90
+early on the bounded views, as on the cells.
+
+``scripts/sram_views.py`` writes both views from the kit's view, the kit's
+cell libraries, ``sram/measurements.csv``, ``sram/input_flops.csv`` and
+``sram/bound.toml`` (``make sram-views``) into the build folder. Every top's
+sign-off configuration names them for ss and ff and the kit's view for tt.
+No released flow reads them, so every released layout stays as it was, which
+the checksum comparisons of releases 1.1, 2.0, 2.2 and 3.0 show. The flat
+timing of the own checks and the hand-off read them too.
+
+14.4 Releases timed again
+=========================
+
+Every release was timed again by its sign-off configuration with the
+bounded views. ``make sram-retime`` also times each release flat in the
+functional mode, with the kit's view under its derate as the releases were
+signed off and with the bounded views, and writes the worst SRAM read,
+read-hold, input setup and input hold slacks of each at ss and ff. The
+table of the release run is in ``runs/r46_release_3_1.rst``.
+
+Release 3.0 misses hold at ff by 0.051 ns under the bound, from the
+configuration engine's ``table_select[4]`` to ``u_table4.u_sram/web0``, in
+both modes. Its sign-off and flat timing list the miss in
+``signoff/pending``. Release 2.0
+misses setup at ss by 0.095 ns, from ``u_table6.u_sram/dout0[3]`` to the
+engine's held read data ``response_rdata[3]``, and is listed there too.
+Releases 1.0, 1.1, 2.1 and 2.2 pass, release 2.2 with +0.008 ns of setup
+at ss. Release 2.0 is not fixed, since release 2.2 has replaced it as the
+80 MHz grade.
+
+14.5 Release 3.1
+================
+
+Release 3.1 is release 3.0 with the SRAMs clocked earlier, an ECO of the
+routed top (``flow/r31/r31.mk``, ``flow/sram_clock/sram_clock.tcl``). Each
+SRAM clock pin keeps the clock buffer of its own at the end of a branch of
+the top's register tree, and that buffer is fed from a new ``clkbuf_8``
+placed beside the tree buffer two levels higher. An earlier SRAM clock adds
+the difference to the hold of the SRAM inputs and to the read path, and
+takes it from the setup of the inputs and from the hold of the registers
+that take the read data at the next rising edge. Where such a register falls
+below a hold margin of 0.05 ns, a ``dlygate4sd3_1`` is placed at its data pin
+on a branch of its own. Only the new and changed nets are routed again, and
+every other cell keeps its place. The RTL, the partition, the latency and the
+function are release 3.0's.
+
+The options were tried on the routed tops with the flow's extraction, as
+listed below (slacks in ns, with the bounded views unless stated).
+
+===========================================  ==========  ==========  ==========  ==========
+Option                                       Read, ss    Read hold,  Input       Input
+                                                         ff          setup, ss   hold, ff
+===========================================  ==========  ==========  ==========  ==========
+3.0 as released                              +0.839      +0.115      +1.049      -0.056
+3.0, SRAM clock two levels up (release 3.1)  +1.478      +0.052      +0.646      +0.194
+3.0, three levels up, earlier trial views    +1.820      n/a         +0.257      +0.539
+2.2 as released                              +0.010      +0.237      +3.721      +0.064
+2.2, SRAM clock two levels up                +0.580      +0.099      +3.397      +0.148
+2.2, SRAM clock four levels up               +0.449      +0.053      +2.587      +0.433
+===========================================  ==========  ==========  ==========  ==========
+
+The address latched earlier, by moving the add and saturation ahead of the
+table-address register, would add a cycle to the aggressor path that
+binds release 3.0 (section 13.2) and needs the partition laid out anew, and
+a later capture of the read data would add a cycle of latency, which the
+nine cycles of section 3 leave only with a new pipeline stage in the
+partition. Neither was laid out, because the clock ECO meets every check.
+Release 2.2 passes under the bound, with a read slack of +0.008 ns at ss,
+so it is not changed. The same ECO on it, two levels up, gave +0.580 ns.
+
+Three levels up, sign-off timing of the trial left ``u_table2.u_sram/addr0[5]``
+0.107 ns short of its setup at ss, so two levels were taken. Four levels on
+release 2.2 needed 36 delay cells at registers inside the read path, which
+cost it more than the clock gained. Release 3.1 added 16 clock buffers and
+19 delay cells, and routed 68 nets again with no router violation. Its
+sign-off figures are those of the release run, in ``runs/r46_release_3_1.rst``.
+
+14.6 Review findings of release 3.0
+===================================
+
+Rows 47 to 52 of the design review list the findings. Release 3.1 lays out
+nothing anew, so the flow's port reference (row 48), the placement of the
+crossbar registers (row 49) and the spare flops resized before the tree
+(row 50) stay open for the next flow. Release 3.1's layout target writes its
+picture as one of its outputs (row 51). The trials that differed by folder
+(row 52) ran with different inputs, and release 3.0 rebuilt in two folders
+of different path length came out byte for byte the same.

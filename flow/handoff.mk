@@ -8,11 +8,11 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 # Release
 # ===============================================================
 
-# The release handed off, by default 3.0. It sets the level folders,
+# The release handed off, by default 3.1. It sets the level folders,
 # the sign-off runs whose parasitics are shipped, and the stages that the
 # manifest names for each level's GDS, abstract and netlist. Each of them
 # can also be named on the command line.
-HANDOFF_RELEASE ?= 3.0
+HANDOFF_RELEASE ?= 3.1
 
 HANDOFF_QUAD_1.0        := $(QUAD_DIR)
 HANDOFF_TOP_1.0         := $(TOP_DIR)
@@ -97,6 +97,24 @@ HANDOFF_QUAD_SDC_3.0       := constraints/xtc_quad_r3_func.sdc
 HANDOFF_QUAD_SHIFT_SDC_3.0 := constraints/xtc_quad_r3_shift.sdc
 HANDOFF_TOP_SDC_3.0        := constraints/xtc_top_r3_func.sdc
 HANDOFF_QUAD_VIEW_SDC_3.0  := $(BUILD_DIR)/r3/xtc_quad/xtc_quad_views.sdc
+
+# Release 3.1 is release 3.0 with the SRAMs clocked earlier by an ECO of
+# the routed top (flow/r31/r31.mk). The partition and the constraints are
+# release 3.0's.
+HANDOFF_QUAD_3.1        := $(BUILD_DIR)/r3/xtc_quad
+HANDOFF_TOP_3.1         := $(BUILD_DIR)/r31/xtc_top
+HANDOFF_QUAD_CONFIG_3.1 := xtc_quad_r3
+HANDOFF_TOP_CONFIG_3.1  := xtc_top_r31
+HANDOFF_STAGES_3.1      := \
+    --stage 'xtc_quad.gds=stream gds, flow/quad/stream_gds.py on the release 3.0 layout' \
+    --stage 'xtc_quad.lef=abstract, flow/quad/abstract.tcl on the release 3.0 layout' \
+    --stage 'xtc_quad.v=fill, flow/quad/final.tcl in the release 3.0 flow' \
+    --stage 'xtc_top.gds=stream gds, flow/top/stream_gds.py on the release 3.1 layout' \
+    --stage 'xtc_top.v=sram clock, flow/sram_clock/sram_clock.tcl on release 3.0'
+HANDOFF_QUAD_SDC_3.1       := constraints/xtc_quad_r3_func.sdc
+HANDOFF_QUAD_SHIFT_SDC_3.1 := constraints/xtc_quad_r3_shift.sdc
+HANDOFF_TOP_SDC_3.1        := constraints/xtc_top_r3_func.sdc
+HANDOFF_QUAD_VIEW_SDC_3.1  := $(BUILD_DIR)/r3/xtc_quad/xtc_quad_views.sdc
 
 ifeq ($(HANDOFF_STAGES_$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not a release of handoff.mk)
@@ -213,9 +231,15 @@ $(eval $(call stage,$(TOP_VIEW_SDC),flow/handoff.mk $(HANDOFF_TOP_SDC)))
 $(TOP_VIEW_SDC):
 	@sed -e '/set_driving_cell/d' -e '/set_case_analysis 0 \[get_ports scan_en\]/d' $(HANDOFF_TOP_SDC) > $@
 
-HANDOFF_TOP_LIBS_ss := $(HANDOFF_CELLS_ss) $(TOP_SRAM_LIB) $(HANDOFF_QUAD_VIEWS)/xtc_quad_ss.lib
-HANDOFF_TOP_LIBS_tt := $(HANDOFF_CELLS_tt) $(TOP_SRAM_LIB) $(HANDOFF_QUAD_VIEWS)/xtc_quad_tt.lib
-HANDOFF_TOP_LIBS_ff := $(HANDOFF_CELLS_ff) $(TOP_SRAM_LIB) $(HANDOFF_QUAD_VIEWS)/xtc_quad_ff.lib
+# The SRAMs take the bounded views at ss and ff (specification, section 14),
+# which the folder ships.
+HANDOFF_SRAM_ss := $(SRAM_SLOW_VIEW)
+HANDOFF_SRAM_tt := $(TOP_SRAM_LIB)
+HANDOFF_SRAM_ff := $(SRAM_FAST_VIEW)
+
+HANDOFF_TOP_LIBS_ss := $(HANDOFF_CELLS_ss) $(HANDOFF_SRAM_ss) $(HANDOFF_QUAD_VIEWS)/xtc_quad_ss.lib
+HANDOFF_TOP_LIBS_tt := $(HANDOFF_CELLS_tt) $(HANDOFF_SRAM_tt) $(HANDOFF_QUAD_VIEWS)/xtc_quad_tt.lib
+HANDOFF_TOP_LIBS_ff := $(HANDOFF_CELLS_ff) $(HANDOFF_SRAM_ff) $(HANDOFF_QUAD_VIEWS)/xtc_quad_ff.lib
 
 # $(call top_handoff_view,CORNER) writes the top's view at CORNER, on the
 # partition's hand-off view of that corner.
@@ -225,7 +249,7 @@ $(HANDOFF_TOP_VIEWS)/xtc_top_$1.lib:
 	@printf '%-14s xtc_top hand-off\n' "view $1"
 	@mkdir -p $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_LOGS)
 	@$(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP) VIEW_LIBS="$(HANDOFF_TOP_LIBS_$1)" VIEW_SDC=$(TOP_VIEW_SDC) \
-	    VIEW_SPEF=$(call handoff_spef,xtc_top,$1) VIEW_FILE=$$@ SRAM_PINS='u_table*.u_sram/*' \
+	    VIEW_SPEF=$(call handoff_spef,xtc_top,$1) VIEW_FILE=$$@ SRAM_PINS='u_table*.u_sram/*' VIEW_SRAM_LIB=$(HANDOFF_SRAM_$1) \
 	    $$(call pnr_stage,flow/common/handoff_view.tcl,$(HANDOFF_TOP_LOGS)/6_handoff_view_$1.log,)
 endef
 
@@ -289,9 +313,10 @@ HANDOFF_BAD       := $(BUILD_DIR)/handoff_bad/sdc
 HANDOFF_BAD_CASES := sourced variable missing_mode missing_corner
 
 .PHONY: handoff
-handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/common/gds_time.py
+handoff: $(HANDOFF_INPUTS) $(SRAM_SLOW_VIEW) $(SRAM_FAST_VIEW) scripts/handoff.py scripts/check_handoff_sdc.py flow/common/gds_time.py
 	@echo "handoff        $(HANDOFF_DIR)"
 	@python3 scripts/handoff.py --quad $(HANDOFF_QUAD) --top $(HANDOFF_TOP) \
+	    --sram-view ss=$(SRAM_SLOW_VIEW) --sram-view ff=$(SRAM_FAST_VIEW) \
 	    --quad-signoff $(HANDOFF_RUN_xtc_quad) --top-signoff $(HANDOFF_RUN_xtc_top) \
 	    --release $(HANDOFF_RELEASE) $(HANDOFF_STAGES_$(HANDOFF_RELEASE)) \
 	    --gds-epoch $(gds_epoch) --out $(HANDOFF_DIR)
@@ -317,8 +342,8 @@ handoff: $(HANDOFF_INPUTS) scripts/handoff.py scripts/check_handoff_sdc.py flow/
 # Hand-off timing against sign-off
 # ===============================================================
 
-# The top is timed from the hand-off folder alone, with the kit's cell and
-# SRAM Liberty, in both modes at ss and ff. Its setup and hold slacks must
+# The top is timed from the hand-off folder alone, with the kit's cell
+# Liberty and the folder's SRAM views, in both modes at ss and ff. Its setup and hold slacks must
 # lie within 5 ps of sign-off's figures for the same views. Each session
 # reads the SDC and SPEF of its corner. It reads the folder as make handoff
 # last left it.
@@ -342,7 +367,8 @@ $(HANDOFF_TIMING_REPORT): signoff/$(HANDOFF_TOP_CONFIG).toml \
 # $(call handoff_timing,FOLDER,REPORT,WORK) runs the four sessions side by
 # side, on one thread each.
 handoff_timing = python3 scripts/handoff_timing.py --folder $1 --report $2 --work $3 \
-    --corner ss,$(SLOW_LIB) --corner ff,$(FAST_LIB) --sram-lib $(SRAM_LIB) --jobs 4
+    --corner ss,$(SLOW_LIB),$1/sram/$(notdir $(SRAM_SLOW_VIEW)) \
+    --corner ff,$(FAST_LIB),$1/sram/$(notdir $(SRAM_FAST_VIEW)) --jobs 4
 
 .PHONY: handoff-timing handoff-timing-bad
 handoff-timing: $(HANDOFF_TIMING_REPORT)
@@ -379,7 +405,7 @@ handoff_refuse = if $(call handoff_timing,$3,$4,$(HANDOFF_TIMING_BAD)/$1) > $(HA
 handoff-timing-bad: $(HANDOFF_TIMING_REPORT)
 	@rm -rf $(HANDOFF_TIMING_BAD) && mkdir -p $(HANDOFF_TIMING_BAD) && touch $(HANDOFF_TIMING_BAD)/summary.txt
 	@for case in period unread corner; do \
-	    for level in xtc_quad xtc_top; do \
+	    for level in xtc_quad xtc_top sram; do \
 	        mkdir -p $(HANDOFF_TIMING_BAD)/$$case/$$level; \
 	        ln -s $(abspath $(HANDOFF_DIR))/$$level/* $(HANDOFF_TIMING_BAD)/$$case/$$level/; \
 	    done; \
@@ -417,6 +443,8 @@ RELEASE_2.0_COMMIT   := d309ff7
 RELEASE_2.0_RECORDED := runs/r32_handoff_checksums.txt
 RELEASE_2.2_COMMIT   := 2f23588
 RELEASE_2.2_RECORDED := runs/r39_handoff_checksums.txt
+RELEASE_3.0_COMMIT   := b149515
+RELEASE_3.0_RECORDED := runs/r45_handoff_checksums.txt
 
 # $(call release_handoff,RELEASE) builds the hand-off of RELEASE into
 # $(BUILD_DIR)/handoff_RELEASE.
@@ -446,3 +474,4 @@ endef
 $(eval $(call release_checksums,1.1))
 $(eval $(call release_checksums,2.0))
 $(eval $(call release_checksums,2.2))
+$(eval $(call release_checksums,3.0))

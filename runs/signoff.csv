@@ -111,11 +111,11 @@ xtc_top,core_area_um2,4.38491e+06
 xtc_top,die_area_um2,4.43105e+06
 xtc_top,excepted_endpoints,130
 xtc_top,exceptions,7
-xtc_top,hold_slack_ns,0.143885
+xtc_top,hold_slack_ns,0.048585
 xtc_top,max_delays_ns,12.5
 xtc_top,period_ns,12.5
 xtc_top,power_mw,91.7827
-xtc_top,setup_slack_ns,0.381595
+xtc_top,setup_slack_ns,0.220647
 xtc_top,synth_cells,16374
 xtc_top,timed_endpoints,16675
 xtc_top,wire_length_um,3.22646e+06
@@ -129,11 +129,11 @@ xtc_top_eco1,core_area_um2,4.38491e+06
 xtc_top_eco1,die_area_um2,4.43105e+06
 xtc_top_eco1,excepted_endpoints,130
 xtc_top_eco1,exceptions,7
-xtc_top_eco1,hold_slack_ns,0.143885
+xtc_top_eco1,hold_slack_ns,0.048585
 xtc_top_eco1,max_delays_ns,12.5
 xtc_top_eco1,period_ns,12.5
 xtc_top_eco1,power_mw,91.8067
-xtc_top_eco1,setup_slack_ns,0.381561
+xtc_top_eco1,setup_slack_ns,0.220647
 xtc_top_eco1,synth_cells,16374
 xtc_top_eco1,timed_endpoints,16675
 xtc_top_eco1,wire_length_um,3.22646e+06
@@ -147,11 +147,11 @@ xtc_top_eco2,core_area_um2,3.94098e+06
 xtc_top_eco2,die_area_um2,3.9847e+06
 xtc_top_eco2,excepted_endpoints,130
 xtc_top_eco2,exceptions,7
-xtc_top_eco2,hold_slack_ns,0.089057
+xtc_top_eco2,hold_slack_ns,0.064239
 xtc_top_eco2,max_delays_ns,12.5
 xtc_top_eco2,period_ns,12.5
 xtc_top_eco2,power_mw,91.0827
-xtc_top_eco2,setup_slack_ns,0.297301
+xtc_top_eco2,setup_slack_ns,0.008454
 xtc_top_eco2,synth_cells,16132
 xtc_top_eco2,timed_endpoints,16723
 xtc_top_eco2,wire_length_um,3.55531e+06
@@ -165,11 +165,11 @@ xtc_top_r2,core_area_um2,3.94098e+06
 xtc_top_r2,die_area_um2,3.9847e+06
 xtc_top_r2,excepted_endpoints,130
 xtc_top_r2,exceptions,7
-xtc_top_r2,hold_slack_ns,0.092489
+xtc_top_r2,hold_slack_ns,0.090376
 xtc_top_r2,max_delays_ns,12.5
 xtc_top_r2,period_ns,12.5
 xtc_top_r2,power_mw,91.4685
-xtc_top_r2,setup_slack_ns,0.342539
+xtc_top_r2,setup_slack_ns,-0.095056
 xtc_top_r2,synth_cells,15975
 xtc_top_r2,timed_endpoints,16675
 xtc_top_r2,wire_length_um,3.51634e+06
@@ -183,11 +183,11 @@ xtc_top_r21,core_area_um2,3.94098e+06
 xtc_top_r21,die_area_um2,3.9847e+06
 xtc_top_r21,excepted_endpoints,130
 xtc_top_r21,exceptions,7
-xtc_top_r21,hold_slack_ns,0.089057
+xtc_top_r21,hold_slack_ns,0.064239
 xtc_top_r21,max_delays_ns,12.5
 xtc_top_r21,period_ns,12.5
 xtc_top_r21,power_mw,91.0188
-xtc_top_r21,setup_slack_ns,0.297301
+xtc_top_r21,setup_slack_ns,0.008454
 xtc_top_r21,synth_cells,16132
 xtc_top_r21,timed_endpoints,16723
 xtc_top_r21,wire_length_um,3.55531e+06
@@ -201,7 +201,7 @@ xtc_top_r3,core_area_um2,3.94098e+06
 xtc_top_r3,die_area_um2,3.9847e+06
 xtc_top_r3,excepted_endpoints,162
 xtc_top_r3,exceptions,8
-xtc_top_r3,hold_slack_ns,0.110699
+xtc_top_r3,hold_slack_ns,-0.051122
 xtc_top_r3,max_delays_ns,22.5
 xtc_top_r3,period_ns,10
 xtc_top_r3,power_mw,107.086
@@ -209,3 +209,21 @@ xtc_top_r3,setup_slack_ns,0.280694
 xtc_top_r3,synth_cells,16213
 xtc_top_r3,timed_endpoints,17180
 xtc_top_r3,wire_length_um,3.06566e+06
+xtc_top_r31,bench_cycles,21599
+xtc_top_r31,bench_edges_per_cycle,16
+xtc_top_r31,bench_latency_cycles,9
+xtc_top_r31,bench_workload_end_ns,215845
+xtc_top_r31,bench_workload_start_ns,211845
+xtc_top_r31,cell_area_um2,242483
+xtc_top_r31,core_area_um2,3.94098e+06
+xtc_top_r31,die_area_um2,3.9847e+06
+xtc_top_r31,excepted_endpoints,162
+xtc_top_r31,exceptions,8
+xtc_top_r31,hold_slack_ns,0.009293
+xtc_top_r31,max_delays_ns,22.5
+xtc_top_r31,period_ns,10
+xtc_top_r31,power_mw,78.0702
+xtc_top_r31,setup_slack_ns,0.215708
+xtc_top_r31,synth_cells,16213
+xtc_top_r31,timed_endpoints,17180
+xtc_top_r31,wire_length_um,3.07261e+06

@@ -30,6 +30,10 @@ step tools            bash -c 'for tool in signoff verilator openroad klayout yo
 # Model and vectors
 step model            python3 -m pytest -q -p no:cacheprovider tests
 
+# SRAM views bounded at ss and ff, which every top's configuration names
+step sram-views       make sram-views
+step sram-views-bad   make sram-views-bad
+
 # Function
 step signoff-top      signoff run signoff/xtc_top.toml  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 step signoff-quad     signoff run signoff/xtc_quad.toml --only lock,design,bench -j 8 --out build/signoff/ci_quad

@@ -242,6 +242,47 @@ foreach {delay title} {max setup min hold} {
 }
 
 # ===============================================================
+# SRAM paths
+# ===============================================================
+
+# Read data leave the SRAMs after the falling edge and are held past the
+# next rising edge, and their inputs are captured on the rising one. In shift mode the SRAMs are held deselected,
+# so only the functional session must find these paths.
+set sram_inputs [get_pins -quiet {u_table*.u_sram/addr* u_table*.u_sram/din* u_table*.u_sram/csb* u_table*.u_sram/web* u_table*.u_sram/wmask*}]
+set sram_outputs [get_pins -quiet u_table*.u_sram/dout*]
+
+proc worst_sram_path {delay args} {
+    set path_ends [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $path_ends]} {
+        return {}
+    }
+    set path_end [lindex $path_ends 0]
+    set path [$path_end path]
+    list [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]
+}
+
+puts $out "\nWorst SRAM paths"
+puts $out [format "  %-12s %8s  %s" class slack "startpoint -> endpoint"]
+set sram_figure ""
+foreach {class delay way pins} [list read max -through $sram_outputs read_hold min -through $sram_outputs \
+                                      input_setup max -to $sram_inputs input_hold min -to $sram_inputs] {
+    set worst {}
+    if {[llength $pins]} {
+        set worst [worst_sram_path $delay $way $pins]
+    }
+    if {![llength $worst]} {
+        if {$mode eq "func"} {
+            verdict FAIL - "no timed SRAM $class path"
+        }
+        puts $out [format "  %-12s %8s" $class none]
+        continue
+    }
+    lassign $worst slack start end
+    puts $out [format "  %-12s %8.3f  %s -> %s" $class $slack $start $end]
+    append sram_figure [format ", SRAM %s %+.3f" $class $slack]
+}
+
+# ===============================================================
 # Clock arrivals
 # ===============================================================
 
@@ -278,7 +319,7 @@ close $file
 
 close $out
 set figure [format "setup %+.3f ns (TNS %.3f), hold %+.3f ns (TNS %.3f), crossing setup %+.3f hold %+.3f" \
-    $setup_wns $setup_tns $hold_wns $hold_tns $crossing_setup $crossing_hold]
+    $setup_wns $setup_tns $hold_wns $hold_tns $crossing_setup $crossing_hold]$sram_figure
 if {[llength $unannotated]} {
     verdict FAIL $figure "[llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
 }

@@ -107,6 +107,8 @@ def main():
     parser.add_argument("--release", required=True, help="release whose folders are handed off")
     parser.add_argument("--stage", action="append", default=[], metavar="FILE=TEXT",
                         help="stage that wrote FILE in this release, for each of " + ", ".join(RELEASE_STAGED))
+    parser.add_argument("--sram-view", action="append", default=[], metavar="CORNER=FILE",
+                        help="bounded SRAM view of CORNER (ss, ff), shipped in sram/")
     parser.add_argument("--gds-epoch", required=True, help="time stamp of the GDS copies, seconds since 1970")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -114,7 +116,16 @@ def main():
     stages = release_stages(arguments.stage)
     views = level_views("xtc_quad", "quad", stages) + level_views("xtc_top", "top", stages)
 
-    folders = {"quad": arguments.quad, "top": arguments.top,
+    # Bounded SRAM views
+    sram_views = dict(pair.partition("=")[::2] for pair in arguments.sram_view)
+    if sorted(sram_views) != ["ff", "ss"] or not all(sram_views.values()):
+        sys.exit("handoff: --sram-view must name the ss and the ff view")
+    for corner in ("ss", "ff"):
+        path = sram_views[corner]
+        views.append((f"sram/{os.path.basename(path)}", f"sram:{path}",
+                      f"bounded SRAM view {corner}, scripts/sram_views.py"))
+
+    folders = {"quad": arguments.quad, "top": arguments.top, "sram": "",
                "quad_signoff": arguments.quad_signoff, "top_signoff": arguments.top_signoff}
     missing = []
     for _, source, _ in views:
@@ -170,10 +181,11 @@ def main():
             digest = sha256(os.path.join(arguments.out, destination))
             manifest.write(f"{destination:<32} {digest}  {stage}\n")
         manifest.write("\n")
-        manifest.write("The SRAMs have only a typical timing view, which stands in at every corner\n")
-        manifest.write("with a derate of 10%. Every path through them is an estimate. In the top's\n")
-        manifest.write("Liberty views the pins whose arcs pass through an SRAM carry a comment that\n")
-        manifest.write("says so. Such pins:\n")
+        manifest.write("The kit characterises the SRAM at tt only. At ss and ff the SRAMs are timed\n")
+        manifest.write("with the bounded views in sram/, which the top's views and SDCs of those\n")
+        manifest.write("corners were written with and which a chip timer must read in place of the\n")
+        manifest.write("kit's view. In the top's Liberty views the pins whose arcs pass through an\n")
+        manifest.write("SRAM carry a comment. Such pins:\n")
         for view in ("ss", "tt", "ff"):
             names = ", ".join(marked[view]) if marked[view] else "none; every port arc starts or ends at a register"
             manifest.write(f"  xtc_top_{view}.lib  {names}\n")

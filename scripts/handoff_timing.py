@@ -34,11 +34,11 @@ def number(text):
 
 def session(arguments, mode, corner):
     """Slacks and clock periods of one timing session, or the reason it gave none."""
-    name, cell_lib, _ = corner
+    name, cell_lib, sram_lib, _ = corner
     log = os.path.join(arguments.work, f"{mode}_{name}.log")
     environment = dict(os.environ, TIMING_FOLDER=arguments.folder, TIMING_MODE=mode,
                        TIMING_CORNER=name, TIMING_CELL_LIB=cell_lib,
-                       TIMING_SRAM_LIB=arguments.sram_lib)
+                       TIMING_SRAM_LIB=sram_lib)
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", arguments.script]
     try:
         run = subprocess.run(command, env=environment, capture_output=True, text=True,
@@ -85,8 +85,7 @@ def main():
     parser.add_argument("--folder", required=True, help="hand-off folder")
     parser.add_argument("--report", required=True, help="the top's sign-off report.json")
     parser.add_argument("--corner", action="append", required=True,
-                        help="NAME,CELL_LIB, such as ss,sky130_fd_sc_hd__ss_100C_1v60.lib")
-    parser.add_argument("--sram-lib", required=True)
+                        help="NAME,CELL_LIB,SRAM_LIB, such as ss,sky130_fd_sc_hd__ss_100C_1v60.lib,sram_ss.lib")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--script", default="scripts/handoff_timing.tcl")
@@ -104,8 +103,8 @@ def main():
     corners = []
     for entry in arguments.corner:
         fields = entry.split(",")
-        if len(fields) != 2:
-            verdict("FAIL", f"- corner {entry} is not NAME,CELL_LIB")
+        if len(fields) != 3:
+            verdict("FAIL", f"- corner {entry} is not NAME,CELL_LIB,SRAM_LIB")
         corners.append((*fields, library_corner(fields[1])))
 
     # Sign-off figures

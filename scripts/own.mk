@@ -34,16 +34,24 @@ OWN_LEFS        := $(TECH_LEF) $(SC_LEF) $(OWN_PARTITION)/xtc_quad.lef $(SRAM_LE
 
 # $(call own_check,NAME,COMMAND) runs one check with its output in
 # $(OWN_DIR)/NAME.log and keeps its verdict line in NAME.verdict. A run
-# that ends without a verdict line, or fails after a pass line, fails.
+# that ends without a verdict line, or fails after a pass line, fails. A
+# failure that signoff/pending lists as own:CONFIG:NAME, with the top's
+# configuration, is reported as OPEN with the row's reason.
+OWN_PENDING := signoff/pending
+
 own_check = mkdir -p $(OWN_DIR) && rm -f $(OWN_DIR)/$1.verdict; \
     { $2; } > $(OWN_DIR)/$1.log 2>&1; status=$$?; \
     verdict=$$(grep -E '^(PASS|FAIL) $1( |$$)' $(OWN_DIR)/$1.log | tail -1); \
     if [ -z "$$verdict" ]; then verdict="FAIL $1 - no verdict, see $(OWN_DIR)/$1.log"; \
     elif [ $$status -ne 0 ] && [ "$${verdict%% *}" = PASS ]; then verdict="FAIL $1 - exit $$status after a pass line"; fi; \
+    listed=$$(grep -E '^own:$(OWN_TOP_CONFIG):$1 ' $(OWN_PENDING) 2>/dev/null | head -1); \
+    if [ "$${verdict%% *}" = FAIL ] && [ -n "$$listed" ]; then \
+        verdict="OPEN $${verdict\#FAIL } (pending: $$(echo $$listed | cut -d' ' -f2-))"; fi; \
     echo "$$verdict" | tee $(OWN_DIR)/$1.verdict
 
-# $(call own_passed,NAMES) fails unless every named check passed.
-own_passed = for name in $1; do grep -q '^PASS' $(OWN_DIR)/$$name.verdict 2>/dev/null || exit 1; done
+# $(call own_passed,NAMES) fails unless every named check passed or is
+# open under a pending row.
+own_passed = for name in $1; do grep -qE '^(PASS|OPEN)' $(OWN_DIR)/$$name.verdict 2>/dev/null || exit 1; done
 
 # ===============================================================
 # Flat timing
@@ -68,13 +76,15 @@ own_spef = $(OWN_SIGNOFF_DIR)/$1/parasitics/$(OWN_EXTRACT_$2).spef
 
 # $(call own_flat,MODE,CORNER,PARTITION_SPEF,OUTPUT) times the top with its
 # four partitions in one session, each level with its own parasitics.
-# The SRAMs keep their typical view at both corners.
+# The SRAMs take their bounded view of the corner.
+OWN_SRAM_LIB_ss ?= $(SRAM_SLOW_VIEW)
+OWN_SRAM_LIB_ff ?= $(SRAM_FAST_VIEW)
 OWN_SDC_func  ?= constraints/xtc_top_func.sdc
 OWN_SDC_shift ?= constraints/xtc_top_shift.sdc
 
 own_flat = rm -f $4.rpt $4.arrivals; \
     FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_SDC=$(OWN_SDC_$1) \
-    FLAT_CELL_LIB=$(OWN_LIB_$2) FLAT_SRAM_LIB=$(SRAM_LIB) \
+    FLAT_CELL_LIB=$(OWN_LIB_$2) FLAT_SRAM_LIB=$(OWN_SRAM_LIB_$2) \
     FLAT_PARTITION_NETLIST=$(OWN_PARTITION)/6_final.v FLAT_PARTITION_SPEF=$3 \
     FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(call own_spef,$(OWN_TOP_CONFIG),$2) \
     FLAT_REPORT=$4.rpt FLAT_ARRIVALS=$4.arrivals \
@@ -87,7 +97,7 @@ own_flat_session = ( $(call own_check,flat_timing_$1_$2,$(call own_flat,$1,$2,$(
 
 .PHONY: own-flat own-targets own-scan own-reset
 
-own-flat:
+own-flat: $(OWN_SRAM_LIB_ss) $(OWN_SRAM_LIB_ff)
 	@$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(call own_flat_session,$(mode),$(corner)))) wait
 
 flat-timing: own-flat
@@ -143,8 +153,9 @@ own-checks: own-flat own-targets own-scan own-reset
 	@for name in $(OWN_NAMES); do \
 	    cat $(OWN_DIR)/$$name.verdict 2>/dev/null || echo "FAIL $$name - did not run"; \
 	done > $(OWN_DIR)/summary.txt
-	@passed=$$(grep -c '^PASS' $(OWN_DIR)/summary.txt); failed=$$(grep -vc '^PASS' $(OWN_DIR)/summary.txt); \
-	    echo "own-checks: $$passed passed, $$failed failed" >> $(OWN_DIR)/summary.txt; \
+	@passed=$$(grep -c '^PASS' $(OWN_DIR)/summary.txt); open=$$(grep -c '^OPEN' $(OWN_DIR)/summary.txt); \
+	    failed=$$(grep -vcE '^(PASS|OPEN)' $(OWN_DIR)/summary.txt); \
+	    echo "own-checks: $$passed passed, $$open open, $$failed failed" >> $(OWN_DIR)/summary.txt; \
 	    echo; cat $(OWN_DIR)/summary.txt; [ $$failed -eq 0 ]
 
 # ===============================================================

@@ -45,9 +45,13 @@ sdc  = ["constraints/xtc_top_shift.sdc"]
 # ---------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------
+# The kit characterises the SRAM at tt only. At ss and ff it is timed with
+# views bounded by the kit's cell ratios and the transistor-level
+# measurements (specification, section 14), which make sram-views writes.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/r21/xtc_top/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lib  = { slow = "build/sram/views/sky130_sram_1kbyte_1rw1r_8x1024_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib", fast = "build/sram/views/sky130_sram_1kbyte_1rw1r_8x1024_8_ff_n40C_1v95.lib" }
 
 [[macro]]
 name = "xtc_quad"

@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------
 
 # One corner a session: with several loaded, the fast view would take the
-# slow corner's delays. The SRAMs have only a typical view, which stands in
-# at every corner with the SDC's derate.
+# slow corner's delays. The top reads the SRAMs' bounded view of the corner
+# at ss and ff.
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
@@ -52,14 +52,14 @@ if {!$marked} {
 } else {
     write_timing_model -library_name $library $view.raw
 
-    # Each pin whose arcs rest on the SRAMs' typical-only view says so.
+    # Each pin whose arcs pass through an SRAM says so.
     set source [open $view.raw r]
     set target [open $view w]
-    puts $target "/* Arcs of the pins marked below pass through the SRAMs, whose timing rests on\n   their typical-only view: they are estimates. Pins marked: [llength $through]. */"
+    puts $target "/* Arcs of the pins marked below pass through the SRAMs, timed with the view\n   [file tail $::env(VIEW_SRAM_LIB)]. Pins marked: [llength $through]. */"
     while {[gets $source line] >= 0} {
         puts $target $line
         if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] && [lsearch -exact $through $pin] >= 0} {
-            puts $target "      /* estimate: arcs through an SRAM's typical-only view */"
+            puts $target "      /* arcs through an SRAM */"
         }
     }
     close $source

@@ -1,0 +1,92 @@
+SRAM macro setup, ss 1.60 V 100 C, inputs 0.44, 0.22, 0.11 ns before the edge (written by make_decks.py)
+* ---------------------------------------------------------------
+* setup_ss_100c.sp   Written by make_decks.py, do not edit
+* ---------------------------------------------------------------
+
+* The transient starts from the bitcell states below with every
+* other node at 0 V (uic), and the supply is up at time 0. A DC
+* operating point of the whole macro held at these states did not
+* finish in 15 minutes. The first clock edge is 2 ns later.
+
+* models and macro; the bitcell files are written into the run
+* directory by make_decks.py --bitcells and must come first
+.include "bitcell_cells.spice"
+.lib "/opt/pdk/sky130A/libs.tech/ngspice/sky130.lib.spice" ss
+.include "bitcell_models.spice"
+.include "/opt/pdk/sky130A/libs.ref/sky130_sram_macros/spice/sky130_sram_1kbyte_1rw1r_8x1024_8.spice"
+.include "bitcells_ic.spice"
+
+.param supply=1.60
+.temp 100
+.options klu method=gear
+
+* macro
+Xsram din0_7 din0_6 din0_5 din0_4 din0_3 din0_2 din0_1 din0_0 addr0_9 addr0_8 addr0_7 addr0_6 addr0_5 addr0_4 addr0_3 addr0_2 addr0_1 addr0_0 addr1_9 addr1_8 addr1_7 addr1_6 addr1_5 addr1_4 addr1_3 addr1_2 addr1_1 addr1_0 csb0 csb1 web0 clk0 clk1 wmask0_0 dout0_7 dout0_6 dout0_5 dout0_4 dout0_3 dout0_2 dout0_1 dout0_0 dout1_7 dout1_6 dout1_5 dout1_4 dout1_3 dout1_2 dout1_1 dout1_0 vdd 0 sky130_sram_1kbyte_1rw1r_8x1024_8
+Vsupply vdd 0 1.60
+
+* clocks
+Vclk0 clk0 0 PWL(0.0000n 0 1.9800n 0 2.0200n 1.6 5.9800n 1.6 6.0200n 0 9.9800n 0 10.0200n 1.6 13.9800n 1.6 14.0200n 0 17.9800n 0 18.0200n 1.6 21.9800n 1.6 22.0200n 0 25.9800n 0 26.0200n 1.6 29.9800n 1.6 30.0200n 0 33.9800n 0 34.0200n 1.6 37.9800n 1.6 38.0200n 0 41.9800n 0 42.0200n 1.6 45.9800n 1.6 46.0200n 0 49.9800n 0 50.0200n 1.6 53.9800n 1.6 54.0200n 0 57.9800n 0 58.0200n 1.6 61.9800n 1.6 62.0200n 0 65.9800n 0 66.0200n 1.6 69.9800n 1.6 70.0200n 0 73.9800n 0 74.0200n 1.6 77.9800n 1.6 78.0200n 0 81.9800n 0 82.0200n 1.6 85.9800n 1.6 86.0200n 0 89.9800n 0 90.0200n 1.6 93.9800n 1.6 94.0200n 0 97.9800n 0 98.0200n 1.6 101.9800n 1.6 102.0200n 0 105.9800n 0 106.0200n 1.6 109.9800n 1.6 110.0200n 0 113.9800n 0 114.0200n 1.6 117.9800n 1.6 118.0200n 0 121.9800n 0 122.0200n 1.6 125.9800n 1.6 126.0200n 0 129.9800n 0 130.0200n 1.6 133.9800n 1.6 134.0200n 0 137.9800n 0 138.0200n 1.6 141.9800n 1.6 142.0200n 0 145.9800n 0 146.0200n 1.6 149.9800n 1.6 150.0200n 0 153.9800n 0 154.0200n 1.6 157.9800n 1.6 158.0200n 0 161.9800n 0 162.0200n 1.6 165.9800n 1.6 166.0200n 0 169.9800n 0 170.0200n 1.6 173.9800n 1.6 174.0200n 0)
+Vclk1 clk1 0 PWL(0.0000n 0 1.9800n 0 2.0200n 1.6 5.9800n 1.6 6.0200n 0 9.9800n 0 10.0200n 1.6 13.9800n 1.6 14.0200n 0 17.9800n 0 18.0200n 1.6 21.9800n 1.6 22.0200n 0 25.9800n 0 26.0200n 1.6 29.9800n 1.6 30.0200n 0 33.9800n 0 34.0200n 1.6 37.9800n 1.6 38.0200n 0 41.9800n 0 42.0200n 1.6 45.9800n 1.6 46.0200n 0 49.9800n 0 50.0200n 1.6 53.9800n 1.6 54.0200n 0 57.9800n 0 58.0200n 1.6 61.9800n 1.6 62.0200n 0 65.9800n 0 66.0200n 1.6 69.9800n 1.6 70.0200n 0 73.9800n 0 74.0200n 1.6 77.9800n 1.6 78.0200n 0 81.9800n 0 82.0200n 1.6 85.9800n 1.6 86.0200n 0 89.9800n 0 90.0200n 1.6 93.9800n 1.6 94.0200n 0 97.9800n 0 98.0200n 1.6 101.9800n 1.6 102.0200n 0 105.9800n 0 106.0200n 1.6 109.9800n 1.6 110.0200n 0 113.9800n 0 114.0200n 1.6 117.9800n 1.6 118.0200n 0 121.9800n 0 122.0200n 1.6 125.9800n 1.6 126.0200n 0 129.9800n 0 130.0200n 1.6 133.9800n 1.6 134.0200n 0 137.9800n 0 138.0200n 1.6 141.9800n 1.6 142.0200n 0 145.9800n 0 146.0200n 1.6 149.9800n 1.6 150.0200n 0 153.9800n 0 154.0200n 1.6 157.9800n 1.6 158.0200n 0 161.9800n 0 162.0200n 1.6 165.9800n 1.6 166.0200n 0 169.9800n 0 170.0200n 1.6 173.9800n 1.6 174.0200n 0)
+
+* inputs
+Vaddr0_0 addr0_0 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 97.7600n 0 97.8000n 1.6 105.7600n 1.6 105.8000n 0 113.8700n 0 113.9100n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 153.8700n 0 153.9100n 1.6 161.8700n 1.6 161.9100n 0)
+Vaddr1_0 addr1_0 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 89.7600n 1.6 89.8000n 0 97.7600n 0 97.8000n 1.6 113.8700n 1.6 113.9100n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 145.8700n 1.6 145.9100n 0 153.8700n 0 153.9100n 1.6)
+Vaddr0_1 addr0_1 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 57.7600n 1.6 57.8000n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 153.8700n 0 153.9100n 1.6 161.8700n 1.6 161.9100n 0)
+Vaddr1_1 addr1_1 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 57.7600n 0 57.8000n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 145.8700n 1.6 145.9100n 0 153.8700n 0 153.9100n 1.6)
+Vaddr0_2 addr0_2 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 97.7600n 0 97.8000n 1.6 105.7600n 1.6 105.8000n 0 113.8700n 0 113.9100n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 153.8700n 0 153.9100n 1.6 161.8700n 1.6 161.9100n 0)
+Vaddr1_2 addr1_2 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 89.7600n 1.6 89.8000n 0 97.7600n 0 97.8000n 1.6 113.8700n 1.6 113.9100n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 145.8700n 1.6 145.9100n 0 153.8700n 0 153.9100n 1.6)
+Vaddr0_3 addr0_3 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 57.7600n 1.6 57.8000n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 153.8700n 0 153.9100n 1.6 161.8700n 1.6 161.9100n 0)
+Vaddr1_3 addr1_3 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 57.7600n 0 57.8000n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 145.8700n 1.6 145.9100n 0 153.8700n 0 153.9100n 1.6)
+Vaddr0_4 addr0_4 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 97.7600n 0 97.8000n 1.6 105.7600n 1.6 105.8000n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vaddr1_4 addr1_4 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 89.7600n 1.6 89.8000n 0 97.7600n 0 97.8000n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0)
+Vaddr0_5 addr0_5 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 57.7600n 1.6 57.8000n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 113.8700n 1.6 113.9100n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vaddr1_5 addr1_5 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 57.7600n 0 57.8000n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 113.8700n 0 113.9100n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0)
+Vaddr0_6 addr0_6 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 97.7600n 0 97.8000n 1.6 105.7600n 1.6 105.8000n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vaddr1_6 addr1_6 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 89.7600n 1.6 89.8000n 0 97.7600n 0 97.8000n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0)
+Vaddr0_7 addr0_7 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 57.7600n 1.6 57.8000n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 113.8700n 1.6 113.9100n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vaddr1_7 addr1_7 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 57.7600n 0 57.8000n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 113.8700n 0 113.9100n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0)
+Vaddr0_8 addr0_8 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 97.7600n 0 97.8000n 1.6 105.7600n 1.6 105.8000n 0 113.8700n 0 113.9100n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 153.8700n 0 153.9100n 1.6 161.8700n 1.6 161.9100n 0)
+Vaddr1_8 addr1_8 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 89.7600n 1.6 89.8000n 0 97.7600n 0 97.8000n 1.6 113.8700n 1.6 113.9100n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 145.8700n 1.6 145.9100n 0 153.8700n 0 153.9100n 1.6)
+Vaddr0_9 addr0_9 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 25.5400n 0 25.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 57.7600n 1.6 57.8000n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 81.7600n 0 81.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 153.8700n 0 153.9100n 1.6 161.8700n 1.6 161.9100n 0)
+Vaddr1_9 addr1_9 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 57.7600n 0 57.8000n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 137.8700n 0 137.9100n 1.6 145.8700n 1.6 145.9100n 0 153.8700n 0 153.9100n 1.6)
+Vdin0_0 din0_0 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 57.7600n 1.6 57.8000n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 113.8700n 1.6 113.9100n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vdin0_1 din0_1 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vdin0_2 din0_2 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 57.7600n 1.6 57.8000n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 113.8700n 1.6 113.9100n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vdin0_3 din0_3 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vdin0_4 din0_4 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 57.7600n 1.6 57.8000n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 113.8700n 1.6 113.9100n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vdin0_5 din0_5 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vdin0_6 din0_6 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 17.5400n 1.6 17.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 57.7600n 1.6 57.8000n 0 65.7600n 0 65.8000n 1.6 73.7600n 1.6 73.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 113.8700n 1.6 113.9100n 0 121.8700n 0 121.9100n 1.6 129.8700n 1.6 129.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vdin0_7 din0_7 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 17.5400n 0 17.5800n 1.6 25.5400n 1.6 25.5800n 0 33.5400n 0 33.5800n 1.6 41.5400n 1.6 41.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 73.7600n 0 73.8000n 1.6 81.7600n 1.6 81.8000n 0 89.7600n 0 89.8000n 1.6 97.7600n 1.6 97.8000n 0 105.7600n 0 105.8000n 1.6 121.8700n 1.6 121.9100n 0 129.8700n 0 129.9100n 1.6 137.8700n 1.6 137.9100n 0 145.8700n 0 145.9100n 1.6 153.8700n 1.6 153.9100n 0 161.8700n 0 161.9100n 1.6)
+Vcsb0 csb0 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 49.5400n 0 49.5800n 1.6 65.7600n 1.6 65.8000n 0 105.7600n 0 105.8000n 1.6 121.8700n 1.6 121.9100n 0 161.8700n 0 161.9100n 1.6)
+Vcsb1 csb1 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 41.5400n 0 41.5800n 1.6 49.5400n 1.6 49.5800n 0 57.7600n 0 57.8000n 1.6 65.7600n 1.6 65.8000n 0 97.7600n 0 97.8000n 1.6 105.7600n 1.6 105.8000n 0 113.8700n 0 113.9100n 1.6 121.8700n 1.6 121.9100n 0 153.8700n 0 153.9100n 1.6 161.8700n 1.6 161.9100n 0)
+Vweb0 web0 0 PWL(0.0000n 1.6 9.5400n 1.6 9.5800n 0 33.5400n 0 33.5800n 1.6 65.7600n 1.6 65.8000n 0 89.7600n 0 89.8000n 1.6 121.8700n 1.6 121.9100n 0 145.8700n 0 145.9100n 1.6)
+Vwmask0_0 wmask0_0 0 PWL(0.0000n 0 9.5400n 0 9.5800n 1.6 25.5400n 1.6 25.5800n 0 65.7600n 0 65.8000n 1.6 81.7600n 1.6 81.8000n 0 121.8700n 0 121.9100n 1.6 137.8700n 1.6 137.9100n 0)
+
+* output loads
+Cload0_0 dout0_0 0 6.89f
+Cload0_1 dout0_1 0 6.89f
+Cload0_2 dout0_2 0 6.89f
+Cload0_3 dout0_3 0 6.89f
+Cload0_4 dout0_4 0 6.89f
+Cload0_5 dout0_5 0 6.89f
+Cload0_6 dout0_6 0 6.89f
+Cload0_7 dout0_7 0 6.89f
+Cload1_0 dout1_0 0 6.89f
+Cload1_1 dout1_1 0 6.89f
+Cload1_2 dout1_2 0 6.89f
+Cload1_3 dout1_3 0 6.89f
+Cload1_4 dout1_4 0 6.89f
+Cload1_5 dout1_5 0 6.89f
+Cload1_6 dout1_6 0 6.89f
+Cload1_7 dout1_7 0 6.89f
+
+.control
+set num_threads=1
+set wr_singlescale
+set wr_vecnames
+tran 0.02n 170.100n 0 0.1n uic
+wrdata setup_ss_100c.dat v(dout0_0) v(dout0_1) v(dout0_2) v(dout0_3) v(dout0_4) v(dout0_5) v(dout0_6) v(dout0_7) v(dout1_0) v(dout1_1) v(dout1_2) v(dout1_3) v(dout1_4) v(dout1_5) v(dout1_6) v(dout1_7) v(clk0) v(clk1) v(xsram.clk_buf0) v(xsram.clk_buf1) v(xsram.s_en0) v(xsram.s_en1) v(xsram.w_en0) v(xsram.wl_en0) v(xsram.wl_en1) v(xsram.p_en_bar0) v(xsram.p_en_bar1)
+rusage
+echo setup_ss_100c finished
+.endc
+.end

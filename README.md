@@ -28,9 +28,20 @@ spine in the middle. The die is 2,141.76 x 1,860.48 um.
 | 2.0 | d309ff7 | r25 to r32 | release 1.1's function in a 10% smaller outline, laid out afresh at both levels |
 | 2.1 | 4cb8124 | r37, r39 | release 2.0 with spare cells at both levels, signed off at both levels; its first pool (0b40fb8, r33 to r36) is superseded |
 | 2.2 | 2f23588 | r38, r39 | ECO 2 (a pair gap of 12 steps) in metal alone on release 2.1, signed off at both levels; the 80 MHz grade |
-| 3.0 | b149515 | r40 to r45 | release 2.2's function at 100 MHz (a pair gap of 15 steps), laid out afresh at both levels with spare cells, signed off at both levels |
+| 3.0 | b149515 | r40 to r45 | release 2.2's function at 100 MHz (a pair gap of 15 steps), laid out afresh at both levels with spare cells, signed off at both levels; misses hold by 0.051 ns under the SRAM bound of 3.1 |
+| 3.1 | this release | r46 | release 3.0 with the SRAMs clocked earlier by an ECO of its routed top, signed off with the SRAMs bounded at ss and ff; the 100 MHz grade |
 
-Release 3.0 is the 100 MHz grade: release 2.2's function with the pair gap
+Release 3.1 is the 100 MHz grade. The kit characterises the SRAM at tt
+only, and every release is now signed off with SRAM views bounded at ss and
+ff by the kit's cell ratios and by transistor-level measurements of the
+macro's input side (specification, section 14). Under that bound release
+3.0 misses hold at the SRAM inputs by 0.051 ns at ff, and release 3.1 feeds
+each SRAM clock pin from two levels higher up the top's tree, with delay
+cells where the earlier clock left a read-data register short of hold.
+Release 2.0 misses setup by 0.095 ns under the bound and stays as it was,
+since release 2.2, which passes, is the 80 MHz grade.
+
+Release 3.0 is release 2.2's function with the pair gap
 of 15 fine steps, which is release 2.2's 146.5 ps at the 10.0 ns vector
 period, retimed without a new pipeline stage and laid out afresh in release
 2.0's die. One of the four adder levels of the aggressor sum moved after the
@@ -143,27 +154,35 @@ Each release is built from this checkout:
 | 2.0 | `make r2-final` (release 1.0's stages in the outline of `flow/r2/`) | `make r2-checks` | `make handoff HANDOFF_RELEASE=2.0` |
 | 2.1 | `make r21-final` (release 2.0 with the spare cells of `flow/r21/`) | `make r21-checks` | `make handoff HANDOFF_RELEASE=2.1` |
 | 2.2 | `make eco2-final` (ECO 2 in metal on release 2.1's routed partition, `flow/eco2/`) | `make eco2-checks` | `make handoff HANDOFF_RELEASE=2.2` |
-| 3.0 | `make r3-final` (`eco/r3.patch` laid out afresh by the scripts of `flow/r3/`) | `make r3-checks` | `make handoff` |
+| 3.0 | `make r3-final` (`eco/r3.patch` laid out afresh by the scripts of `flow/r3/`) | `make r3-checks` | `make handoff HANDOFF_RELEASE=3.0` |
+| 3.1 | `make r31-final` (the SRAM clock ECO of `flow/r31/` on release 3.0's routed top) | `make r31-checks` | `make handoff` |
 
-`make signoff` rebuilds releases 1.0 to 3.0 to GDS, runs the sign-off
-command on their twelve configurations, three releases at a time, and then
-the own checks of each. `make handoff` collects release 3.0's views for
+`make sram-views` writes the SRAM views bounded at ss and ff from the
+measurements in `sram/`, `make sram-input-flops` runs the input decks of the
+macro in minutes, and `make sram-measure` the whole-macro decks, which take
+hours (`sram/README.rst`). `make signoff` rebuilds releases 1.0 to 3.1 to
+GDS, runs the sign-off command on their thirteen configurations, three
+partitions at a time with their tops, and then the own checks of each. An
+own check that fails under a row `own:CONFIG:CHECK` of `signoff/pending` is
+reported as OPEN. `make sram-retime` times every release flat with the
+kit's SRAM view and with the bounded views. `make handoff` collects release 3.1's views for
 chip integration into `build/handoff/`, with a manifest (doc/integration.rst
 describes them), and `make handoff-timing` times the top from that folder
 alone against the sign-off command's timing of the same layout with the
 hand-off views (`make handoff-timing-bad` for its broken inputs). `make
 release-1.1-checksums`, `make release-2.0-checksums` and `make
-release-2.2-checksums` build those releases' hand-offs again with the GDS
-time of their release commits and compare their GDS, LEF and netlists with
-the checksums of runs r22, r32 and r39. `make r3-pictures` draws release
-3.0's layouts.
+release-2.2-checksums` and `make release-3.0-checksums` build those
+releases' hand-offs again with the GDS time of their release commits and
+compare their GDS, LEF and netlists with the checksums of runs r22, r32, r39
+and r45. `make r3-pictures` draws release 3.0's layouts, and `make
+r31-final` writes release 3.1's picture with its layout.
 `make correlation` prints the flow's routed slacks against sign-off's.
 
 The project needs these tools on the path:
 
 * `signoff`, the project's sign-off command, which every check of the
   design goes through
-* OpenROAD and OpenSTA, KLayout, Yosys and Verilator
+* OpenROAD and OpenSTA, KLayout, Yosys, Verilator and ngspice
 * the synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also says which tool runs each
   step
@@ -174,6 +193,7 @@ The project needs these tools on the path:
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.0, one module per file |
 | eco/ | source patches of ECO 1 (releases 1.1 to 2.1), ECO 2 (release 2.2) and release 3.0 |
+| sram/ | SPICE decks of the SRAM macro, their scripts, measurements and the figures of the bound |
 | tb/, model/, tests/ | testbench, bit-exact reference model, model tests and vector files |
 | constraints/ | SDC of each level and mode |
 | flow/ | layout scripts, one per stage, and their make includes |
