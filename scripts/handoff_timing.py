@@ -127,7 +127,7 @@ def main():
     missing = []
     for (mode, corner), (result, _) in zip(jobs, results):
         (setup, hold), periods = result
-        name = corner[2]
+        name = corner[3]
         for check, value in (("setup", setup), ("hold", hold)):
             key = f"{check}_slack_{mode}_{name}_ns"
             if key in figures:
