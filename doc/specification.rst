@@ -2213,7 +2213,9 @@ Three levels up, sign-off timing of the trial left ``u_table2.u_sram/addr0[5]``
 release 2.2 needed 36 delay cells at registers inside the read path, which
 cost it more than the clock gained. Release 3.1 added 16 clock buffers and
 19 delay cells, and routed 68 nets again with no router violation. Its
-sign-off figures are those of the release run, in ``runs/r46_release_3_1.rst``.
+sign-off gave SIGNOFF PASS in the release run r46, with +0.216 ns of
+setup and +0.009 ns of hold under the bound, and its skew rose from 0.432 to
+0.498 ns (``runs/r46_release_3_1.rst``).
 
 14.6 Review findings of release 3.0
 ===================================

@@ -101,6 +101,8 @@ r44    none        xtc_quad_r3 sign-off        12,887        +0.298     0       
 r44    none        xtc_top_r3 sign-off         27,557        +0.281     0          +0.111    0         0      242,070
 r45    b149515     xtc_quad_r3, release 3.0    12,887        +0.298     0          +0.133    0         0      152,200
 r45    b149515     xtc_top_r3, release 3.0     27,557        +0.281     0          +0.111    0         0      242,070
+r46    a3586b4     xtc_top_r3, SRAM bound      27,557        +0.281     0          -0.051    0         0      242,070
+r46    a3586b4     xtc_top_r31, release 3.1    27,593        +0.216     0          +0.009    0         0      242,483
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -217,6 +219,10 @@ without taps; a dash marks a figure that was not taken. The routed rows of
 r42 and r43 give the flow's own routed timing at ss, and their sign-off
 rows the sign-off runs. The commit is "none" because each ran from the
 working tree of release 3.0's commit.
+
+Run r46 times every top with the SRAM views bounded at ss and ff
+(specification, section 14). Its release 3.0 row is release 3.0's layout
+under the bound, and its release 3.1 row the ECO of that layout.
 
 ``signoff.csv`` holds the figures that the sign-off command records.
 

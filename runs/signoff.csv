@@ -222,7 +222,7 @@ xtc_top_r31,exceptions,8
 xtc_top_r31,hold_slack_ns,0.009293
 xtc_top_r31,max_delays_ns,22.5
 xtc_top_r31,period_ns,10
-xtc_top_r31,power_mw,78.0702
+xtc_top_r31,power_mw,107.519
 xtc_top_r31,setup_slack_ns,0.215708
 xtc_top_r31,synth_cells,16213
 xtc_top_r31,timed_endpoints,17180

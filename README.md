@@ -3,7 +3,7 @@
 Manizales-XTC is the edge crosstalk compensator of a 16-channel tester pin
 ASIC in sky130 (sky130hd cells). It sits between the pattern sequencer and
 the pin timing verniers and, in every vector period (12.5 ns in release
-2.2, 10.0 ns in release 3.0), takes one edge event per channel and returns
+2.2, 10.0 ns in release 3.1), takes one edge event per channel and returns
 up to two corrected edges per channel. The correction of each victim pin is
 looked up in a table indexed by the weighted proximity of its eight
 package-ball neighbours. The block is built in two levels: the hardened
@@ -11,13 +11,13 @@ partition `xtc_quad`, which serves four channels and is placed four times,
 and the top `xtc_top` with the crossbar, the AHB-Lite configuration port and
 eight 1024 x 8 SRAMs.
 
-![Routed top, release 3.0](doc/images/xtc_top_r3.png)
+![Routed top, release 3.1](doc/images/xtc_top_r31.png)
 
-The picture shows the routed top of release 3.0 (runs r44 and r45), drawn from its
-GDS by `flow/top/layout_picture.py` and reduced to 600 pixels (run r31
-gives the command): the four mirrored partitions at the north and south
-edges, the two 2 x 2 SRAM blocks, the crossbar bands between them and the
-spine in the middle. The die is 2,141.76 x 1,860.48 um.
+The picture shows the routed top of release 3.1 (run r46), drawn from its
+GDS by `flow/top/layout_picture.py` at 600 pixels: the four mirrored
+partitions at the north and south edges, the two 2 x 2 SRAM blocks, the
+crossbar bands between them and the spine in the middle. The die is
+2,141.76 x 1,860.48 um.
 
 ## Releases
 
@@ -61,66 +61,71 @@ um2 (specification, section 8.3).
 ## Targets and results
 
 The table compares the specification's targets with the figures of
-release 3.0 from the release run r45: `make signoff`, `make handoff` and
+release 3.1 from the release run r46: `make signoff`, `make handoff` and
 `make handoff-timing` on a clean checkout of the release commit with an
-empty build folder, whose layouts came out byte for byte as in run r44.
-Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV unless stated.
-Figures that rest on the SRAMs' typical-only view are estimates. Release
-2.2's figures are those of its release run r39.
+empty build folder. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5%
+OCV unless stated. Every SRAM figure at ss and ff rests on the bounded views
+of specification section 14: the hold at the SRAM pins, the clock driver
+and the loss of the old read word after the next rising edge on the
+transistor-level input decks, and the read access at ss on the kit's view
+times the cell ratio, which no measurement supports yet. The power and IR
+drop rest on the SRAMs taken at 4 mW each and are estimates. Release 2.2's
+figures are those of its release run r39, timed again in r46.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Vector clock, release 3.0 / release 2.2 | 10.0 ns (100 MHz) / 12.5 ns (80 MHz) | met at both levels / met at both levels | r45 / r39 |
-| Throughput | 16 edges per cycle | 16.00 | testbench workload at 10.0 ns, r45 |
-| Latency | at most 9 cycles | 9 | testbench workload at 10.0 ns, r45 |
-| Pair gap of release 3.0 | slot 2v+1 at least 15 fine steps (146.5 ps) after a carried edge | directed pairs at the gap and t_C = 765 pass at both levels | bench of `xtc_quad_r3` and `xtc_top_r3`, r45 |
-| Top die area | at most 3,988,000 um2 | 3,984,702 um2, 2,141.76 x 1,860.48 um, release 2.0's pins and outline (frozen check) | r45 |
-| Near-square outline | aspect ratio at most 1.2 | 1.151 | own targets check, r45 |
-| Partition sign-off (`xtc_quad_r3`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r45 |
-| Top sign-off (`xtc_top_r3`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks | r45 |
-| Partition setup / hold slack, all modes and corners | at least 0 | +0.298 / +0.133 ns | r45 |
-| Top setup / hold slack, all modes and corners (estimate) | at least 0 | +0.281 / +0.111 ns | r45 |
-| Flat timing of both levels at ss and ff on sign-off's parasitics (estimate) | at least 0 | setup +0.282, hold +0.111 ns | r45 |
-| Partition utilization, spare cells included | 54% (53.5% to 54.5%) | 54.4% (975.20 x 304.64 um) | r45 |
-| Spare cells within reach | every register within the stated reach of each type | 420 in the partition within 180 um, 672 in the top within 160 um | r45 |
-| Spare access | every spare's pins reachable with every other wire held | 420 of 420 | ECO 2's access trial, r45 |
-| Plain channels | at most 30 um | 10.1 um | r45 |
-| Insertion delay | at most 6.0 ns | 4.056 ns | r45 |
-| Skew within an instance | at most 0.5 ns | top 0.432 ns | r45 |
-| Skew across the block | at most 0.7 ns | 0.432 ns | r45 |
-| Tap arrivals | within 0.15 ns | 0.059 ns | r45 |
-| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.00% | r45 |
-| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r45 |
-| No control output unknown after reset | none | none of 158 | r45 |
-| Top power, workload, release 3.0 / release 2.2 (estimate) | none set | 107.1 mW at 100 MHz / 91.1 mW at 80 MHz | r45 / r39 |
-| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 0.0 ps at most | r45 |
-| Flow against sign-off, release 3.0 | within 10 ps, or the cause named | hold within 1 ps; func setup up to 149 ps pessimistic in the flow, whose port reference is a spare flop and which also times the scan outputs | r45 |
-| All twelve sign-off configurations | SIGNOFF PASS | 12 of 12 | r45 |
-| Releases 1.1, 2.0 and 2.2 unchanged | GDS, LEF and netlists as in r22, r32 and r39 | 8 of 8 checksums equal each | r45 |
-| Own checks, releases 1.0 to 3.0 | all pass | 7 of 7 each | r45 |
-| Routed top against the RTL | equivalent | EQUIVALENT, SRAMs and partitions compared at their pins | working tree of r45's netlist |
+| Vector clock, release 3.1 / release 2.2 | 10.0 ns (100 MHz) / 12.5 ns (80 MHz) | met at both levels with the SRAM bound / met, +0.008 ns of setup at ss with the bound | r46 |
+| Throughput | 16 edges per cycle | 16.00 | testbench workload at 10.0 ns, r46 |
+| Latency | at most 9 cycles | 9 | testbench workload at 10.0 ns, r46 |
+| Pair gap of release 3.1 | slot 2v+1 at least 15 fine steps (146.5 ps) after a carried edge | directed pairs at the gap and t_C = 765 pass at both levels | bench of `xtc_quad_r3` and `xtc_top_r31`, r46 |
+| Top die area | at most 3,988,000 um2 | 3,984,702 um2, 2,141.76 x 1,860.48 um, release 3.0's pins and outline (frozen check) | r46 |
+| Partition sign-off (`xtc_quad_r3`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r46 |
+| Top sign-off (`xtc_top_r31`) | SIGNOFF PASS | SIGNOFF PASS, 32 checks (the release run first failed its record on a power figure of 78.1 mW recorded from a working build, 107.5 mW was recorded and the run repeated) | r46 |
+| Partition setup / hold slack, all modes and corners | at least 0 | +0.298 / +0.133 ns | r46 |
+| Top setup / hold slack, all modes and corners, SRAM bound | at least 0 | +0.216 / +0.009 ns | r46 |
+| SRAM read / read hold / input setup / input hold, flat, SRAM bound | at least 0 | +1.497 ns (ss) / +0.009 ns (ff) / +0.573 ns (ss) / +0.190 ns (ff) | working build of r46's layout |
+| Flat timing of both levels at ss and ff, SRAM bound | at least 0 | setup +0.217, hold +0.009 ns | working build of r46's layout |
+| Partition utilization, spare cells included | 54% (53.5% to 54.5%) | 54.4% (975.20 x 304.64 um) | r46 |
+| Insertion delay | at most 6.0 ns | 4.151 ns | r46 |
+| Skew within an instance | at most 0.5 ns | top 0.498 ns | r46 |
+| Skew across the block | at most 0.7 ns | 0.498 ns | r46 |
+| Tap arrivals | within 0.15 ns | 0.053 ns | r46 |
+| Hold buffers, partition / top | under 8% of cell area | 0.01% / 2.00% | r46 |
+| Scan shift through every chain | all chains intact | 19 of 19 chain segments | r46 |
+| No control output unknown after reset | none | none of 158 | r46 |
+| Top power, workload, release 3.1 (estimate) | none set | 107.5 mW at 100 MHz | r46 |
+| Hand-off timing against sign-off's timing of the hand-off views | within 5 ps | 10 of 10 figures within 4.5 ps (run on commit e95476d, which mends the comparison script) | r46 |
+| All thirteen sign-off configurations | SIGNOFF PASS, or OPEN with the pending rows of the SRAM bound | 11 PASS, OPEN for `xtc_top_r2` and `xtc_top_r3` under their pending rows | r46 |
+| Releases 1.1, 2.0, 2.2 and 3.0 unchanged | GDS, LEF and netlists as in r22, r32, r39 and r45 | 8 of 8 checksums equal each | r46 |
+| Own checks, releases 1.0 to 3.1 | all pass, or OPEN under a pending row | every check passed, OPEN for three flat timing sessions of releases 2.0 and 3.0 under pending rows | r46 |
 
 ## Status
 
-Release 3.0 is commit b149515, of release run r45. In that run, on a clean
-checkout with an empty build folder, all twelve sign-off configurations of
-releases 1.0 to 3.0 gave SIGNOFF PASS, every own check of the six releases
-passed, the hand-off of release 3.0 was built and timed within 0.0 ps of
-sign-off, and the hand-offs of releases 1.1, 2.0 and 2.2 gave their recorded
-checksums. Release 2.2 (commit 2f23588, release run r39) remains the 80 MHz
-grade. No item of the sign-off is open, so the repository has no
-`signoff/pending`. CI passed 41 of 41 steps in 17 minutes on four cores at
-commit b149515 (run r45).
+Release 3.1 is commit a3586b4, of release run r46. In that run, on a clean
+checkout with an empty build folder, eleven sign-off configurations gave SIGNOFF PASS and
+`xtc_top_r2` and `xtc_top_r3` SIGNOFF OPEN under `signoff/pending`, every
+own check of the seven releases passed or was OPEN under a pending row, the
+hand-off of release 3.1 was timed within 4.5 ps of sign-off, and the
+hand-offs of releases 1.1, 2.0, 2.2 and 3.0 gave their recorded checksums.
+Release 3.1's top first failed the record check on its power figure, which
+had been recorded from a working build that left the partitions' power out;
+with 107.5 mW recorded, its sign-off repeated on the same build gave SIGNOFF
+PASS. Release 2.2 (commit
+2f23588) remains the 80 MHz grade and passes under the SRAM bound.
+`signoff/pending` lists the misses that the bound shows in releases 2.0
+and 3.0, which stay as they were. CI passed 43 of 43 steps in 23 minutes on
+three cores at commit a3586b4, beside the release run.
 
-Still open, outside the sign-off: in releases 1.0 to 2.2 one mutant
-survives at each level (specification, section 12.1), and no capture
-pattern set has been generated, so the stuck-at coverage of the scan test
-is not known. Three of the top's spare flops were resized by placement
-repair before the clock tree, which the spare report names. The proof of
-release 3.0's routed top by the equivalence checker joined `make r3-checks`
-after the release commit, so run r45's `make signoff` did not run it; it
-passed on the same netlist. runs/ holds the table of runs and their
-records.
+Still open: the SRAM's read access at ss is not measured at its transistors,
+because the whole-macro decks did not finish (`sram/README.rst`), so the
+bound's late delays rest on the kit's view times the cell ratio. Release
+3.1's read-data registers keep only +0.009 ns of hold at ff, and the load
+of the new buffers on the tree raised the top's skew from 0.432 to 0.498 ns,
+against 0.5 ns. Design review
+rows 48 to 50 wait for the next flow that lays out a level. In releases 1.0
+to 2.2 one mutant survives at each level (specification, section 12.1), and
+no capture pattern set has been generated, so the stuck-at coverage of the
+scan test is not known. runs/ holds the table of runs and their records.
 
 Release 1.0's RTL is frozen at commit 3d01ee6. The changes of releases 1.1,
 2.2 and 3.0 to it are the patches in eco/, applied in that order to a copy.
