@@ -23,7 +23,7 @@ include flow/eco2/eco2.mk
 include flow/eco2/top.mk
 include flow/r3/r3.mk
 include flow/r3/pictures.mk
-include flow/r31/r31.mk
+include flow/r32/r32.mk
 
 .PHONY: all clean
 
@@ -35,9 +35,17 @@ clean:
 # ---------------------------------------------------------------
 # Landing checks
 # ---------------------------------------------------------------
-.PHONY: ci
+.PHONY: ci ci-superseded ci-bad
 ci:
 	scripts/ci.sh
+
+# The landing steps of the superseded releases, which the release run takes
+ci-superseded:
+	scripts/ci.sh superseded
+
+# The landing steps of the releases in use, each on a broken input
+ci-bad: r3-src eco2-src r3-top-synth
+	scripts/ci_bad.sh
 include scripts/own.mk
 
 # ---------------------------------------------------------------
@@ -99,12 +107,12 @@ SIGNOFF_PARALLEL ?= 3
 SIGNOFF_FAILED   := $(BUILD_DIR)/signoff/failed.txt
 
 # Partition and tops of each release, the longest chains first, and the
-# make targets of its layouts and of its own checks. Release 3.1 keeps
+# make targets of its layouts and of its own checks. Release 3.2 keeps
 # release 3.0's partition.
-SIGNOFF_RELEASES := xtc_quad_r3:xtc_top_r3:xtc_top_r31 xtc_quad_eco2:xtc_top_eco2 \
+SIGNOFF_RELEASES := xtc_quad_r3:xtc_top_r3:xtc_top_r32 xtc_quad_eco2:xtc_top_eco2 \
                     xtc_quad:xtc_top xtc_quad_eco1:xtc_top_eco1 xtc_quad_r2:xtc_top_r2 xtc_quad_r21:xtc_top_r21
-SIGNOFF_LAYOUTS  := sram-views quad-final top-final eco1-final eco1-picture r2-final r21-final eco2-final r3-final r31-final
-SIGNOFF_CHECKS   := own-checks eco1-checks r2-checks r21-checks eco2-checks r3-checks r31-checks
+SIGNOFF_LAYOUTS  := sram-views quad-final top-final eco1-final eco1-picture r2-final r21-final eco2-final r3-final r32-final
+SIGNOFF_CHECKS   := own-checks eco1-checks r2-checks r21-checks eco2-checks r3-checks r32-checks
 
 # One partition's runs and its tops', for sh -c with the list as its
 # argument. The log is named after the last top.

@@ -274,9 +274,8 @@ every SRAM timing figure of sections 11 to 13 is an estimate. Sign-off of
 every release now times the SRAMs at ss and ff with views bounded by
 transistor-level measurements of the macro (section 14). The view also
 limits the transition at ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns,
-which no cell meets at the slow corner. The flow reads a copy of the view that limits these pins to 0.5 ns, the
-view's default for its other pins, and the sign-off configuration of the top
-lists them with that reason.
+which no cell meets at the slow corner. The flow and sign-off read copies of
+the view that limit these pins to 0.5 ns at every corner (section 14.3).
 
 The tables are loaded over AHB-Lite while BYPASS is set. BYPASS is 1 after
 reset, because the tables hold random data at power-up. ``STATUS.TABLES_READY``
@@ -1099,11 +1098,16 @@ partition utilization                 54%
 plain channel between partitions      at most 30 um
 insertion delay                       at most 6.0 ns (planned under 3.5 ns)
 skew                                  0.5 ns within an instance, 0.7 ns across
-                                      the block
+                                      the block, over every clock sink, SRAM
+                                      clock pins included
 tap arrivals                          within 0.15 ns of each other
 hold buffers                          under 8% of cell area
 static IR drop                        3% per rail (1.5% per level), SRAM at 4 mW
 ====================================  ==============================================
+
+Skew is the spread of one clock's arrivals at ss, midway between the early
+and late derates, over every register and every SRAM clock pin at the edge
+on which it samples its inputs, which is the rising edge for the SRAMs.
 
 Every port budget below is an input or output delay counted from the mean
 arrival of the port's clock at the registers, and every minimum is 0 unless
@@ -2142,11 +2146,16 @@ early on the bounded views, as on the cells.
 
 ``scripts/sram_views.py`` writes both views from the kit's view, the kit's
 cell libraries, ``sram/measurements.csv``, ``sram/input_flops.csv`` and
-``sram/bound.toml`` (``make sram-views``) into the build folder. Every top's
-sign-off configuration names them for ss and ff and the kit's view for tt.
-No released flow reads them, so every released layout stays as it was, which
-the checksum comparisons of releases 1.1, 2.0, 2.2 and 3.0 show. The flat
-timing of the own checks and the hand-off read them too.
+``sram/bound.toml`` (``make sram-views``) into the build folder, with a
+copy of the kit's view for tt. All three hold ``addr0``, ``addr1`` and
+``wmask0`` to 0.5 ns in place of the kit's 0.04 ns, the last point of its
+tables, so that sign-off holds these pins to the limit that the flow
+repairs to. An SDC cannot carry that limit, because the timer takes
+``set_max_transition`` only on clocks, ports and the whole design. Every
+top's sign-off configuration names the three views. No released flow reads
+them, so every released layout stays as it was, which the checksum
+comparisons of releases 1.1, 2.0, 2.2 and 3.0 show. The flat timing of the
+own checks and the hand-off read them too.
 
 14.4 Releases timed again
 =========================
@@ -2168,21 +2177,18 @@ Releases 1.0, 1.1, 2.1 and 2.2 pass, release 2.2 with +0.008 ns of setup
 at ss. Release 2.0 is not fixed, since release 2.2 has replaced it as the
 80 MHz grade.
 
-14.5 Release 3.1
+14.5 Release 3.2
 ================
 
-Release 3.1 is release 3.0 with the SRAMs clocked earlier, an ECO of the
-routed top (``flow/r31/r31.mk``, ``flow/sram_clock/sram_clock.tcl``). Each
-SRAM clock pin keeps the clock buffer of its own at the end of a branch of
-the top's register tree, and that buffer is fed from a new ``clkbuf_8``
-placed beside the tree buffer two levels higher. An earlier SRAM clock adds
-the difference to the hold of the SRAM inputs and to the read path, and
-takes it from the setup of the inputs and from the hold of the registers
-that take the read data at the next rising edge. Where such a register falls
-below a hold margin of 0.05 ns, a ``dlygate4sd3_1`` is placed at its data pin
-on a branch of its own. Only the new and changed nets are routed again, and
-every other cell keeps its place. The RTL, the partition, the latency and the
-function are release 3.0's.
+Release 3.2 is release 3.0 with a delay cell at each SRAM input that the
+bound leaves short of hold, an ECO of the routed top
+(``flow/r32/r32.mk``, ``flow/sram_hold/sram_hold.tcl``). Every SRAM input
+whose hold slack at ff lies below a margin of 0.10 ns gets a
+``dlygate4sd3_1`` right at the pin, on a net of its own, so that no other
+load of the driver is slowed. The margin covers the difference between the
+flow's extraction and sign-off's. The clock tree, the RTL, the partition,
+the latency and the function are release 3.0's, every other cell keeps its
+place and only the changed nets are routed again.
 
 The options were tried on the routed tops with the flow's extraction, as
 listed below (slacks in ns, with the bounded views unless stated).
@@ -2192,38 +2198,33 @@ Option                                       Read, ss    Read hold,  Input      
                                                          ff          setup, ss   hold, ff
 ===========================================  ==========  ==========  ==========  ==========
 3.0 as released                              +0.839      +0.115      +1.049      -0.056
+3.0, delay cells at six inputs (release      +0.889      +0.160      +1.085      +0.147
+3.2)
 3.0, SRAM clock two levels up (release 3.1)  +1.478      +0.052      +0.646      +0.194
 3.0, three levels up, earlier trial views    +1.820      n/a         +0.257      +0.539
 2.2 as released                              +0.010      +0.237      +3.721      +0.064
-2.2, SRAM clock two levels up                +0.580      +0.099      +3.397      +0.148
-2.2, SRAM clock four levels up               +0.449      +0.053      +2.587      +0.433
 ===========================================  ==========  ==========  ==========  ==========
 
-The address latched earlier, by moving the add and saturation ahead of the
-table-address register, would add a cycle to the aggressor path that
-binds release 3.0 (section 13.2) and needs the partition laid out anew, and
-a later capture of the read data would add a cycle of latency, which the
-nine cycles of section 3 leave only with a new pipeline stage in the
-partition. Neither was laid out, because the clock ECO meets every check.
-Release 2.2 passes under the bound, with a read slack of +0.008 ns at ss,
-so it is not changed. The same ECO on it, two levels up, gave +0.580 ns.
+Six inputs of three SRAMs fell below the margin, the worst at
+``u_table4.u_sram/addr0[2]`` with -0.056 ns, and each came to at least
++0.37 ns with one cell. Their setup at ss keeps at least 1.58 ns. Six cells
+were added and twelve nets routed again, with no router violation.
 
-Three levels up, sign-off timing of the trial left ``u_table2.u_sram/addr0[5]``
-0.107 ns short of its setup at ss, so two levels were taken. Four levels on
-release 2.2 needed 36 delay cells at registers inside the read path, which
-cost it more than the clock gained. Release 3.1 added 16 clock buffers and
-19 delay cells, and routed 68 nets again with no router violation. Its
-sign-off gave SIGNOFF PASS in the release run r46, with +0.216 ns of
-setup and +0.009 ns of hold under the bound, and its skew rose from 0.432 to
-0.498 ns (``runs/r46_release_3_1.rst``).
+Release 3.1 (commit 4697674) instead fed each SRAM clock pin from two
+levels higher up the top's tree. That met hold, but it clocked the SRAMs
+up to 1.29 ns before the top's registers at ss, so the top's skew over
+every clock sink is 1.287 ns against the 0.5 ns target. Release 3.2
+replaces it. Release 3.1's scripts (``flow/r31/``, ``flow/sram_clock/``)
+and configuration stay in the tree outside the build, and run at that
+commit.
 
 14.6 Review findings of release 3.0
 ===================================
 
-Rows 47 to 52 of the design review list the findings. Release 3.1 lays out
+Rows 47 to 52 of the design review list the findings. Release 3.2 lays out
 nothing anew, so the flow's port reference (row 48), the placement of the
 crossbar registers (row 49) and the spare flops resized before the tree
-(row 50) stay open for the next flow. Release 3.1's layout target writes its
+(row 50) stay open for the next flow. Release 3.2's layout target writes its
 picture as one of its outputs (row 51). The trials that differed by folder
 (row 52) ran with different inputs, and release 3.0 rebuilt in two folders
 of different path length came out byte for byte the same.

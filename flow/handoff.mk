@@ -8,11 +8,11 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 # Release
 # ===============================================================
 
-# The release handed off, by default 3.1. It sets the level folders,
+# The release handed off, by default 3.2. It sets the level folders,
 # the sign-off runs whose parasitics are shipped, and the stages that the
 # manifest names for each level's GDS, abstract and netlist. Each of them
 # can also be named on the command line.
-HANDOFF_RELEASE ?= 3.1
+HANDOFF_RELEASE ?= 3.2
 
 HANDOFF_QUAD_1.0        := $(QUAD_DIR)
 HANDOFF_TOP_1.0         := $(TOP_DIR)
@@ -98,23 +98,23 @@ HANDOFF_QUAD_SHIFT_SDC_3.0 := constraints/xtc_quad_r3_shift.sdc
 HANDOFF_TOP_SDC_3.0        := constraints/xtc_top_r3_func.sdc
 HANDOFF_QUAD_VIEW_SDC_3.0  := $(BUILD_DIR)/r3/xtc_quad/xtc_quad_views.sdc
 
-# Release 3.1 is release 3.0 with the SRAMs clocked earlier by an ECO of
-# the routed top (flow/r31/r31.mk). The partition and the constraints are
-# release 3.0's.
-HANDOFF_QUAD_3.1        := $(BUILD_DIR)/r3/xtc_quad
-HANDOFF_TOP_3.1         := $(BUILD_DIR)/r31/xtc_top
-HANDOFF_QUAD_CONFIG_3.1 := xtc_quad_r3
-HANDOFF_TOP_CONFIG_3.1  := xtc_top_r31
-HANDOFF_STAGES_3.1      := \
+# Release 3.2 is release 3.0 with delay cells at the SRAM inputs, an ECO
+# of the routed top (flow/r32/r32.mk). The partition and the constraints
+# are release 3.0's.
+HANDOFF_QUAD_3.2        := $(BUILD_DIR)/r3/xtc_quad
+HANDOFF_TOP_3.2         := $(BUILD_DIR)/r32/xtc_top
+HANDOFF_QUAD_CONFIG_3.2 := xtc_quad_r3
+HANDOFF_TOP_CONFIG_3.2  := xtc_top_r32
+HANDOFF_STAGES_3.2      := \
     --stage 'xtc_quad.gds=stream gds, flow/quad/stream_gds.py on the release 3.0 layout' \
     --stage 'xtc_quad.lef=abstract, flow/quad/abstract.tcl on the release 3.0 layout' \
     --stage 'xtc_quad.v=fill, flow/quad/final.tcl in the release 3.0 flow' \
-    --stage 'xtc_top.gds=stream gds, flow/top/stream_gds.py on the release 3.1 layout' \
-    --stage 'xtc_top.v=sram clock, flow/sram_clock/sram_clock.tcl on release 3.0'
-HANDOFF_QUAD_SDC_3.1       := constraints/xtc_quad_r3_func.sdc
-HANDOFF_QUAD_SHIFT_SDC_3.1 := constraints/xtc_quad_r3_shift.sdc
-HANDOFF_TOP_SDC_3.1        := constraints/xtc_top_r3_func.sdc
-HANDOFF_QUAD_VIEW_SDC_3.1  := $(BUILD_DIR)/r3/xtc_quad/xtc_quad_views.sdc
+    --stage 'xtc_top.gds=stream gds, flow/top/stream_gds.py on the release 3.2 layout' \
+    --stage 'xtc_top.v=sram hold, flow/sram_hold/sram_hold.tcl on release 3.0'
+HANDOFF_QUAD_SDC_3.2       := constraints/xtc_quad_r3_func.sdc
+HANDOFF_QUAD_SHIFT_SDC_3.2 := constraints/xtc_quad_r3_shift.sdc
+HANDOFF_TOP_SDC_3.2        := constraints/xtc_top_r3_func.sdc
+HANDOFF_QUAD_VIEW_SDC_3.2  := $(BUILD_DIR)/r3/xtc_quad/xtc_quad_views.sdc
 
 ifeq ($(HANDOFF_STAGES_$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not a release of handoff.mk)
@@ -231,10 +231,11 @@ $(eval $(call stage,$(TOP_VIEW_SDC),flow/handoff.mk $(HANDOFF_TOP_SDC)))
 $(TOP_VIEW_SDC):
 	@sed -e '/set_driving_cell/d' -e '/set_case_analysis 0 \[get_ports scan_en\]/d' $(HANDOFF_TOP_SDC) > $@
 
-# The SRAMs take the bounded views at ss and ff (specification, section 14),
-# which the folder ships.
+# The SRAMs take the bounded views at ss and ff (specification, section 14)
+# and the typical view with the slew limit of section 4, which the folder
+# ships.
 HANDOFF_SRAM_ss := $(SRAM_SLOW_VIEW)
-HANDOFF_SRAM_tt := $(TOP_SRAM_LIB)
+HANDOFF_SRAM_tt := $(SRAM_TYPICAL_VIEW)
 HANDOFF_SRAM_ff := $(SRAM_FAST_VIEW)
 
 HANDOFF_TOP_LIBS_ss := $(HANDOFF_CELLS_ss) $(HANDOFF_SRAM_ss) $(HANDOFF_QUAD_VIEWS)/xtc_quad_ss.lib
@@ -313,10 +314,10 @@ HANDOFF_BAD       := $(BUILD_DIR)/handoff_bad/sdc
 HANDOFF_BAD_CASES := sourced variable missing_mode missing_corner
 
 .PHONY: handoff
-handoff: $(HANDOFF_INPUTS) $(SRAM_SLOW_VIEW) $(SRAM_FAST_VIEW) scripts/handoff.py scripts/check_handoff_sdc.py flow/common/gds_time.py
+handoff: $(HANDOFF_INPUTS) $(SRAM_SLOW_VIEW) $(SRAM_TYPICAL_VIEW) $(SRAM_FAST_VIEW) scripts/handoff.py scripts/check_handoff_sdc.py flow/common/gds_time.py
 	@echo "handoff        $(HANDOFF_DIR)"
 	@python3 scripts/handoff.py --quad $(HANDOFF_QUAD) --top $(HANDOFF_TOP) \
-	    --sram-view ss=$(SRAM_SLOW_VIEW) --sram-view ff=$(SRAM_FAST_VIEW) \
+	    --sram-view ss=$(SRAM_SLOW_VIEW) --sram-view tt=$(SRAM_TYPICAL_VIEW) --sram-view ff=$(SRAM_FAST_VIEW) \
 	    --quad-signoff $(HANDOFF_RUN_xtc_quad) --top-signoff $(HANDOFF_RUN_xtc_top) \
 	    --release $(HANDOFF_RELEASE) $(HANDOFF_STAGES_$(HANDOFF_RELEASE)) \
 	    --gds-epoch $(gds_epoch) --out $(HANDOFF_DIR)

@@ -227,3 +227,21 @@ xtc_top_r31,setup_slack_ns,0.215708
 xtc_top_r31,synth_cells,16213
 xtc_top_r31,timed_endpoints,17180
 xtc_top_r31,wire_length_um,3.07261e+06
+xtc_top_r32,bench_cycles,21599
+xtc_top_r32,bench_edges_per_cycle,16
+xtc_top_r32,bench_latency_cycles,9
+xtc_top_r32,bench_workload_end_ns,215845
+xtc_top_r32,bench_workload_start_ns,211845
+xtc_top_r32,cell_area_um2,242130
+xtc_top_r32,core_area_um2,3.94098e+06
+xtc_top_r32,die_area_um2,3.9847e+06
+xtc_top_r32,excepted_endpoints,162
+xtc_top_r32,exceptions,8
+xtc_top_r32,hold_slack_ns,0.110594
+xtc_top_r32,max_delays_ns,22.5
+xtc_top_r32,period_ns,10
+xtc_top_r32,power_mw,107.087
+xtc_top_r32,setup_slack_ns,0.280694
+xtc_top_r32,synth_cells,16213
+xtc_top_r32,timed_endpoints,17180
+xtc_top_r32,wire_length_um,3.0657e+06

@@ -205,7 +205,7 @@ def channels(design):
 def read_arrivals(path):
     if not os.path.isfile(path):
         raise Fault(f"missing {path}")
-    registers = defaultdict(list)
+    sinks = defaultdict(list)
     taps = {}
     for number, line in enumerate(open(path), 1):
         text = line.strip()
@@ -219,41 +219,40 @@ def read_arrivals(path):
             early, late = float(early), float(late)
         except ValueError:
             raise Fault(f"{path}:{number}: no arrival: {text}")
-        if kind == "register":
-            registers[(clock, instance)].append((early, late, pin))
+        if kind in ("register", "macro"):
+            sinks[(clock, instance)].append((early, late, pin))
         elif kind == "tap":
             taps[pin] = (instance, early, late)
-    return registers, taps
+    return sinks, taps
 
 
-def clock_targets(registers, taps, results):
-    vector = [(clock, instance) for clock, instance in registers if clock == "clk_vec"]
+def clock_targets(sinks, taps, results):
+    vector = [(clock, instance) for clock, instance in sinks if clock == "clk_vec"]
     absent = [instance for instance in PARTITIONS + ["top"] if ("clk_vec", instance) not in vector]
     if absent:
         raise Fault(f"no clk_vec register arrivals for {', '.join(absent)}")
 
-    latest = max((late, pin) for group in registers.values() for _, late, pin in group)
+    latest = max((late, pin) for group in sinks.values() for _, late, pin in group)
     results.append(("insertion delay", f"{latest[0]:.3f} ns", f"at most {INSERTION_MAX_NS} ns",
                     latest[0] <= INSERTION_MAX_NS, f"latest, late derate, at {latest[1]}"))
 
-    # Skew is the spread of the arrivals midway between early and late,
-    # since the derates are margin that flat timing holds separately.
+    # Skew is the spread of the arrivals midway between early and late over
+    # every clock sink, registers and SRAM clock pins alike, since the
+    # derates are margin that flat timing holds separately.
     worst = None
-    for (clock, instance), group in sorted(registers.items()):
-        middles = [(early + late) / 2 for early, late, _ in group]
-        spread = max(middles) - min(middles)
+    for (clock, instance), group in sorted(sinks.items()):
+        spread, detail = arrival_spread(group)
         if worst is None or spread > worst[0]:
-            worst = (spread, f"{clock} in {instance}")
+            worst = (spread, f"{clock} in {instance}, {detail}")
     results.append(("skew within an instance", f"{worst[0]:.3f} ns", f"at most {SKEW_INSTANCE_NS} ns",
                     worst[0] <= SKEW_INSTANCE_NS, worst[1]))
 
     worst = None
-    for clock in sorted({clock for clock, _ in registers}):
-        middles = [(early + late) / 2 for (other, _), group in registers.items() if other == clock
-                   for early, late, _ in group]
-        spread = max(middles) - min(middles)
+    for clock in sorted({clock for clock, _ in sinks}):
+        group = [sink for (other, _), found in sinks.items() if other == clock for sink in found]
+        spread, detail = arrival_spread(group)
         if worst is None or spread > worst[0]:
-            worst = (spread, clock)
+            worst = (spread, f"{clock}, {detail}")
     results.append(("skew across the block", f"{worst[0]:.3f} ns", f"at most {SKEW_BLOCK_NS} ns",
                     worst[0] <= SKEW_BLOCK_NS, worst[1]))
 
@@ -268,11 +267,17 @@ def clock_targets(registers, taps, results):
                     spread <= TAP_SPREAD_NS, detail))
 
 
-def clock_table(registers, taps):
+def arrival_spread(group):
+    middles = sorted(((early + late) / 2, pin) for early, late, pin in group)
+    first, last = middles[0], middles[-1]
+    return last[0] - first[0], f"{first[1]} {first[0]:.3f} to {last[1]} {last[0]:.3f}"
+
+
+def clock_table(sinks, taps):
     """Arrivals at the clock pins of each instance, and at each tap."""
     lines = ["Clock arrivals by instance, late and middle (ns)",
              f"  {'clock':<8} {'instance':<9} {'pins':>6} {'earliest':>9} {'latest':>9} {'mean':>9} {'skew':>9}"]
-    for (clock, instance), group in sorted(registers.items()):
+    for (clock, instance), group in sorted(sinks.items()):
         lates = [late for _, late, _ in group]
         middles = [(early + late) / 2 for early, late, _ in group]
         lines.append(f"  {clock:<8} {instance:<9} {len(group):>6} {min(lates):9.3f} {max(lates):9.3f} "
@@ -363,9 +368,9 @@ def main():
 
     # Clock tree
     def check_clocks():
-        registers, taps = read_arrivals(arguments.arrivals)
-        clock_targets(registers, taps, results)
-        clock_lines.extend(clock_table(registers, taps))
+        sinks, taps = read_arrivals(arguments.arrivals)
+        clock_targets(sinks, taps, results)
+        clock_lines.extend(clock_table(sinks, taps))
 
     clock_lines = []
 

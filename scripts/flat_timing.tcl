@@ -286,17 +286,26 @@ foreach {class delay way pins} [list read max -through $sram_outputs read_hold m
 # Clock arrivals
 # ===============================================================
 
-# Each line holds the early and late arrival of the clock's active edge
-# at one clock pin. Taps are the partition's first cells on clk_vec.
+# Each line holds the early and late arrival of the clock's active edge at
+# one clock pin, counted from that edge at the clock's source, so that a
+# sink clocked on the falling edge compares with the rest. An SRAM samples
+# its inputs on the rising edge and is listed for that edge alone, although
+# its view also launches read data on the falling one. Taps are the
+# partition's first cells on clk_vec.
 set lines {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    foreach {edge transition} {-rise_clock rise -fall_clock fall} {
+    set listed [dict create]
+    foreach {edge transition index} {-rise_clock rise 0 -fall_clock fall 1} {
+        set offset [expr {[lindex [$clock waveform] $index] * 1e9}]
         foreach pin [all_registers -clock_pins -edge_triggered $edge $clock] {
+            if {[dict exists $listed [get_full_name $pin]]} continue
+            dict set listed [get_full_name $pin] 1
             set cell [get_cells -of_objects $pin]
             set kind [expr {[string match sky130_fd_sc_hd__* [get_property $cell ref_name]] ? "register" : "macro"}]
             lappend lines [format "%-8s %-8s %-8s %10.4f %10.4f  %s" $kind $name [side $pin] \
-                [get_property $pin arrival_min_$transition] [get_property $pin arrival_max_$transition] \
+                [expr {[get_property $pin arrival_min_$transition] - $offset}] \
+                [expr {[get_property $pin arrival_max_$transition] - $offset}] \
                 [get_full_name $pin]]
         }
     }

@@ -108,7 +108,7 @@ def main():
     parser.add_argument("--stage", action="append", default=[], metavar="FILE=TEXT",
                         help="stage that wrote FILE in this release, for each of " + ", ".join(RELEASE_STAGED))
     parser.add_argument("--sram-view", action="append", default=[], metavar="CORNER=FILE",
-                        help="bounded SRAM view of CORNER (ss, ff), shipped in sram/")
+                        help="SRAM view of CORNER (ss, tt, ff), shipped in sram/")
     parser.add_argument("--gds-epoch", required=True, help="time stamp of the GDS copies, seconds since 1970")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -116,14 +116,15 @@ def main():
     stages = release_stages(arguments.stage)
     views = level_views("xtc_quad", "quad", stages) + level_views("xtc_top", "top", stages)
 
-    # Bounded SRAM views
+    # SRAM views, bounded at ss and ff
     sram_views = dict(pair.partition("=")[::2] for pair in arguments.sram_view)
-    if sorted(sram_views) != ["ff", "ss"] or not all(sram_views.values()):
-        sys.exit("handoff: --sram-view must name the ss and the ff view")
-    for corner in ("ss", "ff"):
+    if sorted(sram_views) != ["ff", "ss", "tt"] or not all(sram_views.values()):
+        sys.exit("handoff: --sram-view must name the ss, the tt and the ff view")
+    for corner in ("ss", "tt", "ff"):
         path = sram_views[corner]
+        kind = "typical" if corner == "tt" else "bounded"
         views.append((f"sram/{os.path.basename(path)}", f"sram:{path}",
-                      f"bounded SRAM view {corner}, scripts/sram_views.py"))
+                      f"{kind} SRAM view {corner}, scripts/sram_views.py"))
 
     folders = {"quad": arguments.quad, "top": arguments.top, "sram": "",
                "quad_signoff": arguments.quad_signoff, "top_signoff": arguments.top_signoff}

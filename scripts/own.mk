@@ -173,8 +173,8 @@ own_refuse = if { $3; } > $(OWN_BAD)/$1.log 2>&1; then \
     fi >> $(OWN_BAD)/summary.txt
 
 OWN_BAD_BASE_DEF := $(firstword $(wildcard $(OWN_TOP_DEF) $(OWN_TOP)/5_place.def))
-OWN_BAD_CASES    := wide_channel tall_die low_utilization tap_spread cut_chain short_chain thin_parasitics \
-                    missing_parasitics early_reset
+OWN_BAD_CASES    := wide_channel tall_die low_utilization tap_spread sram_early cut_chain short_chain \
+                    thin_parasitics missing_parasitics early_reset
 
 # The missing_parasitics case names its sub-make through own_flat_make.
 # make -n runs every line that holds $(MAKE) itself, and a dry run of this
@@ -197,6 +197,8 @@ own-checks-bad:
 	    && $(call own_targets,$(OWN_TOP_DEF),$(OWN_DIR)/flat_timing_func_ss.arrivals,$(OWN_BAD)/low_utilization.rpt,$(OWN_BAD)/low_utilization.def))
 	@$(call own_refuse,tap_spread,tap arrivals: 0.300 ns apart, \
 	    $(call own_targets,$(OWN_TOP_DEF),tests/cases/tap_spread_arrivals.txt,$(OWN_BAD)/tap_spread.rpt))
+	@$(call own_refuse,sram_early,skew within an instance: 0.600 ns, \
+	    $(call own_targets,$(OWN_TOP_DEF),tests/cases/sram_early_arrivals.txt,$(OWN_BAD)/sram_early.rpt))
 	@$(call own_refuse,cut_chain,pattern never came out whole, \
 	    python3 scripts/bad_inputs.py cut_chain $(OWN_PARTITION)/6_final.v $(OWN_BAD)/cut_chain.v \
 	    && $(call own_scan,$(OWN_BAD)/cut_chain.v,$(OWN_PARTITION)/5_2_scan_chains.txt,$(OWN_BAD)/cut_chain))

@@ -289,7 +289,45 @@ def add_rising_arcs(text, delay):
     return "".join(out)
 
 
-def write_view(typical, corner, bound, source, target):
+def limit_slews(text, slew, source):
+    """The kit's 0.04 ns limit on the listed buses, replaced by the
+    project's. The other pins keep the kit's limits."""
+    lines = []
+    bus = None
+    edited = set()
+    for line in text.splitlines():
+        opened = re.match(r"\s*bus\((\w+)\)", line)
+        if opened:
+            bus = opened.group(1)
+        elif bus in slew["pins"] and re.search(r"max_transition *: *0\.04 *;", line):
+            line = re.sub(r"max_transition *: *0\.04 *;", f"max_transition : {slew['max_ns']} ;", line)
+            edited.add(bus)
+        lines.append(line)
+    missing = sorted(set(slew["pins"]) - edited)
+    if missing:
+        fail(f"no 0.04 ns slew limit on {', '.join(missing)} in {source}")
+    return "\n".join(lines)
+
+
+def write_typical(typical, slew, source, target):
+    lines = []
+    for line in typical.splitlines():
+        stripped = line.strip()
+        if stripped.startswith("default_connection_class"):
+            continue
+        if stripped.startswith("library ("):
+            name = re.search(r"library\s*\(\s*(\S+?)_TT_1p8V_25C_lib\s*\)", stripped)
+            if not name:
+                fail(f"library line not understood: {stripped}")
+            line = f"library ({name.group(1)}_{TYPICAL}){{"
+        lines.append(line)
+    text = limit_slews("\n".join(lines), slew, source)
+    header = (f"/* Typical view of the table SRAM, written by scripts/sram_views.py from the\n"
+              f"   kit's typical view with the slew limit of specification, section 4. */\n")
+    Path(target).write_text(header + text + "\n")
+
+
+def write_view(typical, corner, bound, slew, source, target):
     settings = CORNERS[corner]
     factor = bound["delay_scale"]
     lines = []
@@ -339,7 +377,7 @@ def write_view(typical, corner, bound, source, target):
     for kind, count in edits.items():
         if count == 0:
             fail(f"no {kind} table changed in {source}")
-    text = add_rising_arcs("\n".join(lines), bound["next_edge_hold_ns"])
+    text = limit_slews(add_rising_arcs("\n".join(lines), bound["next_edge_hold_ns"]), slew, source)
     header = (f"/* Bounded view of the table SRAM at {corner}, written by scripts/sram_views.py\n"
               f"   from the kit's typical view; specification, section 14.3. */\n")
     Path(target).write_text(header + text + "\n")
@@ -373,10 +411,12 @@ def main():
     name = Path(arguments.view).name.replace("_TT_1p8V_25C.lib", "")
     table = ["corner        cell ratio  delay scale  access (ns)  setup (ns)  hold (ns)  next edge (ns)"]
     for corner, figures in bound.items():
-        write_view(typical, corner, figures, arguments.view, out / f"{name}_{corner}.lib")
+        write_view(typical, corner, figures, settings["slew"], arguments.view, out / f"{name}_{corner}.lib")
         table.append(f"{corner:<13} {figures['ratio']:>10.3f}  {figures['delay_scale']:>11.3f}"
                      f"  {figures['access_ns']:>11.3f}  {figures['setup_ns']:>10.3f}  {figures['hold_ns']:>9.3f}"
                      f"  {figures['next_edge_hold_ns']:>14.3f}")
+    write_typical(typical, settings["slew"], arguments.view, out / f"{name}_{TYPICAL}.lib")
+    table += ["", f"slew limit of {', '.join(settings['slew']['pins'])} at every corner: {settings['slew']['max_ns']} ns"]
     if settings["read"]["source"] == "clock":
         table += ["", f"read figures from the cell ratio and the clock driver: {settings['read']['reason']}"]
     table += [""] + [f"not run, unused by the bound: {entry}" for entry in NOT_RUN]

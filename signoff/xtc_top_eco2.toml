@@ -43,10 +43,12 @@ sdc  = ["constraints/xtc_top_shift.sdc"]
 # The kit characterises the SRAM at tt only. At ss and ff it is timed with
 # views bounded by the kit's cell ratios and the transistor-level
 # measurements (specification, section 14), which make sram-views writes.
+# Every view, the typical one included, holds addr0, addr1 and wmask0 to
+# 0.5 ns in place of the kit's 0.04 ns, which no cell meets (section 4).
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/r21/xtc_top/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-lib  = { slow = "build/sram/views/sky130_sram_1kbyte_1rw1r_8x1024_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib", fast = "build/sram/views/sky130_sram_1kbyte_1rw1r_8x1024_8_ff_n40C_1v95.lib" }
+lib  = { slow = "build/sram/views/sky130_sram_1kbyte_1rw1r_8x1024_8_ss_100C_1v60.lib", typical = "build/sram/views/sky130_sram_1kbyte_1rw1r_8x1024_8_tt_025C_1v80.lib", fast = "build/sram/views/sky130_sram_1kbyte_1rw1r_8x1024_8_ff_n40C_1v95.lib" }
 
 [[macro]]
 name = "xtc_quad"
@@ -87,13 +89,6 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 6.25]
-
-# ---------------------------------------------------------------
-# Macro pins
-# ---------------------------------------------------------------
-[[timing.macro_pin]]
-name   = ["u_table*.u_sram/addr0*", "u_table*.u_sram/addr1*", "u_table*.u_sram/wmask0*"]
-reason = "the SRAM's typical view sets a 0.04 ns slew limit on these pins that no cell meets; they are held to the SDC's 0.5 ns"
 
 [[timing.port]]
 name     = "seq_*"

@@ -7,9 +7,12 @@
 # bounded by the kit's cell ratios and the transistor-level measurements
 # (specification, section 14). No released flow reads them, so they leave
 # every released layout as it is.
-SRAM_VIEW_DIR  := $(BUILD_DIR)/sram/views
-SRAM_SLOW_VIEW := $(SRAM_VIEW_DIR)/$(SRAM_NAME)_ss_100C_1v60.lib
-SRAM_FAST_VIEW := $(SRAM_VIEW_DIR)/$(SRAM_NAME)_ff_n40C_1v95.lib
+# Every view holds addr0, addr1 and wmask0 to the slew limit of
+# sram/bound.toml, the typical one included.
+SRAM_VIEW_DIR     := $(BUILD_DIR)/sram/views
+SRAM_SLOW_VIEW    := $(SRAM_VIEW_DIR)/$(SRAM_NAME)_ss_100C_1v60.lib
+SRAM_FAST_VIEW    := $(SRAM_VIEW_DIR)/$(SRAM_NAME)_ff_n40C_1v95.lib
+SRAM_TYPICAL_VIEW := $(SRAM_VIEW_DIR)/$(SRAM_NAME)_tt_025C_1v80.lib
 SRAM_BOUND     := sram/bound.toml
 SRAM_MEASURED  := sram/measurements.csv sram/input_flops.csv
 
@@ -28,11 +31,11 @@ $(SRAM_SLOW_VIEW):
 	@$(call sram_views,$(SRAM_MEASURED),$(SRAM_VIEW_DIR)) > $(SRAM_VIEW_DIR).log 2>&1 \
 	    || { cat $(SRAM_VIEW_DIR).log; exit 1; }
 
-$(SRAM_FAST_VIEW): $(SRAM_SLOW_VIEW)
+$(SRAM_FAST_VIEW) $(SRAM_TYPICAL_VIEW): $(SRAM_SLOW_VIEW)
 	@test -s $@
 
 .PHONY: sram-views sram-views-bad
-sram-views: $(SRAM_SLOW_VIEW) $(SRAM_FAST_VIEW)
+sram-views: $(SRAM_SLOW_VIEW) $(SRAM_FAST_VIEW) $(SRAM_TYPICAL_VIEW)
 
 # The views must stop when the deck of a figure that they rest on did not
 # finish, here the input deck at ff, which gives the hold bound.
@@ -54,17 +57,17 @@ sram-views-bad:
 
 # Each release's flat timing is run twice, with the kit's typical view at
 # both corners as releases 1.0 to 3.0 were signed off, and with the bounded
-# views. Release 3.1 is the fix of release 3.0.
+# views. Release 3.2 is the fix of release 3.0.
 # It reads each level's sign-off parasitics, so make signoff comes first.
 SRAM_RETIME          := $(BUILD_DIR)/sram/retime
-SRAM_RETIME_RELEASES := 1.0 1.1 2.0 2.1 2.2 3.0 3.1
+SRAM_RETIME_RELEASES := 1.0 1.1 2.0 2.1 2.2 3.0 3.2
 SRAM_RETIME_OWN_1.0   =
 SRAM_RETIME_OWN_1.1   = $(ECO1_OWN)
 SRAM_RETIME_OWN_2.0   = $(R2_OWN)
 SRAM_RETIME_OWN_2.1   = $(R21_OWN)
 SRAM_RETIME_OWN_2.2   = $(ECO2_OWN)
 SRAM_RETIME_OWN_3.0   = $(R3_OWN)
-SRAM_RETIME_OWN_3.1   = $(R31_OWN)
+SRAM_RETIME_OWN_3.2   = $(R32_OWN)
 
 # $(call sram_retime_run,RELEASE,VIEWS,SS_LIB,FF_LIB)
 sram_retime_run = $(MAKE) --no-print-directory own-flat $(SRAM_RETIME_OWN_$1) OWN_DIR=$(SRAM_RETIME)/$1/$2 \
