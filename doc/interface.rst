@@ -23,12 +23,13 @@ samples the reset low, one edge after the assertion.
 
 The north edge ports are listed below.
 
-==============  ===  =====  ========  ================================  ================================  ==========
+==============  ===  =====  ========  ================================  ================================  ================
 Port            Dir  Bits   Clock     Meaning                           Reset                             Budget (ns)
-==============  ===  =====  ========  ================================  ================================  ==========
-``clk_vec``     in   1                vector clock                                                        period
-                                                                                                          12.5, 50
-                                                                                                          in shift
+==============  ===  =====  ========  ================================  ================================  ================
+``clk_vec``     in   1                vector clock                                                        period 10.0
+                                                                                                          in release 3.2,
+                                                                                                          12.5 in release
+                                                                                                          2.2, 50 in shift
 ``rst_vec_n``   in   1      clk_vec   vector domain reset, active low   asserted and released on a        in 2.5
                                                                         rising edge of ``clk_vec``
 ``seq_valid``   in   16     clk_vec   event of channel c at bit c       ignored while ``rst_vec_n``       in 5.0
@@ -36,7 +37,7 @@ Port            Dir  Bits   Clock     Meaning                           Reset   
 ``seq_pol``     in   16     clk_vec   1 for a rising edge               ignored                           in 5.0
 ``seq_coarse``  in   80     clk_vec   channel c at [5c+4:5c]            ignored                           in 5.0
 ``seq_fine``    in   80     clk_vec   channel c at [5c+4:5c]            ignored                           in 5.0
-==============  ===  =====  ========  ================================  ================================  ==========
+==============  ===  =====  ========  ================================  ================================  ================
 
 The short budget of ``rst_vec_n`` leaves the top 3.5 ns to spread the reset over
 the die. The chip's reset controller must therefore drive it from a register on
@@ -50,7 +51,9 @@ and their use is given in the specification, section 2.7. From release 1.1,
 when both slots of a channel are valid, slot 2c+1 comes at least 8 fine steps
 (97.7 ps) after slot 2c, as the pin timing verniers need; release 1.0 let it
 come 0 to 7 steps after. Release 2.2 (ECO 2) raises this gap to 12 fine steps
-(146.5 ps) for verniers that need the wider spacing.
+(146.5 ps) for verniers that need the wider spacing. The 100 MHz grade,
+release 3.2, gives slot 2c+1 at least 15 fine steps (146.5 ps at 10.0 ns)
+after slot 2c.
 
 ==============  ===  =====  ========  ================================  ================================  ==========
 Port            Dir  Bits   Clock     Meaning                           Reset                             Budget (ns)
@@ -71,8 +74,12 @@ are ignored.
 =================  ===  =====  ========  =============================  ================================  ==============
 Port               Dir  Bits   Clock     Meaning                        Reset                             Budget (ns)
 =================  ===  =====  ========  =============================  ================================  ==============
-``clk_fab``        in   1                fabric clock                                                     period 20, 50
-                                                                                                          in shift
+``clk_fab``        in   1                fabric clock. The minimum                                        period 20, 50
+                                         reset lengths of the                                             in shift
+                                         specification, section 6.3,
+                                         hold with ``clk_fab`` at 20
+                                         ns and ``clk_vec`` at the
+                                         grade's period.
 ``rst_fab_n``      in   1      clk_fab   HRESETn                        asserted and released on a        in 9.0
                                                                         rising edge of ``clk_fab``
 ``ahb_hsel``       in   1      clk_fab   HSEL                                                             in 9.0
@@ -396,15 +403,15 @@ and table writes are made only then.
 7.3 Configuration writes and events in flight
 =============================================
 
-Each configuration register is read by one stage (specification, section 3).
-A write that the vector side performs at edge E is used by every event whose
+Each configuration register is read by one stage (specification, section 3). A
+write that the vector side performs at edge E is used by every event whose
 reading edge comes after E. Edge E is not visible at the ports. An event
 presented in or after the cycle in which the write's OKAY response ends uses the
-new value, and an event whose reading edge comes before the first ``clk_fab``
-edge of the write's data phase uses the old one. An event between the two uses
-one or the other, register by register. Setting BYPASS first avoids mixed
-corrections while several weights, edges or selects are changed, and DESKEW
-still applies during that time.
+new value, and an event whose reading edge comes before the ``clk_fab`` edge
+that ends the first cycle of the write's data phase uses the old one. An event
+between the two uses one or the other, register by register. Setting BYPASS
+first avoids mixed corrections while several weights, edges or selects are
+changed, and DESKEW still applies during that time.
 
 7.4 BYPASS in traffic
 =====================
@@ -429,9 +436,11 @@ after the carried edge, whichever is later, so the pin timing verniers take
 both. Release 2.2 applies the same rule with 12 fine steps in place of 8. A
 carried edge at 127 and an own edge at 135 then leave at 127 and 139, and an own
 edge at 139 or later keeps its time. Because a carried edge is at most 765, a
-moved edge is at most 777 and stays in its period. Release 1.0 raised an own
-edge that would come earlier to the carried edge's time, and emitted two edges
-at the same time, the carried one first.
+moved edge is at most 777 and stays in its period. The 100 MHz grade, release
+3.2, applies the rule with 15 fine steps (146.5 ps at 10.0 ns), and a moved edge
+is then at most 780. Release 1.0 raised an own edge that would come earlier to
+the carried edge's time, and emitted two edges at the same time, the carried one
+first.
 
 7.7 Scan output in the RTL
 ==========================

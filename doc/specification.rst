@@ -94,8 +94,9 @@ The shift is
 
 where ``DESKEW`` is a 9-bit unsigned value. The constant cancels the most
 negative correction, so s lies between 0 and 766 and an edge never moves into an
-earlier period, which has already left the block. It adds a fixed 1.5625 ns,
-which the per-pin deskew calibration absorbs along with the latency.
+earlier period, which has already left the block. It adds a fixed 128 fine
+steps (1.5625 ns at 12.5 ns, 1.25 ns at 10.0 ns), which the per-pin deskew
+calibration absorbs along with the latency.
 
 The corrected time is u = t + s, between 0 and 1789. When u is below 1024 the
 edge stays in its own period with time u. Otherwise it is carried into the next
@@ -342,7 +343,9 @@ table-address adders, the saturation and the port logic. The returned values are
 
    rdata1 = addr1[7:0] ^ {5'b0, sel1, addr1[9:8]}
 
-where the right-hand sides are the wrapper's port inputs.
+where the right-hand sides are the wrapper's port inputs. The read data follow
+the port inputs of the same cycle combinationally, and ``sel0``, ``sel1`` and
+``write0`` are 1 for a selected port and for a write.
 
 5.1 Crossing
 ============
@@ -551,8 +554,9 @@ L + 20 ns must be at least 100 + 12.5 ns, so ``rst_fab_n`` must last at least
 100 ns, with no margin against the old acknowledge.
 
 The minimum lengths are 4 ``clk_vec`` periods (50 ns) for ``rst_vec_n`` and 5
-``clk_fab`` periods (100 ns) for ``rst_fab_n``, alone or together. The
-testbench applies each reset at exactly these lengths.
+``clk_fab`` periods (100 ns) for ``rst_fab_n``, alone or together. These
+lengths hold with ``clk_fab`` at 20 ns and ``clk_vec`` at the grade's period.
+The testbench applies each reset at exactly these lengths.
 
 -----------------
 7 Design for test
