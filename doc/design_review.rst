@@ -27,9 +27,10 @@ first pool (run r35) and are fixed by its revised pool (run r37), and rows
 are the findings of the review of releases 2.1 and 2.2, fixed in release
 3.0, and rows 42 to 46 were found in release 3.0's trials and layouts (runs
 r40 to r44). Rows 47 to 52 are the findings of the review of release 3.0:
-row 47, the SRAM's timing at the sign-off corners, is fixed by release 3.1,
-and rows 48 to 50 stay open until a level is laid out anew. Every
-fix listed has been taken into the specification.
+row 47, the SRAM's timing at the sign-off corners, is fixed by release 3.2,
+and rows 48 to 50 stay open until a level is laid out anew. Rows 53 to 55
+are the findings of the review of release 3.1, which release 3.2 fixes.
+Every fix listed has been taken into the specification.
 
 The last column names the runs that cover each row. Testbench runs are named by
 their ``+test=`` argument, and every one of them passes on the RTL. Layout runs
@@ -303,16 +304,16 @@ No.  Failing case                                        Severity  Fix or reason
      (run r42).                                                    names, which leaves the pin a short wire.
 47   The SRAM's only timing view is typical, and         high      Sign-off, flat timing and the hand-off time the  Input decks at four corners (make
      sign-off timed it at ss and ff under a derate of              SRAMs with views bounded by the cell ratios and  sram-input-flops); sign-off of every top with the
-     10%, while the kit's cells move 1.60 to 2.16 times            by transistor-level measurements of the macro's  bounded views and release 3.1's sign-off (run
-     at ss and 0.62 to 0.83 times at ff, the view's                input side (specification, section 14). Release  r46).
+     10%, while the kit's cells move 1.60 to 2.16 times            by transistor-level measurements of the macro's  bounded views (run r46) and release 3.2's
+     at ss and 0.62 to 0.83 times at ff, the view's                input side (specification, section 14). Release  sign-off (run r48).
      hold of -0.056 ns cannot be scaled, and the view              3.0 misses hold by 0.051 ns under the bound and
      does not model the old read word lost after the               release 2.0 setup by 0.095 ns, both listed in
-     next rising edge.                                             signoff/pending. Release 3.1 clocks the SRAMs
-                                                                   earlier by an ECO of release 3.0's routed top.
+     next rising edge.                                             signoff/pending. Release 3.2 puts delay cells 
+                                                                   at six SRAM inputs of release 3.0's routed top.
                                                                    The access at ss rests on the cell ratio, since
                                                                    the whole-macro read decks did not finish.
 48   The flow takes a spare flip-flop                    low       Open. No level was laid out anew for release     Not run.
-     (spare_12_sdfrtp_1_0) as the reference of the                 3.1, whose top is an ECO of a routed layout, so
+     (spare_12_sdfrtp_1_0) as the reference of the                 3.2, whose top is an ECO of a routed layout, so
      top's port budgets and times the partition's scan             no flow stage took the fix. The next flow that
      outputs in func mode, so its func setup reads 149             lays out a level takes sign-off's reference and
      ps (top) and 91 ps (partition) worse than sign-off            times what sign-off times.
@@ -321,11 +322,10 @@ No.  Failing case                                        Severity  Fix or reason
      input registers after global placement, which the             keeps them in their bands by a region that the
      timing-driven placer never sees.                              placer honours, or shows that the move costs
                                                                    nothing.
-50   Placement repair resized three of release 3.0's     low       Open for the same reason. Release 3.1's ECO      Run r46: the ECO report lists the cells added.
-     top spare flip-flops before the clock tree.                   repairs no timing by resizing, and adds only
-                                                                   clock buffers, delay cells and antenna diodes,
-                                                                   so it touches no spare.
-51   Three layouts of runs r43 and r44 lost their        medium    Release 3.1's layout target (make r31-final)     Run r46: the picture written by the layout target.
+50   Placement repair resized three of release 3.0's     low       Open for the same reason. Release 3.2's ECO      Run r47: the ECO report lists the six cells
+     top spare flip-flops before the clock tree.                   repairs no timing by resizing, and adds only     added.
+                                                                   delay cells, so it touches no spare.
+51   Three layouts of runs r43 and r44 lost their        medium    Release 3.2's layout target (make r32-final)     Run r48: the picture written by the layout target.
      pictures.                                                     writes the routed top's picture as one of its
                                                                    outputs.
 52   Trial rebuilds in different build folders differed  low       None needed. The trials ran with different       Release 3.0 rebuilt in two folders of different
@@ -334,4 +334,15 @@ No.  Failing case                                        Severity  Fix or reason
                                                                    differed in settings, layout scripts and a       to run r45, apart from SPEF dates and the
                                                                    wrapped layout command (0.13 to 0.19 ns). Only   partition GDS time stamps.
                                                                    trial settings depended on it.
+53   Sign-off held the SRAMs' addr0, addr1 and wmask0    medium    Every SRAM view that sign-off reads, a typical   A trial at 0.3 ns failed on
+     to the SDC's 1.0 ns, not to the 0.5 ns of                     copy included, limits these pins to 0.5 ns, and  ``u_table3.u_sram/addr0[9]`` at 0.386 ns (run
+     section 4. The timer takes no transition limit on             the macro pin entry is gone (section 14.3).      r47), and every top passes at 0.5 ns (run r48).
+     a single pin, so the SDCs cannot carry it.
+54   Both skew figures were taken over registers only,   high      Skew counts every clock sink at its sampling     tests/cases/sram_early_arrivals.txt refused;
+     and release 3.1's SRAM clock pins arrive up to                edge. Release 3.2 replaces release 3.1 with      release 3.2 0.447 ns, release 2.2 0.416 ns (run
+     1.29 ns before the top's registers, a skew of                 delay cells at the SRAM inputs and release       r48).
+     1.287 ns against 0.5 ns.                                      3.0's tree (section 14.5).
+55   CI ran no early sign-off of release 3.1's top and   medium    CI runs the function, coverage and mutant        CI 19 of 19 in 10 minutes, and make ci-bad
+     no coverage or mutants of the RTL in use.                     checks of releases 2.2 and 3.2 at both levels    refused 5 of 5 broken inputs (runs r47, r48).
+                                                                   and the early sign-off of release 3.2's top.
 ===  ==================================================  ========  ===============================================  ==================================================

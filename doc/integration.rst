@@ -8,7 +8,7 @@ Manizales-XTC Integration Notes
 
 Manizales-XTC (``xtc_top``) is the edge crosstalk compensator of the
 16-channel tester pin ASIC. It is built in sky130A with the sky130hd cells and
-runs on a 100 MHz vector clock in release 3.0 and an 80 MHz one in release
+runs on a 100 MHz vector clock in release 3.2 and an 80 MHz one in release
 2.2. It contains four instances of the hardened partition ``xtc_quad``
 (``u_quad0`` to ``u_quad3``) and eight ``sky130_sram_1kbyte_1rw1r_8x1024_8``
 macros. The chip places ``xtc_top`` as one hard block. The partition is
@@ -16,89 +16,72 @@ already placed inside it and is never placed by the chip. Function, pipeline
 and register map are given in the Manizales-XTC Specification and the
 Manizales-XTC Interface.
 
-The hand-off folder holds release 3.0 by default (commit b149515, runs r40 to
-r45), the 100 MHz grade. It is release 2.2's function with the pair gap of 15
-fine steps, 146.5 ps at the 10.0 ns vector period, laid out afresh at both
-levels (Manizales-XTC Specification, section 13). Its top keeps release 2.0's
-die, ports, pin shapes, pin order and outline, as its sign-off's frozen check
-shows, so a chip floorplan made for release 2.0 takes its LEF unchanged. The
-chip must drive ``clk_vec`` at 10.0 ns and keep the block's port budgets of
-section 6.1, which are the same in nanoseconds as in release 2.2. An AHB-Lite
-transfer to the vector domain takes one vector cycle more than in release 2.2.
-Its main figures are those of its sign-off runs (run r44): SIGNOFF PASS at
-both levels, top setup +0.281 ns and hold +0.111 ns (estimate), flat timing
-setup +0.282 ns and hold +0.111 ns, insertion delay 4.056 ns with 0.432 ns of
-skew, and 107.1 mW at the workload (estimate). The partition is 975.20 x
-304.64 um with 420 spare cells. The sections below give release 2.2's figures
-of run r39 where they name no release.
+The hand-off folder holds release 3.2 by default (commit a90e53a, run
+r48), the 100 MHz grade. It is release 3.0's routed top with delay
+cells placed at the SRAM inputs whose hold under the SRAM bound of the
+Manizales-XTC Specification, section 14, fell short, and it keeps release
+3.0's partition, clock tree, pins, outline and ports. Release 3.0 is release
+2.2's function with the pair gap of 15 fine steps, 146.5 ps at the 10.0 ns
+vector period (Manizales-XTC Specification, section 13). Release 3.2 replaces
+release 3.1, which clocked the SRAMs earlier, as the 100 MHz grade. Release
+3.0 kept release 2.0's die, ports, pin shapes, pin order and outline, as its
+sign-off's frozen check shows, so a chip floorplan made for release 2.0 takes
+the LEF of either grade unchanged. The chip must drive ``clk_vec`` at 10.0 ns
+and keep the block's port budgets of section 6.1, which are the same in
+nanoseconds as in release 2.2. An AHB-Lite transfer to the vector domain takes
+one vector cycle more than in release 2.2.
 
-Release 2.2 (commit 2f23588, runs r38 and r39) is the 80 MHz grade. Release
-2.1 (commit 4cb8124) is release 2.0 with groups of spare cells at both levels,
-for changes of function in metal alone, and release 2.2 is release 2.1 with
-ECO 2, the pair gap of 12 fine steps (Manizales-XTC Specification, section
-2.7), made in metal alone: only mcon, met1, via, met2, via2 and met3 of the
-partition differ from release 2.1, and the top's layout is release 2.1's. Both
-have the die of release 2.0, 2,141.76 x 1,860.48 um (3,984,702 um2), with the
-partition at 965.54 x 304.64 um. Their ports, pin shapes, pin order and
-outlines are those of release 2.0, so a chip floorplan made for release 2.0
-takes their LEF unchanged. Release 2.0's pins kept their edges, order and
-layers, but not the coordinates of release 1.1. The main figures of releases
-2.0 and 2.2 are listed below.
+Release 2.2 (commit 2f23588, runs r38 and r39) is the 80 MHz grade, built
+with ``HANDOFF_RELEASE=2.2``. It has the pair gap of 12 fine steps
+(Manizales-XTC Specification, section 2.7). The main figures of both grades
+are listed below.
 
 ==============================  ==============================  ==============================
-Figure                          Release 2.0 (run r32)           Release 2.2 (run r39)
+Figure                          Release 3.2                     Release 2.2
 ==============================  ==============================  ==============================
-die                             2,141.76 x 1,860.48 um          2,141.76 x 1,860.48 um
-spare cells, top / partition    none                            672 / 424, of which ECO 2 uses
-                                                                273 in each partition
-sign-off                        SIGNOFF PASS at both levels     SIGNOFF PASS at both levels
-setup / hold, top (estimate)    +0.343 / +0.092 ns              +0.297 / +0.089 ns
-flat timing (estimate)          setup +0.259, hold +0.092 ns    setup +0.297, hold +0.089 ns
-power, workload at tt           91.5 mW (estimate)              91.1 mW (estimate)
-clock, top                      insertion 4.099 ns, skew        insertion 4.138 ns, skew
-                                0.458 ns, taps 0.006 ns apart   0.416 ns, taps 0.036 ns apart
+vector clock                    10.0 ns (100 MHz)               12.5 ns (80 MHz)
+pair gap                        15 fine steps (146.5 ps)        12 fine steps (146.5 ps)
+partition                       975.20 x 304.64 um, 420 spare   965.54 x 304.64 um, 424 spare
+                                cells                           cells, 273 of them used by
+                                                                ECO 2
+sign-off, SRAM bound            SIGNOFF PASS at both levels     SIGNOFF PASS at both levels
+                                (run r48)                       (run r48)
+setup / hold, top, SRAM bound   +0.281 / +0.111 ns              +0.008 / +0.064 ns (run r48)
+power at tt (estimate)          107.1 mW, workload              91.1 mW, workload (run r39)
+clock at ss, top                insertion 4.056 ns, skew        insertion 4.138 ns, skew
+                                0.447 ns                        0.416 ns (run r48)
 ==============================  ==============================  ==============================
+
+The skew is taken over every clock sink of the top, the SRAM clock pins
+included.
 
 Each spare group has tie cells whose outputs hold the inputs of its gates,
 with the gates' outputs open. The spare flip-flops are clocked and on the
-scan chains, so the chains of releases 2.1 and 2.2 hold a few more cells
-than release 2.0's (816 to 817 in each partition). ECO 2 uses 273 spare
-gates of the partition's four stage groups; the other spares of both
-levels stay free for a later change.
+scan chains. The partition's 420 spares in 8 groups and the top's 672 in 16
+groups stay free for a later change.
 
-The first release run of release 2.0 (r30, commit a923499) gave a layout
-with 0.502 ns of skew in the top's own tree and a 34.5 um plain channel;
-its hand-off is superseded by that of run r32.
-
-The other figures of this document come from run r22 (commit 19e1c9a), the
-release run of release 1.1, and describe release 1.1, whose hand-off is built
-with ``HANDOFF_RELEASE=1.1``. The flat timing, the clock arrivals, the
-hand-off views and the hand-off timing of release 1.1 come from run r24
-(commit fd087d7), which timed the same layouts on the parasitics of the
-sign-off runs. A figure from another run names that run. Figures that rest on
-the SRAMs' typical-only timing view are marked as estimates. Release 1.1
-differs from release 1.0 only inside the partition (the pair rule of the
-Manizales-XTC Specification, section 2.7), and the top's layout is release
-1.0's. The top holds 27,520 cells and each partition 11,620. The latency is 8
-or 9 ``clk_vec`` cycles, fixed for each edge, and the power in the workload
-run at tt is 91.8 mW, of which 79.7 mW in the SRAMs (an estimate). The
-partition gave SIGNOFF PASS in the release run, and the top in run r23
-(commit aa8377d), whose sign-off reads release 1.0's DEF with the GDS that
-merges the patched partition.
+The other figures of this document describe release 3.2 and come from run
+r48, except those of release 3.0's layout that release 3.2 keeps (the
+partition, the pins, the outline, the scan chains and the clock arrivals),
+which come from the release run r45 of release 3.0 (commit b149515) and from
+its flat timing.
+Figures that rest on an estimate are marked, and section 10.1 gives the
+reason. The top holds 27,563 cells and each partition 12,887. The
+latency is 8 or 9 ``clk_vec`` cycles, fixed for each edge.
 
 ----------------
 2 Hand-off views
 ----------------
 
 ``make handoff`` copies the views of both levels into ``build/handoff/``. The
-SPEF files come from the sign-off run of each level, so both runs must be
-made first, and ``make handoff`` stops and names the run when one of their
-SPEF files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1, 2.0, 2.1, 2.2, 3.0 or 3.1, by default 3.1)
-selects the level folders, the sign-off runs and the stages that the manifest
-names for each level's GDS, abstract and netlist. ``MANIFEST.txt`` lists every
-file with the stage or sign-off run that wrote it, the release and commit it
-was built from and its SHA-256.
-The files are listed below.
+SPEF files come from the sign-off run of each level, so both runs must be made
+first, and ``make handoff`` stops and names the run when one of their SPEF
+files is missing. ``HANDOFF_RELEASE`` (1.0, 1.1, 2.0, 2.1, 2.2, 3.0 or 3.2,
+by default 3.2) selects the level folders, the sign-off runs and the
+stages that the manifest names for each level's GDS, abstract and netlist.
+``MANIFEST.txt`` lists every file with the stage or sign-off run that wrote
+it, the release and commit it was built from and its SHA-256. The files are
+listed below.
 
 ==================================  ===================================================
 File                                Content
@@ -123,19 +106,19 @@ File                                Content
 ``xtc_quad.lef``                    met4
 ``xtc_quad/xtc_quad_ss.lib``, ...   the partition's Liberty views, netlists, SPEF and
 ``xtc_quad_shift_ff.sdc``           SDCs, named as for the top
-``xtc_quad/xtc_quad_budgets.txt``   the port budgets the partition was closed against
-``sram/..._ss_100C_1v60.lib``,      bounded timing views of the SRAM at ss and ff,
-``..._ff_n40C_1v95.lib``            which the chip's timer must read in place of the
-                                    kit's view at those corners
+``xtc_quad/xtc_quad_budgets.txt``   the port budgets of release 1.0's partition
+                                    constraints (section 6.2 gives release 3.2's)
+``sram/..._ss_100C_1v60.lib``,      timing views of the SRAM that the block was
+``..._tt_025C_1v80.lib``,           signed off with, bounded at ss and ff, which the
+``..._ff_n40C_1v95.lib``            chip's timer must read in place of the kit's view
 ==================================  ===================================================
 
 The Liberty views, SPEF and SDCs of one corner go together. Each level's
 Liberty view was written on the folder's SPEF of its corner, in a session
 with that corner alone, and the top's views read the partition's view of the
 same corner. The partition views that the top was built and signed off with
-were written on the flow's own extraction, which lacks the kit's via cut
-resistances, and are not shipped (section 2.2). The views that serve each
-step of the chip flow are listed below.
+were written on the flow's own extraction and are not shipped (section 2.2).
+The views that serve each step of the chip flow are listed below.
 
 ====================  ===================================================================
 Chip step             Views
@@ -146,21 +129,22 @@ timing with views     ``xtc_top_ss.lib``, ``_tt.lib`` and ``_ff.lib``. The SDCs 
                       budgets behind them.
 timing, flat          ``xtc_top.v`` and ``xtc_quad.v``, both levels' SPEF of the corner
                       (the partition's read once for each ``u_quad`` instance), the
-                      sky130hd and SRAM Liberty files, and the top's SDC of the mode
-                      and corner
+                      sky130hd Liberty files, the folder's SRAM views, and the top's
+                      SDC of the mode and corner
 DRC and LVS merge     ``xtc_top.gds``, ``xtc_top_pg.v`` and ``xtc_quad_pg.v``
 simulation            ``xtc_top.v`` and ``xtc_quad.v`` with the sky130hd and SRAM models
 ====================  ===================================================================
 
 ``xtc_top.gds`` already holds the partitions and the SRAMs, so the chip merges
-only that file. The SRAM's LEF and models come from the PDK. Its timing at
-tt is the PDK's view, and at ss and ff the folder's bounded views in
-``sram/`` (Manizales-XTC Specification, section 14), which also model the
-old read data letting go after the next rising edge. The block was laid out
-with a copy of the SRAM's Liberty view that limits the transition at
-``addr0``, ``addr1`` and ``wmask0`` to 0.5 ns instead of 0.04 ns, which no
-cell meets at ss (Manizales-XTC Specification, section 4), and sign-off
-holds those pins to the SDC's limit, as a flat chip analysis must.
+only that file. The SRAM's LEF and models come from the PDK, and its timing
+from the folder's views in ``sram/``. At tt that is the PDK's view with the
+transition limit below, and at ss and ff the views bounded in the
+Manizales-XTC Specification, section 14, which also model the old read data
+letting go after the next rising edge. Every one of them limits the transition
+at ``addr0``, ``addr1`` and ``wmask0`` to 0.5 ns instead of the PDK's 0.04 ns,
+which no cell meets (Manizales-XTC Specification, section 4). The block was
+laid out and signed off with that limit, so a chip analysis must read these
+views.
 
 Every GDS stream records the time at which it was written. The hand-off
 gives every BGNLIB and BGNSTR record of its GDS copies one fixed time, the
@@ -191,17 +175,13 @@ corner of either level.
 The reference register of each clock is the one nearest its mean arrival at
 the file's corner, and it differs between corners, so a chip analysis must
 read the SDC of the corner that it times. Read at ff, the ss SDCs of the top
-move its setup slack in shift by +30.3 ps (``make handoff-timing-bad``). Where
-two registers lie within a fraction of a picosecond of the mean arrival, the
-folder's SDC can name another one than sign-off did. At ss the top's
-``clk_vec`` budgets count from
-``u_crossbar.u_select.g_victim[14].g_slot[6].word[1]`` in the folder and from
-``u_crossbar.agg_valid[72]`` in sign-off. Their mean arrivals in the folder's
-timing at ss are 3.80137 and 3.80109 ns, which gives the 0.3 ps of setup
-below. The SRAM derate names the library of the SRAM view of the file's
-corner, the PDK's ``sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C_lib`` at tt
-and the folder's ``..._ss_100C_1v60_bound`` and ``..._ff_n40C_1v95_bound``
-at ss and ff, which the chip's timer must read under those names.
+move its setup slack (``make handoff-timing-bad``). Where two registers lie
+within a fraction of a picosecond of the mean arrival, the folder's SDC can
+name another one than sign-off did. The SRAM derate names the library of the
+SRAM view of the file's corner, the folder's
+``sky130_sram_1kbyte_1rw1r_8x1024_8_tt_025C_1v80`` at tt and
+``..._ss_100C_1v60_bound`` and ``..._ff_n40C_1v95_bound`` at ss and ff, which
+the chip's timer must read under those names.
 
 ``make handoff-timing`` times the top from the folder alone in OpenSTA, with
 the PDK's sky130hd views and the folder's SRAM views, in both modes at ss and ff, and
@@ -213,51 +193,52 @@ hand-off views (``signoff run --only timing`` with ``partition_views`` set,
 into ``build/signoff/CONFIG_handoff``), which ``make handoff-timing`` makes
 when the views or the configuration change. That run extracts the layout
 again and gives the SPEF of the folder, apart from its date line. The
-comparison of run r24 is listed below. Slacks are in ns and differences in
+comparison of run r48 is listed below. Slacks are in ns and differences in
 ps.
 
 =====  ======  ==========  ==========  ==========  ==========  ===========
 Mode   Corner  Setup,      Hold,       Setup,      Hold,       Difference,
                sign-off    sign-off    hand-off    hand-off    setup/hold
 =====  ======  ==========  ==========  ==========  ==========  ===========
-func   ss      +0.4815     +0.4719     +0.4815     +0.4719     0.0 / 0.0
-func   ff      +2.5661     +0.1456     +2.5661     +0.1456     0.0 / 0.0
-shift  ss      +18.5259    +0.4719     +18.5256    +0.4719     -0.3 / 0.0
-shift  ff      +25.7219    +0.1439     +25.7219    +0.1439     0.0 / 0.0
+func   ss      +0.2807     +0.3529     +0.2807     +0.3529     0.0 / 0.0
+func   ff      +2.3062     +0.1145     +2.3061     +0.1145     -0.1 / 0.0
+shift  ss      +14.3329    +0.3529     +14.3329    +0.3529     0.0 / 0.0
+shift  ff      +24.2661    +0.1106     +24.2662    +0.1106     +0.1 / 0.0
 =====  ======  ==========  ==========  ==========  ==========  ===========
 
-The clock periods of the func SDC match sign-off's. ``make handoff-timing-bad``
+Every slack of the folder lies within 0.1 ps of sign-off's, and the clock
+periods of the func SDC match sign-off's. ``make handoff-timing-bad``
 shows that the comparison refuses a changed clock period, a figure missing
-from the sign-off report, an SDC line that the timer cannot read, the ss
-SDCs read at ff, and the figures of the top's own sign-off run, which used
-the partition views of the flow's extraction.
+from the sign-off report, an SDC line that the timer cannot read and the ss
+SDCs read at ff.
 
 2.2 Partition views
 ===================
 
 The top's layout was built, and signed off, with the partition's Liberty
-views written on the flow's own extraction. The kit's via cut resistances,
-which that extraction lacks, delay the clock inside the partition, so those
-views ask more setup time at the partition's inputs than its signed-off
-parasitics do. The hand-off views are written on the signed-off parasitics.
-The top's setup slack with each set of views, and in flat timing, is listed
-below in ns (run r24). Hold is the same with both sets of views.
+views written on the flow's own extraction, which is made as sign-off's is,
+with the kit's via cut resistances. The hand-off views are written on the
+signed-off parasitics. The top's setup slack with each set of views, and in
+flat timing, is listed below in ns (run r48).
 
 =====  ======  =====================  =====================  ===========
 Mode   Corner  Top, flow views        Top, hand-off views    Flat
                (sign-off run)
 =====  ======  =====================  =====================  ===========
-func   ss      +0.382                 +0.482                 +0.460
-func   ff      +2.566                 +2.566                 +2.566
-shift  ss      +18.348                +18.526                +18.503
-shift  ff      +25.675                +25.722                +25.719
+func   ss      +0.281                 +0.281                 +0.282
+func   ff      +2.306                 +2.306                 +2.323
+shift  ss      +14.333                +14.333                +14.259
+shift  ff      +24.266                +24.266                +24.249
 =====  ======  =====================  =====================  ===========
 
-Flat timing reads both levels' netlists and is the reference. At func ss the
-top's worst path, ``rst_vec_n`` into ``u_quad1``, is about 0.02 ns more
-optimistic with the hand-off views than flat. The cause of that difference
-has not been analysed, so a chip analysis with views must keep that margin,
-or time the block flat.
+The two sets of views of release 3.0's partition are identical byte for
+byte, so the top's slacks with them are equal. In the func mode the views
+are up to 0.017 ns more pessimistic than flat timing. In the shift mode they
+are more optimistic, by 0.074 ns at ss and 0.017 ns at ff, on the path from
+``scan_en`` into ``u_quad3``. Flat timing reads both levels' netlists and is
+the reference. Where the
+views are more optimistic than flat timing, a chip analysis with views must
+keep that margin, or time the block flat.
 
 --------------------------
 3 Outline, pins and layers
@@ -266,8 +247,8 @@ or time the block flat.
 3.1 Outline and keep-outs
 =========================
 
-The block is a rectangle of 2,281.6 x 1,942.08 um in R0, with its origin at
-the lower left corner. Its core of 2,270.56 x 1,931.20 um lies inside margins
+The block is a rectangle of 2,141.76 x 1,860.48 um in R0, with its origin at
+the lower left corner. Its core of 2,130.72 x 1,849.60 um lies inside margins
 of 5.52 um (west and east) and 5.44 um (north and south). It routes on met1
 to met5 and uses li1 inside its cells. The partitions route on met1 to met4,
 and the top routes met5 over them. The abstract closes every layer that the
@@ -292,20 +273,20 @@ strap is passed over. The pins are listed below by group. Positions are in um.
 ==============================  =====  ====  ==============  ==========  ========================
 Group                           Edge   Pins  Layers          Pitch (um)  Position
 ==============================  =====  ====  ==============  ==========  ========================
-``clk_vec``                     north  1     met2                        x = 1,141.03
-``rst_vec_n``                   north  1     met2                        x = 1,142.41
-``seq_*``                       north  192   met2 96,        0.92,       x = 1,044.89 to 1,237.86
-                                             met4 96         1.84 each
-``vnr_*``                       south  384   met2 189,       0.46,       x = 1,042.82 to 1,236.25
+``clk_vec``                     north  1     met2                        x = 1,071.11
+``rst_vec_n``                   north  1     met2                        x = 1,072.49
+``seq_*``                       north  192   met2 96,        0.69,       x = 995.90 to 1,147.70
+                                             met4 96         1.38 each
+``vnr_*``                       south  384   met2 189,       0.46,       x = 975.43 to 1,168.86
                                              met4 195        0.92 each
-``clk_fab``                     west   1     met3                        y = 971.38
-``rst_fab_n``                   west   1     met3                        y = 974.10
-AHB-Lite inputs                 west   63    met3            1.36        y = 975.46 to 1,059.10
-AHB-Lite outputs                west   34    met3            1.36        y = 923.10 to 967.98
-``test_mode``, ``scan_en``,     west   10    met3            1.36        y = 908.14 to 920.38
+``clk_fab``                     west   1     met3                        y = 930.58
+``rst_fab_n``                   west   1     met3                        y = 933.30
+AHB-Lite inputs                 west   63    met3            1.36        y = 934.66 to 1,018.98
+AHB-Lite outputs                west   34    met3            1.36        y = 882.30 to 927.86
+``test_mode``, ``scan_en``,     west   10    met3            1.36        y = 867.34 to 880.26
 scan bits 12 to 15
-scan bits 0 to 5                west   12    met3            1.36        y = 1,541.22 to 1,556.18
-scan bits 6 to 11               west   12    met3            1.36        y = 385.90 to 400.86
+scan bits 0 to 5                west   12    met3            1.36        y = 1,463.70 to 1,478.66
+scan bits 6 to 11               west   12    met3            1.36        y = 381.82 to 396.78
 ==============================  =====  ====  ==============  ==========  ========================
 
 Events of the west partitions' channels enter west of ``clk_vec``, and their
@@ -336,22 +317,24 @@ top        met5    1.60    27.2   east-west    straps at offset 13.6 over the wh
 Widths and pitches are in um, and each pitch is that of one net, so VPWR and
 VGND straps alternate at half of it. The met5 straps cross the partitions'
 met4 straps and the SRAMs' met4 rings and join them with vias. The block's
-supply pins are its met5 straps: 71 for VPWR (centres y = 32.64 to 1,936.64 um)
-and 71 for VGND (y = 19.04 to 1,923.04 um), each 1.6 um wide and running from
-x = 5.52 to 2,276.08 um. The chip reaches them only at their ends, on met5.
+supply pins are its met5 straps: 68 for VPWR (centres y = 32.64 to 1,855.04 um)
+and 68 for VGND (y = 19.04 to 1,841.44 um), each 1.6 um wide and running from
+x = 5.52 to 2,136.24 um, and a VGND strap at y = 923.10 um in two pieces,
+from x = 5.52 to 1,027.52 um and from x = 1,136.32 to 2,131.52 um. The chip
+reaches them only at their ends, on met5.
 
 The static drop limit of 3% per rail is divided between the levels,
 because their drops add: 1.5% within the partition and 1.5% at the top, each
-SRAM taken at 4 mW. The measured drops of the release run are listed below.
+SRAM taken at 4 mW. The measured drops of release 3.2 are listed below.
 
-==========  ======  =====================  ===========================================
-Level       Share   Measured, worst rail   Supplies taken as ideal at
-==========  ======  =====================  ===========================================
-partition   1.5%    0.008% (0.145 mV)      the partition's met4 supply pins
-top         1.5%    0.033% (0.599 mV,      the block's 71 met5 straps of each net,
-                    VGND at ``u_table0``)  over their whole length
-block       3%      0.041%
-==========  ======  =====================  ===========================================
+==========  ======  ===========================  ===========================================
+Level       Share   Measured, worst rail         Supplies taken as ideal at
+==========  ======  ===========================  ===========================================
+partition   1.5%    0.010% (0.182 mV)            the partition's met4 supply pins
+top         1.5%    0.037% (0.665 mV, VPWR at    the block's 68 VPWR and 70 VGND met5 pin
+                    ``u_table0``)                shapes, over their whole length
+block       3%      0.047%
+==========  ======  ===========================  ===========================================
 
 The shares leave nothing of the 3% for the chip. The drop of the chip grid up
 to the block's straps, and the drop along the straps from the ends where the
@@ -368,34 +351,33 @@ budget. The top's drop rests on the SRAMs at 4 mW each and is an estimate.
 ``clk_vec`` enters on met2 at the middle of the north edge. A drawn H-tree of
 ``sky130_fd_sc_hd__clkbuf_16`` buffers carries it to the four partitions
 (Manizales-XTC Specification, section 9). Its trunk runs on met4 down the
-spine (x = 1,125.62 um) to the centre buffer, its legs on met5 along the
-midline (y = 963.90 um) and its branches on met4 (x = 521.18 and 1,760.42 um)
+spine (x = 1,040.98 um) to the centre buffer, its legs on met5 along the
+midline (y = 936.70 um) and its branches on met4 (x = 493.58 and 1,648.18 um)
 to one tap buffer beside each partition's pin edge. Each tap drives its
-partition's clock pin through one delay buffer that balances the two levels.
-The top's registers, clock gates and SRAM clock pins hang on a tree below a
-root buffer beside the centre buffer. ``clk_fab`` enters on the west edge and
-has a small tree in the west strip.
+partition's clock pin directly. The top's registers, clock gates and SRAM
+clock pins hang on a tree below a root buffer beside the centre buffer, and
+one clock buffer after that root balances the two levels. ``clk_fab`` enters
+on the west edge and has a small tree in the west strip.
 
-The arrivals of the flat timing of run r24 are listed below, measured from
-the ``clk_vec`` pin with the 5% derate on the sign-off parasitics of both
-levels. An arrival at a register is the mean of its early and late figure
-unless stated, and the registers are the top's own.
+The arrivals of release 3.0's clock tree, which release 3.2 keeps, are listed
+below from its flat timing, measured from the clock pins with the 5%
+derate on the sign-off parasitics of both levels. An arrival at a register is
+the mean of its early and late figure, and the registers are the top's own.
 
 ========================================================  ===========  ===========
 Figure                                                    ss           ff
 ========================================================  ===========  ===========
-tap arrivals at the four partition clock pins             2.173 to     0.804 to
-                                                          2.196 ns     0.811 ns
-mean ``clk_vec`` arrival at the registers                 3.801 ns     1.425 ns
-earliest ``clk_vec`` register, early                      3.433 ns     1.279 ns
-latest ``clk_vec`` register, late (insertion delay)       4.239 ns     1.593 ns
-mean ``clk_fab`` arrival at the registers                 3.754 ns     1.396 ns
+tap arrivals at the four partition clock pins             1.998 to     0.743 to
+                                                          2.057 ns     0.769 ns
+mean ``clk_vec`` arrival at the registers                 3.603 ns     1.357 ns
+mean ``clk_fab`` arrival at the registers                 3.463 ns     1.287 ns
 ========================================================  ===========  ===========
 
-At tt the mean arrivals are 2.125 ns (``clk_vec``) and 2.089 ns
-(``clk_fab``). The skew is 0.424 ns within an instance and across the block,
-against 0.5 ns and 0.7 ns, and the clock slew at tt is 137 ps. The port
-registers of ``clk_vec`` lie within 0.236 ns of the mean arrival at ss.
+At tt the mean arrivals are 2.031 ns (``clk_vec``) and 1.927 ns
+(``clk_fab``). The port registers of ``clk_vec`` lie within 0.260 ns of the
+mean arrival at ss. The insertion delay at ss and the skew within an
+instance and across the block are given in section 1, against 6.0 ns, 0.5 ns
+and 0.7 ns, and the clock slew at tt is 143 ps.
 
 5.2 Latency and budgets
 =======================
@@ -409,7 +391,7 @@ delay that the chip puts ahead of a clock pin moves those registers and the
 reference together.
 
 The chip tree must take each clock pin as a sink with the internal latency of
-section 5.1, 3.80 ns at ss and 1.43 ns at ff for ``clk_vec``. The budgets of
+section 5.1, 3.60 ns at ss and 1.36 ns at ff for ``clk_vec``. The budgets of
 section 6 then hold for chip registers clocked at the same time as the
 block's. A chip register clocked d later loses d of each input budget and d of
 the hold margin at the outputs. The Liberty views state the internal latency
@@ -417,29 +399,31 @@ on their clock pins (``min_clock_tree_path`` and ``max_clock_tree_path``),
 which a chip tree builder can take as the pin's insertion delay.
 
 The SRAMs deliver read data after the falling edge of ``clk_vec``, so the
-timing assumes a duty cycle of 50% (falling edge at 6.25 ns). A later falling
-edge comes off the read paths, of which the least slack is +0.676 ns at ss in
-flat timing (``u_table7`` to the engine's held read data, an estimate). The
-least pulse width slack is +5.11 ns at ss, at the partitions' clock pins.
+timing assumes a duty cycle of 50% (falling edge at 5.0 ns, 6.25 ns in
+release 2.2). A later falling edge comes off the read paths, of which the
+least slack is +0.838 ns at ss in flat timing (an estimate). Sign-off's pulse
+width report of the func mode is empty at every corner, and its least
+minimum-period slack is +0.309 ns at ss, at ``u_quad0/clk_vec``.
 
 5.3 The fabric clock
 ====================
 
 ``clk_fab`` is asynchronous to ``clk_vec`` in the func mode. Every path
-between them lies inside the block and is bounded to 12.5 ns with clock
-latency ignored (Manizales-XTC Specification, section 5.2). No port is timed
+between them lies inside the block and is bounded to 10.0 ns (12.5 ns only
+into ``ahb_hrdata``, and 12.5 ns throughout in release 2.2) with clock latency
+ignored (Manizales-XTC Specification, sections 5.2 and 13.3). No port is timed
 against both clocks, so the chip needs no exception at the block's ports. The
 bounds form no port arc and are not in the Liberty views, and a flat chip
 analysis takes them from the top's func SDCs.
 
 In the shift mode the tester drives both clocks in phase from one 50 ns
 source, and paths between them are timed as single-cycle paths. The block
-balances its ``clk_fab`` tree to ``clk_vec`` by five delay cells after the
-port (mean arrivals 3.754 and 3.801 ns at ss), so the chip must bring the two
+balances its ``clk_fab`` tree to ``clk_vec`` by six delay cells after the
+port (mean arrivals 3.463 and 3.603 ns at ss), so the chip must bring the two
 edges to the two pins at the same time. Any skew between the pins comes off
-the shift-mode hold margin at ff, which is +0.144 ns from ``clk_fab`` to
-``clk_vec`` (sign-off) and +0.155 ns from ``clk_vec`` to ``clk_fab`` (flat
-timing).
+the shift-mode hold margin at ff, which is +0.111 ns from
+``clk_fab`` to ``clk_vec`` (sign-off) and +0.191 ns from
+``clk_vec`` to ``clk_fab`` (flat timing).
 
 -------------
 6 Port timing
@@ -476,78 +460,88 @@ and 25 fF on ``vnr_*``, and a transition limit of 1.0 ns. The chip must drive
 the pins at least as strongly and load them no more, or time the ports again
 with the chip's drivers and loads. ``rst_vec_n`` must come from a register on
 ``clk_vec`` and reach the pin within 2.5 ns of the block's mean clock arrival,
-the tightest budget of the block. The least port slacks of the release run's
-sign-off are listed below.
+the tightest budget of the block. The least port slacks of release 3.2's
+sign-off, and its least hold slacks between the clocks, are listed below.
 
-=====================  ======  ===========  ==========================================
-Check                  Corner  Slack (ns)   Path
-=====================  ======  ===========  ==========================================
-setup, func            ss      +0.382       ``rst_vec_n`` to ``u_quad1/rst_vec_n``
-output setup, func     ss      +0.682       held read data to ``ahb_hrdata[25]``
-input hold, func       ff      +0.146       ``ahb_haddr[4]`` to the slave
-removal, func          ff      +0.176       ``rst_fab_n`` to the slave's state
-output hold, func      ff      +0.265       output register to ``vnr_pol[31]``
-=====================  ======  ===========  ==========================================
+==============================  ======  ==========  ==================================================
+Check                           Corner  Slack (ns)  Path
+==============================  ======  ==========  ==================================================
+input setup, func               ss      +1.022      ``scan_in[10]`` to ``u_quad3/scan_in[1]``
+setup from ``rst_vec_n``, func  ss      +0.501      ``rst_vec_n`` to the input register's synchronous
+                                                    clear
+recovery, func                  ss      +0.529      ``rst_vec_n`` to ``u_ahb_slave.u_vec_ready_sync``,
+                                                    under the 10.0 ns crossing bound
+output setup, func              ss      +0.355      output register to ``vnr_coarse[13]``
+input hold, func                ff      +0.147      ``seq_fine[19]`` to the input register
+removal, func                   ff      +0.144      ``rst_vec_n`` to ``u_crossbar.u_select``
+output hold, func               ff      +0.378      output register to ``vnr_fine[56]``
+crossing hold, shift            ff      +0.111      ``u_ahb_slave.request_partition`` (``clk_fab``) to
+                                                    ``u_config_engine.op_partition`` (``clk_vec``)
+crossing hold, shift            ff      +0.191      ``u_config_engine.ack`` (``clk_vec``) to
+                                                    ``u_ahb_slave.u_ack_sync`` (``clk_fab``)
+==============================  ======  ==========  ==================================================
 
 6.2 Partition budgets
 =====================
 
-The partition was closed against the budgets below, in ns, which
-``xtc_quad_budgets.txt`` lists from its SDCs. Each is the top's share of the
-boundary path, and the partition keeps the rest (Manizales-XTC Specification,
-section 10.2). ``test_mode`` is held by case analysis and has no budget.
+The partition was closed against the budgets below, in ns, which its SDCs in
+the folder hold. Each is the top's share of the boundary path, and the
+partition keeps the rest (Manizales-XTC Specification, sections 10.2 and
+13.3). Release 2.2's budgets are given where they differ. ``test_mode`` is
+held by case analysis and has no budget.
 
-=============================  ========================  ========================
-Ports                          func                      shift
-=============================  ========================  ========================
-``vic_*``                      in 3.0, min 0.2           as func
-``agg_*``                      in 1.2, min 0.2           as func
-``tab_ren``, ``tab_addr``      out 5.5, min 0.0          as func
-``tab_rdata``                  in 8.5, min 6.25          in 25.0, min 0.2
-                               (estimate)
-``cfg_*`` inputs               in 4.0, min 0.2           as func
-``cfg_rdata``                  out 8.0, min 0.0          as func
-``out_*``                      out 8.0, min 0.0          as func
-``rst_vec_n``                  in 6.0, min 0.2           as func
-``scan_in``                    in 6.0, min 0.2           in 25.0, min 0.0
-``scan_out``                   out 7.25, min 0.0         out 25.0, min 0.0
-``scan_en``                    constant 0                in 25.0, min 0.0
-=============================  ========================  ========================
+=============================  ====================  ====================  ====================
+Ports                          func                  shift                 func, release 2.2
+=============================  ====================  ====================  ====================
+``vic_*``                      in 3.0, min 0.2       as func
+``agg_*``                      in 1.35, min 0.2      as func               in 1.2
+``tab_ren``, ``tab_addr``      out 4.0, min 0.0      as func               out 5.5
+``tab_rdata``                  in 7.25, min 5.0      in 25.0, min 0.2      in 8.5, min 6.25
+                               (estimate)                                  (estimate)
+``cfg_*`` inputs               in 4.0, min 0.2       as func
+``cfg_rdata``                  out 7.5, min 0.0      as func               out 8.0
+``out_*``                      out 6.0, min 0.0      as func               out 8.0
+``rst_vec_n``                  in 6.0, min 0.2       as func
+``scan_in``                    in 6.0, min 0.2       in 25.0, min 0.0
+``scan_out``                   out 7.75, min 0.0     out 25.0, min 0.0     out 7.25
+``scan_en``                    constant 0            in 25.0, min 0.0
+=============================  ====================  ====================  ====================
 
 The partitions are mirror images of one hardened block, so the budgets must
 hold in all four placements. Flat timing reads both levels' netlists and the
 parasitics of their sign-off runs at each corner with the top's SDC, and so
 times every boundary path in the placement, orientation and wiring of its
-instance. Every path of all four instances passes in both modes at both
-corners, with a TNS of 0, so the budgets hold in all four placements. The
-figures of release 1.1 in run r24 are listed below in ns.
+instance. When every path of all four instances passes in both modes at both
+corners, with a TNS of 0, the budgets hold in all four placements. The
+figures of release 3.2 in run r48 are listed below in ns.
 
 =====  ======  =========  ========  =====================  ===================
 Mode   Corner  Setup WNS  Hold WNS  Boundary setup         Boundary hold
 =====  ======  =========  ========  =====================  ===================
-func   ss      +0.460     +0.472    +0.460, ``u_quad1``    +0.944, ``u_quad0``
-func   ff      +2.566     +0.146    +4.356, ``u_quad1``    +0.237, ``u_quad2``
-shift  ss      +18.503    +0.472    +18.503, ``u_quad3``   +0.944, ``u_quad0``
-shift  ff      +25.719    +0.144    +25.719, ``u_quad3``   +0.237, ``u_quad2``
+func   ss      +0.282     +0.419    +0.282, ``u_quad3``    +0.835, ``u_quad0``
+func   ff      +2.323     +0.115    +2.386, ``u_quad3``    +0.205, ``u_quad0``
+shift  ss      +14.259    +0.419    +14.259, ``u_quad3``   +0.835, ``u_quad0``
+shift  ff      +24.249    +0.111    +24.249, ``u_quad3``   +0.216, ``u_quad0``
 =====  ======  =========  ========  =====================  ===================
 
-At ss the worst boundary path is ``rst_vec_n`` into ``u_quad1``, and the
-worst data path runs from the crossbar register into ``u_quad2`` (+0.569 ns).
-At ff the worst boundary setup path starts at SRAM read data and is an
-estimate.
+Every path passes, with a TNS of 0. At ss the worst boundary path runs from
+the crossbar register ``u_crossbar.agg_coarse[582]`` into ``u_quad3`` in the
+func mode, and from ``scan_en`` into ``u_quad3`` in the shift mode. At ff the
+worst boundary hold path runs from the read data of ``u_table1`` into
+``u_quad0``.
 
 --------
 7 Resets
 --------
 
-Each clock domain has an active-low reset, ``rst_vec_n`` on ``clk_vec``
-and ``rst_fab_n`` on ``clk_fab``, which is HRESETn of the AHB-Lite port. The
+Each clock domain has an active-low reset, ``rst_vec_n`` on ``clk_vec`` and
+``rst_fab_n`` on ``clk_fab``, which is HRESETn of the AHB-Lite port. The
 chip's reset controller must assert and release each of them on a rising edge
-of its clock. Neither reset passes through a synchronizer of its
-domain inside the block, and recovery, removal and the synchronous clear paths
-are timed against the budgets of section 6.1. The minimum lengths, alone or
-together, are 4 ``clk_vec`` periods (50 ns) for ``rst_vec_n`` and 5
-``clk_fab`` periods (100 ns) for ``rst_fab_n`` (Manizales-XTC Specification,
+of its clock. Neither reset passes through a synchronizer of its domain inside
+the block, and recovery, removal and the synchronous clear paths are timed
+against the budgets of section 6.1. The minimum lengths, alone or together,
+are 4 ``clk_vec`` periods (40 ns, 50 ns in release 2.2) for ``rst_vec_n`` and
+5 ``clk_fab`` periods (100 ns) for ``rst_fab_n`` (Manizales-XTC Specification,
 section 6.3). The testbench applies each reset at exactly these lengths. The
 effect of each reset alone is listed below.
 
@@ -581,15 +575,16 @@ The correction tables are held in the SRAMs, which are not reset and hold
 random data at power-up. They can be written only while ``CTRL.BYPASS`` is
 set, and an access with BYPASS clear is answered with ERROR. While BYPASS is
 set every event takes a correction of 0 and the deskew and the constant of
-1.5625 ns still apply. The register map is given in the Manizales-XTC
+128 fine steps still apply. The register map is given in the Manizales-XTC
 Interface, section 3. The order of operations after power-up is listed below.
 
 ====  ============================================================================
 Step  Operation
 ====  ============================================================================
 1     Hold ``test_mode`` and ``scan_en`` at 0 and start both clocks.
-2     Assert both resets for at least their minimum lengths and release each on
-      a rising edge of its clock. BYPASS and TABLES_READY read 1.
+2     Assert both resets, in either order, overlapping or not, for at least
+      their minimum lengths and release each on a rising edge of its clock.
+      BYPASS and TABLES_READY read 1.
 3     Start the first transfer at the fourth ``clk_fab`` edge after
       ``rst_vec_n`` rises or later, or repeat one that is answered with ERROR.
 4     Write XSEL (SEL and EN), EDGE, WEIGHT and DESKEW of every channel.
@@ -602,8 +597,8 @@ Step  Operation
 
 Every table access gets wait states while it crosses between the clocks.
 Sequencer events may be presented from the first cycle after ``rst_vec_n``
-rises. Per-pin deskew calibration absorbs the latency and the fixed
-1.5625 ns, so it is made with the configuration in place.
+rises. Per-pin deskew calibration absorbs the latency and the constant of
+128 fine steps, so it is made with the configuration in place.
 
 To reload tables in operation, write 1 to CTRL, load them and clear BYPASS
 again. The engine makes a table access only when BYPASS has been set for at
@@ -620,30 +615,32 @@ steps 3, 4 and 7 are repeated.
 
 The block has full scan with 16 chains. Every flop is a scan flop, and the
 chains were stitched by location after global placement. No chain ends on the
-first stage of a synchronizer. The chains of the release run are listed below.
+first stage of a synchronizer. The chains of release 3.0's layout, which
+release 3.2 keeps, are listed below.
 
 ==========  ========  ========  =======  ========================================
 Scan bits   Clock     Flops     Level    Contents
 ==========  ========  ========  =======  ========================================
-[2:0]       clk_vec   814 each  u_quad0  the partition's three chains, passed
+[2:0]       clk_vec   829 each  u_quad0  the partition's three chains, passed
                                          through the top on bits 3q to 3q+2
-[5:3]       clk_vec   814 each  u_quad1  as above
-[8:6]       clk_vec   814 each  u_quad2  as above
-[11:9]      clk_vec   814 each  u_quad3  as above
-[12]        clk_vec   722       top      datapath, SRAM port logic, configuration
+[5:3]       clk_vec   829 each  u_quad1  as above
+[8:6]       clk_vec   829 each  u_quad2  as above
+[11:9]      clk_vec   829 each  u_quad3  as above
+[12]        clk_vec   758       top      datapath, SRAM port logic, configuration
                                          engine, vector side of the crossing
-[13]        clk_vec   722       top      as above
-[14]        clk_vec   723       top      as above
+[13]        clk_vec   758       top      as above
+[14]        clk_vec   758       top      as above
 [15]        clk_fab   36        top      AHB-Lite slave, fabric side of the
                                          crossing
 ==========  ========  ========  =======  ========================================
 
-The chains hold 11,971 flops. The longest has 814, so one load takes 814
-shift cycles (40.7 us at 50 ns). Both clocks run at 50 ns in phase in shift
-and capture (section 5.3). In shift (``test_mode`` 1, ``scan_en`` 1) every
-clock gate is open through its test enable. In capture (``test_mode`` 1,
-``scan_en`` 0) the flops take their functional inputs and the gates follow
-their enables. In operation both inputs are held at 0.
+The chains hold 12,258 flops, spare flip-flops included. The longest has
+829, so one load takes 829 shift cycles (41.45 us at 50 ns). Both clocks run
+at 50 ns in phase in shift and capture (section 5.3). In shift (``test_mode``
+1, ``scan_en`` 1) every clock gate is open through its test enable. In
+capture (``test_mode`` 1, ``scan_en`` 0) the flops take their functional
+inputs and the gates follow their enables. In operation both inputs are held
+at 0.
 
 While ``test_mode`` is 1 every SRAM is deselected and its wrapper returns a
 function of its port inputs as read data, so capture sees the table-address
@@ -652,8 +649,8 @@ section 5). The tables therefore keep their contents through a scan test, but
 every flop is overwritten, so both resets and the steps of section 8 must
 follow it. In the RTL each ``scan_out`` bit is a feed-through of its
 ``scan_in`` bit, and only the netlists carry the chains. The scan shift
-simulation of the release run found all 19 chains intact (the partition's 3
-alone and the block's 16).
+simulation of run r48 found all 19 chains intact (the partition's 3 alone
+and the block's 16).
 
 ---------------------------------------
 10 Limits, estimates and checks not run
@@ -662,24 +659,30 @@ alone and the block's 16).
 10.1 Estimates
 ==============
 
-The SRAMs have a typical Liberty view only. It stands in at every corner with
-a derate of 10% instead of the cells' 5%, so every figure on a path through an
-SRAM is an estimate. This covers the ``tab_rdata`` budget of the partition,
-the slacks of the table paths at the top and in flat timing, the arcs marked
-in the top's Liberty views, the power of 91.8 mW and the top's IR drop, for
-which each SRAM is taken at 4 mW. The behavioural model of the SRAM delivers
-its read data after the falling edge by delays, so a simulation without
-delays loses it.
+The kit characterises the SRAM at tt only. At ss and ff the block is signed
+off with, and the hand-off ships, views bounded by the kit's cell ratios and
+by transistor-level measurements of the macro's input side (Manizales-XTC
+Specification, section 14, and ``sram/README.rst``), and the chip must read
+them. The hold at the SRAM inputs, the macro's clock driver and the loss of
+the old read word after the next rising edge rest on those measurements. The
+read access at ss rests on the kit's typical view times the cell ratio,
+because the whole-macro transistor-level decks did not finish, so every
+figure on an SRAM read path at ss is an estimate. This covers the
+``tab_rdata`` budget of the partition, the slacks of the read paths at the
+top and in flat timing, and the arcs marked in the top's Liberty views. The
+power and the top's IR drop rest on each SRAM taken at 4 mW and are
+estimates too. The behavioural model of the SRAM delivers its read data
+after the falling edge by delays, so a simulation without delays loses it.
 
 10.2 Limit of the function
 ==========================
 
 Correction terms come only from aggressor events of the same period. An
 aggressor edge late in the previous period is never seen, even when it lies
-one fine step (12 ps) from the victim's edge, for example channel 6 at
-{31,31} in period 20 and victim channel 5 at {0,0} in period 21. Looking back
-one period would need a tenth cycle of latency (Manizales-XTC Specification,
-section 2.8).
+one fine step (9.77 ps, 12.2 ps in release 2.2) from the victim's edge, for
+example channel 6 at {31,31} in period 20 and victim channel 5 at {0,0} in
+period 21. Looking back one period would need a tenth cycle of latency
+(Manizales-XTC Specification, section 2.8).
 
 10.3 Checks not run
 ===================
@@ -717,10 +720,9 @@ fabric reset synchronizer          holds the reset value across the release (Man
 hand-off views                     The top's abstract and netlists with supply pins have not
                                    been compared with the layout. The top's timing on the
                                    Liberty views has been compared with flat timing only in
-                                   the worst setup and hold slack of each mode and corner
-                                   (section 2.2), and the 0.02 ns by which the views are
-                                   optimistic at func ss has not been analysed. The
-                                   partition's own views were compared with nothing.
+                                   the worst setup slack of each mode and corner (section
+                                   2.2). The partition's own views were compared with
+                                   nothing.
 hand-off timing at tt and of the   ``make handoff-timing`` compares the top at ss and ff
 partition                          only. The tt files and the partition's SPEF and SDCs are
                                    not compared with sign-off.

@@ -2169,7 +2169,7 @@ bounded views. ``make sram-retime`` also times each release flat in the
 functional mode, with the kit's view under its derate as the releases were
 signed off and with the bounded views, and writes the worst SRAM read,
 read-hold, input setup and input hold slacks of each at ss and ff. The
-table of the release run is in ``runs/r46_release_3_1.rst``.
+table of the release run is in ``runs/r48_release_3_2.rst``.
 
 Release 3.0 misses hold at ff by 0.051 ns under the bound, from the
 configuration engine's ``table_select[4]`` to ``u_table4.u_sram/web0``, in
@@ -2214,13 +2214,13 @@ Six inputs of three SRAMs fell below the margin, the worst at
 +0.37 ns with one cell. Their setup at ss keeps at least 1.58 ns. Six cells
 were added and twelve nets routed again, with no router violation.
 
-Release 3.1 (commit 4697674) instead fed each SRAM clock pin from two
+Release 3.1 (commit a3586b4) instead fed each SRAM clock pin from two
 levels higher up the top's tree. That met hold, but it clocked the SRAMs
 up to 1.29 ns before the top's registers at ss, so the top's skew over
 every clock sink is 1.287 ns against the 0.5 ns target. Release 3.2
 replaces it. Release 3.1's scripts (``flow/r31/``, ``flow/sram_clock/``)
-and configuration stay in the tree outside the build, and run at that
-commit.
+and configuration stay in the tree outside the build and CI, and run at
+commit 4697674.
 
 14.6 Review findings of release 3.0
 ===================================

@@ -103,6 +103,9 @@ r45    b149515     xtc_quad_r3, release 3.0    12,887        +0.298     0       
 r45    b149515     xtc_top_r3, release 3.0     27,557        +0.281     0          +0.111    0         0      242,070
 r46    a3586b4     xtc_top_r3, SRAM bound      27,557        +0.281     0          -0.051    0         0      242,070
 r46    a3586b4     xtc_top_r31, release 3.1    27,593        +0.216     0          +0.009    0         0      242,483
+r47    none        xtc_top_r32, SRAM hold ECO  27,563        +0.281     0          +0.111    0         0      242,130
+r48    a90e53a     xtc_quad_r3, release 3.2    12,887        +0.298     0          +0.133    0         0      152,200
+r48    a90e53a     xtc_top_r32, release 3.2    27,563        +0.281     0          +0.111    0         0      242,130
 =====  ==========  ==========================  ============  =========  =========  ========  ========  =====  ============
 
 The records of the runs are listed below.
@@ -180,6 +183,18 @@ The records of the runs are listed below.
   PASS, every own check of the five releases, releases 1.1 and 2.0
   unchanged, the masks of ECO 2, the flow against sign-off and the hand-off
   timing.
+* ``r40_r3_trials.rst``: release 3.0's trial syntheses of the partition.
+* ``r41_r3_top_trial.rst``: release 3.0's trial placement of the top.
+* ``r42_r3_first_layouts.rst``: release 3.0's first layouts of both levels.
+* ``r43_r3_pool_and_top.rst``: release 3.0's rates-based spare pool and two
+  tops.
+* ``r44_r3_signoff.rst``: release 3.0's budgets, outline and sign-off.
+* ``r45_release_3_0.rst``: the release run of release 3.0.
+* ``r46_release_3_1.rst``: the release run of release 3.1, with every top
+  timed under the SRAM bound.
+* ``r47_sram_pins_and_skew.rst``: the SRAM pin slew held at sign-off, skew
+  over every clock sink, release 3.2's ECO and the new CI steps.
+* ``r48_release_3_2.rst``: the release run of release 3.2.
 
 Run r07's slack is the sign-off run's and r08's the flow's own routed
 timing, with r08's hold taken from the flat timing of both levels. The same
@@ -223,6 +238,10 @@ working tree of release 3.0's commit.
 Run r46 times every top with the SRAM views bounded at ss and ff
 (specification, section 14). Its release 3.0 row is release 3.0's layout
 under the bound, and its release 3.1 row the ECO of that layout.
+
+Run r47 is release 3.2's ECO of release 3.0's routed top in a working build
+of commit 4697674, signed off with the SRAM views that hold the SRAM
+address and mask pins to 0.5 ns.
 
 ``signoff.csv`` holds the figures that the sign-off command records.
 
