@@ -118,43 +118,44 @@ The partition ``xtc_quad`` has all of its ports on the long edge that faces the
 die centre, and every port except the test ports is on ``clk_vec``. Local
 channel k of ``u_quad(q)`` is channel 4q+k. Its ports are listed below. Every
 minimum budget is 0.2 ns for an input and 0 for an output, except where given.
+Release 3.2's budgets are derived in the specification, section 13.3.
 
-================  ===  ==========  ============================================  ============================  ==============
+================  ===  ==========  ============================================  ============================  ====================================
 Port              Dir  Bits        Meaning                                       Reset                         Budget (ns)
-================  ===  ==========  ============================================  ============================  ==============
+================  ===  ==========  ============================================  ============================  ====================================
 ``clk_vec``       in   1           clock tap at the middle of the long edge
 ``rst_vec_n``     in   1           timed, as at the top                                                        in 6.0
 ``vic_valid``     in   4           local channel k at bit k                                                    in 3.0
 ``vic_pol``       in   4           local channel k at bit k                                                    in 3.0
 ``vic_coarse``    in   20          local channel k at [5k+4:5k]                                                in 3.0
 ``vic_fine``      in   20          local channel k at [5k+4:5k]                                                in 3.0
-``agg_valid``     in   4A (32)     slot j of local victim k at bit kA+j,                                       in 1.2
+``agg_valid``     in   4A (32)     slot j of local victim k at bit kA+j,                                       in 1.35 (release 2.2: in 1.2)
                                    already combined with EN
-``agg_pol``       in   4A (32)     slot j of local victim k at bit kA+j                                        in 1.2
-``agg_coarse``    in   20A (160)   slot j of local victim k at                                                 in 1.2
+``agg_pol``       in   4A (32)     slot j of local victim k at bit kA+j                                        in 1.35 (release 2.2: in 1.2)
+``agg_coarse``    in   20A (160)   slot j of local victim k at                                                 in 1.35 (release 2.2: in 1.2)
                                    [5(kA+j)+4:5(kA+j)]
-``tab_ren``       out  4           valid and ``use_table`` of local channel k,   0 from the first edge in      out 5.5
+``tab_ren``       out  4           valid and ``use_table`` of local channel k,   0 from the first edge in      out 4.0 (release 2.2: out 5.5)
                                    combinational from the n+3 register           reset
-``tab_addr``      out  36          {pol, saturated sum} of local channel k at    none, any value while         out 5.5
+``tab_addr``      out  36          {pol, saturated sum} of local channel k at    none, any value while         out 4.0 (release 2.2: out 5.5)
                                    [9k+8:9k], combinational                      ``tab_ren`` is 0
-``tab_rdata``     in   32          local channel k at [8k+7:8k], valid after                                   in 8.5, min
-                                   the falling edge of the cycle with                                          6.25, in 25.0
-                                   ``tab_ren`` high, taken at the next rising                                  in shift
+``tab_rdata``     in   32          local channel k at [8k+7:8k], valid after                                   in 7.25, min 5.0 (release 2.2:
+                                   the falling edge of the cycle with                                          in 8.5, min 6.25), in 25.0 in
+                                   ``tab_ren`` high, taken at the next rising                                  shift
                                    edge
 ``cfg_req``       in   1           one-cycle request from the configuration                                    in 4.0
                                    engine
 ``cfg_write``     in   1           1 for a write, 0 for a read                                                 in 4.0
 ``cfg_addr``      in   9           {local channel[1:0], item[6:0]}                                             in 4.0
 ``cfg_wdata``     in   9           field in the low bits                                                       in 4.0
-``cfg_rdata``     out  9           field of the last read, zero-extended         0 from the assertion of       out 8.0
+``cfg_rdata``     out  9           field of the last read, zero-extended         0 from the assertion of       out 7.5 (release 2.2: out 8.0)
                                                                                  ``rst_vec_n``
 ``cfg_bypass``    in   1           level of ``CTRL.BYPASS``                                                    in 4.0
-``out_valid``     out  8           slot i valid, slots 2k and 2k+1 of local      0 from the assertion of       out 8.0
+``out_valid``     out  8           slot i valid, slots 2k and 2k+1 of local      0 from the assertion of       out 6.0 (release 2.2: out 8.0)
                                    channel k                                     ``rst_vec_n``
-``out_pol``       out  8           1 for a rising edge                           0 from the assertion, and     out 8.0
+``out_pol``       out  8           1 for a rising edge                           0 from the assertion, and     out 6.0 (release 2.2: out 8.0)
                                                                                  while the slot is invalid
-``out_coarse``    out  40          slot i at [5i+4:5i]                           as ``out_pol``                out 8.0
-``out_fine``      out  40          slot i at [5i+4:5i]                           as ``out_pol``                out 8.0
+``out_coarse``    out  40          slot i at [5i+4:5i]                           as ``out_pol``                out 6.0 (release 2.2: out 8.0)
+``out_fine``      out  40          slot i at [5i+4:5i]                           as ``out_pol``                out 6.0 (release 2.2: out 8.0)
 ``test_mode``     in   1           no load in the partition                                                    constant
 ``scan_en``       in   1           clock gate test enable                                                      0 in func, in
                                                                                                                25.0 in shift,
@@ -162,16 +163,17 @@ Port              Dir  Bits        Meaning                                      
 ``scan_in``       in   3           chain inputs                                                                in 6.0, in
                                                                                                                25.0 in shift,
                                                                                                                min 0 in shift
-``scan_out``      out  3           chain outputs, equal to ``scan_in`` in the                                  out 7.25, out
-                                   RTL                                                                         25.0 in shift
-================  ===  ==========  ============================================  ============================  ==============
+``scan_out``      out  3           chain outputs, equal to ``scan_in`` in the                                  out 7.75 (release 2.2: out
+                                   RTL                                                                         7.25), out 25.0 in shift
+================  ===  ==========  ============================================  ============================  ====================================
 
 At the top, ``u_quad(q)`` connects to ``scan_in[3q+2:3q]`` and
 ``scan_out[3q+2:3q]``. Local channel k reads macro ``u_table(2q + k/2)``, on port
 0 at {0, ``tab_addr``} for even k and on port 1 at {1, ``tab_addr``} for odd k.
 
-A request with ``cfg_req`` 1 at edge E is performed at E. A write updates the
-addressed register at E. A read loads ``cfg_rdata`` at E, and it holds until the
+A request with ``cfg_req`` 1 at edge E is performed at E. In release 3.2 the
+partition registers ``cfg_addr``, so the request uses the address sampled at
+edge E-1. A write updates the addressed register at E. A read loads ``cfg_rdata`` at E, and it holds until the
 next read. The items are listed below.
 
 =====================  =========================  ==========================

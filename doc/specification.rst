@@ -553,9 +553,10 @@ L + 20 ns must be at least 100 + 12.5 ns, so ``rst_fab_n`` must last at least
 5 ``clk_fab`` periods (100 ns). Four periods would put the first sample at
 100 ns, with no margin against the old acknowledge.
 
-The minimum lengths are 4 ``clk_vec`` periods (50 ns) for ``rst_vec_n`` and 5
-``clk_fab`` periods (100 ns) for ``rst_fab_n``, alone or together. These
-lengths hold with ``clk_fab`` at 20 ns and ``clk_vec`` at the grade's period.
+The minimum lengths are 4 ``clk_vec`` periods (50 ns, 40 ns in release 3.2)
+for ``rst_vec_n`` and 5 ``clk_fab`` periods (100 ns) for ``rst_fab_n``, alone
+or together. These lengths hold with ``clk_fab`` at 20 ns and ``clk_vec`` at
+the grade's period.
 The testbench applies each reset at exactly these lengths.
 
 -----------------
